@@ -50,6 +50,8 @@ never changes admission, pause, watchdog or pool state.
 
 After ``rst_n`` deasserts, every slice sweeps its 32 SRAM entries to defaults, one entry a cycle, and then raises
 ``slice_ready``. ``slice_ready`` rises in the same cycle for every slice, at most 40 cycles after ``rst_n`` deasserts.
+The default configuration word is 0 (a lossy group in pool 0, no min guarantee, no headroom, ``alpha`` 0 and no XON
+offset), and the default watchdog entry is a queue in normal state with both counts at 0.
 
 Event ports (west edge)
 -----------------------
@@ -188,8 +190,8 @@ The top keeps a use counter for each of the four service pools and for the headr
 sends, every cycle, the change that it applied to the ``S`` counters of each pool's groups and to all ``H`` counters, so
 a pool's use always equals the sum of its groups' counters, saturated credits included.
 
-Free space is ``size - use`` clamped at zero and broadcast to every slice as 20 bits. A decision in cycle ``n`` sees pool
-use that includes every admit decided up to cycle ``n-7``. The bound is 8 cycles.
+Free space is ``size - use`` clamped at zero and broadcast to every slice as 20 bits. A decision for an event of
+cycle ``n`` sees pool use that includes the changes of every event of cycle ``n-7`` and earlier. The bound is 8 cycles.
 
 Pool sizing rule. Because a decision sees pool use that may lack up to 127 decisions of other lanes and its own cycle,
 and an admit to min does not look at free space, software keeps this free in the physical buffer, for the sizes that it
@@ -199,15 +201,15 @@ cells). The plan derives these figures.
 Pause
 -----
 
-After each counter update, the slice evaluates every updated lossless group, with ``A = S - min_guarantee`` (signed) and
-``T`` as used for that cycle's events:
+After each counter update, the slice evaluates every lossless group that an event of that cycle addressed (an enqueue,
+admitted or dropped, or a credit), with ``A = S - min_guarantee`` (signed) and ``T`` as used for that cycle's events:
 
 1. ``A <= 0`` and ``H = 0``: XON.
 2. else ``A >= T`` or ``H > 0``: XOFF.
 3. else ``A < T - xon_offset`` (signed): XON.
 4. else no change.
 
-A lossy group is always XON. A group that no event updates keeps its state.
+A lossy group is always XON. A group that no event addresses keeps its state.
 
 ``pause_xoff`` bit ``8p + r`` is the state of the group that the port's map gives priority ``r``. A state change caused
 by the events of cycle ``n`` appears in cycle ``n+6``. ``pause_valid[p]`` is asserted in a cycle in which the port's
@@ -405,20 +407,25 @@ from the next cycle on, events get the new one. Tables written before traffic ne
 
 Live groups. A commit that changes ``pool`` or ``lossless`` of a group, and a ``PRIORITY_MAP`` write that changes the
 map, are taken only while every affected group has ``S = 0`` and ``H = 0`` and no event of the affected port is between
-the input register and the counter update. Otherwise the access is answered SLVERR and changes nothing. The slice does
-not keep the other fields, so a commit that changes only thresholds, ``alpha`` or ``xon_offset`` is always taken.
+the input register and the counter update. The group of a commit is affected. For a map write, the group that a changed
+entry leaves and the group that it joins are affected. Otherwise the access is answered SLVERR and changes nothing. The
+slice does not keep the other fields, so a commit that changes only thresholds, ``alpha`` or ``xon_offset`` is always
+taken.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Writing 1 to bit ``s`` of ``TEST_ACCESS`` starts BIST on slice ``s``, which is taken only if the slice is ready, every
 group counter of the slice is zero and no event is in its pipeline. Otherwise the write answers SLVERR and sets bit
-``24+s`` (refused) until the next accepted start. During BIST and the sweep after it the slice is not ready, discards
-events, sets its error bit for every discarded credit and holds XOFF on all its ports. A March C- pass tests the five
-SRAMs of the slice at speed in about 330 cycles. Then the slice sweeps default configuration into every entry, so
-software must program the configuration again. The slice is ready again within 400 cycles of the start. Done
-(``TEST_ACCESS`` bit ``8+s`` and interrupt bit ``8+s``) and the per-macro fail bits in ``SLICE_STATUS`` then hold the
-result.
+``24+s`` (refused) until the next accepted start. A write of 1 to ``BIST_START`` of the slice starts BIST under the same
+conditions but leaves the refused bits alone. A write with several start bits set judges each slice on its own and
+starts every slice that qualifies. It answers SLVERR if any start was refused. During BIST and the sweep after it the
+slice is not ready, discards events, sets its error bit for every discarded credit and holds XOFF on all its ports. A
+March C- pass tests the five SRAMs of the slice at speed in about 330 cycles. Then the slice sweeps default
+configuration into every entry, so software must program the configuration again. The sweep also clears every watchdog
+entry, and ``watchdog_storm`` of the slice is low from the start of BIST. The slice is ready again within 400 cycles of
+the start. Done (``TEST_ACCESS`` bit ``8+s`` and interrupt bit ``8+s``) and the per-macro fail bits in ``SLICE_STATUS``
+then hold the result.
 
 Ordering where requests meet
 ----------------------------

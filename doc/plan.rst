@@ -1,0 +1,456 @@
+wanganui-mmu plan
+=================
+
+wanganui-mmu is the lossless buffer accounting unit of a 32-port 800G switch. It decides for every arriving packet
+whether the shared buffer admits it, keeps the occupancy of every priority group, drives priority flow control toward
+the link partners and watches the egress queues for pause storms. We build it in ASAP7 at 1.06 GHz as eight identical
+accounting slices (``mmu_slice``), hardened once and placed eight times, under a top level (``mmu_top``) that holds the
+shared pool logic, the AXI4-Lite register block and the reset synchronizers.
+
+Each slice owns four ports, so 32 priority groups and 32 egress queues. Every cycle it takes two enqueue events and two
+credit events, answers each enqueue with admit or drop, and sends the change it applied to the pools to the top. The top
+adds the changes of all slices into four service pools and one headroom pool and broadcasts the free space back. What is
+seen at the ports and registers is specified in the interface specification (wanganui-mmu interface). These notes derive
+the sizes, margins, floorplan and clocking behind it.
+
+Levels and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - cells (estimate)
+     - ``cells`` ceiling in the limits
+   * - slice
+     - ``mmu_slice``
+     - 8, one LEF, GDS and Liberty
+     - 25,000
+     - 50,000
+   * - top
+     - ``mmu_top``
+     - 1
+     - 14,000 of its own
+     - 28,000
+   * - whole block
+     -
+     -
+     - 214,000 placed, 39,000 unique
+     -
+
+The ceilings are twice the estimates because synthesis settings alone move a count by about half. The estimate itself is
+met with one parameter, ``GROUPS_PER_PORT`` in the RTL package. It can be 4 to 8 and changes the number of group
+counters, configuration entries and pause states per slice. We set it once, after the first synthesis count, to the
+value that comes nearest 25,000 cells a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GROUPS_PER_PORT``
+     - slice cells
+     - source
+   * - 8 (planned)
+     - 25,000
+     - estimate
+   * - first synthesis count
+     - to be filled from the run record
+     - synthesis run
+
+Each slice holds five ``fakeregfile_32x46`` macros (1R1W, 32 words of 46 bits, 6.08 x 16.8 um), so 40 in the block.
+Four hold identical copies of the group configuration, one per lane, and the fifth holds the watchdog entries. Their
+Liberty is typical only, so every timing figure through a macro is an estimate.
+
+Slice pipeline
+--------------
+
+An event stands on the west pins in cycle 0 and is captured at the end of it. The stages below are clocked by ``clk``
+and each does one cycle of work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - pins
+     - 0
+     - event on the west pins
+   * - S1
+     - 1
+     - group index from the port's priority map, read address to the lane's configuration macro
+   * - S2
+     - 2
+     - configuration word out of the macro, thresholds from the registered free space (alpha as a shift)
+   * - S3
+     - 3
+     - both enqueue lanes decided against one snapshot of the two group counters
+   * - S4
+     - 4
+     - merged update of up to four groups written, pool deltas formed, pause evaluated
+   * - admit out
+     - 5
+     - admit result on the east pins (bound 6)
+   * - pause out
+     - 6
+     - pause request on the east pins (bound 7)
+
+Visibility rule. S3 reads the counters while S4 writes the previous cycle's update. A decision for an event of cycle
+``n`` therefore sees every update of cycles ``n-2`` and earlier, but not that of cycle ``n-1`` and not the other lane's
+event of its own cycle. A counter must take a cycle's merged updates and be written in one cycle, so S3 does not also
+take the update that S4 is writing.
+
+- A group can pass a threshold by the cells of at most three events: the other lane of the same cycle and both lanes of
+  the cycle before. With 63-cell events that is 189 cells.
+- The headroom limit that software programs for a lossless group covers the cells in flight after XOFF (cable, partner
+  response and the 6 cycles from enqueue to pause request) plus these 189 cells.
+- The updates of all four lanes are merged per group before the write, so two lanes on one group in one cycle and an
+  event on the same group in the next cycle are all counted.
+- The reference model implements exactly this rule, and its tests check the 189-cell overshoot.
+
+Pause
+-----
+
+A lossless group goes XOFF when its use above the min guarantee reaches its dynamic threshold or it holds headroom, and
+XON when it falls below the threshold less its XON offset with no headroom held. The difference ``T - xon_offset`` is
+signed, so an offset larger than the threshold can never wrap into an early XON. A group that holds nothing above its
+min guarantee and no headroom goes XON whatever the threshold. Without that rule an XOFF group that empties while its
+pool is short would stay XOFF for ever, because a paused partner sends no enqueues and an empty group gets no credits.
+
+The pause state is evaluated only for groups that an event addresses in that cycle. Each port has a refresh timer that
+resends its XOFF classes before the partner's pause quanta run out (``PAUSE_REFRESH``, 16,384 cycles or about 15.5 us
+after reset).
+
+Pool loop
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end of cycle
+   * - decision in S3
+     - 3
+   * - pool delta registered at the slice's band-side pins
+     - 4
+   * - band input register
+     - 5
+   * - four service-pool counters and the headroom-pool counter updated
+     - 6
+   * - free space computed, clamped at zero and registered for broadcast
+     - 7
+   * - slice input register
+     - 8
+   * - S2 threshold register
+     - 9
+
+A decision in S3 of cycle 10 uses pool state that contains every decision up to cycle 3, so the view is 7 cycles old
+against the bound of 8. The design has no repeater register on the loop. The longest legs run from slices 0 and 7 to the
+band (about 180 um on M7), and each leg has a full cycle to itself.
+
+Each slice sends five signed 8-bit deltas per cycle. Two enqueues less two credits give at most 126 cells either way, so
+8 bits hold any delta. Free space is computed signed in the band and clamped at zero before it is broadcast, so it never
+wraps to a large value when use passes size.
+
+Pool sizing and reserve
+-----------------------
+
+The free-space view lags, so the pools can hold more than their programmed size. We derive the reserve from the bound
+of 8 cycles rather than from the 7 cycles built, so that it still holds if a repeater is ever added to the loop.
+
+- With an 8-cycle view a decision cannot see the decisions of the 7 cycles before it (7 x 16 = 112) nor the 15 other
+  lanes of its own cycle, so 127 decisions of other lanes.
+- Counting the deciding event, up to 128 events can be admitted against one stale view. At 63 cells each that is
+  8,064 cells.
+- The design as built has a 7-cycle view, so its true bound is 112 events or 7,056 cells. The reserve leaves 1,008 cells
+  of margin.
+- Admission to min does not look at free space at all, so a full pool still takes every group's min guarantee on top of
+  the overrun above. The sum of all min guarantees is kept free in addition.
+
+The reserve is per pool. Each of the five pools has its own stale view, and an overrun stands until credits return the
+cells, which a paused partner may delay for a long time. Five pools can therefore reach their overruns at different
+times and then all stand overrun together.
+
+Software keeps this free in the physical buffer, beyond the sizes it programs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cells
+   * - ``POOL_SIZE[0..3]`` and ``HEADROOM_POOL_SIZE``
+     - as programmed
+   * - stale-view reserve, five pools
+     - 5 x 8,064 = 40,320
+   * - min guarantees
+     - sum of ``min_guarantee`` over all groups (256 at 8 groups per port)
+
+For example, 256 groups with a min guarantee of 100 cells need 25,600 cells besides the 40,320-cell reserve.
+
+Throughput
+----------
+
+A port at 800 Gb/s with 170-byte packets and 20 bytes of preamble and gap carries one packet every 190 bytes, so
+526.3 million packets a second. The block needs the decisions of 32 such ports:
+
+- 32 x 800 Gb/s / (190 x 8 bits) = 16.84 G decisions a second.
+- At 1.0604 GHz that is 15.88 decisions per cycle. The testbench goal is 15.89.
+- The block has 16 enqueue lanes, one decision each per cycle, so it carries 16.0 with no bubble. That is 0.7% above the
+  need. A slice needs 1.985 decisions per cycle against its two lanes.
+
+Floorplan
+---------
+
+The slices stack north to south as wide, short partitions, with the pool logic in a band across the middle. Slices 0 to
+3 sit above the band in orientation R0 and slices 4 to 7 below it mirrored (MX), so that every slice's pool and register
+pins face the band. Events enter on each slice's west edge, admit, pause and watchdog flags leave on its east edge, and
+AXI4-Lite comes in on the north edge of the block.
+
+The slice outline comes from the scan netlist and its growth to routing. These are plan figures, and the outline is
+replaced by one sized from the first placed scan netlist so that the routed slice lands at 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 25,000 cells at 0.12 um2
+     - 3,000
+   * - scan swap, about 5,000 flops from DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2)
+     - 365
+   * - scan netlist
+     - 3,365
+   * - growth up to 24% (clock tree, hold buffers at the macro inputs, timing repair)
+     - 808
+   * - five macros of 6.08 x 16.8 um
+     - 511
+   * - total at 54% utilization
+     - 8,674
+   * - outline 162 x 54 um (3:1)
+     - 8,748
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - item
+     - um
+   * - width
+     - slice
+     - 162
+   * - width
+     - west and east columns for the event port buffers
+     - 6 + 6
+   * - height
+     - eight slices
+     - 8 x 54 = 432
+   * - height
+     - pool band with the register block beside the pool logic
+     - 21
+   * - height
+     - north strip for the AXI buffers and the gaps between partitions
+     - 24
+   * - die (plan)
+     -
+     - 174 x 477
+
+- Plain channels are 12 um at most. Their rows are shorter than 14 um, so the flow places their tap cells by its own
+  script.
+- The band is about 174 x 21 um (3,654 um2). The top's 14,000 cells with scan and 24% growth take about 2,200 um2, so
+  the band runs near 60%. Port buffers go in the channels, not in the band.
+- Slice macros are placed with their pin edge (west, M4) facing the lane logic that drives them. The four configuration
+  macros sit around S1 and S2 in the west half and the watchdog macro in the east half near its flags. Every macro sits
+  flush with the slice's north or south core edge, so that no short unreachable row is left beside it.
+- Slice signals use M1 to M6. West and east pins are on M4 and M6 (horizontal), band-side pins on M5. The top routes on
+  M7 over the slices (north to south trunks) and on M1 to M7 in the band and channels. M8 and M9 carry power only.
+- A slice has 82 west and 75 east signal pins on 54 um of edge, and about 230 band-side pins on 162 um, well within
+  the M4, M5 and M6 tracks.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - runs
+   * - ``clk``
+     - 943 ps (1.0604 GHz)
+     - slices, pool logic, the core half of the register bridge
+   * - ``axi_clk``
+     - 1,886 ps (530.2 MHz)
+     - AXI4-Lite slave and the AXI half of the bridge
+   * - both, in scan shift
+     - 10 ns (100 MHz)
+     - scan chains
+
+- ``axi_clk`` is made by the chip clock generator from the same source as ``clk``, divided by two, with rising edges
+  aligned at the block pins. It enters on its own pin so the AXI ports are timed against it at the boundary.
+- The two clocks are related. Paths between them are synchronous 943 ps paths with no synchronizer. The core side
+  learns the AXI phase from a toggle register on ``axi_clk`` and never samples a clock as data.
+- Chip integration keeps the skew between the ``clk`` and ``axi_clk`` pins within 10 ps at every corner. The constraints
+  add those 10 ps to the setup and hold uncertainty of every path between the two clocks, in both directions: 40 ps
+  setup and 18 ps hold against 30 ps and 8 ps within one clock.
+- Port budgets leave at least 443 ps inside the block: 533 ps after the 380 ps west input delay, 488 ps before the
+  425 ps admit and pause output delay, 443 ps before the 470 ps watchdog output delay, and 911 ps on the AXI ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - timed with
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+     - both clocks at speed
+   * - ``scan_shift``
+     - ``test_mode`` = 1, ``scan_enable`` = 1
+     - both clocks at 10 ns
+   * - ``mbist``
+     - BIST controllers own the macro ports
+     - both clocks at speed
+
+Resets
+------
+
+``rst_n`` resets everything on ``clk`` and ``axi_rst_n`` only the AXI slave and the AXI half of the bridge. Each
+may assert asynchronously at its pin and passes a two-flop synchronizer (a wrapper) at the top. Every flop behind the
+synchronizers has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The core reset then reaches
+each slice through one register stage in the band.
+
+The synchronizer and the slice stage delay a reset by three cycles in both directions but do not shorten it. Because
+every flop has a synchronous reset, one edge with reset asserted clears the whole pipeline, S1 to the output stages,
+without flushing it. The minimum lengths follow from what must happen while the reset is held.
+
+.. list-table:: ``rst_n``, in ``clk`` cycles
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - the first edge after an asynchronous assertion may be lost to metastability
+     - 1
+   * - one edge at which every ``clk`` flop sees reset (pipeline, counters, pause state, pool loop, registers, core half
+       of the bridge)
+     - 1
+   * - the AXI half sees the core half in reset at an ``axi_clk`` edge and answers the transfer in flight with SLVERR
+     - 2
+   * - a request already handed across settles on the core side (one ``axi_clk`` cycle)
+     - 2
+   * - margin
+     - 2
+   * - minimum
+     - 8
+
+.. list-table:: ``axi_rst_n``, in ``axi_clk`` cycles
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - the first edge may be lost to metastability
+     - 1
+   * - one edge at which every ``axi_clk`` flop sees reset (AXI slave, AXI half of the bridge)
+     - 1
+   * - a response in flight from the core side lands and is discarded (one ``axi_clk`` cycle on each side)
+     - 2
+   * - minimum
+     - 4
+
+After ``rst_n`` is released, every slice sweeps the 32 entries of its five macros to their defaults in 32 cycles. The
+sweep is not part of the reset length, because ``slice_ready`` stays low until it ends. ``slice_ready`` rises at most
+40 cycles after release: 3 cycles of synchronizer and slice stage, 32 cycles of sweep and margin. While it is low the
+slice discards events and holds XOFF on all its ports, so no port accepts a transfer while the logic behind it is in
+reset.
+
+A core reset alone clears every counter, so it expects a drained buffer. Credits that arrive afterwards for cells
+admitted before it saturate at zero and set the error interrupt. The pool deltas are the changes actually applied to the
+group counters, so the pool counters stay equal to the sum of the group counters. An AXI reset alone changes no setting
+and no state that the datapath uses, because every such register is on ``clk`` and reset by ``rst_n`` only.
+
+Power and IR drop
+-----------------
+
+- Slice grid: M1 rails, M5 vertical and M6 horizontal straps, with the M6 straps as the slice's supply pins. The M6
+  strap pitch and width are chosen together with the west to east buses, since both need M6 tracks.
+- Top grid: M9 vertical and M8 horizontal straps under a 50 um bump array that alternates VDD and VSS over the whole
+  block. M8 and M9 straps are 2 um wide at most, so each bump sits over several parallel straps of its rail. The M8
+  straps lie over the slices' M6 straps and join them through via stacks, which keeps M7 over the slices free for
+  signals.
+- The current sources of the IR analysis are spread over each bump's pad, on every strap under it. Each macro counts at
+  1.0 mW.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the peak workload's power is 2.4% at the workload's
+own power. The drop of a slice's grid and the drop of the top grid that feeds it add, so the 2.4% is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at workload power
+     - at 1.25 times
+   * - slice
+     - 0.5%
+     - 0.625%
+   * - top
+     - 1.9%
+     - 2.375%
+   * - sum
+     - 2.4%
+     - 3.0%
+
+The top takes the larger share because it carries the whole block's current through M8 and M9, while a slice is fed
+along its own short straps. The split is checked against the first IR run of both levels, and the sum stays 2.4%.
+
+Test
+----
+
+The test approach follows from the stuck-at fault model and from the limits of simulating sequential logic from an
+unknown starting state, as set out in Standard Transistor Array (STAR), Volume 2: Test Pattern Generation.
+
+- Section 3 (Starting State Specification) shows that circuits with global feedback give no meaningful result when
+  simulated from an unknown state, and that a circuit with a single stable start must be set by hand. We give every
+  counter, pause state and control flop a synchronous reset, and a four-state simulation checks that no control output
+  is unknown after reset.
+- Section 2 (Race Analysis and Oscillation Analysis) shows races in cross-coupled gates and oscillation in feedback
+  loops with an odd number of inversions. The design has no latches and no combinational feedback. All state is in
+  edge-triggered flops and the macros, and clock gates are ICG cells behind a wrapper.
+- Section 4 (Fault Model) models faults as single stuck-at values. Scan reaches the stuck-at faults of the logic, and
+  the memory BIST reaches stuck bits in the macros. The BIST is simulated on the final netlist once fault-free and once
+  with one stuck bit in one macro model.
+
+Scan chains hold at most 500 flops. A slice has 12 chains, about 417 flops each for the 5,000 flops expected. The top
+has two chains on ``clk`` and one on ``axi_clk``. Scan flops (SDFH) have only an inverted output, so chains invert.
+Flops are swapped for scan flops after floorplan and stitched by location after global placement.
+
+Memory BIST runs one March C- controller per slice, which tests the slice's five macros in parallel at speed:
+
+- March C- has six elements with 10 operations per word, so 10 x 32 = 320 operations, one a cycle.
+- A few cycles go to the element turns and the read-compare latency, so a pass takes about 330 cycles.
+- The 32-cycle sweep of defaults follows, so the slice is ready again within about 365 cycles, against the specified
+  400.
+- BIST starts only on a ready slice whose counters are all zero and whose pipeline is empty, and it leaves the default
+  configuration in every group.
+
+Verification
+------------
+
+The interface specification and the reference model come before the RTL. The model (``model/mmu_model.py``) is a
+cycle-level model of ``mmu_top`` at its pins, with register accesses taken between cycles. Its pytest suite under
+``tests/model`` checks every rule above with a directed case, and its command line prints the inputs and outputs of
+every cycle for a seed and a length of random traffic:
+
+.. code-block:: text
+
+   python3 model/mmu_model.py --seed 7 --cycles 5000
+
+The specification gives only bounds for three figures of the RTL, so the model takes them as parameters:
+
+- the cycles from reset release to ``slice_ready`` (36 by default, at most 40),
+- the cycles from a BIST start to ``slice_ready`` (360 by default, at most 400),
+- the latency from a watchdog visit to ``watchdog_storm`` (3 by default). Queue 0 is visited in the first ready cycle.
+
+The self-checking testbench ``mmu_top_tb`` is written from the specification and has these runs: ``workload`` (the
+sustained incast, which prints ``FIGURE enqueues_per_cycle``), ``admission``, ``pause``, ``watchdog``, ``registers``,
+``core_reset``, ``axi_reset``, ``reset_length``, ``bist``, ``bist_stuck`` and ``random``. The latency bounds of 6, 7 and
+8 cycles are assertions in it.
