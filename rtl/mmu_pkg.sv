@@ -2,7 +2,7 @@
 package mmu_pkg;
 
   // SIZING
-  localparam int GROUPS_PER_PORT = 8;           // 4 to 8
+  localparam int GROUPS_PER_PORT = 5;           // 4 to 8
   localparam int SLICES = 8;
   localparam int PORTS = 4;                     // ports per slice
   localparam int PRIORITIES = 8;
@@ -12,6 +12,7 @@ package mmu_pkg;
   localparam int POOLS = 4;                     // service pools
   localparam int POOL_IDS = POOLS + 1;          // service pools and the headroom pool
   localparam int HEADROOM_POOL = POOLS;
+  localparam int EVENT_LANES = 2 * LANES;       // slice pipeline lanes: enqueue 0 and 1, credit 2 and 3
 
   // WIDTHS
   localparam int PORT_W = 2;
@@ -71,6 +72,11 @@ package mmu_pkg;
   localparam logic [11:0] PAUSE_STATE = 12'h410;
   localparam logic [11:0] STORM_STATE = 12'h414;
   localparam logic [11:0] BIST_START = 12'h420;
+
+  // ACCESS RESPONSES
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+  localparam logic [1:0] RESPONSE_DECERR = 2'b11;
 
   // RESET VALUES
   localparam logic [REFRESH_W-1:0] REFRESH_DEFAULT = 16'h4000;

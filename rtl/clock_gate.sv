@@ -1,0 +1,16 @@
+// Kit integrated clock gate, held open by scan_enable during shift.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
