@@ -14,6 +14,7 @@ POOLS = 4
 HEADROOM_POOL = POOLS
 POOL_IDS = POOLS + 1
 QUEUES = PORTS * PRIORITIES
+GROUPS_PER_PORT = 5          # the RTL package's setting
 WORDS = 32
 MACROS = 5
 
@@ -511,7 +512,7 @@ class Slice:
 
 class MmuModel:
 
-    def __init__(self, groups_per_port=8, ready_delay=READY_DELAY, bist_cycles=BIST_CYCLES,
+    def __init__(self, groups_per_port=GROUPS_PER_PORT, ready_delay=READY_DELAY, bist_cycles=BIST_CYCLES,
                  watchdog_latency=WATCHDOG_LATENCY, free_age=FREE_AGE):
         if not 4 <= groups_per_port <= 8:
             raise ValueError("groups_per_port must be 4 to 8")

@@ -2,7 +2,9 @@ from mmu_model import (CFG_HI, CFG_LO, HEADROOM_POOL_SIZE, OKAY, POOL_SIZE, Cred
                        MmuModel)
 
 
+# The cases are written for the identity map, so they run at eight groups a port unless they ask otherwise.
 def ready_model(**options):
+    options.setdefault("groups_per_port", 8)
     model = MmuModel(**options)
     model.wait_ready()
     return model

@@ -9,7 +9,7 @@ OLD_RESERVE = 6993
 
 
 def burst_model(free_age=7, lossless=False, alpha=0, min_guarantee=0):
-    model = MmuModel(free_age=free_age)
+    model = MmuModel(groups_per_port=8, free_age=free_age)
     model.wait_ready()
     for index in range(8):
         for group in range(32):

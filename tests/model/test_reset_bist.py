@@ -4,7 +4,7 @@ from scenario import pool_sizes, pools_match_counters, program, ready_model, sli
 
 
 def test_slices_ready_together_within_40_cycles():
-    model = MmuModel()
+    model = MmuModel(groups_per_port=8)
     outputs = model.idle(45)
     ready = [out.cycle for out in outputs if out.slice_ready == 0xFF]
 
@@ -13,7 +13,7 @@ def test_slices_ready_together_within_40_cycles():
 
 
 def test_events_before_ready_are_discarded():
-    model = MmuModel()
+    model = MmuModel(groups_per_port=8)
     outputs = []
     for _ in range(8):
         outputs.append(model.step({0: Enqueue(0, 0, 5)}, {1: Credit(0, 0, 5)}))
@@ -26,7 +26,7 @@ def test_events_before_ready_are_discarded():
 
 
 def test_pause_all_xoff_until_ready():
-    model = MmuModel()
+    model = MmuModel(groups_per_port=8)
     outputs = model.idle(45)
     first = next(index for index, out in enumerate(outputs) if out.slice_ready)
 
@@ -38,7 +38,7 @@ def test_pause_all_xoff_until_ready():
 
 
 def test_slice_access_refused_until_ready():
-    model = MmuModel()
+    model = MmuModel(groups_per_port=8)
     while model.read(SLICE_READY)[1] != 0xFF:
         assert slice_read(model, 0, SLICE_STATUS) == (SLVERR, 0)
         assert slice_write(model, 6, 0x400, 5) == SLVERR

@@ -1,0 +1,106 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+# The kit's list with DFFHQx4 added, which has no scan twin. It goes on the command line because the platform
+# overwrites the variable.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# A stage result older than one of its own scripts is removed, so that ORFS rebuilds from that stage on.
+stale = if [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]; then rm -f $(1); fi
+
+.PHONY: all slice views signoff clean-slice
+all: views
+
+# SLICE
+SLICE_WORK := $(CURDIR)/build/mmu_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mmu_slice/base
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mmu_slice/config.mk WORK_HOME=$(SLICE_WORK)
+SLICE_SETUP := flow/mmu_slice/config.mk flow/mmu_slice/setup.tcl
+SLICE_SDC := $(wildcard constraints/mmu_slice_*.sdc)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-early slice-picture
+
+slice-synth:
+	$(SLICE_FLOW) synth
+
+slice-floorplan: slice-synth
+	@$(call stale,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_SETUP) $(SLICE_SDC) flow/mmu_slice/scan_swap.tcl flow/common/scan.tcl)
+	@$(call stale,$(SLICE_RESULTS)/2_2_floorplan_macro.odb,flow/common/macros.tcl)
+	@$(call stale,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb,flow/mmu_slice/tapcell.tcl flow/common/taps.tcl)
+	@$(call stale,$(SLICE_RESULTS)/2_4_floorplan_pdn.odb,flow/mmu_slice/pins.tcl flow/common/pins.tcl)
+	$(SLICE_FLOW) floorplan
+
+slice-place: slice-floorplan
+	@$(call stale,$(SLICE_RESULTS)/3_3_place_gp.odb,flow/mmu_slice/scan_stitch.tcl flow/common/scan.tcl)
+	@$(call stale,$(SLICE_RESULTS)/3_4_place_resized.odb,flow/mmu_slice/place_repair.tcl)
+	@$(call stale,$(SLICE_RESULTS)/3_5_place_dp.odb,flow/mmu_slice/place_report.tcl)
+	$(SLICE_FLOW) place
+
+slice-cts: slice-place
+	@$(call stale,$(SLICE_RESULTS)/4_1_cts.odb,flow/mmu_slice/clock.tcl flow/common/wire_rc.tcl)
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-gds: slice-route
+	$(SLICE_FLOW) finish
+
+# Timing views are written one corner a session, because with several corners loaded every view gets the slow
+# clock-to-output.
+slice-views: slice-gds
+	$(SLICE_FLOW) CORNERS=slow do-generate_abstract
+	$(SLICE_FLOW) CORNERS=fast do-generate_abstract
+	$(SLICE_FLOW) CORNERS=typ do-generate_abstract
+
+slice: slice-gds
+
+# A small picture of the placed slice.
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SLICE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeregfile_32x46.lef
+
+slice-picture: slice-place
+	LAYOUT_ODB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$(SLICE_WORK)/3_place.def \
+	  openroad -no_init -exit flow/common/write_def.tcl > $(SLICE_WORK)/picture.log
+	klayout -b -r flow/common/layout_picture.py -rd layout=$(SLICE_WORK)/3_place.def -rd lefs="$(SLICE_LEFS)" \
+	  -rd png=build/mmu_slice_placed.png -rd width=1200
+
+slice-early: slice-place
+	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/flow/early_slice
+
+clean-slice:
+	rm -rf $(SLICE_WORK)
+
+# CELL COUNTS
+# The slice synthesized at each setting of GROUPS_PER_PORT, for the sizing decision in the plan. Each setting
+# builds from a copy of the RTL with the package changed.
+SLICE_COUNT_SETTINGS := 4 5 6 7 8
+SLICE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mmu_slice.json"))["files"]))')
+
+.PHONY: slice-count
+slice-count: $(foreach n,$(SLICE_COUNT_SETTINGS),build/count/groups_$(n).txt)
+	cat $^
+
+build/count/groups_%.txt: $(SLICE_SOURCES)
+	rm -rf build/count/$* && mkdir -p build/count/$*/rtl
+	cp $(SLICE_SOURCES) build/count/$*/rtl/
+	sed -i 's/GROUPS_PER_PORT = [0-9]*;/GROUPS_PER_PORT = $*;/' build/count/$*/rtl/mmu_pkg.sv
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mmu_slice/config.mk WORK_HOME=$(CURDIR)/build/count/$* \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/build/count/$*/,$(SLICE_SOURCES))" synth > build/count/$*/synth.log
+	awk -v groups=$* '/=== mmu_slice ===/ { top = 1 } top && / cells$$/ { print "GROUPS_PER_PORT", groups, "cells", $$1; exit }' \
+	  build/count/$*/reports/asap7/mmu_slice/base/synth_stat.txt > $@
+
+# TOP
+# The top level's rules (top-synth to top-gds and top-views) come from its own flow folder.
+-include flow/mmu_top/rules.mk
+
+views: slice-views top-views
+
+signoff: all
+	signoff run signoff/mmu_slice.toml
+	signoff run signoff/mmu_top.toml

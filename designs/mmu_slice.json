@@ -1,0 +1,59 @@
+{
+  "top": "mmu_slice",
+  "files": [
+    "rtl/mmu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/slice_input.sv",
+    "rtl/group_config.sv",
+    "rtl/admission.sv",
+    "rtl/group_counters.sv",
+    "rtl/pool_delta.sv",
+    "rtl/pause_generator.sv",
+    "rtl/watchdog.sv",
+    "rtl/slice_access.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/mmu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mmu_top_tb",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/pool_accounting.sv",
+      "rtl/axi_lite_slave.sv",
+      "rtl/register_file.sv",
+      "rtl/slice_bridge.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/mmu_top.sv",
+      "tb/mmu_top_tb.sv"
+    ],
+    "inc": ["tb"],
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=admission",
+      "+test=pause",
+      "+test=watchdog",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_length +seed=3",
+      "+test=bist",
+      "+test=bist_fault +fault_slice=6 +fault_macro=4 +stuck_macro=u_slice_6.u_watchdog +stuck_bit=1000 +stuck_value=0",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mmu_model.py",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mmu_slice/config.mk", "sdc": ["constraints/mmu_slice_func.sdc", "constraints/mmu_slice_scan_shift.sdc", "constraints/mmu_slice_mbist.sdc"]},
+  "goal": {"figure": "bench_enqueues_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,307 @@
+Slice flow
+==========
+
+The accounting slice ``mmu_slice`` is hardened once and placed eight times. We build it with
+OpenROAD-flow-scripts through its own Makefile, with the platform files used where the kit installs them and the
+design-specific steps in hook scripts under ``flow/mmu_slice``. Repeated work (pins on an edge, taps in short rows,
+macros by query, the scan swap and stitch) is a small Tcl library in ``flow/common``. Every stage writes its
+database, and the root Makefile rebuilds from the first stage whose scripts changed.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result (under ``build/mmu_slice/results/asap7/mmu_slice/base``)
+   * - ``slice-synth``
+     - ``1_2_yosys.v`` and ``1_synth.odb``
+   * - ``slice-floorplan``
+     - ``2_floorplan.odb``: outline, scan flops, macros, taps, grid and pins
+   * - ``slice-place``
+     - ``3_place.odb``: stitched chains, placed and legalized, with ``scan_chains.txt`` and the summary in
+       ``reports/.../3_place_summary.rpt``
+   * - ``slice-picture``
+     - ``build/mmu_slice_placed.png``
+   * - ``slice-early``
+     - the sign-off command's early run on the placed database
+   * - ``slice-cts``, ``slice-route``, ``slice-gds``
+     - ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and ``6_final.gds``
+   * - ``slice-views``
+     - LEF and one Liberty view per corner
+   * - ``views``, ``signoff``
+     - both levels, with the top's rules taken from ``flow/mmu_top/rules.mk``
+
+``NUM_CORES`` defaults to 8. A change to ``flow/mmu_slice/config.mk`` reruns the flow from the floorplan. A change
+of synthesis settings alone needs ``make clean-slice``, because ORFS tracks the RTL and the SDC but not its own
+settings.
+
+Synthesis
+---------
+
+- Yosys reads the RTL through its slang front end, with the file list of ``designs/mmu_slice.json``.
+- Mapping is for the slow corner (``CORNER = WC``) with LVT, RVT and SLVT in that order, so flops and clock
+  buffers are LVT.
+- The stock adder map is left out and the ABC pass inside ``synth`` is skipped (``SYNTH_ARGS = -noabc``). The
+  flow's own ABC run then maps for delay at the 943 ps clock.
+- ``DFFHQx4`` is added to the kit's dont-use list on make's command line, because the platform overwrites the
+  variable and that flop has no scan twin. Every flop then maps to ``DFFHQNx1``.
+- The clock gates are ICG cells that the RTL instantiates through ``clock_gate``.
+
+Floorplan
+---------
+
+The core is 173.34 x 57.78 um (3,210 sites by 214 rows, 3:1) inside a margin of four rows, so the die is
+175.50 x 59.94 um.
+
+The outline comes from the first placed scan netlist. Synthesis gives 3,995 um2 of standard cells, and the scan
+swap adds 246 um2 (3,376 flops at 0.073 um2 each), so the scan netlist holds 4,241 um2. Placed, with port buffers
+and repair, it held 4,599 um2 of standard cells, 40 um2 of taps and 511 um2 of macros (51.4%). Cell area grows by
+8 to 24% from the scan netlist to routing on ASAP7, and more when timing is missed. We size for 16% (4,920 um2),
+which with taps and macros is 5,471 um2. At 54% that needs 10,131 um2, and the core has 10,016 um2 (54.6%). Growth
+of 8% would end at 51.2% and growth of 24% at 58.0%. The outline is set again from the placed netlist of the RTL
+that meets timing.
+
+Macros
+~~~~~~
+
+The five ``fakeregfile_32x46`` macros are found by master name and instance path and placed by
+``flow/mmu_slice/floorplan.tcl``. Each is flush with the north or south core edge, so that no short row is left
+between macro and edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left (um)
+     - orientation
+     - pins face
+   * - ``u_config.lookup[0].copy.memory`` (enqueue lane 0)
+     - 25.08, 42.05
+     - R0
+     - west
+   * - ``u_config.lookup[1].copy.memory`` (enqueue lane 1)
+     - 31.16, 42.05
+     - MY
+     - east
+   * - ``u_config.lookup[2].copy.memory`` (credit lane 0)
+     - 25.08, 1.08
+     - MX
+     - west
+   * - ``u_config.lookup[3].copy.memory`` (credit lane 1)
+     - 31.16, 1.08
+     - R180
+     - east
+   * - ``u_watchdog.store.memory``
+     - 148.34, 42.05
+     - MY
+     - east
+
+- The configuration copies stand back to back in pairs around S1 and S2. The west macro of a pair faces the lane
+  logic west of it, the east one the logic east of it. Their read pins (the lowest pins in R0) face the middle
+  band through which the lanes run.
+- The north pair is placed one M4 track below the core edge, because the macro placer snaps the pins onto the M4
+  track grid and would otherwise push the macro 36 nm out of the core.
+- The tap placer cuts the rows 2.16 um to the side of each macro and 1.08 um above and below it, which is also
+  the placement keep-out. The rows west of the pairs are 21.8 um long and those east of the watchdog macro
+  17.8 um, so every row gets taps from the tap placer. ``tap_empty_rows`` still covers any row left without a tap,
+  and reports how many it added (none in this outline).
+
+Pins
+~~~~
+
+Pins are placed by ``flow/mmu_slice/pins.tcl`` after the grid, on free tracks that no strap of the same layer
+covers, spread evenly over their span in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports, from north to south or west to east
+   * - west
+     - M4, M6
+     - ``enq_*`` (north 30%), ``egress_paused`` (middle), ``credit_*`` (south 32%)
+   * - east
+     - M4, M6
+     - ``watchdog_storm`` (north), ``admit_*`` and ``slice_ready``, ``pause_*`` (south half)
+   * - south (band side)
+     - M5
+     - ``pool_free``, then ``clk``, ``rst_n`` and ``scan_enable`` at the middle, ``pool_delta``, ``access_*``,
+       then ``bist_*``, ``error_event``, ``storm_event`` and ``test_mode``
+
+No band pin stands in front of the south macro pair (x from 22 to 40 um). The scan pins go in pairs
+(``scan_in[c]`` beside ``scan_out[c]``) spread from 41 um to the east end of the band edge. Copies 4 to 7 are
+mirrored MX at the top, so their band edge faces north there.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical strap pairs, 0.072 um apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal strap pairs, 0.096 um apart, the slice's supply pins
+     - 0.288
+     - 5.4
+
+The M2 rails double the M1 rails as in the kit's grid. The macros' supply pins are M4 bars across their width,
+which the M5 straps above them reach through a macro grid. Routing stops at M6 (``MAX_ROUTING_LAYER``).
+
+The M6 pitch is set by the drop along M5 and checked against the M6 tracks:
+
+- A vectorless estimate of the placed slice at TT (0.2 activity on the inputs, ideal clock) gives 43 mW of logic,
+  and the five macros count at 1.0 mW each. We design for 48 mW, which is about 76 mA at 0.63 V over the core, or
+  7.6 uA/um2. That is well above the share of the block's lower-bound power, so it covers the 1.25 factor.
+- Each M5 VDD strap feeds a 5.4 um wide strip, so it carries about 41 uA per um of its length. A 0.12 um strap at
+  about 0.46 ohm per square has 3.9 ohm/um. Fed from M6 straps at both ends of a span L, its worst drop is
+  i L^2 r / 8, which is 0.58 mV (0.09%) at L = 5.4 um and 2.3 mV (0.37%) at L = 10.8 um.
+- An M1 and M2 rail pair (28 ohm/um together) carries about 2 uA/um between M5 straps 5.4 um apart, which adds
+  0.2 mV (0.03%).
+- With a 5.4 um M6 pitch the slice's own drop is about 0.12% against its 0.5% share. A 10.8 um pitch would leave
+  too little margin for the real activity, which is not known yet.
+- M6 has 902 tracks (64 nm) over the core height. A strap pair and its spacing block about 12 of them, so the 11
+  pairs take 132 and leave 770. About 100 nets cross the slice from west to east on M6, and the pins on M6 sit
+  only on tracks between the pairs.
+
+Scan
+----
+
+- ``scan_swap`` (after the floorplan) replaces every ``DFFHQNxN`` by ``SDFHxN`` of the same Vt under the same name,
+  and ties SE of every scan flop and every clock gate to ``scan_enable``. odb cannot swap masters whose pins
+  differ, so each flop is created anew.
+- ``scan_stitch`` (after global placement) orders the scan flops by location and links them into 12 chains. The
+  flops are sorted into 12 strips by x. Each chain runs north through the west half of its strip and back south
+  through the east half, four rows at a time, so it starts and ends at the band edge. Chains are matched to the
+  port pairs from west to east.
+- Each chain starts at a buffer behind ``scan_in[c]`` and ends at a buffer in front of ``scan_out[c]``. The
+  constant that the RTL ties ``scan_out`` to is removed with its buffers.
+- SDFH has only QN, so every chain inverts at each flop. The order of each chain is written to
+  ``scan_chains.txt`` (chain, length, flops from scan-in to scan-out) for the flush test.
+- The slice has no synchronizer, so no chain can end on a first stage.
+- 3,376 flops give chains of 281 and 282 flops against the limit of 500.
+
+Placement
+---------
+
+- Global placement is timing and routability driven, with a density 0.2 above its lower bound.
+- The flow buffers the ports, stitches the chains and repairs slew, capacitance and fanout (the scan enable net
+  reaches every flop).
+- Setup is repaired once on placement parasitics before legalization (``place_repair.tcl``), since the stock flow
+  repairs setup only after the tree.
+- Clock wires are estimated on M5 (``flow/common/wire_rc.tcl``), not by the kit's 51 ohm/um.
+
+Clock tree
+----------
+
+The tree is built with ``SKIP_CTS_REPAIR_TIMING``. ``clock.tcl`` then sets ``clock_tree_built``, reads the flow SDC
+again so that the port budgets count from the mean clock arrival at the registers, repairs timing and legalizes.
+The path of the SDC is passed as ``SLICE_SDC``, because ORFS unsets ``SDC_FILE`` by then. Hold is repaired with a
+10 ps margin, because hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
+
+Constraints
+-----------
+
+Constraints are written in ps and fF. Each mode has its own file, and all three read the port and derate file
+``constraints/mmu_slice_interface.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - clock
+     - held
+   * - ``mmu_slice_func.sdc``
+     - 943 ps
+     - ``scan_enable`` = 0
+   * - ``mmu_slice_scan_shift.sdc``
+     - 10 ns
+     - ``scan_enable`` = 1
+   * - ``mmu_slice_mbist.sdc``
+     - 943 ps
+     - ``scan_enable`` = 0
+   * - ``mmu_slice_flow.sdc`` (the flow)
+     - 943 ps
+     - nothing
+
+- Uncertainty is 30 ps for setup and 8 ps for hold in every mode.
+- Derates are 5% early and late on cells and nets, and 10% on the macro, which has only a typical view.
+- The flow leaves ``scan_enable`` free, so the shift paths are timed at the functional clock and get hold repair.
+- BIST takes the macro ports through a register (``bist_select``), so the mbist mode times the same paths as the
+  functional one at speed. ``test_mode`` drives nothing inside the slice and is not held.
+- Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF, as at the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the slice registers (``at_mean_arrival clk``), which the top
+balances to its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top budget (ps)
+     - slice budget (ps)
+     - left inside (ps)
+   * - ``enq_*``, ``credit_*``, ``egress_paused`` (in)
+     - 380
+     - 420
+     - 463
+   * - ``admit_*``, ``pause_*``, ``slice_ready`` (out)
+     - 425
+     - 465
+     - 448
+   * - ``watchdog_storm`` (out)
+     - 470
+     - 510
+     - 403
+   * - band inputs and test inputs
+     - none
+     - 450
+     - 463
+   * - band outputs and ``scan_out``
+     - none
+     - 450
+     - 463
+
+West and east. The slice pins sit behind the top's ports, across a channel of at most 12 um and one port buffer.
+A ``BUFx2_ASAP7_75t_L`` at SS driven by ``BUFx2_ASAP7_75t_R`` and loaded by 12 um of wire and a pin (3.5 fF)
+takes 28 ps, 29 ps with the late derate. The wire adds under 2 ps. We add 40 ps to each top budget, which leaves
+about 9 ps for the buffer's place within the channel.
+
+Band side. ``pool_free`` comes from the band's broadcast register and ``pool_delta`` goes to the band input
+register, over up to four slice heights (about 240 um) of M7. ``access_*`` runs between the slice and the bridge
+registers beside the pool logic. The top's part of such a path at SS is about 230 ps:
+
+- clock to output of the band register, about 50 ps
+- 240 um of M7 in three repeated spans, about 85 ps
+- fan-out of the broadcast to eight slices, about 40 ps
+- the top's port buffer, about 30 ps
+- setup of the band register, about 20 ps
+
+We give the top 450 ps, about twice that, since its wires detour around the band logic. The slice then keeps
+463 ps, close to what the west and east ports leave.
+
+Known gaps
+----------
+
+- The macros' clock pins are on the same tree as the flops. The tree stage does not yet move them to the
+  register tree after the tree is built.
+- The timing views are written by ``generate_abstract`` from the final SDC, which still has the input driving
+  cells. The top then reads hold about 25 ps better than flat timing until the views come from an SDC without
+  them.
+- The slice stages up to placement have run. The tree, routing, GDS and view targets have not.

@@ -1,0 +1,63 @@
+export DESIGN_NAME = mmu_slice
+export DESIGN_NICKNAME = mmu_slice
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_DIR := $(PROJECT_DIR)/flow/mmu_slice
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# SOURCES
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mmu_slice.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/mmu_slice_flow.sdc
+export SLICE_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# LIBRARIES
+# LVT comes first so that flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# SYNTHESIS
+# The stock adder map and the default ABC pass inside synth give slow carry chains at this clock.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# FLOORPLAN
+# Core of 157.41 x 52.38 um (2,915 sites by 194 rows) inside a margin of four rows, sized from the first placed
+# scan netlist for 49% placed and 54% routed utilization.
+export DIE_AREA = 0 0 159.57 54.54
+export CORE_AREA = 1.08 1.08 158.49 53.46
+export SLICE_SETUP = $(SLICE_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(SLICE_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/place_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

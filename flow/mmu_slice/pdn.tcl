@@ -1,0 +1,25 @@
+source $::env(SLICE_SETUP)
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M6 straps are the slice's supply pins. Their pitch leaves the west to east bus tracks free.
+define_pdn_grid -name slice -voltage_domains CORE -pins M6
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+lassign $::slice_m5_straps width spacing pitch offset
+add_pdn_stripe -grid slice -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $::slice_m6_straps width spacing pitch offset
+add_pdn_stripe -grid slice -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# MACRO GRIDS
+# The macros' supply pins are M4 bars across their width, reached by the M5 straps above them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

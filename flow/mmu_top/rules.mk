@@ -1,0 +1,71 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/mmu_top
+TOP_WORK := $(TOP_ROOT)/build/mmu_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/mmu_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/mmu_top/base
+TOP_SLICE_RESULTS := $(TOP_ROOT)/build/mmu_slice/results/asap7/mmu_slice/base
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/views
+# The views come from the routed slice. TOP_SLICE_STAGE=3_place writes them from the placed slice instead.
+TOP_SLICE_STAGE ?= 6_final
+TOP_SLICE_ODB := $(TOP_SLICE_RESULTS)/$(TOP_SLICE_STAGE).odb
+TOP_VIEWS := $(TOP_SLICE_VIEWS)/mmu_slice.lef $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/mmu_slice_$(corner).lib)
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so only the command line can add DFFHQx4 (which has no
+# scan twin) and the top's own tracks.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" MAKE_TRACKS=$(TOP_FLOW)/tracks.tcl
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early \
+  views
+
+# SLICE VIEWS
+views: $(TOP_ROOT)/build/views/mmu_slice.lef $(foreach corner,ss tt ff,$(TOP_ROOT)/build/views/mmu_slice_$(corner).lib)
+
+$(TOP_ROOT)/build/views/mmu_slice.lef: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/abstract.tcl
+	mkdir -p $(dir $@)
+	SLICE_ODB=$< VIEW_FILE=$@ openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/views/abstract.tcl
+
+# Each corner is written in a session of its own.
+$(TOP_ROOT)/build/views/mmu_slice_%.lib: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/timing.tcl $(TOP_ROOT)/flow/views/views.sdc
+	mkdir -p $(dir $@)
+	SLICE_ODB=$< SLICE_SPEF=$(TOP_SLICE_RESULTS)/$(TOP_SLICE_STAGE).spef VIEW_SDC=$(TOP_ROOT)/flow/views/views.sdc \
+	  VIEW_CORNER=$* VIEW_FILE=$@ PLATFORM_DIR=$(TOP_PLATFORM) \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/views/timing.tcl
+
+# TOP FLOW
+top-synth: $(TOP_VIEWS)
+	$(TOP_ORFS) synth
+
+top-floorplan: $(TOP_VIEWS)
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_VIEWS)
+	$(TOP_ORFS) place
+
+top-cts: $(TOP_VIEWS)
+	$(TOP_ORFS) cts
+
+top-route: $(TOP_VIEWS)
+	$(TOP_ORFS) route
+
+top-final: $(TOP_VIEWS)
+	$(TOP_ORFS) finish
+
+# REPORTS
+top-timing: top-place
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_ROOT)/constraints/mmu_top.sdc \
+	  TOP_REPORT=$(TOP_REPORTS)/placed_timing_ss.rpt SLICE_LIB=$(TOP_SLICE_VIEWS)/mmu_slice_ss.lib \
+	  PLATFORM_DIR=$(TOP_PLATFORM) openroad -no_init -no_splash -exit $(TOP_FLOW)/report.tcl
+
+top-picture: top-place
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/mmu_top_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(TOP_FLOW)/picture.tcl
+
+top-sources: top-floorplan
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_WORK)/power_sources.toml \
+	  openroad -no_init -no_splash -exit $(TOP_FLOW)/bumps.tcl
+
+top-early: top-place
+	cd $(TOP_ROOT) && signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb

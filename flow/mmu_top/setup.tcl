@@ -1,0 +1,38 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021). Both carry only the
+# supply, so the figures of the extraction rules are enough.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The kit estimates clock wires at 51 ohm/um. The tree is routed on M4 and M5, so M5 is the closer estimate.
+set_wire_rc -clock -layer M5
+
+# SLICE SUPPLY PINS
+# The layer's shapes of a supply pin of a macro instance, in die coordinates (DBU). Slices sit in R0 or MX only.
+proc supply_pin_shapes {inst net layer} {
+  set shapes {}
+  set mterm [[$inst getMaster] findMTerm $net]
+  if {$mterm eq "NULL"} { return $shapes }
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MX}} {
+    utl::error FLW 939 "[$inst getName] is in $orientation, not R0 or MX"
+  }
+  foreach pin [$mterm getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $layer} continue
+      set x0 [expr {[$box xMin] + [$shape xMin]}]
+      set x1 [expr {[$box xMin] + [$shape xMax]}]
+      if {$orientation eq "R0"} {
+        set y0 [expr {[$box yMin] + [$shape yMin]}]
+        set y1 [expr {[$box yMin] + [$shape yMax]}]
+      } else {
+        set y0 [expr {[$box yMax] - [$shape yMax]}]
+        set y1 [expr {[$box yMax] - [$shape yMin]}]
+      }
+      lappend shapes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $shapes
+}

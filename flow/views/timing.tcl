@@ -1,0 +1,31 @@
+# LIBRARIES
+# One corner a session: with several loaded, every view gets the slow corner's clock-to-output.
+set corner [string toupper $::env(VIEW_CORNER)]
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_{L,R,SL}VT_${corner}_nldm_$date.lib*] {
+    read_liberty $library
+  }
+}
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# DESIGN
+read_db $::env(SLICE_ODB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS AND CLOCK
+# A routed slice brings its SPEF and its tree. A placed one is estimated from placement with an ideal clock, so its
+# view lacks the tree's latency and serves only until the routed slice exists.
+if {[file exists $::env(SLICE_SPEF)]} {
+  read_spef $::env(SLICE_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  utl::warn FLW 980 "no SPEF at $::env(SLICE_SPEF): parasitics from placement and an ideal clock"
+  estimate_parasitics -placement
+}
+
+# VIEW
+# write_timing_model counts the source latency into the arcs, and the top brings its own.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mmu_slice_$::env(VIEW_CORNER) -cell_name mmu_slice $::env(VIEW_FILE)

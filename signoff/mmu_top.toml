@@ -1,0 +1,46 @@
+include = "signoff/mmu_top.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/mmu_top/results/asap7/mmu_top/base/1_synth.v"
+odb = "build/mmu_top/results/asap7/mmu_top/base/6_final.odb"
+gds = "build/mmu_top/results/asap7/mmu_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mmu_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mmu_top.sdc"]
+vars = { MODE = "scan_shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mmu_top.sdc"]
+vars = { MODE = "mbist" }
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "mmu_slice"
+lef = "build/views/mmu_slice.lef"
+gds = "build/mmu_slice/results/asap7/mmu_slice/base/6_final.gds"
+lib = { slow = "build/views/mmu_slice_ss.lib", typical = "build/views/mmu_slice_tt.lib", fast = "build/views/mmu_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func", "mbist"]
+reason = "both resets may assert asynchronously at the pins and pass a two-flop synchronizer each"
