@@ -142,13 +142,14 @@ names the testbench run, model test or flow run that covers it. Model tests are 
      - A repeater register on the pool loop makes the view 8 cycles old. A decision then misses 127 decisions and,
        with its own, 128 events of 63 cells (8,064 cells) can land against a reserve of 111 events (6,993 cells).
      - medium
-     - The reserve is derived from the bound of 8 cycles, 128 events or 8,064 cells per pool, so it holds with or
-       without a repeater. The design has none and its view is 7 cycles old.
+     - The reserve is derived from the bound of 8 cycles, 128 events or 8,064 cells per pool. The design has no
+       repeater. Its view is 8 cycles old since the pool delta is summed in S5, so the reserve has no margin left
+       for a repeater.
      - ``mmu_top_tb +test=admission`` (pool exhaustion); ``test_reserve_holds_with_eight_cycle_view``
 
 Checked on the plan and found holding: the admit result on the pins in cycle 5 (bound 6) and the pause request in cycle
 6 (bound 7), the visibility rule with its overshoot of three events per group, the pool view 7 cycles old against a
-bound of 8, the stage delays of S2, S3 and S4 at the slow corner within one cycle, port budgets that leave at least
+bound of 8 (8 cycles since the sum moved to S5), the stage delays of S2, S3 and S4 at the slow corner within one cycle, port budgets that leave at least
 440 ps inside the block, about 600 to 700 M7 nets over the slice next to the band against 2,328 tracks, about 100 west
 to east nets against 781 M6 tracks, 12 chains of about 417 flops per slice, and 15.88 decisions per cycle needed against
 16 lanes.

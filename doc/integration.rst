@@ -60,7 +60,7 @@ Resets
 Pool sizing rule
 ----------------
 
-The slices see the pool state 7 cycles late, and admission to the min guarantee does not look at free space, so the
+The slices see the pool state 8 cycles late, and admission to the min guarantee does not look at free space, so the
 pools can be overrun. Software must keep this much of the physical buffer free beyond the sizes that it programs:
 
 - 8,064 cells for each of the five pools (four service pools and the headroom pool), 40,320 cells in all,

@@ -191,7 +191,8 @@ sends, every cycle, the change that it applied to the ``S`` counters of each poo
 a pool's use always equals the sum of its groups' counters, saturated credits included.
 
 Free space is ``size - use`` clamped at zero and broadcast to every slice as 20 bits. A decision for an event of
-cycle ``n`` sees pool use that includes the changes of every event of cycle ``n-7`` and earlier. The bound is 8 cycles.
+cycle ``n`` sees pool use that includes the changes of every event of cycle ``n-8`` and earlier, which is the bound of
+8 cycles.
 
 Pool sizing rule. Because a decision sees pool use that may lack up to 127 decisions of other lanes and its own cycle,
 and an admit to min does not look at free space, software keeps this free in the physical buffer, for the sizes that it
@@ -491,7 +492,7 @@ traffic, all on ``clk``.
    * - ``pool_delta``
      - out
      - 5 x 8
-     - signed change applied to the pool's counters in the cycle before
+     - signed change applied to the pool's counters two cycles before
    * - ``access_valid``
      - in
      - 1

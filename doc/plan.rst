@@ -88,7 +88,10 @@ and each does one cycle of work.
      - both enqueue lanes decided against one snapshot of the two group counters
    * - S4
      - 4
-     - merged update of up to four groups written, pool deltas formed, pause evaluated
+     - merged update of up to four groups written, applied changes registered, pause evaluated
+   * - S5
+     - 5
+     - pool deltas summed and registered at the band-side pins
    * - admit out
      - 5
      - admit result on the east pins (bound 6)
@@ -132,22 +135,26 @@ Pool loop
      - end of cycle
    * - decision in S3
      - 3
-   * - pool delta registered at the slice's band-side pins
+   * - counter changes applied in S4 and registered for the sum
      - 4
-   * - band input register
+   * - pool delta summed and registered at the slice's band-side pins
      - 5
-   * - four service-pool counters and the headroom-pool counter updated
+   * - band input register
      - 6
-   * - free space computed, clamped at zero and registered for broadcast
+   * - four service-pool counters and the headroom-pool counter updated
      - 7
-   * - slice input register
+   * - free space computed, clamped at zero and registered for broadcast
      - 8
-   * - S2 threshold register
+   * - slice input register
      - 9
+   * - S2 threshold register
+     - 10
 
-A decision in S3 of cycle 10 uses pool state that contains every decision up to cycle 3, so the view is 7 cycles old
-against the bound of 8. The design has no repeater register on the loop. The longest legs run from slices 0 and 7 to the
-band (about 180 um on M7), and each leg has a full cycle to itself.
+A decision in S3 of cycle 11 uses pool state that contains every decision up to cycle 3, so the view is 8 cycles old,
+which is the bound. The spare cycle of the loop goes to the sum in the slice (S5), because the applied changes come late
+in S4, behind the admission results and the clamps, and the first placed slice missed the clock by 64 ps on that path.
+The design has no repeater register on the loop. The longest legs run from slices 0 and 7 to the band (about 180 um on
+M7), and each leg has a full cycle to itself.
 
 Each slice sends five signed 8-bit deltas per cycle. Two enqueues less two credits give at most 126 cells either way, so
 8 bits hold any delta. Free space is computed signed in the band and clamped at zero before it is broadcast, so it never
@@ -157,14 +164,13 @@ Pool sizing and reserve
 -----------------------
 
 The free-space view lags, so the pools can hold more than their programmed size. We derive the reserve from the bound
-of 8 cycles rather than from the 7 cycles built, so that it still holds if a repeater is ever added to the loop.
+of 8 cycles, which is also the view the design has.
 
 - With an 8-cycle view a decision cannot see the decisions of the 7 cycles before it (7 x 16 = 112) nor the 15 other
   lanes of its own cycle, so 127 decisions of other lanes.
 - Counting the deciding event, up to 128 events can be admitted against one stale view. At 63 cells each that is
   8,064 cells.
-- The design as built has a 7-cycle view, so its true bound is 112 events or 7,056 cells. The reserve leaves 1,008 cells
-  of margin.
+- The design has no margin beyond this: a repeater register on the loop would need a larger reserve.
 - Admission to min does not look at free space at all, so a full pool still takes every group's min guarantee on top of
   the overrun above. The sum of all min guarantees is kept free in addition.
 

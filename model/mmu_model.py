@@ -30,7 +30,7 @@ WORD_MASK = (1 << 46) - 1
 # TIMING
 ADMIT_LATENCY = 5
 PAUSE_LATENCY = 6
-FREE_AGE = 7
+FREE_AGE = 8
 IN_FLIGHT = 4               # input register to counter update
 READY_DELAY = 36            # release of rst_n to slice_ready, at most 40
 BIST_CYCLES = 360           # BIST start to slice_ready, at most 400

@@ -29,6 +29,11 @@ module admission
   localparam int EXCESS_W = THRESHOLD_W + 2;
 
   logic [EXCESS_W-1:0] shared_excess;
+  logic [EXCESS_W-1:0] shared_term;
+  logic [EXCESS_W-1:0] threshold_term;
+  logic [EXCESS_W-1:0] min_term;
+  logic [EXCESS_W-1:0] row_sum;
+  logic [EXCESS_W-1:0] row_carry;
   logic [COUNT_W+1:0] min_excess;
   logic [COUNT_W+1:0] headroom_excess;
   logic fits;
@@ -39,12 +44,19 @@ module admission
 
   // DECISION
   // Each rule U + c <= L is taken from the sign of U - (L - c) - 1, so the counter snapshot meets a single
-  // carry chain. The shared rule S + c - min_guarantee <= T compares S with T + min_room.
+  // carry chain. The shared rule S + c - min_guarantee <= T is the sign of S + ~T + ~min_room + 1, which one
+  // carry-save row brings to two terms, with the 1 in the free low bit of the carries.
   assign min_excess = {2'b00, shared_use} - {{(COUNT_W-LIMIT_W+1){min_room[LIMIT_W]}}, min_room} - 1'b1;
   assign headroom_excess = {2'b00, headroom_use} - {{(COUNT_W-LIMIT_W+1){headroom_room[LIMIT_W]}}, headroom_room}
                            - 1'b1;
-  assign shared_excess = {{(EXCESS_W-COUNT_W){1'b0}}, shared_use} - {2'b00, threshold}
-                         - {{(EXCESS_W-LIMIT_W-1){min_room[LIMIT_W]}}, min_room} - 1'b1;
+  assign shared_term = {{(EXCESS_W-COUNT_W){1'b0}}, shared_use};
+  assign threshold_term = ~{2'b00, threshold};
+  assign min_term = ~{{(EXCESS_W-LIMIT_W-1){min_room[LIMIT_W]}}, min_room};
+  assign row_sum = shared_term ^ threshold_term ^ min_term;
+  assign row_carry = {(shared_term[EXCESS_W-2:0] & threshold_term[EXCESS_W-2:0])
+                      | (shared_term[EXCESS_W-2:0] & min_term[EXCESS_W-2:0])
+                      | (threshold_term[EXCESS_W-2:0] & min_term[EXCESS_W-2:0]), 1'b1};
+  assign shared_excess = row_sum + row_carry;
 
   // S + c fits in 20 bits unless the bits above the cell count are all ones
   assign fits = shared_use[COUNT_W-1:CELLS_W] != '1 || shared_use[CELLS_W-1:0] <= ~cells;

@@ -16,7 +16,8 @@ module mbist_controller
 
   // status
   output logic ready,
-  output logic ready_next,
+  output logic ready_quiet,                      // ready in the next cycle unless a start is taken now
+  output logic start_taken,
   output logic running,
   output logic done,
   output logic [MACROS-1:0] fail
@@ -93,7 +94,14 @@ module mbist_controller
     endcase
   end
 
-  assign ready_next = state_next == IDLE;
+  // READY
+  // The start arrives late, from the event pins through the refusal check, so it enters the next ready value
+  // only at the last gate, and the pause outputs take it as a final select.
+  logic ready_next;
+
+  assign start_taken = start && state == IDLE;
+  assign ready_quiet = state == IDLE || (state == SWEEP && last_address);
+  assign ready_next = ready_quiet && !start_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

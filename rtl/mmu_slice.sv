@@ -53,7 +53,8 @@ module mmu_slice
   assign scan_out = '0;
 
   // INPUT REGISTER
-  logic ready_next;
+  logic ready_quiet;
+  logic bist_taken;
   logic [EVENT_LANES-1:0] event_valid;
   logic [EVENT_LANES-1:0][PORT_W-1:0] event_port;
   logic [EVENT_LANES-1:0][PRIORITY_W-1:0] event_priority;
@@ -249,7 +250,8 @@ module mmu_slice
   pause_generator u_pause (
     .clk,
     .rst_n,
-    .ready_next,
+    .ready_quiet,
+    .bist_start(bist_taken),
     .refresh,
     .stage2_lossless,
     .stage2_min,
@@ -339,7 +341,8 @@ module mmu_slice
     .address(bist_address),
     .write_value(bist_write_value),
     .ready(slice_ready),
-    .ready_next,
+    .ready_quiet,
+    .start_taken(bist_taken),
     .running(bist_running),
     .done(bist_done),
     .fail(bist_fail_macro)

@@ -4,7 +4,8 @@ module pause_generator
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic ready_next,
+  input  logic ready_quiet,
+  input  logic bist_start,
   input  logic [REFRESH_W-1:0] refresh,
 
   // S3 group settings
@@ -139,13 +140,31 @@ module pause_generator
     logic over;
     logic under;
 
-    assign empty = stage4_shared[lane] <= COUNT_W'(stage4_min[lane]) && stage4_headroom[lane] == '0;
-    assign over = (!stage4_xoff_high[lane] && stage4_shared[lane] >= stage4_xoff_level[lane])
+    assign empty = at_least(COUNT_W'(stage4_min[lane]), stage4_shared[lane]) && stage4_headroom[lane] == '0;
+    assign over = (!stage4_xoff_high[lane] && at_least(stage4_shared[lane], stage4_xoff_level[lane]))
                   || stage4_headroom[lane] != '0;
-    assign under = stage4_xon_high[lane] || (!stage4_xon_low[lane] && stage4_shared[lane] < stage4_xon_level[lane]);
+    assign under = stage4_xon_high[lane]
+                   || (!stage4_xon_low[lane] && !at_least(stage4_shared[lane], stage4_xon_level[lane]));
     assign set_xoff[lane] = stage4_valid[lane] && stage4_lossless[lane] && !empty && over;
     assign set_xon[lane] = stage4_valid[lane] && (!stage4_lossless[lane] || empty || (!over && under));
   end
+
+  // The compares are built as a prefix tree of greater and equal terms, since a plain compare maps to a chain
+  // that leaves no time for the group and port logic behind it.
+  function automatic logic at_least(input logic [COUNT_W-1:0] a, input logic [COUNT_W-1:0] b);
+    localparam int SPAN = 32;
+    logic [SPAN-1:0] greater;
+    logic [SPAN-1:0] equal;
+    greater = {{(SPAN-COUNT_W){1'b0}}, a & ~b};
+    equal = {{(SPAN-COUNT_W){1'b1}}, ~(a ^ b)};
+    for (int width = SPAN / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2*i+1] || (equal[2*i+1] && greater[2*i]);
+        equal[i] = equal[2*i+1] && equal[2*i];
+      end
+    end
+    return greater[0] || equal[0];
+  endfunction
 
   // GROUP STATE
   logic [GROUPS-1:0] xoff_next;
@@ -169,9 +188,12 @@ module pause_generator
   end
 
   // PORT VECTORS AND REFRESH
-  // The vector is all ones while the slice is not ready, so it follows the ready register's next value.
+  // The vector is all ones while the slice is not ready, so it follows the ready register's next value. A BIST
+  // start comes late in the cycle from the event pins, so it selects between kept nets at the last gate.
   for (genvar port = 0; port < PORTS; port++) begin : vector
-    logic [PRIORITIES-1:0] xoff;
+    (* keep *) logic [PRIORITIES-1:0] xoff;
+    (* keep *) logic run_valid;
+    (* keep *) logic forced_valid;
     logic [REFRESH_W-1:0] elapsed;
     logic [REFRESH_W-1:0] elapsed_next;
 
@@ -183,11 +205,13 @@ module pause_generator
       for (genvar g = 0; g < GROUPS_PER_PORT; g++) begin : decode
         assign mapped[g] = entry == ENTRY_W'(g);
       end
-      assign xoff[priority_index] = !ready_next
+      assign xoff[priority_index] = !ready_quiet
                                     || (mapped & xoff_next[port*GROUPS_PER_PORT +: GROUPS_PER_PORT]) != '0;
     end
 
     assign elapsed_next = pause_valid[port] ? REFRESH_W'(1) : elapsed + REFRESH_W'(elapsed != '1);
+    assign run_valid = xoff != pause_xoff[port] || (xoff != '0 && elapsed_next >= refresh);
+    assign forced_valid = pause_xoff[port] != '1 || elapsed_next >= refresh;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -195,8 +219,8 @@ module pause_generator
         pause_valid[port] <= 1'b0;
         elapsed <= '0;
       end else begin
-        pause_xoff[port] <= xoff;
-        pause_valid[port] <= xoff != pause_xoff[port] || (xoff != '0 && elapsed_next >= refresh);
+        pause_xoff[port] <= bist_start ? '1 : xoff;
+        pause_valid[port] <= bist_start ? forced_valid : run_valid;
         elapsed <= elapsed_next;
       end
     end

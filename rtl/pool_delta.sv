@@ -1,4 +1,4 @@
-// Signed per-pool sum of the counter changes applied in S4, registered toward the band.
+// Signed per-pool sum of the counter changes applied in S4, summed in S5 and registered toward the band.
 module pool_delta
   import mmu_pkg::*;
 (
@@ -13,10 +13,34 @@ module pool_delta
 );
 
   logic [EVENT_LANES-1:0][1:0] stage3_pool;
+  logic [EVENT_LANES-1:0][1:0] stage4_pool;
   logic [POOL_IDS-1:0][DELTA_W-1:0] pool_sum;
 
   always_ff @(posedge clk) begin
     stage3_pool <= stage2_pool;
+    stage4_pool <= stage3_pool;
+  end
+
+  // S5 REGISTER
+  // The applied changes come late in S4, behind the admission results and the clamps, so they are summed in
+  // the next cycle. This spends the pool loop's spare cycle, and the view stays within its bound of 8.
+  logic [EVENT_LANES-1:0][DELTA_W-1:0] stage4_shared_applied;
+  logic [EVENT_LANES-1:0][DELTA_W-1:0] stage4_headroom_applied;
+  logic [EVENT_LANES-1:0] stage4_shared_carry;
+  logic [EVENT_LANES-1:0] stage4_headroom_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_shared_applied <= '0;
+      stage4_headroom_applied <= '0;
+      stage4_shared_carry <= '0;
+      stage4_headroom_carry <= '0;
+    end else begin
+      stage4_shared_applied <= shared_applied;
+      stage4_headroom_applied <= headroom_applied;
+      stage4_shared_carry <= shared_applied_carry;
+      stage4_headroom_carry <= headroom_applied_carry;
+    end
   end
 
   // SUMS
@@ -28,14 +52,14 @@ module pool_delta
 
     for (genvar lane = 0; lane < EVENT_LANES; lane++) begin : lane_term
       if (pool == HEADROOM_POOL) begin : headroom
-        assign term[lane] = headroom_applied[lane];
-        assign carry[lane] = headroom_applied_carry[lane];
+        assign term[lane] = stage4_headroom_applied[lane];
+        assign carry[lane] = stage4_headroom_carry[lane];
       end else begin : shared
         logic in_pool;
 
-        assign in_pool = stage3_pool[lane] == 2'(pool);
-        assign term[lane] = in_pool ? shared_applied[lane] : '0;
-        assign carry[lane] = in_pool && shared_applied_carry[lane];
+        assign in_pool = stage4_pool[lane] == 2'(pool);
+        assign term[lane] = in_pool ? stage4_shared_applied[lane] : '0;
+        assign carry[lane] = in_pool && stage4_shared_carry[lane];
       end
     end
 

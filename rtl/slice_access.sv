@@ -237,6 +237,7 @@ module slice_access
   // DECISION
   logic commit_refused;
   logic map_refused;
+  logic bist_busy;
   logic bist_refused;
   logic refused;
   logic accepted;
@@ -245,7 +246,8 @@ module slice_access
   assign commit_refused = decoded_commit_changes && (group_used[decoded_group] || port_busy[decoded_group_port]);
   assign map_refused = decoded_map_invalid
                        || (decoded_map_changed && (port_busy[decoded_port] || (decoded_map_affected & group_used) != '0));
-  assign bist_refused = group_used != '0 || pin_valid != '0 || stage_valid != '0;
+  assign bist_busy = group_used != '0 || stage_valid != '0;
+  assign bist_refused = bist_busy || pin_valid != '0;
 
   assign refused = !ready
                    || (decoded_write && decoded_config_high && commit_refused)
@@ -279,7 +281,12 @@ module slice_access
   assign map_write = write_taken && decoded_map && !map_refused;
   assign map_write_port = decoded_port;
   assign map_write_value = decoded_data[MAP_W-1:0];
-  assign bist_start = write_taken && decoded_bist && !bist_refused;
+  // The event pins arrive late in the cycle, so the start is kept apart from the registered checks and the pins
+  // meet it at its last gate. The kept nets stop synthesis from folding the pins into the deep part.
+  (* keep *) logic bist_request;
+
+  assign bist_request = write_taken && decoded_bist && !bist_busy;
+  assign bist_start = bist_request && pin_valid == '0;
 
   // SETTINGS
   always_ff @(posedge clk) begin

@@ -31,7 +31,7 @@ def test_shared_needs_counter_to_fit_20_bits():
     preload(model, 0, 0, shared=COUNT_MAX - 9)
     pool_sizes(model, [COUNT_MAX, 0, 0, 0], 100)
     model.pool_use[0] = 0
-    model.use_history.extend([(0,) * 5] * 7)
+    model.use_history.extend([(0,) * 5] * model.free_age)
 
     fits, _ = enqueue(model, 0, 0, 0, 9)
     too_big, _ = enqueue(model, 0, 0, 0, 11)

@@ -1,14 +1,14 @@
 import io
 import random
 
-from mmu_model import Credit, Enqueue, MmuModel, run_random
+from mmu_model import FREE_AGE, Credit, Enqueue, MmuModel, run_random
 from scenario import pool_sizes, pools_match_counters, preload, program, ready_model
 
 RESERVE = 8064
 OLD_RESERVE = 6993
 
 
-def burst_model(free_age=7, lossless=False, alpha=0, min_guarantee=0):
+def burst_model(free_age=FREE_AGE, lossless=False, alpha=0, min_guarantee=0):
     model = MmuModel(groups_per_port=8, free_age=free_age)
     model.wait_ready()
     for index in range(8):
@@ -47,7 +47,7 @@ def test_pool_use_equals_sum_of_group_counters():
     assert model.irq_status & 1 << 4
 
 
-def test_free_space_is_seven_cycles_old():
+def test_free_space_is_eight_cycles_old():
     model = ready_model()
     program(model, 0, 0, alpha=3)
     program(model, 0, 1, alpha=3)
@@ -55,17 +55,17 @@ def test_free_space_is_seven_cycles_old():
     model.step({0: Enqueue(0, 0, 60)})
 
     seen = []
-    for _ in range(7):
+    for _ in range(8):
         seen.append(model.free_space()[0])
         model.step()
     seen.append(model.free_space()[0])
 
-    assert seen == [100] * 6 + [40, 40]
+    assert seen == [100] * 7 + [40, 40]
 
 
-def test_admit_counts_against_decisions_seven_cycles_later():
+def test_admit_counts_against_decisions_eight_cycles_later():
     results = []
-    for gap in (6, 7):
+    for gap in (7, 8):
         model = ready_model()
         program(model, 0, 0, alpha=3)
         program(model, 0, 1, alpha=3)
@@ -115,7 +115,7 @@ def test_shared_overrun_within_reserve():
         burst(model, 1, offset=2 * cycle)
 
     overrun = model.pool_use[0] - size
-    assert overrun == 7 * 16 * 63 - 8
+    assert overrun == 8 * 16 * 63 - 8
     assert overrun <= RESERVE
     assert highest_free <= size
     assert model.free_space()[0] == 0
@@ -129,7 +129,7 @@ def test_headroom_pool_overrun_within_reserve():
     burst(model, 12)
 
     overrun = model.pool_use[4] - size
-    assert overrun == 7 * 16 * 63 - 63
+    assert overrun == 8 * 16 * 63 - 63
     assert overrun <= RESERVE
 
 
