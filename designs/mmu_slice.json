@@ -53,7 +53,7 @@
   "model": "model/mmu_model.py",
   "macros": ["fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/mmu_slice/config.mk", "sdc": ["constraints/mmu_slice_func.sdc", "constraints/mmu_slice_scan_shift.sdc", "constraints/mmu_slice_mbist.sdc"]},
+  "flow": {"config": "flow/mmu_slice/config.mk", "sdc": ["constraints/mmu_slice_func.sdc"]},
   "goal": {"figure": "bench_enqueues_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

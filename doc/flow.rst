@@ -52,16 +52,15 @@ Synthesis
 Floorplan
 ---------
 
-The core is 173.34 x 57.78 um (3,210 sites by 214 rows, 3:1) inside a margin of four rows, so the die is
-175.50 x 59.94 um.
+The core is 157.41 x 52.38 um (2,915 sites by 194 rows, 3:1) inside a margin of four rows, so the die is
+159.57 x 54.54 um (8,703 um2).
 
-The outline comes from the first placed scan netlist. Synthesis gives 3,995 um2 of standard cells, and the scan
-swap adds 246 um2 (3,376 flops at 0.073 um2 each), so the scan netlist holds 4,241 um2. Placed, with port buffers
-and repair, it held 4,599 um2 of standard cells, 40 um2 of taps and 511 um2 of macros (51.4%). Cell area grows by
-8 to 24% from the scan netlist to routing on ASAP7, and more when timing is missed. We size for 16% (4,920 um2),
-which with taps and macros is 5,471 um2. At 54% that needs 10,131 um2, and the core has 10,016 um2 (54.6%). Growth
-of 8% would end at 51.2% and growth of 24% at 58.0%. The outline is set again from the placed netlist of the RTL
-that meets timing.
+The outline comes from the first placed scan netlist that meets timing (slice placement 4 in ``runs/``). Placed,
+with port buffers, scan flops and repair, it holds 3,414 um2 of standard cells, 35 um2 of taps and 511 um2 of
+macros, 3,960 um2 on a core of 8,245 um2 (48.0%). Cell area grows by 8 to 24% from the scan netlist to routing on
+ASAP7. The clock tree, hold buffers at the macro inputs and the repair after the tree come on top of the placed
+netlist, so we size for 12.5% growth of the placed total (4,455 um2), which gives 54.0% on this core. Growth of 8%
+would end at 51.9% and growth of 20% at 57.6%.
 
 Macros
 ~~~~~~
@@ -78,11 +77,11 @@ between macro and edge.
      - orientation
      - pins face
    * - ``u_config.lookup[0].copy.memory`` (enqueue lane 0)
-     - 25.08, 42.05
+     - 25.08, 36.62
      - R0
      - west
    * - ``u_config.lookup[1].copy.memory`` (enqueue lane 1)
-     - 31.16, 42.05
+     - 31.16, 36.62
      - MY
      - east
    * - ``u_config.lookup[2].copy.memory`` (credit lane 0)
@@ -94,7 +93,7 @@ between macro and edge.
      - R180
      - east
    * - ``u_watchdog.store.memory``
-     - 148.34, 42.05
+     - 132.41, 36.62
      - MY
      - east
 
@@ -163,18 +162,19 @@ which the M5 straps above them reach through a macro grid. Routing stops at M6 (
 
 The M6 pitch is set by the drop along M5 and checked against the M6 tracks:
 
-- A vectorless estimate of the placed slice at TT (0.2 activity on the inputs, ideal clock) gives 43 mW of logic,
-  and the five macros count at 1.0 mW each. We design for 48 mW, which is about 76 mA at 0.63 V over the core, or
-  7.6 uA/um2. That is well above the share of the block's lower-bound power, so it covers the 1.25 factor.
-- Each M5 VDD strap feeds a 5.4 um wide strip, so it carries about 41 uA per um of its length. A 0.12 um strap at
+- A vectorless estimate of the first placed slice (eight groups a port, on the first outline) at TT (0.2 activity
+  on the inputs, ideal clock) gives 43 mW of logic, and the five macros count at 1.0 mW each. We keep 48 mW for the
+  smaller slice, which is about 76 mA at 0.63 V over the 8,245 um2 core, or 9.2 uA/um2. That is well above the
+  share of the block's lower-bound power, so it covers the 1.25 factor.
+- Each M5 VDD strap feeds a 5.4 um wide strip, so it carries about 50 uA per um of its length. A 0.12 um strap at
   about 0.46 ohm per square has 3.9 ohm/um. Fed from M6 straps at both ends of a span L, its worst drop is
-  i L^2 r / 8, which is 0.58 mV (0.09%) at L = 5.4 um and 2.3 mV (0.37%) at L = 10.8 um.
-- An M1 and M2 rail pair (28 ohm/um together) carries about 2 uA/um between M5 straps 5.4 um apart, which adds
-  0.2 mV (0.03%).
-- With a 5.4 um M6 pitch the slice's own drop is about 0.12% against its 0.5% share. A 10.8 um pitch would leave
+  i L^2 r / 8, which is 0.71 mV (0.11%) at L = 5.4 um and 2.8 mV (0.45%) at L = 10.8 um.
+- An M1 and M2 rail pair (28 ohm/um together) carries about 2.5 uA/um between M5 straps 5.4 um apart, which adds
+  0.25 mV (0.04%).
+- With a 5.4 um M6 pitch the slice's own drop is about 0.15% against its 0.5% share. A 10.8 um pitch would leave
   too little margin for the real activity, which is not known yet.
-- M6 has 902 tracks (64 nm) over the core height. A strap pair and its spacing block about 12 of them, so the 11
-  pairs take 132 and leave 770. About 100 nets cross the slice from west to east on M6, and the pins on M6 sit
+- M6 has 818 tracks (64 nm) over the core height. A strap pair and its spacing block about 12 of them, so the 10
+  pairs take 120 and leave 698. About 100 nets cross the slice from west to east on M6, and the pins on M6 sit
   only on tracks between the pairs.
 
 Scan
@@ -192,7 +192,7 @@ Scan
 - SDFH has only QN, so every chain inverts at each flop. The order of each chain is written to
   ``scan_chains.txt`` (chain, length, flops from scan-in to scan-out) for the flush test.
 - The slice has no synchronizer, so no chain can end on a first stage.
-- 3,376 flops give chains of 281 and 282 flops against the limit of 500.
+- 3,243 flops give chains of 267 and 268 flops against the limit of 500.
 
 Placement
 ---------
@@ -304,4 +304,4 @@ Known gaps
 - The timing views are written by ``generate_abstract`` from the final SDC, which still has the input driving
   cells. The top then reads hold about 25 ps better than flat timing until the views come from an SDC without
   them.
-- The slice stages up to placement have run. The tree, routing, GDS and view targets have not.
+- The slice and top stages up to placement have run. The tree, routing, GDS and the slice's routed views have not.

@@ -22,6 +22,7 @@ module reset_synchronizer
   // The eight flops hold the same value and synthesis merges them unless they
   // are kept. Each one is meant to sit in the band beside its own slice.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    (* keep *)
     always_ff @(posedge clk) begin
       slice_reset_n[s] <= core_reset_n;
     end

@@ -19,6 +19,92 @@ sdc = ["constraints/mmu_slice_scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mmu_slice_mbist.sdc"]
 
+# PORT BUDGETS
+# The slice's own budgets, derived from the top's in the flow notes (Port budgets): 40 ps more than the top's on
+# the west and east edges for the channel and its port buffer, and 450 ps on the band side.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "enq_*"
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "credit_*"
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "egress_*"
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "admit_*"
+output_ns = [0.0, 0.465]
+load_ff = 5
+
+[[timing.port]]
+name = "pause_*"
+output_ns = [0.0, 0.465]
+load_ff = 5
+
+[[timing.port]]
+name = "slice_ready"
+output_ns = [0.0, 0.465]
+load_ff = 5
+
+[[timing.port]]
+name = "watchdog_*"
+output_ns = [0.0, 0.510]
+load_ff = 5
+
+[[timing.port]]
+name = "pool_free*"
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "access_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pool_delta*"
+output_ns = [0.0, 0.450]
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+output_ns = [0.0, 0.450]
+load_ff = 5
+
+[[timing.port]]
+name = "*_event"
+output_ns = [0.0, 0.450]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]

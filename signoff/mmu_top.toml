@@ -23,6 +23,56 @@ name = "mbist"
 sdc = ["constraints/mmu_top.sdc"]
 vars = { MODE = "mbist" }
 
+# PORT BUDGETS
+# Ports that the specification's budgets leave out: the clocks' drivers, the ready flags with the east outputs,
+# the interrupt with the AXI4-Lite outputs, the scan ports with the west and east budgets, and the resets, which
+# are asynchronous at the pins and bounded by a max delay to their synchronizers.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "slice_ready"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.425]
+load_ff = 5
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.945]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the functional ports keep their functional budgets, and none is below the west and east ones.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]

@@ -1,7 +1,9 @@
 import pya
 
 # Draw a placed or routed DEF to a PNG as boxes: standard cells, macros, supply straps and pins. Variables from
-# the command line (-rd): layout (the DEF), lefs (space separated, technology first), png and width (pixels).
+# the command line (-rd): layout (the DEF), lefs (space separated, technology first), png, width (pixels), macros
+# (master name prefixes drawn as macros), straps (the two strap layers, the upper one first) and strap_pattern
+# (KLayout's dither pattern for the straps: 0 solid, 3 sparse dots for a dense grid).
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
@@ -14,13 +16,15 @@ top = source.top_cell()
 picture = pya.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell(top.name)
+upper_strap, lower_strap = straps.split()
+# Later layers are drawn over earlier ones, so the straps and pins stay visible over the macros.
 styles = [
-    ("M6", "#c02020", "#c02020", 0),
-    ("M5", "#208020", "#208020", 0),
-    ("pins", "#000000", "#000000", 0),
-    ("macros", "#a04000", "#f0a060", 0),
-    ("cells", "#4a78b0", "#9cbce0", 0),
     ("outline", "#000000", "#ffffff", 1),
+    ("cells", "#4a78b0", "#9cbce0", 0),
+    ("macros", "#a04000", "#f0a060", 0),
+    (lower_strap, "#208020", "#208020", int(strap_pattern)),
+    (upper_strap, "#c02020", "#c02020", int(strap_pattern)),
+    ("pins", "#000000", "#000000", 0),
 ]
 layers = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, (name, _, _, _) in enumerate(styles)}
 
@@ -29,9 +33,9 @@ for instance in top.each_inst():
     child = instance.cell
     if child.name.startswith(("TAPCELL", "FILLER", "DECAP", "VIA")):
         continue
-    kind = "macros" if child.name.startswith("fakeregfile") else "cells"
+    kind = "macros" if child.name.startswith(tuple(macros.split())) else "cells"
     cell.shapes(layers[kind]).insert(instance.bbox())
-for name in ("M5", "M6"):
+for name in (lower_strap, upper_strap):
     index = source.find_layer(pya.LayerInfo(name))
     if index is not None:
         cell.shapes(layers[name]).insert(top.shapes(index))

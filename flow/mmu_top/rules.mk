@@ -59,9 +59,16 @@ top-timing: top-place
 	  TOP_REPORT=$(TOP_REPORTS)/placed_timing_ss.rpt SLICE_LIB=$(TOP_SLICE_VIEWS)/mmu_slice_ss.lib \
 	  PLATFORM_DIR=$(TOP_PLATFORM) openroad -no_init -no_splash -exit $(TOP_FLOW)/report.tcl
 
+# The GUI cannot write an image offscreen, so the picture is drawn from a DEF as for the slice.
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_VIEWS)/mmu_slice.lef
+
 top-picture: top-place
-	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/mmu_top_placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(TOP_FLOW)/picture.tcl
+	cd $(TOP_ROOT) && LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_WORK)/3_place.def \
+	  openroad -no_init -exit flow/common/write_def.tcl > $(TOP_WORK)/picture.log
+	cd $(TOP_ROOT) && klayout -b -r flow/common/layout_picture.py -rd layout=$(TOP_WORK)/3_place.def \
+	  -rd lefs="$(TOP_LEFS)" -rd png=$(TOP_WORK)/mmu_top_placed.png -rd width=500 -rd macros=mmu_slice \
+	  -rd straps="M9 M8" -rd strap_pattern=3
 
 top-sources: top-floorplan
 	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_WORK)/power_sources.toml \

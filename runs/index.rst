@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
+placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
+the worst slack over both corners before any hold repair. Area is the standard-cell area with taps and macros
+against the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2), utilization
+   * - :doc:`slice_count`
+     - slice
+     - synthesis at ``GROUPS_PER_PORT`` 4 to 8
+     - c5e91a7
+     - not timed
+     -
+     -
+     -
+     -
+     - 21,621 to 29,780
+     -
+   * - :doc:`slice_place_1`
+     - slice
+     - detailed placement
+     - c5e91a7
+     - -106.3
+     - -1,550
+     - -0.3
+     - not routed
+     - not routed
+     - 25,469
+     - 4,048 of 10,016, 40.4%
+   * - :doc:`slice_place_2`
+     - slice
+     - detailed placement
+     - not committed
+     - -112.6
+     - -3,557
+     - -0.2
+     - not routed
+     - not routed
+     - 25,887
+     - 4,100 of 8,245, 49.7%
+   * - :doc:`slice_place_3`
+     - slice
+     - detailed placement
+     - not committed
+     - -84.8
+     - -2,092
+     - -0.4
+     - not routed
+     - not routed
+     - 25,278
+     - 4,026 of 8,245, 48.8%
+   * - :doc:`slice_place_4`
+     - slice
+     - detailed placement
+     - 3705368
+     - +5.2
+     - 0
+     - -0.4
+     - not routed
+     - not routed
+     - 24,350
+     - 3,960 of 8,245, 48.0%
+   * - :doc:`top_place_1`
+     - top
+     - detailed placement
+     - 3705368
+     - +13.8
+     - 0
+     - +34.1 (SS)
+     - not routed
+     - not routed
+     - 7,924
+     - 971 of standard cells, die 171.57 x 481.86
