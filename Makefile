@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # A stage result older than one of its own scripts is removed, so that ORFS rebuilds from that stage on.
 stale = if [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]; then rm -f $(1); fi
 
-.PHONY: all slice views signoff clean-slice
+.PHONY: all slice views signoff clean-slice ci
 all: views
 
 # SLICE
@@ -68,7 +68,7 @@ slice-picture: slice-place
 	LAYOUT_ODB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$(SLICE_WORK)/3_place.def \
 	  openroad -no_init -exit flow/common/write_def.tcl > $(SLICE_WORK)/picture.log
 	klayout -b -r flow/common/layout_picture.py -rd layout=$(SLICE_WORK)/3_place.def -rd lefs="$(SLICE_LEFS)" \
-	  -rd png=build/mmu_slice_placed.png -rd width=1200
+	  -rd png=build/mmu_slice_placed.png -rd width=1000 -rd macros=fakeregfile -rd straps="M6 M5" -rd strap_pattern=0
 
 slice-early: slice-place
 	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/flow/early_slice
@@ -95,9 +95,27 @@ build/count/groups_%.txt: $(SLICE_SOURCES)
 	awk -v groups=$* '/=== mmu_slice ===/ { top = 1 } top && / cells$$/ { print "GROUPS_PER_PORT", groups, "cells", $$1; exit }' \
 	  build/count/$*/reports/asap7/mmu_slice/base/synth_stat.txt > $@
 
+# CI
+# Model tests, the sign-off command's function checks at both levels, both levels placed with the flow and target
+# checks on the slice, and the early sign-off runs on both placed databases. Each step stops make on failure.
+ci:
+	python3 -m pytest -q tests/model
+	signoff run signoff/mmu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run signoff/mmu_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
+	$(MAKE) ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
+	$(MAKE) check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) slice-place
+	$(MAKE) slice-targets
+	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early
+	$(MAKE) top-place TOP_SLICE_STAGE=3_place
+	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
+
 # TOP
 # The top level's rules (top-synth to top-gds and top-views) come from its own flow folder.
 -include flow/mmu_top/rules.mk
+
+# FLOW AND TARGET CHECKS
+-include flow/check/rules.mk
 
 views: slice-views top-views
 

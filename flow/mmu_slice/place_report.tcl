@@ -1,3 +1,7 @@
+# SUPPLIES
+# Timing repair after global placement adds cells, whose supply pins join the grid here.
+global_connect
+
 # PLACEMENT SUMMARY
 set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
 set block [ord::get_db_block]

@@ -66,3 +66,8 @@ foreach chain $chains bit {96 97 98} {
   utl::info FLW 963 "chain $bit: [llength $chain] flops"
 }
 close $out
+
+# SUPPLIES
+# Port buffers, placement buffers and the chain buffers come after the grid, so their supply pins are connected
+# here by the grid's own rules.
+global_connect
