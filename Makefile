@@ -96,12 +96,19 @@ build/count/groups_%.txt: $(SLICE_SOURCES)
 	  build/count/$*/reports/asap7/mmu_slice/base/synth_stat.txt > $@
 
 # CI
-# Model tests, the sign-off command's function checks at both levels, both levels placed with the flow and target
-# checks on the slice, and the early sign-off runs on both placed databases. Each step stops make on failure.
+# Two independent halves run side by side: the model tests and the sign-off command's function checks, with
+# mutants at the top (whose draw spans every module), and both levels placed with the flow and target checks on
+# the slice and the early sign-off runs on both placed databases. Each step stops make on failure.
+.PHONY: ci-function ci-flow
 ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
 	python3 -m pytest -q tests/model
 	signoff run signoff/mmu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-	signoff run signoff/mmu_slice.toml --only lock,design,bench,mutants --out build/ci/slice_function
+	signoff run signoff/mmu_slice.toml --only lock,design,bench --out build/ci/slice_function
+
+ci-flow:
 	$(MAKE) ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
 	$(MAKE) check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) slice-place

@@ -16,8 +16,8 @@ module fakeregfile_32x46 (
   reg [45:0] array [0:31];
 
   // STUCK BIT
-  // +stuck_macro=TEXT picks every instance whose path contains TEXT, +stuck_bit=ADDRESS*46+BIT the cell, and
-  // +stuck_value=0 or 1 the level that the cell reads as.
+  // +stuck_macro=TEXT picks every instance whose path contains TEXT (or any of several texts separated by
+  // commas), +stuck_bit=ADDRESS*46+BIT the cell, and +stuck_value=0 or 1 the level that the cell reads as.
   string stuck_macro;
   int stuck_bit;
   int stuck_value;
@@ -33,13 +33,27 @@ module fakeregfile_32x46 (
     return 1'b0;
   endfunction
 
+  function automatic bit matches_any(input string text, input string parts);
+    int start;
+    start = 0;
+    for (int i = 0; i <= parts.len(); i++) begin
+      if (i == parts.len() || parts[i] == ",") begin
+        if (i > start && contains(text, parts.substr(start, i - 1))) begin
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     stuck = 1'b0;
     stuck_value = 0;
     path = $sformatf("%m");
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
       void'($value$plusargs("stuck_value=%d", stuck_value));
-      stuck = contains(path, stuck_macro);
+      stuck = matches_any(path, stuck_macro);
       if (stuck) begin
         $display("fakeregfile_32x46 %s: entry %0d bit %0d stuck at %0d", path, stuck_bit / WIDTH, stuck_bit % WIDTH,
                  stuck_value);
