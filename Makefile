@@ -108,13 +108,14 @@ ci-function:
 	signoff run signoff/mmu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 	signoff run signoff/mmu_slice.toml --only lock,design,bench --out build/ci/slice_function
 
+# The flow's own make must not share the two jobs of the outer one, or its stages race, so each step runs at -j1.
 ci-flow:
-	$(MAKE) ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
-	$(MAKE) check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) slice-place
-	$(MAKE) slice-targets
+	$(MAKE) -j1 ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
+	$(MAKE) -j1 check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -j1 slice-place
+	$(MAKE) -j1 slice-targets
 	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early
-	$(MAKE) top-place TOP_SLICE_STAGE=3_place
+	$(MAKE) -j1 top-place TOP_SLICE_STAGE=3_place
 	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
 
 # TOP
