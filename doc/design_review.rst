@@ -67,7 +67,7 @@ names the testbench run, model test or flow run that covers it. Model tests are 
      - BIST starts only when every counter of the slice is zero, otherwise SLVERR and a refused bit. Events are
        discarded, credits set the error interrupt and pause holds XOFF during BIST and the sweep. BIST leaves the
        default configuration.
-     - ``mmu_top_tb +test=bist``, ``+test=bist_stuck``; ``test_bist_refused_on_busy_slice``,
+     - ``mmu_top_tb +test=bist``, ``+test=bist_fault``; ``test_bist_refused_on_busy_slice``,
        ``test_bist_run_and_default_configuration``, ``test_bist_stuck_bit_reported``
    * - R7
      - With 4 groups per port, priority 5 of port 1 is charged to the group of priority 1 or to port 3, and priority 5

@@ -423,7 +423,7 @@ unknown starting state, as set out in Standard Transistor Array (STAR), Volume 2
   edge-triggered flops and the macros, and clock gates are ICG cells behind a wrapper.
 - Section 4 (Fault Model) models faults as single stuck-at values. Scan reaches the stuck-at faults of the logic, and
   the memory BIST reaches stuck bits in the macros. The BIST is simulated on the final netlist once fault-free and once
-  with one stuck bit in one macro model.
+  with one stuck bit in one macro of every slice, each of the five macros faulty in some slice.
 
 Scan chains hold at most 500 flops. A slice has 12 chains, about 417 flops each for the 5,000 flops expected. The top
 has two chains on ``clk`` and one on ``axi_clk``. Scan flops (SDFH) have only an inverted output, so chains invert.
@@ -458,5 +458,5 @@ The specification gives only bounds for three figures of the RTL, so the model t
 
 The self-checking testbench ``mmu_top_tb`` is written from the specification and has these runs: ``workload`` (the
 sustained incast, which prints ``FIGURE enqueues_per_cycle``), ``admission``, ``pause``, ``watchdog``, ``registers``,
-``core_reset``, ``axi_reset``, ``reset_length``, ``bist``, ``bist_stuck`` and ``random``. The latency bounds of 6, 7 and
+``core_reset``, ``axi_reset``, ``reset_length``, ``bist``, ``bist_fault`` and ``random``. The latency bounds of 6, 7 and
 8 cycles are assertions in it.

@@ -1752,24 +1752,74 @@ task automatic start_bist(input int slice, input bit through_slice, input bit no
     write_register(16'h0070, 32'h1 << slice, 4'hf, now, response);
 endtask
 
+function automatic int text_index(input string text, input string part);
+  for (int i = 0; i + part.len() <= text.len(); i++)
+    if (text.substr(i, i + part.len() - 1) == part)
+      return i;
+  return -1;
+endfunction
+
+// The expected fail bits come from the same +stuck_macro texts that plant the faults in the macro model, one
+// text a macro (u_slice_N with u_config.lookup[M] for macros 0 to 3, or u_watchdog for macro 4).
+task automatic expect_planted_faults();
+  string texts;
+  string part;
+  int start;
+  int place;
+  int slice;
+  int macro;
+  byte digit;
+  if (!$value$plusargs("stuck_macro=%s", texts) || !$test$plusargs("stuck_bit="))
+    fail("bist_fault needs +stuck_macro and +stuck_bit");
+  start = 0;
+  for (int i = 0; i <= texts.len(); i++) begin
+    if (i < texts.len() && texts.getc(i) != ",")
+      continue;
+    part = i > start ? texts.substr(start, i - 1) : "";
+    start = i + 1;
+    if (part.len() == 0)
+      continue;
+    slice = -1;
+    macro = -1;
+    place = text_index(part, "u_slice_");
+    if (place >= 0 && place + 8 < part.len()) begin
+      digit = part.getc(place + 8);
+      if (digit >= "0" && digit <= "7")
+        slice = int'(digit - "0");
+    end
+    if (text_index(part, "u_watchdog") >= 0) begin
+      macro = 4;
+    end else begin
+      place = text_index(part, "lookup[");
+      if (place >= 0 && place + 7 < part.len()) begin
+        digit = part.getc(place + 7);
+        if (digit >= "0" && digit <= "3")
+          macro = int'(digit - "0");
+      end
+    end
+    if (slice < 0 || macro < 0)
+      fail($sformatf("bist_fault: no slice and macro in the stuck_macro text %s", part));
+    else
+      bist_expected_fail[slice][macro] = 1'b1;
+  end
+
+  // a stuck watchdog entry may move storm timing, so the storm checks of such a slice are off until its BIST
+  for (int other = 0; other < loop_slices; other++) begin
+    if (bist_expected_fail[other][4])
+      watchdog_check_from[other] = NEVER;
+    $display("bist_fault: slice %0d expects fail bits %b", other, bist_expected_fail[other]);
+  end
+endtask
+
 task automatic test_bist(input bit with_fault);
   logic [1:0] response;
   logic [31:0] data;
   transfer_t watch;
-  int fault_slice;
-  int fault_macro;
   int rounds;
   reset_both();
   cycle_limit = cycle + 60000;
-  fault_slice = -1;
-  fault_macro = 0;
-  if (with_fault) begin
-    if (!$value$plusargs("fault_slice=%d", fault_slice) || !$value$plusargs("fault_macro=%d", fault_macro))
-      fail("bist_fault needs +fault_slice and +fault_macro");
-    bist_expected_fail[fault_slice] = 5'(1 << fault_macro);
-    if (fault_macro == 4)
-      watchdog_check_from[fault_slice] = NEVER;
-  end
+  if (with_fault)
+    expect_planted_faults();
   set_pool(0, 3000);
   set_pool(1, 3000);
   set_pool(2, 3000);
@@ -1785,17 +1835,63 @@ task automatic test_bist(input bit with_fault);
   tick(100);
 
   if (with_fault) begin
-    // fault in one macro of one slice, a fault-free run beside it
-    start_bist(fault_slice, 1'b0, 1'b0, response);
-    start_bist(fault_slice == 4 ? 5 : 4, 1'b1, 1'b0, response);
-    tick(450);
+    // every slice drained, then started alternately through TEST_ACCESS and BIST_START
+    drain(8'hff, 1000);
+    write(16'h0064, 32'h0000_ff00);
+    check_irq("bist_fault: done interrupts before the runs");
+    for (int slice = 0; slice < loop_slices; slice++) begin
+      start_bist(slice, slice % 2 == 1, 1'b0, response);
+      if (response !== OKAY)
+        fail($sformatf("bist_fault: start on idle slice %0d refused", slice));
+    end
     read(16'h0070);
-    read(slice_address(fault_slice, 12'h40c));
-    read(slice_address(fault_slice == 4 ? 5 : 4, 12'h40c));
+    for (int slice = 0; slice < loop_slices; slice++)
+      while (bist_state[slice] != 0)
+        tick(1);
+    wait_ready();
+
+    // done on every slice, failed exactly where a fault was planted
     read_register(16'h0070, 1'b0, response, data);
-    if (data[16 + fault_slice] !== 1'b1)
-      fail("bist_fault: the faulty slice does not report a failure");
-    quiet(20);
+    for (int slice = 0; slice < loop_slices; slice++)
+      if (response !== OKAY || data[slice] !== 1'b0 || data[8 + slice] !== 1'b1
+          || data[16 + slice] !== (bist_expected_fail[slice] != '0))
+        fail($sformatf("bist_fault: TEST_ACCESS reads %h (response %b), slice %0d expects done with failed %b", data,
+                       response, slice, bist_expected_fail[slice] != '0));
+    for (int slice = 0; slice < loop_slices; slice++) begin
+      read_register(slice_address(slice, 12'h40c), 1'b0, response, data);
+      if (response !== OKAY || data[6:0] !== {1'b1, bist_expected_fail[slice], 1'b1})
+        fail($sformatf("bist_fault: SLICE_STATUS of slice %0d reads %h (response %b), expected fail bits %b", slice,
+                       data, response, bist_expected_fail[slice]));
+    end
+    read_expect(16'h0074, 32'h0000_00ff, "bist_fault: every slice ready again");
+    read_register(16'h0060, 1'b0, response, data);
+    if (response !== OKAY || data[15:8] !== 8'hff)
+      fail($sformatf("bist_fault: IRQ_STATUS reads %h (response %b), expected every done bit", data, response));
+    check_irq("bist_fault: done interrupts");
+    write(16'h0060, 32'h0000_ff00);
+    tick(8);
+    read_register(16'h0060, 1'b0, response, data);
+    if (response !== OKAY || data[15:8] !== 8'h00)
+      fail($sformatf("bist_fault: IRQ_STATUS reads %h (response %b) after the done bits were cleared", data,
+                     response));
+    check_irq("bist_fault: done interrupts cleared");
+    write(16'h0064, 32'h0);
+
+    // the sweep left the default word in group 3, which the slices set up above had lossless in pool 3
+    for (int slice = 0; slice < loop_slices; slice++)
+      read(slice_address(slice, 12'h300 + 4 * 3));
+
+    // every slice reprogrammed and back in traffic
+    configure_slices(8'hff, 1);
+    traffic_slices = 8'hff;
+    enq_percent = 60;
+    credit_percent = 50;
+    cells_high = 30;
+    traffic_on = 1'b1;
+    tick(300);
+    drain(8'hff, 1000);
+    check_pools();
+    read(16'h0070);
     return;
   end
 
