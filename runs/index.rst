@@ -1,6 +1,9 @@
 Runs
 ====
 
+Besides the flow runs below, :doc:`mutants_1` records the mutant runs and their survivors, and :doc:`ci_1` a
+rehearsal of CI in a fresh clone.
+
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
 the worst slack over both corners before any hold repair. Area is the standard-cell area with taps and macros
@@ -86,3 +89,14 @@ against the core.
      - not routed
      - 7,924
      - 971 of standard cells, die 171.57 x 481.86
+   * - :doc:`slice_route_1`
+     - slice
+     - detailed routing, stopped (folder removed)
+     - bbe38ec
+     - -14.3 (global route)
+     - -23.4
+     - +10.0 (after the tree)
+     - 0
+     - 4 (router)
+     - not counted
+     - not measured

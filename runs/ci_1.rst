@@ -1,0 +1,27 @@
+CI rehearsal 1
+==============
+
+``.ci/run`` in a fresh clone at commit 7625f9b, with an empty HOME and ``NUM_CORES=4``, on a machine shared with a
+slice routing run. It passed in 17 min 16 s (57 min of CPU). The function half (model tests, both levels' function
+checks, top mutants) and the flow half ran side by side.
+
+::
+
+   97 passed in 3.24s
+   PASS  bench        16 of 16 items passed, 47 s          (mmu_top)
+   PASS  mutants      2 of 2 items passed, 364 s           (mmu_top)
+   PASS  bench        15 of 15 items passed, 32 s          (mmu_slice)
+   flow check: 1 SDC files, 10 stage logs, 10231 endpoints (0 unconstrained), 5 macros, 51138 supply pins
+   FLOW CHECK PASS
+   TARGETS PASS                                            (global placement)
+   slice_targets fails as expected on targets_bad.expected
+   slice_targets fails as expected on outline_bad.expected
+   flow_check fails as expected on flow_bad.expected
+   TARGETS PASS                                            (detailed placement)
+   SIGNOFF PARTIAL mmu_slice (not signed off): 5 passed    (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 5 passed      (--early)
+
+The placed slice matched slice placement 4 to the figure (24,350 cells, 48.0%, WNS +5.2 ps).
+
+The first attempt failed in the flow's own make (``No rule to make target .../2_1_floorplan.sdc``), because the
+outer ``make -j2`` shared its jobs with it. The flow steps now run at ``-j1``.

@@ -75,7 +75,7 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test: installs pytest and runs `make ci` |
-| `make ci` | model tests, `signoff` lock, design, bench and mutants at both levels, both levels placed, the flow and target checks, and `signoff --early` at both levels |
+| `make ci` | model tests, `signoff` lock, design and bench at both levels with mutants at the top, both levels placed, the flow and target checks with their bad-input tests, and `signoff --early` at both levels |
 | `make slice-place` | the slice through detailed placement (`NUM_CORES`, default 8) |
 | `make top-place TOP_SLICE_STAGE=3_place` | the top through placement, with slice views from the placed slice |
 | `make slice-count` | slice synthesis at every `GROUPS_PER_PORT` setting |
