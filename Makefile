@@ -105,6 +105,7 @@ ci:
 
 ci-function:
 	python3 -m pytest -q tests/model
+	$(MAKE) -j1 four-state four-state-bad
 	signoff run signoff/mmu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 	signoff run signoff/mmu_slice.toml --only lock,design,bench --out build/ci/slice_function
 
@@ -124,6 +125,7 @@ ci-flow:
 
 # FLOW AND TARGET CHECKS
 -include flow/check/rules.mk
+-include flow/check/four_state.mk
 
 views: slice-views top-views
 

@@ -75,7 +75,10 @@ module pause_generator
   always_ff @(posedge clk) begin
     stage3_lossless <= stage2_lossless;
     stage3_min <= stage2_min;
-    for (int lane = 0; lane < EVENT_LANES; lane++) begin
+  end
+
+  for (genvar lane = 0; lane < EVENT_LANES; lane++) begin : stage3_level
+    always_ff @(posedge clk) begin
       stage3_threshold_high[lane] <= HIGH_W'(stage2_threshold[lane][THRESHOLD_W-1:LIMIT_W]);
       stage3_xoff_low[lane] <= {1'b0, stage2_threshold[lane][LIMIT_W-1:0]} + {1'b0, stage2_min[lane]};
       stage3_xon_low[lane] <= {2'b00, stage2_threshold[lane][LIMIT_W-1:0]} + {2'b00, stage2_min[lane]}

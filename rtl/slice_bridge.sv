@@ -49,18 +49,19 @@ module slice_bridge
   logic taken_toggle;                   // core half
   logic response_toggle;                // core half
 
-  // On its own reset each half copies the toggle of the other half, so that
-  // neither replays a request nor takes a stale response. While the AXI half
-  // is in reset as well, the core half clears its toggles instead. Where the
-  // core reset ends on the edge where the AXI reset begins, the two copies
-  // would otherwise cross and the core half would replay the last request.
+  // The core reset clears all three toggles, request_toggle on every axi_clk
+  // edge that sees it, so they leave an unknown start even when the two
+  // resets do not overlap. An AXI reset alone copies taken_toggle, so that
+  // neither half replays a request nor takes a stale response.
   //
   // A request is issued only while the core half is idle, so the core half
   // takes it on the clk edge that follows the issuing axi_clk edge. That edge
   // is never an axi_clk edge, so taken_toggle does not change on an edge where
   // the AXI half copies it.
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (!axi_rst_n) begin
       request_toggle <= taken_toggle;
     end else begin
       if (request_valid) begin
@@ -158,8 +159,8 @@ module slice_bridge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_toggle <= axi_rst_n & request_toggle;
-      response_toggle <= axi_rst_n & request_toggle;
+      taken_toggle <= 1'b0;
+      response_toggle <= 1'b0;
       state <= IDLE;
       target_slice <= 1'b0;
       slice_index <= '0;

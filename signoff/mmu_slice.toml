@@ -3,7 +3,7 @@ design = "designs/mmu_slice.json"
 patience = 3
 
 [files]
-synth = "build/mmu_slice/results/asap7/mmu_slice/base/1_synth.v"
+synth = "build/mmu_slice/results/asap7/mmu_slice/base/1_2_yosys.v"
 odb = "build/mmu_slice/results/asap7/mmu_slice/base/6_final.odb"
 gds = "build/mmu_slice/results/asap7/mmu_slice/base/6_final.gds"
 

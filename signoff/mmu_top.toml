@@ -4,7 +4,7 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/mmu_top/results/asap7/mmu_top/base/1_synth.v"
+synth = "build/mmu_top/results/asap7/mmu_top/base/1_2_yosys.v"
 odb = "build/mmu_top/results/asap7/mmu_top/base/6_final.odb"
 gds = "build/mmu_top/results/asap7/mmu_top/base/6_final.gds"
 
