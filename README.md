@@ -53,10 +53,12 @@ What is closed:
   bench.
 - `signoff run --early` gives SIGNOFF PARTIAL (nothing failed) at both levels on their placed databases.
 - Placed setup timing meets the clock at both levels.
+- The four-state reset run (`make four-state`, Icarus) finds no unknown control output after the resets, together
+  or in either order, and `make four-state-bad` shows it failing on bad inputs.
 
 What is open: clock trees and hold repair, routing, GDS, hand-off views from a routed slice, the whole `signoff`
-run in every mode and corner, and the project's own scripts (scan flush, four-state reset run, BIST on the netlist,
-flat timing, utilization and channel widths on the routed design, IR map). `signoff/pending` gives each item.
+run in every mode and corner, and the project's own scripts that need a routed design (scan flush, BIST on the
+netlist, flat timing, utilization and channel widths on the routed design, IR map). `signoff/pending` gives each item.
 
 ## Layout
 
