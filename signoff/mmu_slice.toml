@@ -105,6 +105,11 @@ name = "test_mode"
 input_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 
+# POWER
+# Each register file macro counts at 1.0 mW, as the specification sets for IR analysis.
+[power]
+macro_mw = { fakeregfile_32x46 = 1.0 }
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
