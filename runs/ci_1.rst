@@ -1,5 +1,5 @@
-CI rehearsal 1
-==============
+CI rehearsals
+=============
 
 ``.ci/run`` in a fresh clone at commit 7625f9b, with an empty HOME and ``NUM_CORES=4``, on a machine shared with a
 slice routing run. It passed in 17 min 16 s (57 min of CPU). The function half (model tests, both levels' function
@@ -25,3 +25,19 @@ The placed slice matched slice placement 4 to the figure (24,350 cells, 48.0%, W
 
 The first attempt failed in the flow's own make (``No rule to make target .../2_1_floorplan.sdc``), because the
 outer ``make -j2`` shared its jobs with it. The flow steps now run at ``-j1``.
+
+Rehearsal 2
+-----------
+
+``.ci/run`` in a fresh clone at commit c36e645 (the bridge reset fix, the four-state check in CI, every slice
+faulty in the BIST fault run), NUM_CORES = 4, beside a slice rebuild at 8 cores. It passed in 14 min 37 s.
+
+::
+
+   PASS  bench        16 of 16 items passed, 36 s          (mmu_top)
+   PASS  mutants      2 of 2 items passed, 271 s           (mmu_top)
+   PASS  bench        15 of 15 items passed, 39 s          (mmu_slice)
+   four_state: PASS (together, core then AXI, AXI then core), and both bad inputs fail as expected
+   FLOW CHECK PASS, TARGETS PASS (global and detailed placement), the three bad copies fail as expected
+   SIGNOFF PARTIAL mmu_slice (not signed off): 5 passed    (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 5 passed      (--early)

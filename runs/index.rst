@@ -101,3 +101,14 @@ against the core.
      - 4 (router)
      - not counted
      - not measured
+   * - :doc:`slice_route_2`
+     - slice
+     - detailed routing
+     - 1583f71
+     - -14.3 (global route)
+     - -23.4
+     - +10.0 (after the tree)
+     - 0
+     - 0 (router)
+     - not counted
+     - not measured
