@@ -8,8 +8,8 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The placed slice: macros in orange, cells in blue, M6 and M5 strap pairs in red and green](runs/slice_place_4.png)
 
-The design is not signed off. Both levels are placed. The clock trees, routing, GDS and a whole `signoff` run are
-the next work.
+The design is not signed off. Both levels are placed, and the slice has been through its clock tree and routed with
+no router violation (run slice_route_2). GDS, the top's routing and a whole `signoff` run are the next work.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ at placement is on placement parasitics with ideal clocks, 5% OCV and the specif
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice setup WNS +5.2 ps, TNS 0; top +13.8 ps (placed) | slice_place_4, top_place_1 |
-| hold at FF | no negative slack | not measured after a tree; -0.4 ps before repair (slice) | slice_place_4 |
+| hold at FF | no negative slack | slice +10.0 ps after the tree and hold repair (flow's own report, both corners); not read after routing | slice_route_2 (1583f71) |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | timed in the top's placed run, within the +13.8 ps above | top_place_1 |
 | scan shift | 100 MHz | mode constrained at 10 ns; `signoff --early` passes at both levels | slice_place_4, top_place_1 |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC; `signoff --early` sdc check passes | slice_place_4, top_place_1 |
@@ -52,11 +52,13 @@ What is closed:
 - `signoff run --only lock,design,bench` passes at both levels. The slice is tested where it stands, in the top's
   bench.
 - `signoff run --early` gives SIGNOFF PARTIAL (nothing failed) at both levels on their placed databases.
+- CI (`.ci/run`) passes in a fresh clone in about 15 minutes at four cores (runs/ci_1.rst, commit c36e645).
 - Placed setup timing meets the clock at both levels.
 - The four-state reset run (`make four-state`, Icarus) finds no unknown control output after the resets, together
   or in either order, and `make four-state-bad` shows it failing on bad inputs.
 
-What is open: clock trees and hold repair, routing, GDS, hand-off views from a routed slice, the whole `signoff`
+What is open: four clock-gate enables that miss by up to 14.3 ps after global routing (slice_route_2), the macros'
+clock pins on the flops' tree, the top's tree and routing, GDS, hand-off views from a routed slice, the whole `signoff`
 run in every mode and corner, and the project's own scripts that need a routed design (scan flush, BIST on the
 netlist, flat timing, utilization and channel widths on the routed design, IR map). `signoff/pending` gives each item.
 
