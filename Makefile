@@ -126,6 +126,7 @@ ci-flow:
 # FLOW AND TARGET CHECKS
 -include flow/check/rules.mk
 -include flow/check/four_state.mk
+-include flow/check/scan_flush.mk
 
 views: slice-views top-views
 

@@ -192,7 +192,12 @@ Scan
 - SDFH has only QN, so every chain inverts at each flop. The order of each chain is written to
   ``scan_chains.txt`` (chain, length, flops from scan-in to scan-out) for the flush test.
 - The slice has no synchronizer, so no chain can end on a first stage.
-- 3,243 flops give chains of 267 and 268 flops against the limit of 500.
+- ``make scan-flush`` writes the netlist of the latest database of each level, builds cell models from the kit's
+  typical Liberty, and shifts a marked pattern through every chain in Icarus with ``scan_enable`` and ``test_mode``
+  high. Each chain passes only with a latency equal to its length in ``scan_chains.txt`` and the polarity that its
+  number of inverting flops gives. ``make scan-flush-bad`` runs it on a length that is off by one and on a netlist
+  with one link skipped, and passes only if both fail.
+- 3,243 flops give chains of 270 and 271 flops against the limit of 500.
 
 Placement
 ---------

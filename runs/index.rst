@@ -112,3 +112,14 @@ against the core.
      - 0 (router)
      - not counted
      - not measured
+   * - :doc:`slice_route_3`
+     - slice
+     - GDS, sign-off layout and timing checks
+     - c36e645
+     - -46.4 (sign-off, SS)
+     - -368.7
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing check)
+     - 25,622
+     - 4,121 of 8,245, 50.0%

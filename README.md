@@ -8,8 +8,9 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The placed slice: macros in orange, cells in blue, M6 and M5 strap pairs in red and green](runs/slice_place_4.png)
 
-The design is not signed off. Both levels are placed, and the slice has been through its clock tree and routed with
-no router violation (run slice_route_2). GDS, the top's routing and a whole `signoff` run are the next work.
+The design is not signed off. Both levels are placed. The slice is routed to GDS with no routing violation, and
+`signoff`'s layout and timing checks pass on it except setup, which misses by 46.4 ps at SS on clock-gate enables
+behind the core reset (run slice_route_3). The top's routing and whole `signoff` runs are the next work.
 
 ## Targets and results
 
@@ -18,8 +19,8 @@ at placement is on placement parasitics with ideal clocks, 5% OCV and the specif
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice setup WNS +5.2 ps, TNS 0; top +13.8 ps (placed) | slice_place_4, top_place_1 |
-| hold at FF | no negative slack | slice +10.0 ps after the tree and hold repair (flow's own report, both corners); not read after routing | slice_route_2 (1583f71) |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | routed slice -46.4 ps, TNS -368.7 ps (`signoff` slack, 37 clock-gate enables); placed slice +5.2 ps; placed top +13.8 ps | slice_route_3 (c36e645), slice_place_4, top_place_1 |
+| hold at FF | no negative slack | routed slice +6.9 ps (`signoff` slack) | slice_route_3 (c36e645) |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | timed in the top's placed run, within the +13.8 ps above | top_place_1 |
 | scan shift | 100 MHz | mode constrained at 10 ns; `signoff --early` passes at both levels | slice_place_4, top_place_1 |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC; `signoff --early` sdc check passes | slice_place_4, top_place_1 |
@@ -30,7 +31,7 @@ at placement is on placement parasitics with ideal clocks, 5% OCV and the specif
 | enqueue to XOFF | at most 7 cycles | 6 cycles, an assertion in the bench | bench |
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
-| slice utilization | 54% routed | 48.0% placed, sized for 54% after 12.5% growth; routed not measured | slice_place_4 |
+| slice utilization | 54% routed | 50.0% routed (`signoff` placement figure) | slice_route_3 (c36e645) |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 0.6 to 5.9 um | top_place_1 |
 | SLVT share | at most 32% | slice 18.3%, top 11.6% (placed) | slice_place_4, top_place_1 |
 | static IR drop | 3% at 1.25 times peak | not run | |
@@ -56,10 +57,12 @@ What is closed:
 - Placed setup timing meets the clock at both levels.
 - The four-state reset run (`make four-state`, Icarus) finds no unknown control output after the resets, together
   or in either order, and `make four-state-bad` shows it failing on bad inputs.
+- `make scan-flush` shifts a marked pattern through all 12 chains of the routed slice and all 99 chains of the
+  placed top (with the routed slice's netlist), and `make scan-flush-bad` shows it failing on bad inputs.
 
-What is open: four clock-gate enables that miss by up to 14.3 ps after global routing (slice_route_2), the macros'
-clock pins on the flops' tree, the top's tree and routing, GDS, hand-off views from a routed slice, the whole `signoff`
-run in every mode and corner, and the project's own scripts that need a routed design (scan flush, BIST on the
+What is open: the slice's setup miss on the clock-gate enables (slice_route_3), the macros' clock pins on the flops'
+tree, the top's tree, routing and GDS, hand-off views from the routed slice, the whole `signoff`
+run in every mode and corner, and the project's own scripts that need a routed design (BIST on the
 netlist, flat timing, utilization and channel widths on the routed design, IR map). `signoff/pending` gives each item.
 
 ## Layout
