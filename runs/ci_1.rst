@@ -41,3 +41,9 @@ faulty in the BIST fault run), NUM_CORES = 4, beside a slice rebuild at 8 cores.
    FLOW CHECK PASS, TARGETS PASS (global and detailed placement), the three bad copies fail as expected
    SIGNOFF PARTIAL mmu_slice (not signed off): 5 passed    (--early)
    SIGNOFF PARTIAL mmu_top (not signed off): 5 passed      (--early)
+
+Rehearsal 3
+-----------
+
+``.ci/run`` in a fresh clone at commit e384e28 (the scan flush rules included, nothing else of CI changed), at the
+default NUM_CORES of 8 on an idle machine. It passed in 14 min 47 s with the same verdicts as rehearsal 2.
