@@ -37,10 +37,11 @@ Clocks and resets
    * - ``axi_rst_n``
      - AXI reset, active low, may assert and deassert asynchronously; hold it at least 4 ``axi_clk`` cycles
 
-Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage.
+Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage
+in the band and one register at the slice's input.
 Every flop has a synchronous reset. The SRAMs are not reset.
 
-The minimum lengths cover the two synchronizer stages, the slice reset stage, one cycle in which every flop sees reset,
+The minimum lengths cover the two synchronizer stages, the two slice reset stages, one cycle in which every flop sees reset,
 and the longest handshake between the clocks (one ``axi_clk`` cycle on each side), with margin. The sweep that follows a
 core reset is not part of the reset length, because ``slice_ready`` covers it.
 
@@ -484,7 +485,7 @@ traffic, all on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset from the band register stage
+     - synchronous core reset from the band register stage, registered once more at the input
    * - ``pool_free``
      - in
      - 5 x 20

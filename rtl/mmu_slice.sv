@@ -52,6 +52,16 @@ module mmu_slice
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET STAGE
+  // The core reset pin arrives late in the cycle from the band register. It ends here at one flop, so that its
+  // fan-out (synchronous resets and the counters' clock-gate enables) gets a full cycle. The slice therefore enters
+  // and leaves reset one cycle after the band register.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // INPUT REGISTER
   logic ready_quiet;
   logic bist_taken;
@@ -67,7 +77,7 @@ module mmu_slice
 
   slice_input u_input (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .ready(slice_ready),
     .enq_valid,
     .enq_port,
@@ -121,7 +131,7 @@ module mmu_slice
 
   group_config u_config (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .event_valid,
     .event_port,
     .event_priority,
@@ -165,7 +175,7 @@ module mmu_slice
   for (genvar lane = 0; lane < LANES; lane++) begin : enqueue
     admission u_admission (
       .clk,
-      .rst_n,
+      .rst_n(reset_n),
       .valid(stage2_valid[lane]),
       .cells(stage2_cells[lane]),
       .lossless(stage2_lossless[lane]),
@@ -200,7 +210,7 @@ module mmu_slice
 
   group_counters u_counters (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .scan_enable,
     .stage2_valid,
     .stage2_port,
@@ -231,7 +241,7 @@ module mmu_slice
 
   pool_delta u_pool_delta (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .stage2_pool,
     .shared_applied,
     .headroom_applied,
@@ -249,7 +259,7 @@ module mmu_slice
 
   pause_generator u_pause (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .ready_quiet,
     .bist_start(bist_taken),
     .refresh,
@@ -276,7 +286,7 @@ module mmu_slice
 
   watchdog u_watchdog (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .ready(slice_ready),
     .paused,
     .timeout_limit,
@@ -297,7 +307,7 @@ module mmu_slice
 
   slice_access u_access (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .ready(slice_ready),
     .access_valid,
     .access_write,
@@ -332,7 +342,7 @@ module mmu_slice
   // MEMORY BIST
   mbist_controller u_mbist (
     .clk,
-    .rst_n,
+    .rst_n(reset_n),
     .start(bist_start),
     .read_data(bist_read_data),
     .bist_select,

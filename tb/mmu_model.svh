@@ -211,6 +211,7 @@ int underflow_count;
 // OBSERVED OUTPUTS
 logic [7:0] ready_observed;
 logic [7:0] ready_previous;
+int ready_changed [8];                      // last cycle in which each slice's ready bit changed
 
 function automatic int group_of(input int slice, input int port, input int prio);
   return port * GPP + int'(priority_map[slice][port][prio]);
@@ -471,6 +472,8 @@ function automatic void model_init();
   last_any_event = -NEVER;
   ready_observed = '0;
   ready_previous = '0;
+  for (int slice = 0; slice < 8; slice++)
+    ready_changed[slice] = -NEVER;
   for (int pool = 0; pool < loop_pools; pool++)
     pool_peak[pool] = 0;
   measured_cycles = 0;
@@ -646,6 +649,9 @@ task automatic model_step();
   headroom_out = admit_headroom;
   ready_previous = ready_observed;
   ready_observed = ready;
+  for (int slice = 0; slice < loop_slices; slice++)
+    if (ready_observed[slice] !== ready_previous[slice])
+      ready_changed[slice] = cycle;
 
   if (trace_slice >= 0)
     trace_cycle(trace_slice);

@@ -676,9 +676,10 @@ module mmu_top_tb;
         end
       end
       R_SLICE_READY: begin
+        // The bridge samples the bits some cycles before the response, so a bit that changed lately is not judged.
         value = {24'h0, ready_observed};
         for (int other = 0; other < loop_slices; other++)
-          if (core_window || bist_state[other] != 0)
+          if (core_window || bist_state[other] != 0 || cycle - ready_changed[other] < 16)
             known[other] = 1'b0;
       end
       R_CFG_LO: value = staging[slice];

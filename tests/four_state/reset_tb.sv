@@ -9,9 +9,9 @@ module reset_tb;
   localparam int CORE_RESET_CYCLES = 8;         // clk cycles
   localparam int AXI_RESET_CYCLES = 4;          // axi_clk cycles
 
-  // Two synchronizer stages, the slice reset stage and the edge at which the flops take reset. From that edge
-  // on, with reset still held, every output of its domain must be known.
-  localparam int CORE_KNOWN_EDGE = 4;
+  // Two synchronizer stages, the band's slice reset register, the slice's own reset register and the edge at which
+  // the flops take reset. From that edge on, with reset still held, every output of its domain must be known.
+  localparam int CORE_KNOWN_EDGE = 5;
   localparam int AXI_KNOWN_EDGE = 3;
   localparam int IRQ_KNOWN_DELAY = 2;           // irq samples the core's interrupt at the next axi_clk edge
 
