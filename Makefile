@@ -28,7 +28,7 @@ slice-synth:
 	$(SLICE_FLOW) synth
 
 slice-floorplan: slice-synth
-	@$(call stale,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_SETUP) $(SLICE_SDC) flow/mmu_slice/scan_swap.tcl flow/common/scan.tcl)
+	@$(call stale,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_SETUP) flow/mmu_slice/tracks.tcl $(SLICE_SDC) flow/mmu_slice/scan_swap.tcl flow/common/scan.tcl)
 	@$(call stale,$(SLICE_RESULTS)/2_2_floorplan_macro.odb,flow/common/macros.tcl)
 	@$(call stale,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb,flow/mmu_slice/tapcell.tcl flow/common/taps.tcl)
 	@$(call stale,$(SLICE_RESULTS)/2_4_floorplan_pdn.odb,flow/mmu_slice/pins.tcl flow/common/pins.tcl)
@@ -41,7 +41,7 @@ slice-place: slice-floorplan
 	$(SLICE_FLOW) place
 
 slice-cts: slice-place
-	@$(call stale,$(SLICE_RESULTS)/4_1_cts.odb,flow/mmu_slice/clock.tcl flow/common/wire_rc.tcl)
+	@$(call stale,$(SLICE_RESULTS)/4_1_cts.odb,flow/mmu_slice/clock.tcl flow/mmu_slice/cts_macros.tcl flow/common/macro_clocks.tcl flow/common/wire_rc.tcl)
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
@@ -127,6 +127,7 @@ ci-flow:
 -include flow/check/rules.mk
 -include flow/check/four_state.mk
 -include flow/check/scan_flush.mk
+-include flow/check/routed_targets.mk
 
 views: slice-views top-views
 

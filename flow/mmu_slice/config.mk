@@ -34,10 +34,10 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # FLOORPLAN
-# Core of 157.41 x 52.38 um (2,915 sites by 194 rows) inside a margin of four rows, sized from the first placed
-# scan netlist for 49% placed and 54% routed utilization.
-export DIE_AREA = 0 0 159.57 54.54
-export CORE_AREA = 1.08 1.08 158.49 53.46
+# Core of 145.692 x 52.38 um (2,698 sites by 194 rows) inside a margin of four rows. The routed slice of c36e645
+# filled 49.98% of a 157.41 um wide core; the same cells fill 54% of 145.692 um.
+export DIE_AREA = 0 0 147.852 54.54
+export CORE_AREA = 1.08 1.08 146.772 53.46
 export SLICE_SETUP = $(SLICE_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl
@@ -47,6 +47,8 @@ export POST_TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M6
+# The platform sets the variable after this file, so it is overridden.
+override export MAKE_TRACKS = $(SLICE_DIR)/tracks.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
@@ -57,6 +59,7 @@ export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
