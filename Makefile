@@ -128,6 +128,7 @@ ci-flow:
 -include flow/check/four_state.mk
 -include flow/check/scan_flush.mk
 -include flow/check/routed_targets.mk
+-include flow/check/bist_netlist.mk
 
 views: slice-views top-views
 
