@@ -106,8 +106,8 @@ ci:
 ci-function:
 	python3 -m pytest -q tests/model
 	$(MAKE) -j1 four-state four-state-bad
-	signoff run signoff/mmu_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-	signoff run signoff/mmu_slice.toml --only lock,design,bench --out build/ci/slice_function
+	signoff run signoff/mmu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 
 # The flow's own make must not share the two jobs of the outer one, or its stages race, so each step runs at -j1.
 ci-flow:

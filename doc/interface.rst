@@ -420,7 +420,7 @@ Memory BIST
 Writing 1 to bit ``s`` of ``TEST_ACCESS`` starts BIST on slice ``s``, which is taken only if the slice is ready, every
 group counter of the slice is zero and no event is in its pipeline. Otherwise the write answers SLVERR and sets bit
 ``24+s`` (refused) until the next accepted start. A write of 1 to ``BIST_START`` of the slice starts BIST under the same
-conditions but leaves the refused bits alone. A write with several start bits set judges each slice on its own and
+conditions and sets or clears that slice's refused bit in the same way. A write with several start bits set judges each slice on its own and
 starts every slice that qualifies. It answers SLVERR if any start was refused. During BIST and the sweep after it the
 slice is not ready, discards events, sets its error bit for every discarded credit and holds XOFF on all its ports. A
 March C- pass tests the five SRAMs of the slice at speed in about 330 cycles. Then the slice sweeps default

@@ -3,7 +3,7 @@ Runs
 
 Besides the flow runs below, :doc:`mutants_1` records the mutant runs and their survivors, :doc:`ci_1` a
 rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset run that found a reset fault in the
-bridge.
+bridge, and :doc:`coverage_1` the first coverage run, which joined CI.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is

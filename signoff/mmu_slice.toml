@@ -119,3 +119,17 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "group_counters"
+text = ["end else if (shared_over) begin"]
+reason = """The slice is tested inside the top, whose pool logic sends pool_free = size - use with each group's S \
+part of use. The shared rule admits only while S - min_guarantee <= 8 * (size - use), so S stays below 8/9 of the \
+20-bit pool size plus the min guarantee and the lag of the counters and the pool, at most about 940,200 cells, and \
+the clamp at 1,048,575 is never reached."""
+
+[[coverage.exclude]]
+module = "mbist_controller"
+text = ["default: begin"]
+reason = "the state register resets to SWEEP and is only ever loaded with SWEEP, MARCH or IDLE, so code 3 never occurs"

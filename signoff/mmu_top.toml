@@ -99,3 +99,17 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func", "mbist"]
 reason = "both resets may assert asynchronously at the pins and pass a two-flop synchronizer each"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "group_counters"
+text = ["end else if (shared_over) begin"]
+reason = """A group's S is part of its pool's use, and the shared rule admits only while \
+S - min_guarantee <= 8 * (size - use). S therefore stays below 8/9 of the 20-bit pool size plus the min guarantee \
+and the lag of the counters and the pool, at most about 940,200 cells, and the clamp at 1,048,575 is never reached \
+from the pins."""
+
+[[coverage.exclude]]
+module = "mbist_controller"
+text = ["default: begin"]
+reason = "the state register resets to SWEEP and is only ever loaded with SWEEP, MARCH or IDLE, so code 3 never occurs"

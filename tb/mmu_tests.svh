@@ -1994,6 +1994,14 @@ task automatic test_bist(input bit with_fault);
   if (response !== SLVERR)
     fail("bist: start of slices already running BIST not refused");
   read(16'h0070);
+
+  // BIST_START in the window of a slice under test, halfway through its run
+  // It must be refused at once without a restart, which would break the 400-cycle bound.
+  tick(150);
+  start_bist(5, 1'b1, 1'b0, response);
+  if (response !== SLVERR)
+    fail("bist: BIST_START of slice 5 during its own run not refused");
+  read(16'h0070);
   for (int slice = 0; slice < loop_slices; slice++)
     while (bist_state[slice] != 0)
       tick(1);
