@@ -44,7 +44,7 @@
       "+test=axi_reset",
       "+test=reset_length +seed=3",
       "+test=bist",
-      "+test=bist_fault +stuck_macro=u_slice_0.u_config.lookup[3],u_slice_1.u_watchdog,u_slice_2.u_config.lookup[0],u_slice_3.u_config.lookup[1],u_slice_4.u_config.lookup[2],u_slice_5.u_config.lookup[3],u_slice_6.u_watchdog,u_slice_7.u_config.lookup[0] +stuck_bit=1000 +stuck_value=0",
+      "+test=bist_fault +stuck_macro=u_slice_0.*u_config.lookup[3],u_slice_1.*u_watchdog,u_slice_2.*u_config.lookup[0],u_slice_3.*u_config.lookup[1],u_slice_4.*u_config.lookup[2],u_slice_5.*u_config.lookup[3],u_slice_6.*u_watchdog,u_slice_7.*u_config.lookup[0] +stuck_bit=1000 +stuck_value=0",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -114,6 +114,11 @@ macro_mw = { fakeregfile_32x46 = 1.0 }
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no logic that test mode changes: its clock gates open on scan_enable, and its reset and clock pass no bypass or mux; the pin is kept so that every slice takes the top's test interface as a whole"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,20 +17,42 @@ module fakeregfile_32x46 (
 
   // STUCK BIT
   // +stuck_macro=TEXT picks every instance whose path contains TEXT (or any of several texts separated by
-  // commas), +stuck_bit=ADDRESS*46+BIT the cell, and +stuck_value=0 or 1 the level that the cell reads as.
+  // commas, each of which may hold '*'), +stuck_bit=ADDRESS*46+BIT the cell, and +stuck_value=0 or 1 the level that the cell reads as.
   string stuck_macro;
   int stuck_bit;
   int stuck_value;
   bit stuck;
   string path;
 
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
+  // Position just past the first occurrence of part in text at or after start, or -1.
+  function automatic int find(input string text, input string part, input int start);
+    for (int i = start; i + part.len() <= text.len(); i++) begin
       if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+        return i + part.len();
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  // Every piece of the pattern between '*' occurs in the text, in order. Sign-off's flat netlists rename
+  // instances (u_config becomes u_u_config), so a bench names a macro as u_slice_0.*u_config.lookup[3].
+  function automatic bit contains(input string text, input string pattern);
+    int position;
+    int start;
+    position = 0;
+    start = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        if (i > start) begin
+          position = find(text, pattern.substr(start, i - 1), position);
+          if (position < 0) begin
+            return 1'b0;
+          end
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit matches_any(input string text, input string parts);

@@ -198,6 +198,7 @@ int storm_rises;
 int storm_falls;
 int last_storm_change [SLICES];
 logic [255:0] egress_checked;
+logic [255:0] storm_checked;                // watchdog_storm when last checked, so that every fall is seen
 
 // STATISTICS
 int xoff_transitions;
@@ -442,6 +443,7 @@ function automatic void model_init();
   hysteresis_holds = 0;
   judge_from = NEVER;
   egress_checked = '0;
+  storm_checked = '0;
   storm_rises = 0;
   storm_falls = 0;
   for (int index = 0; index < 4; index++)
@@ -800,9 +802,11 @@ task automatic model_step();
   end
 
   // WATCHDOG
-  if (egress_paused !== '0 || egress_paused !== egress_checked || watchdog_storm !== '0 || storm_rises != storm_falls)
+  if (egress_paused !== '0 || egress_paused !== egress_checked || watchdog_storm !== '0 ||
+      watchdog_storm !== storm_checked || storm_rises != storm_falls)
     watchdog_check(egress_paused, watchdog_storm);
   egress_checked = egress_paused;
+  storm_checked = watchdog_storm;
 
   // FREE SPACE SEEN BY THIS CYCLE'S EVENTS
   for (int pool = 0; pool < loop_pools; pool++) begin
