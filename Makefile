@@ -31,7 +31,7 @@ slice-floorplan: slice-synth
 	@$(call stale,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_SETUP) flow/mmu_slice/tracks.tcl $(SLICE_SDC) flow/mmu_slice/scan_swap.tcl flow/common/scan.tcl)
 	@$(call stale,$(SLICE_RESULTS)/2_2_floorplan_macro.odb,flow/common/macros.tcl)
 	@$(call stale,$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb,flow/mmu_slice/tapcell.tcl flow/common/taps.tcl)
-	@$(call stale,$(SLICE_RESULTS)/2_4_floorplan_pdn.odb,flow/mmu_slice/pins.tcl flow/common/pins.tcl)
+	@$(call stale,$(SLICE_RESULTS)/2_4_floorplan_pdn.odb,flow/mmu_slice/pdn.tcl flow/mmu_slice/pins.tcl flow/common/pins.tcl)
 	$(SLICE_FLOW) floorplan
 
 slice-place: slice-floorplan

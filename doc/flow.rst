@@ -52,15 +52,18 @@ Synthesis
 Floorplan
 ---------
 
-The core is 157.41 x 52.38 um (2,915 sites by 194 rows, 3:1) inside a margin of four rows, so the die is
-159.57 x 54.54 um (8,703 um2).
+The core is 145.692 x 52.38 um (2,698 sites by 194 rows, 2.8:1) inside a margin of four rows, so the die is
+147.852 x 54.54 um (8,064 um2).
 
-The outline comes from the first placed scan netlist that meets timing (slice placement 4 in ``runs/``). Placed,
-with port buffers, scan flops and repair, it holds 3,414 um2 of standard cells, 35 um2 of taps and 511 um2 of
-macros, 3,960 um2 on a core of 8,245 um2 (48.0%). Cell area grows by 8 to 24% from the scan netlist to routing on
-ASAP7. The clock tree, hold buffers at the macro inputs and the repair after the tree come on top of the placed
-netlist, so we size for 12.5% growth of the placed total (4,455 um2), which gives 54.0% on this core. Growth of 8%
-would end at 51.9% and growth of 20% at 57.6%.
+The outline comes from the routed slice of the previous outline (slice route 3 in ``runs/``). There the standard
+cells, taps and macros (3,575 + 35 + 511 = 4,121 um2, fill left out) filled 49.98% of a 157.41 um wide core, against
+the 54% that the plan asks of the routed slice. The same 4,121 um2 fill 54.0% of 7,631 um2, so the core narrows to
+145.69 um and keeps its height, the pin edges and the macro rows. A slice at 54% puts the top's die at 159.852 x
+481.86 um (see the plan, Floorplan).
+
+M6 tracks lie at a 12 nm offset instead of the kit's 16 nm (``flow/mmu_slice/tracks.tcl``). M4 and M6 pitches are
+48 and 64 nm, so a mirrored copy at the top keeps both layers' pins on the top's tracks only if the two offsets agree
+modulo 8 nm.
 
 Macros
 ~~~~~~
@@ -216,6 +219,11 @@ The tree is built with ``SKIP_CTS_REPAIR_TIMING``. ``clock.tcl`` then sets ``clo
 again so that the port budgets count from the mean clock arrival at the registers, repairs timing and legalizes.
 The path of the SDC is passed as ``SLICE_SDC``, because ORFS unsets ``SDC_FILE`` by then. Hold is repaired with a
 10 ps margin, because hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
+
+The tree builder would put the five macros on a tree of their own, balanced apart from the flops by delay buffers.
+``cts_macros.tcl`` takes their clock pins off ``clk`` before the tree, and ``clock.tcl`` joins each to the leaf net
+of the nearest flop whose clock passes no gate (``flow/common/macro_clocks.tcl``), so that the macros are clocked
+with the flops around them.
 
 Constraints
 -----------

@@ -1,7 +1,7 @@
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, balanced apart from the flops with delay buffers. The plan
 # clocks the macros from the flops' tree instead: their clock pins leave the clock net before the tree is built and
-# join the ungated leaf net of the nearest flop after it.
+# join the flops' tree after it.
 
 # Disconnect every clock pin of the master's instances from the clock net, and remember them.
 proc disconnect_macro_clocks {master_name pins clock_net} {
@@ -43,9 +43,14 @@ proc ungated_clock_net {net root} {
   return 0
 }
 
-# Join each remembered pin to the clock net of the nearest flop whose net is an ungated leaf of the tree.
-proc reconnect_macro_clocks {root} {
+# Give each macro a clock buffer of its own, fed from the net above the ungated leaf of its nearest flop, so that
+# the macro is clocked at the flops' depth. Its two clock pins (25 fF each) would slow a shared leaf.
+proc reconnect_macro_clocks {root buffer_master} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 945 "no master $buffer_master"
+  }
   set flops {}
   foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -54,11 +59,14 @@ proc reconnect_macro_clocks {root} {
     lassign [$inst getLocation] x y
     lappend flops [list $x $y [$clock getNet]]
   }
-  set leaves {}
+  set pins {}
   foreach entry $::macro_clock_pins {
     lassign $entry name pin
+    dict lappend pins $name $pin
+  }
+  set index 0
+  dict for {name names} $pins {
     set inst [$block findInst $name]
-    set iterm [$inst findITerm $pin]
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -67,21 +75,41 @@ proc reconnect_macro_clocks {root} {
       lassign $flop x y net
       lappend ranked [list [expr {abs($x - $cx) + abs($y - $cy)}] $net]
     }
-    set chosen {}
+    set leaf {}
     foreach candidate [lsort -integer -index 0 $ranked] {
       set net [lindex $candidate 1]
       if {[ungated_clock_net $net $root]} {
-        set chosen $net
+        set leaf $net
         break
       }
     }
-    if {$chosen eq {}} {
-      utl::error FLW 943 "no ungated leaf of $root for $name/$pin"
+    if {$leaf eq {}} {
+      utl::error FLW 943 "no ungated leaf of $root for $name"
     }
-    $iterm connect $chosen
-    dict lappend leaves [$chosen getName] "$name/$pin"
-  }
-  dict for {net pins} $leaves {
-    utl::info FLW 944 "leaf $net now also clocks [join $pins {, }]"
+    set driver [[$leaf getFirstOutput] getInst]
+    set parent {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
+    if {$parent eq {} || $parent eq "NULL"} {
+      utl::error FLW 946 "leaf driver [$driver getName] of $name has no input net"
+    }
+
+    # BUFFER AT THE MACRO'S CLOCK PINS
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $names {
+      [$inst findITerm $pin] connect $net
+    }
+    set west [expr {[$inst getOrient] in {R0 MX} }]
+    set x [expr {$west ? [$box xMin] - [$master getWidth] - 200 : [$box xMax] + 200}]
+    set y [expr {max([$box yMin], min([$box yMax] - [$master getHeight], $cy))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 "[$buffer getName] on [$parent getName], above leaf [$leaf getName], clocks $name"
+    incr index
   }
 }

@@ -1,6 +1,6 @@
 # MACRO CLOCK PINS ON THE FLOPS' TREE
-# Taken off the clock net before the tree (cts_macros.tcl); each joins the ungated leaf net of its nearest flop.
-reconnect_macro_clocks clk
+# Taken off the clock net before the tree (cts_macros.tcl); each macro gets a clock buffer of its own on the tree.
+reconnect_macro_clocks clk BUFx8_ASAP7_75t_L
 
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built. Read

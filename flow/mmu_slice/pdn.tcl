@@ -20,6 +20,10 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # MACRO GRIDS
-# The macros' supply pins are M4 bars across their width, reached by the M5 straps above them.
+# The macros' supply pins are M4 bars across their width. The core's M5 straps, 5.4 um apart, cross a 6.08 um macro
+# once per net and left it 3% below the supply, so each macro gets its own M5 straps every 1.08 um, joined to the
+# M4 bars below and the M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
