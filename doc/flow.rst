@@ -221,9 +221,13 @@ The path of the SDC is passed as ``SLICE_SDC``, because ORFS unsets ``SDC_FILE``
 10 ps margin, because hold inside the slice reads 4 to 6 ps worse in flat timing than alone.
 
 The tree builder would put the five macros on a tree of their own, balanced apart from the flops by delay buffers.
-``cts_macros.tcl`` takes their clock pins off ``clk`` before the tree, and ``clock.tcl`` joins each to the leaf net
-of the nearest flop whose clock passes no gate (``flow/common/macro_clocks.tcl``), so that the macros are clocked
-with the flops around them.
+``cts_macros.tcl`` takes their clock pins off ``clk`` before the tree. ``clock.tcl`` then gives each macro a BUFx8
+beside its pins, fed from the net above the leaf of the nearest flop whose clock passes no gate
+(``flow/common/macro_clocks.tcl``), so that the macros are clocked at the depth of the flops around them. The two
+clock pins of a macro load 50 fF, and on a shared leaf they slowed its slew to 77 ps and clocked the macro 78 ps late.
+
+The macros' supply pins are M4 bars across their width. Each macro has a grid of its own, M5 straps every 1.08 um
+joined to those bars and to the slice's M6 straps, because the core's M5 straps cross a macro only once per net.
 
 Constraints
 -----------
