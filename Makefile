@@ -129,6 +129,7 @@ ci-flow:
 -include flow/check/scan_flush.mk
 -include flow/check/routed_targets.mk
 -include flow/check/bist_netlist.mk
+-include flow/check/ir_map.mk
 
 views: slice-views top-views
 
