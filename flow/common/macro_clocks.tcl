@@ -105,7 +105,8 @@ proc reconnect_macro_clocks {root buffer_master} {
       [$inst findITerm $pin] connect $net
     }
     set west [expr {[$inst getOrient] in {R0 MX} }]
-    set x [expr {$west ? [$box xMin] - [$master getWidth] - 200 : [$box xMax] + 200}]
+    # Six microns out, clear of the halo in which the core's straps stop, since a clock buffer draws the most.
+    set x [expr {$west ? [$box xMin] - [$master getWidth] - 6000 : [$box xMax] + 6000}]
     set y [expr {max([$box yMin], min([$box yMax] - [$master getHeight], $cy))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

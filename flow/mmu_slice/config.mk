@@ -63,4 +63,5 @@ export PRE_CTS_TCL = $(SLICE_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup read 27 ps worse on extracted wires than at global route (slice route 5).
+export SETUP_SLACK_MARGIN = 30
