@@ -273,6 +273,53 @@ replaced by one sized from the first placed scan netlist so that the routed slic
 - A slice has 82 west and 75 east signal pins on 54 um of edge, and about 230 band-side pins on 162 um, well within
   the M4, M5 and M6 tracks.
 
+Outline at 54%
+--------------
+
+The slice outline comes from a routed slice. The routed slice of the first outline (157.41 x 52.38 um core) held
+3,575 um2 of standard cells, 35 um2 of taps and 511 um2 of macros, 4,121 um2 or 49.98% of its core. The same cells
+fill 54% of 7,631 um2, so the core narrows to 145.692 um (2,698 sites) and keeps its 194 rows, its pin edges and its
+macro rows. The slice routed on this core at 53.7 to 53.8% (slice routes 4 and 5 in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+   * - slice core
+     - 145.692
+     - 52.38
+   * - slice die, with a margin of four rows
+     - 147.852
+     - 54.54
+   * - west and east columns
+     - 2 x 6
+     -
+   * - eight slices
+     -
+     - 8 x 54.54 = 436.32
+   * - six gaps between slices of a stack
+     -
+     - 6 x 3 = 18
+   * - pool band
+     -
+     - 21
+   * - north strip and the two rows below the lowest slice
+     -
+     - 6 + 0.54
+   * - die
+     - 159.852
+     - 481.86
+
+The die is 159.852 x 481.86 um, 77,026 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 25b48da, the last change to ``rtl/`` (the slice's own reset register). Every change
+after it needs a reason from a sign-off report, a review finding or a failing test, given in its run record.
+
 Clocks and modes
 ----------------
 
@@ -454,7 +501,7 @@ every cycle for a seed and a length of random traffic:
 
 The specification gives only bounds for three figures of the RTL, so the model takes them as parameters:
 
-- the cycles from reset release to ``slice_ready`` (36 by default, at most 40),
+- the cycles from reset release to ``slice_ready`` (37 by default, as the RTL has it, at most 40),
 - the cycles from a BIST start to ``slice_ready`` (360 by default, at most 400),
 - the latency from a watchdog visit to ``watchdog_storm`` (3 by default). Queue 0 is visited in the first ready cycle.
 

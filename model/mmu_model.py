@@ -32,7 +32,7 @@ ADMIT_LATENCY = 5
 PAUSE_LATENCY = 6
 FREE_AGE = 8
 IN_FLIGHT = 4               # input register to counter update
-READY_DELAY = 36            # release of rst_n to slice_ready, at most 40
+READY_DELAY = 37            # release of rst_n to slice_ready, at most 40
 BIST_CYCLES = 360           # BIST start to slice_ready, at most 400
 WATCHDOG_LATENCY = 3
 
