@@ -12,8 +12,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # A stage result older than one of its own scripts is removed, so that ORFS rebuilds from that stage on.
 stale = if [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]; then rm -f $(1); fi
 
-.PHONY: all slice views signoff clean-slice ci
-all: views
+.PHONY: all slice signoff clean-slice ci
+.DEFAULT_GOAL := all
 
 # SLICE
 SLICE_WORK := $(CURDIR)/build/mmu_slice
@@ -22,7 +22,7 @@ SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mmu_slice/config.mk WORK_HOME=
 SLICE_SETUP := flow/mmu_slice/config.mk flow/mmu_slice/setup.tcl
 SLICE_SDC := $(wildcard constraints/mmu_slice_*.sdc)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views slice-early slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-early slice-picture
 
 slice-synth:
 	$(SLICE_FLOW) synth
@@ -49,13 +49,6 @@ slice-route: slice-cts
 
 slice-gds: slice-route
 	$(SLICE_FLOW) finish
-
-# Timing views are written one corner a session, because with several corners loaded every view gets the slow
-# clock-to-output.
-slice-views: slice-gds
-	$(SLICE_FLOW) CORNERS=slow do-generate_abstract
-	$(SLICE_FLOW) CORNERS=fast do-generate_abstract
-	$(SLICE_FLOW) CORNERS=typ do-generate_abstract
 
 slice: slice-gds
 
@@ -120,7 +113,7 @@ ci-flow:
 	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
 
 # TOP
-# The top level's rules (top-synth to top-gds and top-views) come from its own flow folder.
+# The top level's rules (top-synth to top-gds) and the slice views come from the top's flow folder.
 -include flow/mmu_top/rules.mk
 
 # FLOW AND TARGET CHECKS
@@ -130,9 +123,26 @@ ci-flow:
 -include flow/check/routed_targets.mk
 -include flow/check/bist_netlist.mk
 -include flow/check/ir_map.mk
+-include flow/check/flat_timing.mk
 
-views: slice-views top-views
+# BUILD
+# The slice to GDS, its views one corner a session, then the top to GDS. Each step is its own make, because the
+# views' rules name the slice's final database, which only the first step makes.
+all:
+	$(MAKE) slice-gds
+	$(MAKE) views
+	$(MAKE) top-gds
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command at each level (slice first, since the top's
+# levels check reads the slice's verdict), then the project's own scripts and their bad-input tests. Every step
+# runs, and make fails at the end if any step failed.
+SIGNOFF_SCRIPTS := four-state four-state-bad scan-flush scan-flush-bad bist-netlist bist-netlist-bad \
+	routed-targets routed-targets-bad flat-timing flat-timing-bad ir-map ir-map-bad
 
 signoff: all
-	signoff run signoff/mmu_slice.toml
-	signoff run signoff/mmu_top.toml
+	status=0; \
+	signoff run signoff/mmu_slice.toml --record || status=1; \
+	signoff run signoff/mmu_top.toml --record || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "$$script failed"; status=1; }; done; \
+	exit $$status
