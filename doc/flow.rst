@@ -313,12 +313,46 @@ registers beside the pool logic. The top's part of such a path at SS is about 23
 We give the top 450 ps, about twice that, since its wires detour around the band logic. The slice then keeps
 463 ps, close to what the west and east ports leave.
 
+Project checks on the routed design
+-----------------------------------
+
+These scripts cover what the sign-off command does not judge. Each prints its figures and a last line with PASS or
+FAIL, exits non-zero on a miss or on anything it cannot read, and has a ``-bad`` target that runs it on bad inputs
+against the lines listed in ``tests/cases``. ``make signoff`` runs them all after the command.
+
+- ``make routed-targets`` (``flow/check/routed_targets.tcl``) reads both levels' final databases. Slice utilization
+  counts standard cells, tie and tap cells included, and macros over the core, with fill and decap left out, as the
+  sign-off command forms its placement figure, and must lie within 53 to 55%. The west and east columns, the north
+  and south strips and the gaps between slices must each be 12 um or less (the band is printed, not judged). At most
+  32% of each level's standard cells may be SLVT, by count, with the area share printed beside it. Every chain is
+  traced from ``scan_in`` to ``scan_out`` and may hold 500 flops at most; a top chain through a slice adds that slice
+  chain's length.
+- ``make bist-netlist`` runs the memory BIST in Icarus on the routed slice and on the routed top with the slice
+  netlist in its eight copies, with the scan flush's cell and clock-gate models. The fault-free run must end with
+  every slice done and no fail bit. The second run plants stuck cells through the macro model (bit 1000 of
+  ``u_config.lookup[2]`` in the slice; at the top one macro in each of slices 0, 2, 3, 5 and 7, so that every macro
+  position is faulty once and three slices stay clean) and must end with fail set exactly for those macros.
+- ``make flat-timing`` times the whole hierarchy flat in OpenSTA, every mode of ``signoff/mmu_top.toml`` at SS and
+  FF, one session each. A session links both final netlists, reads the top's SPEF and the slice's SPEF for each
+  instance (``read_spef -path``) and ``constraints/mmu_top.sdc`` with the mode set as sign-off sets it, plus the
+  macros' 10% derate (``constraints/flat/macros.sdc``). The top's clocks propagate through the slices' own trees.
+  OpenSTA drops the parasitics of a net that crosses a slice pin, so ``flow/check/flat_stitch.tcl`` joins its two
+  pieces into one network. More than 20 loaded nets without parasitics fail the run.
+- ``make ir-map`` checks the static drop at 1.25 times the peak workload's power on both rails. The workload run
+  of the bench runs on the netlists of both routed databases, and a SAIF is kept only while the bench measures the
+  sustained incast. OpenSTA gives each instance's power at TT from it, each register file counts at 1.0 mW, and a
+  solver session without Liberty sets each instance's power times 1.25. The slice is fed along its M6 pins and the
+  top at its bumps, where each slice's power enters at the M6 to M8 stacks. M8 and M9 get 8.4e-3 and 8.9e-3
+  kOhm/um, since the platform leaves them at zero. A slice cell's drop plus the top's drop at the slice pins, and
+  a top cell's own drop, must each stay within 3%.
+- ``make scan-flush`` shifts a marked pattern through every chain of both final netlists in Verilator, and
+  ``make four-state`` runs the short four-state reset simulation of the RTL in Icarus, in which no control output may
+  be unknown after the resets.
+
 Known gaps
 ----------
 
-- The macros' clock pins are on the same tree as the flops. The tree stage does not yet move them to the
-  register tree after the tree is built.
-- The timing views are written by ``generate_abstract`` from the final SDC, which still has the input driving
-  cells. The top then reads hold about 25 ps better than flat timing until the views come from an SDC without
-  them.
-- The slice and top stages up to placement have run. The tree, routing, GDS and the slice's routed views have not.
+- The slice's setup repair leaves no margin for the difference between global-route and extracted parasitics
+  unless ``SETUP_SLACK_MARGIN`` gives it. An ECO on the routed database (repair on the flow's own extraction, then
+  incremental routing) stopped with RSZ-0074 under incremental global routing, and crashed OpenROAD in the global
+  router's callback when it only resized cells.
