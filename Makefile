@@ -49,6 +49,21 @@ slice-route: slice-cts
 
 slice-gds: slice-route
 	$(SLICE_FLOW) finish
+	$(MAKE) slice-vt
+
+# The last setup misses on extracted wires are closed by a flavor swap on the final database, which changes no wire.
+# The netlist, the DEF and the GDS are then written again. The stamp keeps it to once for each final database.
+SLICE_VT_STAMP := $(SLICE_RESULTS)/6_final.vt
+
+.PHONY: slice-vt
+slice-vt: $(SLICE_VT_STAMP)
+
+$(SLICE_VT_STAMP): $(SLICE_RESULTS)/6_1_fill.odb flow/mmu_slice/vt_swap.tcl
+	VT_ODB=$(SLICE_RESULTS)/6_final.odb VT_SDC=$(SLICE_RESULTS)/6_final.sdc VT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  VT_DEF=$(SLICE_RESULTS)/6_final.def VT_VERILOG=$(SLICE_RESULTS)/6_final.v PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit flow/mmu_slice/vt_swap.tcl > $(SLICE_WORK)/vt_swap.log
+	$(SLICE_FLOW) do-gds
+	touch $@
 
 slice: slice-gds
 
