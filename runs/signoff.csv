@@ -7,8 +7,8 @@ mmu_slice,excepted_endpoints,0
 mmu_slice,exceptions,3
 mmu_slice,hold_slack_ns,0.005853
 mmu_slice,period_ns,0.943
-mmu_slice,power_mw,43.4155
-mmu_slice,setup_slack_ns,-0.00101
+mmu_slice,power_mw,43.4157
+mmu_slice,setup_slack_ns,0.012334
 mmu_slice,synth_cells,24878
 mmu_slice,timed_endpoints,20895
 mmu_slice,wire_length_um,192579

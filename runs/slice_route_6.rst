@@ -56,3 +56,14 @@ configuration macros, where the cells sit in the rows that the macro halos short
 Next. Both misses are small. The setup miss can be closed by a Vt swap on the two paths, which needs no new wires
 (a flavor swap keeps the footprint), as a scripted stage on the routed database. The drop needs more M5 straps in
 the west half or M2 rails joined more often there.
+
+Vt swap (ddcde35). ``make slice-vt`` swapped 8 cells on the two paths to SLVT in place (``[INFO FLW-0960] 8 cells
+swapped to SLVT``, flow's worst setup at SS +12.33 ps), and wrote the netlist, DEF and GDS again. The whole
+``signoff run --record`` on that database:
+
+::
+
+   PASS  26 checks, slack among them: setup_slack_ns=0.012334
+   OPEN  ir      fail drop/VDD: 0.53471 % (at most 0.5), 3.74 mV at clkbuf_leaf_18_clk_regs (39.96, 15.39)
+                 fail drop/VSS: 0.556 % (at most 0.5), 3.89 mV at u_config.stage2_headroom_room[8]$_DFF_P_ (27.567, 34.56)
+   SIGNOFF OPEN once the slack row is removed from signoff/pending: the static drop is the slice's last open item.
