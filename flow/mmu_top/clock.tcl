@@ -1,11 +1,36 @@
+source [file dirname [info script]]/clock_align.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built. Read
-# the constraints again so that at_mean_arrival takes its reference pin, then repair against them.
+# the constraints again so that at_mean_arrival takes its reference pin.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# SLICE LEAF BUFFERS
+# The tree builder hangs four slices on each of two nets that run 170 um along the stack, which leaves up to 300 ps
+# of slew at the far clk pins. Each slice pin gets a buffer of its own, in the channel in front of the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach index {0 1 2 3 4 5 6 7} {
+  set inst [$block findInst u_slice_$index]
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$inst getOrient] eq "R0" ? [$box yMin] - 1.5 * $dbu : [$box yMax] + 1.5 * $dbu) / $dbu}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins u_slice_$index/clk] -location [list $x $y] \
+    -buffer_name u_slice_${index}_clock_leaf -net_name u_slice_${index}_clock
+}
+estimate_parasitics -placement
+
+# ALIGNMENT
+# The latest of the slices' flops (the max clock_tree_path arc) is aligned with the mean of the top's flops. Aligning
+# the middle of the arcs instead left the slices 10 to 20 ps later and needed more hold repair at FF. A BUFx4 adds
+# about 25 ps, so the tolerance is 15 ps.
+align_clocks [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *mmu_slice_ss.lib] 15.0 {estimate_parasitics -placement}
+
 # REPAIR
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -79,3 +79,12 @@ export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# Global routing is the top's own step (global_route.tcl, run by rules.mk), and ORFS goes on from its 5_1_grt.odb.
+# Detailed routing stalled at 25 to 27 violations from the fifth iteration to the twentieth (M7 beside the supply
+# stacks, M6 at the slices' east pins), so it stops after six and the rest stand in the DRC report.
+export DETAILED_ROUTE_END_ITERATION = 6
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_names.tcl

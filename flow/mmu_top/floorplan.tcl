@@ -79,3 +79,63 @@ foreach width [concat $columns [lrange $channels 1 3] [lrange $channels 5 7] [li
     utl::error FLW 936 "a plain channel is $width um wide, more than 12"
   }
 }
+
+# M6 TRACKS OVER MIRRORED SLICES
+# A mirrored copy cannot keep both its M4 and its M6 pins on one track grid each (tracks.tcl). It is placed with its
+# M4 pins on track, and the M6 tracks across its height are shifted onto its own M6 pins, so that the router meets
+# every pin on a track. Elsewhere the M6 tracks keep the offset of the R0 copies.
+set tech [[ord::get_db] getTech]
+set m6 [$tech findLayer M6]
+set grid [$block findTrackGrid $m6]
+set pitch [$m6 getPitch]
+set columns {}
+for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} { lappend columns [$grid getGridPatternX $i] }
+lassign [$grid getGridPatternY 0] default_origin
+set default_offset [expr {$default_origin % $pitch}]
+
+set regions {}
+dict for {index inst} $slices {
+  if {[$inst getOrient] ne "MX"} continue
+  set offset {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} continue
+        set box [$iterm getBBox]
+        set offset [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+        break
+      }
+      if {$offset ne {}} break
+    }
+    if {$offset ne {}} break
+  }
+  set box [$inst getBBox]
+  lappend regions [list [$box yMin] [$box yMax] $offset]
+}
+set regions [lsort -integer -index 0 $regions]
+
+# Default stretches fill the die between the mirrored copies. Each stretch starts at least a pitch above the last
+# track of the one below it.
+set stretches {}
+set low [$die yMin]
+foreach region $regions {
+  lassign $region start end offset
+  lappend stretches [list $low $start $default_offset] [list $start $end $offset]
+  set low $end
+}
+lappend stretches [list $low [$die yMax] $default_offset]
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $m6]
+foreach column $columns { $grid addGridPatternX {*}$column }
+set last [expr {[$die yMin] - $pitch}]
+foreach stretch $stretches {
+  lassign $stretch start end offset
+  set first [expr {$start + (($offset - $start) % $pitch + $pitch) % $pitch}]
+  while {$first < $last + $pitch} { incr first $pitch }
+  set count [expr {($end - $first) / $pitch}]
+  if {$count < 1} continue
+  $grid addGridPatternY $first $count $pitch
+  set last [expr {$first + ($count - 1) * $pitch}]
+}
+utl::info FLW 939 "M6 tracks in [$grid getNumGridPatternsY] stretches, shifted over [llength $regions] mirrored slices"

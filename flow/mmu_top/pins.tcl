@@ -46,8 +46,10 @@ set_io_pin_constraint -region left:$band_low-$band_high \
   -pin_names {clk rst_n scan_enable test_mode scan_in[96] scan_in[97] scan_in[98]}
 set_io_pin_constraint -region right:$band_low-$band_high -pin_names {scan_out[96] scan_out[97] scan_out[98]}
 
-set north {axi_clk axi_rst_n irq}
-foreach bterm [$block getBTerms] {
-  if {[string match s_axi_* [$bterm getName]]} { lappend north [$bterm getName] }
-}
-set_io_pin_constraint -region top:* -pin_names $north
+# AXI4-Lite pins are spread evenly over the middle 60% of the north edge. Left to the pin placer, all 123 gathered
+# over 30 um at the east end, and the AXI logic behind them overflowed the north strip, the east column and the gap
+# below slice 0.
+source $::env(PROJECT_DIR)/flow/common/pins.tcl
+set die [$block getDieArea]
+place_ports_on_edge [ports_matching {axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq}] north \
+  [expr {([$die xMin] + 0.2 * [$die dx]) / $dbu}] [expr {([$die xMin] + 0.8 * [$die dx]) / $dbu}] M5

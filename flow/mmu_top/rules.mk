@@ -17,8 +17,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
   SLICE_VIEWS=$(TOP_SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" MAKE_TRACKS=$(TOP_FLOW)/tracks.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early \
-  views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-timing top-clocks top-picture \
+  top-sources top-early views
 
 # SLICE VIEWS
 views: $(TOP_ROOT)/build/views/mmu_slice.lef $(foreach corner,ss tt ff,$(TOP_ROOT)/build/views/mmu_slice_$(corner).lib)
@@ -47,11 +47,21 @@ top-place: $(TOP_VIEWS)
 top-cts: $(TOP_VIEWS)
 	$(TOP_ORFS) cts
 
-top-route: $(TOP_VIEWS)
+# The global route is the top's own step. ORFS takes its 5_1_grt.odb on to detailed routing, and never remakes it
+# while it is newer than 4_cts.odb.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route.tcl \
+  $(TOP_FLOW)/clock_align.tcl
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+
+top-route: top-cts
+	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
 
-top-final: $(TOP_VIEWS)
+# Fill, extraction, the final report and the GDS with the slice's own GDS merged in.
+top-final: top-route
 	$(TOP_ORFS) finish
+
+top-gds: top-final
 
 # REPORTS
 top-timing: top-place
@@ -69,6 +79,13 @@ top-picture: top-place
 	cd $(TOP_ROOT) && klayout -b -r flow/common/layout_picture.py -rd layout=$(TOP_WORK)/3_place.def \
 	  -rd lefs="$(TOP_LEFS)" -rd png=$(TOP_WORK)/mmu_top_placed.png -rd width=500 -rd macros=mmu_slice \
 	  -rd straps="M9 M8" -rd strap_pattern=3
+
+# Clock arrivals of the top's flops and the slices' flops, one corner a session, on the extracted final layout.
+top-clocks: top-final
+	cd $(TOP_ROOT) && for corner in ss ff; do \
+	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_SDC=$(TOP_ROOT)/constraints/mmu_top.sdc \
+	  CLOCK_CORNER=$$corner SLICE_VIEWS=$(TOP_SLICE_VIEWS) CLOCK_REPORT=$(TOP_REPORTS)/clock_final_$$corner.rpt \
+	  PLATFORM_DIR=$(TOP_PLATFORM) openroad -no_init -no_splash -exit $(TOP_FLOW)/clock_report.tcl || exit 1; done
 
 top-sources: top-floorplan
 	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_WORK)/power_sources.toml \

@@ -36,3 +36,20 @@ proc supply_pin_shapes {inst net layer} {
   }
   return $shapes
 }
+
+# SLICE INSERTION DELAY
+# The clock_tree_path arc (min or max) of the slice's clk pin in a Liberty view, in ps: the latency from the pin to
+# the slice's flops.
+proc slice_insertion {library side} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin]} {
+    utl::error FLW 990 "no clk pin in $library"
+  }
+  set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {![regexp [format $pattern $side] $clock_pin -> insertion]} {
+    utl::error FLW 991 "no ${side}_clock_tree_path arc on clk in $library"
+  }
+  return $insertion
+}

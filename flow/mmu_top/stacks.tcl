@@ -1,15 +1,19 @@
 # M6 TO M8 STACKS
 # M6 and M8 both run east to west, and pdngen joins two parallel straps with an M7 bar as long as their overlap,
 # which would close every M7 track over the slices. Each join is a short stack instead: a V6 array, an M7 piece
-# 0.544 um wide and as tall as the M6 strap, and a V7 array. Stacks stand under every fourth M9 strap of their net,
+# 0.288 um wide and as tall as the M6 strap, and a V7 array. Stacks stand under every fourth M9 strap of their net,
 # so they line up north to south and leave the M7 tracks between them free.
+#
+# Each piece is centred on an M7 track, so that it closes exactly three tracks on either side (a wide M7 shape wants
+# 72 nm of space). Pieces 0.544 um wide and off the track grid left 33 shorts and spacing errors that the detailed
+# router could not clear, on signal tracks beside them.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set every 4
 set cut 32
 set cut_pitch 78
-set piece_width 544
+set piece_width 288
 set end 11
 
 # SUPPLY SHAPES
@@ -47,7 +51,7 @@ proc stack_vias {height} {
   set existing [$block findVia $name]
   if {$existing ne "NULL"} { return [list $existing [$block findVia "STACK_V7_$height"]] }
   set rows [expr {($height - 2 * $end - $cut) / $cut_pitch + 1}]
-  set columns [expr {($piece_width - $cut) / $cut_pitch + 1}]
+  set columns [expr {($piece_width - 2 * $end - $cut) / $cut_pitch + 1}]
   set x_enclosure [expr {($piece_width - $cut - ($columns - 1) * $cut_pitch) / 2}]
   set y_enclosure [expr {($height - $cut - ($rows - 1) * $cut_pitch) / 2}]
   set vias {}
@@ -76,6 +80,12 @@ proc stack_vias {height} {
 
 # STACKS
 set half [expr {$piece_width / 2}]
+set m7_grid [$block findTrackGrid [$tech findLayer M7]]
+lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+proc on_track {x} {
+  upvar track_origin origin track_step step
+  return [expr {$origin + round(double($x - $origin) / $step) * $step}]
+}
 foreach net {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set placed 0
@@ -83,7 +93,7 @@ foreach net {VDD VSS} {
   set columns {}
   set index 0
   foreach x $m9($net) {
-    if {$index % $every == 0} { lappend columns $x }
+    if {$index % $every == 0} { lappend columns [on_track $x] }
     incr index
   }
   foreach strap $m6($net) {
@@ -101,7 +111,7 @@ foreach net {VDD VSS} {
       foreach x $columns {
         if {$x >= $low && $x <= $high} { lappend sites $x }
       }
-      if {![llength $sites]} { set sites [list [expr {($low + $high) / 2}]] }
+      if {![llength $sites]} { set sites [list [on_track [expr {($low + $high) / 2}]]] }
       foreach x $sites {
         odb::dbSBox_create $swire $v6 $x $y STRIPE
         odb::dbSBox_create $swire $v7 $x $y STRIPE

@@ -1,0 +1,32 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# GLOBAL ROUTE
+# The stock step cannot serve the top. FastRoute counts M7 over the slices as blocked, as it does for the layer
+# above a macro obstructed up to M6, so it ran the north to south nets on M3 and M5 through the slices. CUGR sees M7,
+# but after the stock pin_access it overflowed by 536 and left nets that the parasitic estimate cannot trace
+# (RSZ-0074). Here CUGR routes from the pin shapes, and the detailed router finds its own access points later.
+source [file dirname [info script]]/route.tcl
+global_route -use_cugr -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# REPAIR
+# Slew and capacitance are repaired on the global routes. Setup and hold were repaired after the tree on placement
+# parasitics, and repair_timing here would reroute through FastRoute, which stops the run (GRT-0232).
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# REPORT
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_metrics 5 "global route"
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
