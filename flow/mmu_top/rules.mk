@@ -88,7 +88,7 @@ top-clocks: top-final
 	  PLATFORM_DIR=$(TOP_PLATFORM) openroad -no_init -no_splash -exit $(TOP_FLOW)/clock_report.tcl || exit 1; done
 
 top-sources: top-floorplan
-	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_WORK)/power_sources.toml \
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_ROOT)/signoff/mmu_top.sources.toml \
 	  openroad -no_init -no_splash -exit $(TOP_FLOW)/bumps.tcl
 
 top-early: top-place

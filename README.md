@@ -8,37 +8,39 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The routed slice (slice route 6): macros at the north and south edges, M6 straps across](runs/slice_route_6.png)
 
-The design is not signed off. RTL is frozen at commit 25b48da. The slice is routed to GDS at 53.8% utilization and
-its whole `signoff` run is recorded; the top is routed and its whole run is the open work (see below for the state
-of each). The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the
-plan (Outline at 54%).
+The design is not signed off. RTL is frozen at commit 25b48da. Both levels are routed to GDS and each has had a
+whole `signoff` run (runs slice_route_6 and top_route_1). The slice passes every check but the static drop (0.53%
+against 0.5%). The top is a first, dirty pass: the `pool_free` broadcast misses setup by 510 ps, and routing leaves
+26 violations. The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in
+the plan (Outline at 54%).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, at the commit each names. `signoff` times with extracted parasitics,
+Figures come from the runs named in `runs/`, at the commit each names, and from the project's scripts run on the
+final databases of slice route 6 and top route 1. `signoff` times with extracted parasitics,
 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | routed slice -27.3 ps, TNS -503.9 ps (`signoff` slack, 74 endpoints) | slice_route_5 (6d854a1) |
-| hold at FF | no negative slack | routed slice +8.5 ps (`signoff` slack) | slice_route_5 (6d854a1) |
-| AXI4-Lite clock | 1886 ps, divided and synchronous | timed in the top's placed run | top_place_1 |
-| scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 (e51ad2a) |
-| modes | func, scan_shift, mbist | all three timed by the whole `signoff` run of the slice | slice_route_5 |
-| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 302, 302 (clk) and 93 (axi_clk) | slice_route_5, top_place_1 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +12.3 ps (`signoff` slack, after the Vt swap); top -510.6 ps, TNS -4.9 ns (22 endpoints, the `pool_free` broadcast) | slice_route_6 (7157790), top_route_1 (bb99e4f) |
+| hold at FF | no negative slack | slice +5.9 ps; top -4.5 ps (a scan input into the bridge) | slice_route_6, top_route_1 |
+| AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk flops -6.5 ps against the clk flops after the tree; no axi_clk path among the setup misses | top_route_1 |
+| scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 |
+| modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels | slice_route_6, top_route_1 |
+| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 3 chains of 93 to 306 and 96 through the slices; every chain flushed on the final netlists | routed-targets, scan-flush on top_route_1 |
 | enqueue to admit | at most 6 cycles | 5 cycles, an assertion in the bench | bench |
 | enqueue to XOFF | at most 7 cycles | 6 cycles, an assertion in the bench | bench |
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
-| slice utilization | 54% routed | 53.8% (`signoff` placement figure) | slice_route_5 |
-| static IR drop, slice (`signoff`) | at most 0.5% | 0.81% VDD, 0.83% VSS at the macros' clock buffers | slice_route_5 |
+| slice utilization | 54% routed | 54.1% (`signoff` placement figure and `make routed-targets`) | slice_route_6 |
+| static IR drop, slice (`signoff`) | at most 0.5% | 0.53% VDD, 0.56% VSS, in the rows between the configuration macros | slice_route_6 |
 | static IR drop | 3% at 1.25 times peak | slice 1.51% VDD, 3.46% VSS with the top's drop; top's own band cells 5.07% and 6.34%, on the previous slice and the placed top | ir-map development run |
-| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.9 to 3.1 um | routed-targets development run |
-| SLVT share | at most 32% | slice 17.1%, top 11.6% (by count) | routed-targets development run |
-| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,507 placed (`GROUPS_PER_PORT` = 5) | slice_route_5 |
-| top cells (estimate) | 14,000 | 6,203 synthesized, 7,924 placed | top_place_1 |
-| whole block (estimate) | 214,000 | 211,980 placed | slice_route_5, top_place_1 |
+| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
+| SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
+| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,803 placed and routed (`GROUPS_PER_PORT` = 5) | slice_route_6 |
+| top cells (estimate) | 14,000 | 6,203 synthesized, 8,299 routed | top_route_1 |
+| whole block (estimate) | 214,000 | 214,723 routed | slice_route_6, top_route_1 |
 
 The top is well below its estimate of 14,000 cells. It holds every top unit of the plan, and no logic is added to
 reach the figure.
@@ -52,25 +54,31 @@ include the locked limits, `signoff/pending` lists every item that is not met ye
 
 What is closed:
 
-- The slice's whole `signoff` run (slice_route_5): 25 checks pass, among them bench, coverage, mutants, gatesim
-  (24 runs on the synthesized and final netlists), equiv, rtl, structure, crossings, placement, grid, macros,
-  routing, clocks, electrical, corners, drc and lvs. Setup at SS and the static drop stay open.
-- `signoff run --only lock,design,bench,coverage` passes at both levels, with mutants at the top (28 of 30 and 19 of
-  20 caught). `signoff run --early` gives SIGNOFF PARTIAL at both levels on their placed databases.
-- CI (`.ci/run`) passes in a fresh clone (runs/ci_1.rst, at c36e645; coverage has joined it since).
-- The four-state reset run (`make four-state`) finds no unknown control output after the resets, and the scan flush
-  (`make scan-flush`) passes every chain of the routed slice and of the placed top. Both fail on their bad inputs.
-- The project's scripts for BIST on the netlist, flat timing, routed targets and the IR map exist, run, and fail
-  on their bad inputs (`make bist-netlist-bad`, `flat-timing-bad`, `routed-targets-bad`, `ir-map-bad`).
+- The slice's whole `signoff` run (slice_route_6, recorded in `runs/signoff.csv`): 26 checks pass, among them
+  slack in every mode and corner, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+  grid, macros, routing, clocks, electrical, drc and lvs. Only the static drop is open.
+- The top's whole `signoff` run (top_route_1) passes lock, placement, size, grid, parasitics, corners, equiv,
+  design, crossings, bench, clocks, exceptions, rtl, constrained, gatesim, sdc and coverage; structure and power
+  pass in a later `--only` run with the allowed AXI inputs and the bump feed points.
+- CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
+  target checks, and `signoff --early` at both levels (runs/ci_1.rst; coverage has joined it since).
+- On the final databases: `make routed-targets` (utilization, channels, SLVT share, chains), `make bist-netlist`
+  (both levels, fault-free and with stuck bits) and `make scan-flush` (all 12 slice chains and all 99 top chains)
+  pass. `make four-state` passes on the RTL. Every project script fails on its bad inputs.
 
-What is open:
+What is open (each with its figure in `signoff/pending`):
 
-- Slice setup at SS (-27.3 ps on the counters' AND tree to the map-write refusal) and its static drop (0.81%
-  against 0.5%, at the macros' clock buffers). Slice route 6 (30 ps setup margin, clock buffers off the macro
-  halo) is the next figure.
-- The top: routed with the top's own global route step, about 26 detailed-routing violations that do not converge
-  (M7 against the supply stacks, M6 at the slices' east pins), GDS, and its whole `signoff` run.
-- The project's scripts on the final databases of both levels, and the top's drop in the band in the IR map.
+- Slice: the static drop, 0.53% and 0.56% against 0.5%, in the rows between the configuration macros.
+- Top setup: the `pool_free` broadcast from the band register to the eight slices is one net (206.6 fF, 3.2 ns of
+  slew), -510.6 ps at SS; it needs repeaters in the channels. Hold -4.5 ps on a scan input, 18 slew violations.
+- Top routing: 26 violations after six detailed-routing iterations (M7 beside the supply stacks, M6 at the slices'
+  east pins, M5 on the band's VSS strap), which lvs shows as four shorts; the slice LEF of the routed top is that of
+  slice route 5 (macros:lef).
+- Flat timing on the final databases fails: -961.1 ps setup and -41.8 ps hold at SS in func (the same broadcast and
+  hold across the slice boundary). The IR map at 1.25 times peak has run on development inputs only (slice 3.46% VSS
+  with the top's drop, the band's cells 6.34%).
+- The top's run was made with the flow scripts as they stood at its start; `make` from this commit would redo the
+  top with later floorplan and stack changes.
 
 ## Layout
 
