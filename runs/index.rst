@@ -123,3 +123,47 @@ against the core.
      - 0 (sign-off routing check)
      - 25,622
      - 4,121 of 8,245, 50.0%
+   * - :doc:`slice_route_4`
+     - slice
+     - GDS, whole sign-off run
+     - e51ad2a
+     - -25.9 (sign-off, SS)
+     - -210.3
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 25,507
+     - 4,101 of 7,631, 53.7%
+   * - :doc:`slice_route_5`
+     - slice
+     - GDS, whole sign-off run
+     - 6d854a1
+     - -27.3 (sign-off, SS)
+     - -503.9
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - not counted
+     - 4,111 of 7,631, 53.8%
+   * - :doc:`slice_route_6`
+     - slice
+     - GDS, Vt swap, whole sign-off run
+     - 7157790
+     - +12.3 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 25,803
+     - 4,130 of 7,631, 54.1%
+   * - :doc:`top_route_1`
+     - top
+     - GDS, whole sign-off run
+     - bb99e4f
+     - -510.6 (sign-off, SS)
+     - -4,883
+     - -4.5 (sign-off, FF)
+     - 3 (CUGR)
+     - 26 (router), 4 shorts
+     - 8,299
+     - not measured
