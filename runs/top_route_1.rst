@@ -39,6 +39,13 @@ nets.
    FAIL  routing     rules/Short/M7: 10 (VDD and net3746 at 121.488 310.404 um ...), Short/M6: 5 (slices' east
                      pins), Metal_Spacing/M5: 9 (VSS in the band), shorts: 4
    FAIL  lvs         shorts: VDD to net3746, VSS to net3561, net1306 to net858, net1304 to net870
+   SIGNOFF FAIL mmu_top (not signed off): 19 passed; failed: structure, macros, routing, power, ir, drc, lvs,
+                slack, electrical, levels
+   FAIL  drc         rule/M4.W.3: 758 (M4 vertical width an even multiple of its minimum) around (129.80, 474.29)
+                     in the north strip; rule/M5.AUX.3: 2 (M5 may not bend) at (125.83, 112.90)
+   FAIL  levels      mmu_slice: build/signoff/mmu_slice/report.json says FAIL (the slice's run before its slack
+                     row was removed from signoff/pending)
+   PASS  mutants, goals
    ERROR power, ir   power.macro_mw: fakeregfile_32x46 must be a macro of the layout (the register files are in
                      the slices; the top's [power] now names the bump feed points instead)
 
@@ -54,3 +61,8 @@ Diagnosis.
   y = 112.9 um.
 - macros. The top was routed with the LEF of slice route 5 and checked against that of route 6, whose obstruction
   outlines differ slightly; the pins are the same.
+
+A later ``signoff run signoff/mmu_top.toml --only power,ir,structure`` with the bump feed points and the allowed AXI
+inputs: structure and power pass (power_mw=350.27); ir fails, ``drop/VDD: 17.898 % (at most 1.9), 125 mV at
+u_slice_7 (79.926, 26.856)`` and ``drop/VSS: 17.481 %`` at u_slice_6. The slices' current reaches the M8 and M9
+grid only through the stacks under every fourth M9 strap; that joint and the bumps' spread are the next work.
