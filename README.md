@@ -35,7 +35,7 @@ final databases of slice route 6 and top route 1. `signoff` times with extracted
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
 | slice utilization | 54% routed | 54.1% (`signoff` placement figure and `make routed-targets`) | slice_route_6 |
 | static IR drop, slice (`signoff`) | at most 0.5% | 0.53% VDD, 0.56% VSS, in the rows between the configuration macros | slice_route_6 |
-| static IR drop | 3% at 1.25 times peak | slice 1.51% VDD, 3.46% VSS with the top's drop; top's own band cells 5.07% and 6.34%, on the previous slice and the placed top | ir-map development run |
+| static IR drop | 3% at 1.25 times peak | slices 1.38% VDD, 1.70% VSS with the top's drop; the top's own cells 7.72% and 6.49% in the east column (`make ir-map`) | ir_map_1 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
 | SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
 | cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,803 placed and routed (`GROUPS_PER_PORT` = 5) | slice_route_6 |
@@ -61,7 +61,8 @@ What is closed:
   design, crossings, bench, clocks, exceptions, rtl, constrained, gatesim, sdc and coverage; structure and power
   pass in a later `--only` run with the allowed AXI inputs and the bump feed points.
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
-  target checks, and `signoff --early` at both levels (runs/ci_1.rst; coverage has joined it since).
+  target checks, and `signoff --early` at both levels. It passed in a fresh clone at commit 9c56006 in about
+  16 minutes at eight cores, with other runs on the machine (runs/ci_1.rst records the earlier rehearsals).
 - On the final databases: `make routed-targets` (utilization, channels, SLVT share, chains), `make bist-netlist`
   (both levels, fault-free and with stuck bits) and `make scan-flush` (all 12 slice chains and all 99 top chains)
   pass. `make four-state` passes on the RTL. Every project script fails on its bad inputs.
@@ -75,8 +76,8 @@ What is open (each with its figure in `signoff/pending`):
   east pins, M5 on the band's VSS strap), which lvs shows as four shorts; the slice LEF of the routed top is that of
   slice route 5 (macros:lef).
 - Flat timing on the final databases fails: -961.1 ps setup and -41.8 ps hold at SS in func (the same broadcast and
-  hold across the slice boundary). The IR map at 1.25 times peak has run on development inputs only (slice 3.46% VSS
-  with the top's drop, the band's cells 6.34%).
+  hold across the slice boundary). The IR map at 1.25 times peak passes in the slices (1.70% with the top's drop) and fails
+  in the top's east column (7.72%); sign-off's top ir reads 17.9% at slices 6 and 7 (ir_map_1, top_route_1).
 - The top's run was made with the flow scripts as they stood at its start; `make` from this commit would redo the
   top with later floorplan and stack changes.
 
