@@ -23,7 +23,7 @@ proc add_delay {iterm beside} {
   lassign [$beside getLocation] x y
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay
+    [expr {double($y) / $dbu}]] -buffer_name clock_delay -net_name clock_delay_net
 }
 
 # The input pins from a clock pin up to the clock port's own net, the port side last.
