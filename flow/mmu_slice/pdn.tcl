@@ -23,7 +23,11 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # The macros' supply pins are M4 bars across their width. The core's M5 straps, 5.4 um apart, cross a 6.08 um macro
 # once per net and left it 3% below the supply, so each macro gets its own M5 straps every 1.08 um, joined to the
 # M4 bars below and the M6 straps above.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+# The halo keeps the core's M5 straps 1.5 um clear of the macros' pin edges (west and east) and none to the north
+# and south. With 2 um all round, the core straps between the two macro pairs stopped at the M6 straps 2 um short
+# of the macros, so the two rows next to each macro's inner edge reached M5 only 27 um away, at x = 17.7 and
+# 44.7 um, and read the slice's worst static drop (0.53% VDD, 0.56% VSS; slice route 6).
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.5 0.0 1.5 0.0} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
