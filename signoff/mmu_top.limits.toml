@@ -74,3 +74,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_enqueues_per_cycle"
 min = 15.89
+
+[[goal]]
+figure = "die_area_um2"
+max = 77027.0
