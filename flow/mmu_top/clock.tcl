@@ -23,9 +23,10 @@ foreach index {0 1 2 3 4 5 6 7} {
 estimate_parasitics -placement
 
 # ALIGNMENT
-# The latest of the slices' flops (the max clock_tree_path arc) is aligned with the mean of the top's flops. Aligning
-# the middle of the arcs instead left the slices 10 to 20 ps later and needed more hold repair at FF. A BUFx4 adds
-# about 25 ps, so the tolerance is 15 ps.
+# The mean of each slice's flops is aligned with the mean of the top's flops, since the port budgets on both sides of
+# the slice boundary count from the mean arrival. Aligned on the latest slice flop instead, the top's flops came out
+# 42 ps after the slices' mean at SS in flat timing, and the top's input ports missed hold there by up to 42 ps. A
+# BUFx4 adds about 25 ps, so the tolerance is 15 ps.
 align_clocks [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *mmu_slice_ss.lib] 15.0 {estimate_parasitics -placement}
 
 # REPAIR

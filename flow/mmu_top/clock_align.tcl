@@ -1,6 +1,6 @@
 # CLOCK ALIGNMENT
 # Arrivals are late rising arrivals in ps at the slow corner. A slice's flops are clocked at its pin's arrival plus
-# the view's insertion delay (the max clock_tree_path arc of the slow view).
+# the mean latency of its flops, which the slow view's session writes beside the view.
 
 # The clock pins of the top's own flops on a clock, slices left out.
 proc top_flop_clocks {clock} {
@@ -57,7 +57,7 @@ proc slice_offsets {insertion core_flops} {
 # the parasitics after each round.
 proc align_clocks {slice_lib tolerance refresh} {
   set block [ord::get_db_block]
-  set insertion [slice_insertion $slice_lib max]
+  set insertion [slice_mean_insertion $slice_lib]
   set core_flops [top_flop_clocks clk]
 
   # The register branches are the highest pins on the top flops' clock paths that no slice path passes. One delay

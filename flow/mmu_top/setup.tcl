@@ -37,6 +37,20 @@ proc supply_pin_shapes {inst net layer} {
   return $shapes
 }
 
+# The mean latency from the slice's clk pin to its flops, from the file that the view's session writes beside the
+# Liberty view.
+proc slice_mean_insertion {library} {
+  set name [file rootname $library].clock
+  if {![file exists $name]} { utl::error FLW 992 "no flop insertion file $name beside the slice view" }
+  set channel [open $name]
+  set line [gets $channel]
+  close $channel
+  if {![regexp {^flop_insertion_mean_ps ([0-9.]+) flops [0-9]+$} $line -> insertion]} {
+    utl::error FLW 993 "$name: unparsed line '$line'"
+  }
+  return $insertion
+}
+
 # SLICE INSERTION DELAY
 # The clock_tree_path arc (min or max) of the slice's clk pin in a Liberty view, in ps: the latency from the pin to
 # the slice's flops.

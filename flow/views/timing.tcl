@@ -29,3 +29,21 @@ if {[file exists $::env(SLICE_SPEF)]} {
 # write_timing_model counts the source latency into the arcs, and the top brings its own.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mmu_slice_$::env(VIEW_CORNER) -cell_name mmu_slice $::env(VIEW_FILE)
+
+# FLOP INSERTION DELAY
+# The view's clock_tree_path arcs give only the earliest and latest sinks, and the slice's flops gather near the
+# early end. The top aligns its own flops with the mean of the slice's flops, the reference of the port budgets on
+# both sides of the slice boundary, so the mean goes into a file beside the view.
+set sum 0.0
+set count 0
+foreach flop [all_registers -clock clk -edge_triggered] {
+  if {[get_property $flop ref_name] eq "fakeregfile_32x46"} continue
+  foreach pin [get_pins -of_objects $flop -filter is_clock] {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+}
+if {!$count} { utl::error FLW 981 "no clk flops in $::env(SLICE_ODB)" }
+set channel [open [file rootname $::env(VIEW_FILE)].clock w]
+puts $channel [format "flop_insertion_mean_ps %.1f flops %d" [expr {$sum / $count}] $count]
+close $channel
