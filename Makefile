@@ -140,6 +140,9 @@ ci-flow:
 -include flow/check/ir_map.mk
 -include flow/check/flat_timing.mk
 
+# HAND-OFF VIEWS
+-include flow/handoff/rules.mk
+
 # BUILD
 # The slice to GDS, its views one corner a session, then the top to GDS. Each step is its own make, because the
 # views' rules name the slice's final database, which only the first step makes.

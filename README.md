@@ -105,5 +105,6 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice |
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
 | `make four-state`, `make scan-flush`, `make bist-netlist`, `make flat-timing`, `make routed-targets`, `make ir-map` | the project's own checks; each has a `-bad` target that shows it failing on bad inputs |
+| `make handoff` | the hand-off views of both final databases in `build/handoff`: GDS, LEF abstracts, Liberty at SS, TT and FF, netlists, SPEF, SDC of every mode, and a listing with checksums and the commit (doc/integration.rst) |
 | `make slice-count` | slice synthesis at every `GROUPS_PER_PORT` setting |
 | `make slice-picture`, `make top-picture` | the layout pictures |
