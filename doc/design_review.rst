@@ -91,8 +91,8 @@ names the testbench run, model test or flow run that covers it. Model tests are 
      - medium
      - The slice is sized from the scan netlist with up to 24% growth (about 162 x 54 um, die about 174 x 477 um). The
        outline is set from the first placed scan netlist.
-     - the project's utilization script on the final routed slice, against 54% (not written yet); the CI target check
-       holds the placed slice to 43.5 to 54%, and the routed slice read 50.0% in slice route 3
+     - ``make routed-targets`` on the final routed slice, against 54% (53 to 55%); the CI target check holds the
+       placed slice to 43.5 to 54%, and the routed slice read 50.0% in slice route 3
    * - R10
      - The top's share of the IR drop fails with one current source per bump. The lower-bound power of 74 mW over
        0.072 mm2 gives 7.5 mA per VDD bump, and the known case of 2.7% at 5.7 mA with one source point scales to about

@@ -256,9 +256,13 @@ output on ``axi_clk``.
   SLVERR, with read data 0.
 - An access to a slice window whose slice is not ready, in reset or running BIST is answered SLVERR at once and is
   forwarded nowhere.
-- A transfer in flight when ``rst_n`` asserts is answered SLVERR. A write already handed to the core side may or may not
-  have taken effect. A transfer in flight when ``axi_rst_n`` asserts is dropped, as AXI requires of a master in reset. A
-  write already handed to the core side then completes there, whole, and its response is discarded.
+- A transfer in flight when ``rst_n`` asserts is answered by the third rising edge of ``axi_clk`` after the assertion,
+  SLVERR with read data 0 unless the core side had answered it first. A write already handed to the core side may or
+  may not have taken effect. A transfer offered while ``rst_n`` is asserted, with no other transfer open, is answered
+  SLVERR within two ``axi_clk`` cycles. Every transfer offered after ``rst_n`` deasserts is served normally, and no
+  request from before the reset is replayed.
+- A transfer in flight when ``axi_rst_n`` asserts is dropped, as AXI requires of a master in reset. A write already
+  handed to the core side then completes there, whole, and its response is discarded.
 
 Global registers
 ~~~~~~~~~~~~~~~~

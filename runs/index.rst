@@ -1,7 +1,7 @@
 Runs
 ====
 
-Besides the flow runs below, :doc:`mutants_1` records the mutant runs and their survivors, :doc:`ci_1` a
+Besides the flow runs below, :doc:`mutants_1` and :doc:`mutants_2` record the mutant runs and their survivors, :doc:`ci_1` a
 rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset run that found a reset fault in the
 bridge, and :doc:`coverage_1` the first coverage run, which joined CI.
 

@@ -1481,6 +1481,166 @@ task automatic test_core_reset();
   read(16'h0060);
   check_pools();
   check_pool_sums(8'b0010_0101);
+  core_reset_across_transfers();
+endtask
+
+// CORE RESET ACROSS TRANSFERS
+int reset_edge [3];                       // first three axi_clk edges after rst_n asserts
+
+task automatic offer(input bit write, input logic [15:0] address, input logic [31:0] data, input bit now,
+                     input int slice, output logic [1:0] response, output logic [31:0] read_data,
+                     output transfer_t watch);
+  read_data = '0;
+  if (write)
+    axi_write(address, data, 4'hf, now, slice, response, watch);
+  else
+    axi_read(address, now, slice, response, read_data, watch);
+endtask
+
+task automatic core_reset_across_transfers();
+  logic [1:0] response;
+  transfer_t watch;
+  int duration;
+  quiet(16);
+  axi_write(slice_address(1, 12'h400), 32'd50, 4'hf, 1'b0, 1, response, watch);
+  apply_write(R_PAUSE_REFRESH, 1, 0, 32'd50);
+  duration = watch.end_cycle - watch.start_cycle;
+
+  // Every pass sends four transfers to the bridge after its release, so each
+  // cut transfer moves the bridge toggles from 0 to 1. A toggle that keeps its
+  // value through the core reset shows only from that state.
+  for (int delay = 0; delay <= duration + 3; delay++)
+    for (int kind = 0; kind < 3; kind++) begin
+      int slice;
+      string what;
+      string late_what;
+      string pass;
+      bit cut_write;
+      logic [15:0] cut_address;
+      logic [31:0] cut_value;
+      logic [31:0] refresh;
+      logic [1:0] cut_response;
+      logic [31:0] cut_data;
+      transfer_t cut_watch;
+      bit late_write;
+      logic [15:0] late_address;
+      logic [1:0] late_response;
+      logic [31:0] late_data;
+      transfer_t late_watch;
+      logic [15:0] stale_address;
+      logic [31:0] size;
+      logic [1:0] first_response;
+      logic [31:0] first_data;
+      transfer_t first_watch;
+
+      // cut and late transfers
+      slice = delay % 8;
+      refresh = 32'(refresh_period[slice]);
+      case (kind)
+        0: begin
+          what = "slice write";
+          cut_write = 1'b1;
+          cut_address = slice_address(slice, 12'h000);
+          cut_value = 32'hc0de_0000 + 32'(delay);
+          late_write = 1'b0;
+          late_what = "read";
+          late_address = 16'h0000;
+          stale_address = 16'h0018;
+        end
+        1: begin
+          what = "slice read";
+          cut_write = 1'b0;
+          cut_address = slice_address(slice, 12'h400);
+          cut_value = '0;
+          late_write = 1'b1;
+          late_what = "write";
+          late_address = 16'h0014;
+          stale_address = 16'h0014;
+        end
+        default: begin
+          what = "global write";
+          cut_write = 1'b1;
+          cut_address = 16'h0018;
+          cut_value = 32'h500 + 32'(delay);
+          late_write = 1'b0;
+          late_what = "read";
+          late_address = slice_address(slice, 12'h400);
+          stale_address = 16'h0018;
+        end
+      endcase
+
+      fork
+        offer(cut_write, cut_address, cut_value, 1'b0, kind < 2 ? slice : -1, cut_response, cut_data, cut_watch);
+        begin
+          axi_edge();
+          tick(delay);
+          assert_core_reset();
+          release_core_reset(20);
+        end
+        begin
+          wait (rst_n === 1'b0);
+          for (int index = 0; index < 3; index++) begin
+            @(posedge axi_clk);
+            reset_edge[index] = cycle;
+          end
+        end
+
+        // Offered at the first axi_clk edge after the assertion if the cut
+        // transfer is closed. The bridge clears its toggles in the next clk
+        // cycles, and a toggle left set holds back the acceptance.
+        begin
+          wait (rst_n === 1'b0);
+          axi_edge();
+          while (axi_write_busy || axi_read_busy)
+            axi_edge();
+          offer(late_write, late_address, 32'(200 + delay), 1'b1, kind == 2 ? slice : -1, late_response, late_data,
+                late_watch);
+        end
+      join
+      pass = $sformatf("core reset in cycle %0d of a %s to %h", core_assert_cycle - cut_watch.start_cycle, what,
+                       cut_address);
+
+      // the cut transfer
+      if (cut_watch.end_cycle > reset_edge[2])
+        fail($sformatf("%s: answered in cycle %0d, after the third axi_clk edge of the reset (cycle %0d)", pass,
+                       cut_watch.end_cycle, reset_edge[2]));
+      if (cut_watch.end_cycle < core_assert_cycle && cut_response !== OKAY)
+        fail($sformatf("%s: answered %b before rst_n asserted", pass, cut_response));
+      if (cut_response !== OKAY && cut_response !== SLVERR)
+        fail($sformatf("%s: answered %b", pass, cut_response));
+      if (!cut_write && cut_response === SLVERR && cut_data !== 32'h0)
+        fail($sformatf("%s: read data %h with SLVERR", pass, cut_data));
+      if (!cut_write && cut_response === OKAY && cut_data !== refresh)
+        fail($sformatf("%s: read %h with OKAY, expected %h", pass, cut_data, refresh));
+
+      // the transfer offered while rst_n is held
+      if (late_response !== SLVERR || late_data !== 32'h0)
+        fail($sformatf("%s: %s of %h offered in reset answered %b, data %h, expected SLVERR and 0", pass,
+                       late_what, late_address, late_response, late_data));
+      if (late_watch.end_cycle - late_watch.start_cycle > 4)
+        fail($sformatf("%s: %s of %h offered in reset in cycle %0d answered in cycle %0d, over two axi_clk cycles",
+                       pass, late_what, late_address, late_watch.start_cycle, late_watch.end_cycle));
+
+      // first transfers after the release
+      size = 32'(1000 + 4 * delay + kind);
+      axi_write(16'h001c, size, 4'hf, 1'b0, -1, first_response, first_watch);
+      if (first_response === OKAY)
+        apply_write(R_POOL_SIZE, -1, 3, size);
+      else
+        fail($sformatf("%s: first write after the release answered %b", pass, first_response));
+      axi_read(16'h001c, 1'b0, -1, first_response, first_data, first_watch);
+      if (first_response !== OKAY || first_data !== size)
+        fail($sformatf("%s: first read after the release answered %b, data %h, expected OKAY and %h", pass,
+                       first_response, first_data, size));
+      axi_read(stale_address, 1'b0, -1, first_response, first_data, first_watch);
+      if (first_response !== OKAY || first_data !== 32'h0)
+        fail($sformatf("%s: %h read %h (%b) after the release, expected its reset value 0", pass, stale_address,
+                       first_data, first_response));
+
+      // the slice keeps nothing of the cut write
+      wait_ready();
+      read(slice_address(slice, 12'h000));
+    end
 endtask
 
 // AXI RESET ALONE
