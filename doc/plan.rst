@@ -279,6 +279,184 @@ replaced by one sized from the first placed scan netlist so that the routed slic
 - A slice has 82 west and 75 east signal pins on 54 um of edge, and about 230 band-side pins on 162 um, well within
   the M4, M5 and M6 tracks.
 
+Band repeaters
+--------------
+
+Every slice exchanges its pool, register and BIST signals with the band through M5 pins on its band-facing edge.
+All copies share the x of each pin, so a bus runs straight north or south over the slices of its stack on M7.
+Without repeaters the ``pool_free`` broadcast was one INVx11 driving all eight slices (206.6 fF and 3.2 ns of slew,
+setup -510.6 ps at SS in top route 1). ``flow/mmu_top/repeaters.tcl`` now inserts repeater stations on every band
+net before global placement, places them at the x of the slice pins in the band's outer rows and in the 3 um gaps
+between slices, and locks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - direction
+     - nets
+     - slice pins
+   * - ``pool_free``, ``access_write``, ``access_offset``, ``access_wdata``
+     - into the slices
+     - 143, one net for all eight slices
+     - 1,144
+   * - ``access_valid``, ``rst_n``
+     - into the slices
+     - 16, one per slice
+     - 16
+   * - ``pool_delta``, ``access_done``, ``access_response``, ``access_rdata``, ``bist_running``, ``bist_done``,
+       ``bist_fail``, ``error_event``, ``storm_event``
+     - out of the slices
+     - 640, 80 per slice
+     - 640
+
+The script finds the nets from the slices' band pins and stops with an error when a slice, its orientation, a bus
+width, the sharing of a net or its driver differs from this table.
+
+Stations
+~~~~~~~~
+
+Site 0 is the band's outer rows beside a stack, and site s is the gap at the pins of the slice of rank s (slices 3
+and 4 have rank 0, slices 0 and 7 rank 3). No leg runs further than two slice pitches (about 116 um).
+
+- Inputs. In each stack a station at site 0 drives slices of rank 0 and 1. For slices of rank 2 and 3 it also
+  drives a station at site 2, which drives those two slices.
+- Outputs. A station at site 0 drives the band loads. Every slice further out has a station in front of its own
+  pins, so that the slice's driver sees a leg of a few microns, and the slice of rank 3 has one more at site 1.
+- Sizes follow the straight length of the leg: BUFx2 up to 10 um, BUFx8 up to 60 um and BUFx12 beyond. Global
+  routing took some legs beside the ``access_*`` pins on detours of twice their length, which the larger sizes cover.
+- The band logic that reads an input bus sits behind a BUFx4 of its own, so that the band driver carries only its
+  stations. Band drivers weaker than x4 are resized to x4.
+- The legs between stations and slice pins are dont_touch. The nets on the band side stay open to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - stations per stack
+     - cells
+   * - 0
+     - 471
+     - 147 BUFx12, 2 BUFx8 and 2 BUFx2 for inputs, 320 BUFx8 for outputs
+   * - 1
+     - 160
+     - BUFx8 (outputs of rank 1 and 3)
+   * - 2
+     - 227
+     - 145 BUFx8 and 2 BUFx2 for inputs, 80 BUFx12 for outputs
+   * - 3
+     - 80
+     - BUFx12 (outputs)
+
+The 1,876 stations take 336 um of cells in the seven outer rows of each side of the band and at most 164 um in the
+six or seven rows of a gap. The clock leaf buffer in front of each slice's clk pin keeps 0.7 um on either side.
+
+Budget
+~~~~~~
+
+The slice is built with 450 ps of external delay on every band input and output. That is the top's share, so a
+band input must reach the slice pin within 450 ps of the clock edge, and a slice output has 450 ps from its pin to
+the setup of the band register that takes it. The slice keeps the other 943 - 450 = 493 ps, from which the 30 ps
+setup uncertainty is taken in its own run. Both ends count from the mean flop arrival, which the tree aligns to
+15 ps. We aim for 30 ps of margin on every leg.
+
+The top's own timing runs against the slice's Liberty view. The placed slice shows a setup of about 43 ps on its
+band inputs, and its outputs arrive at the pins before the clock edge, so the slack that repair sees on these paths
+is 390 to 490 ps larger than the margin against the budget. Repair therefore does nothing for a leg that misses its
+budget, and the stations must meet it by construction.
+
+Results
+~~~~~~~
+
+Figures are from trial runs of 2026-12-24 (not recorded in runs/) with the views of the placed slice (ideal clock inside the slice).
+Global routing is CUGR with the top's layer settings on the placed database, at ideal clocks, because the tree
+could not be built with these views. Their clk pin carries the 1,420 fF of the placed slice's unbuffered clock
+net, the tree builder put a chain of 381 delay buffers in front of the top's registers to balance it, and the
+alignment script stopped after the 64 levels that it walks (FLW-0943). Margins are at SS against the 450 ps budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - placement
+     - global route
+   * - ``pool_free``
+     - +150.1
+     - +188.0
+   * - ``access_offset``
+     - +37.0
+     - +86.6
+   * - ``access_wdata``
+     - -27.9
+     - +17.2
+   * - ``access_write``, ``access_valid``, ``rst_n``
+     - +187.6
+     - +221.6
+   * - ``access_rdata``
+     - -10.3
+     - +21.0
+   * - ``bist_running``, ``bist_done``, ``bist_fail``
+     - -12.5
+     - +4.7
+   * - ``error_event``, ``storm_event``
+     - +207.6
+     - +249.0
+   * - ``access_response``
+     - -172.4
+     - -143.7
+   * - ``access_done``
+     - -231.1
+     - -202.9
+   * - ``pool_delta``
+     - -267.9
+     - -240.0
+
+- Setup slack against the slice's view is positive on every band path, at least +217.1 ps at placement and
+  +244.7 ps after global routing (``pool_delta``).
+- Legs reach at most 114 ps of slew and 25 fF at placement, and 249 ps and 43 fF after global routing, where
+  ``access_wdata[2]`` took its detour. The nets that feed the stations from the band reach 269 ps.
+- Global routing leaves 69 nets with overflow and a total overflow of 2.
+- Hold at FF is at least +72.3 ps on every band path at placement and +72.4 ps after global routing
+  (``storm_event``), at ideal clocks.
+
+The output legs end in band logic, not at a register. ``pool_delta`` passes the adder of the four slices' deltas
+in front of the band input register (516 ps from slice 0 at placement), and ``access_done``, ``access_response``,
+``access_rdata`` and the BIST flags pass the bridge's response multiplexer (476 ps for ``access_done``). The three
+stations of slice 0 take 172 ps, so buffers alone cannot bring ``pool_delta``, ``access_done`` and
+``access_response`` within 450 ps. ``access_wdata``, ``access_rdata``
+and the BIST flags meet the budget after global routing but with less than 30 ps, because of their detours and the
+band's own buffer trees in front of the stations.
+
+The station plan was chosen over four others in the same trials. Figures are after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stations
+     - worst input margin (ps)
+     - worst leg slew (ps)
+     - overflow
+   * - BUFx5 in every gap, both directions
+     - -48.8
+     - 153
+     - 1
+   * - one station per stack in the band, one in front of each slice output
+     - +66.1
+     - 553
+     - 0
+   * - two slice pitches a leg, no output station in the band
+     - -7.4
+     - 358
+     - 24
+   * - two slice pitches a leg, sized by length (the plan above, without the band load buffers)
+     - +5.4
+     - 255
+     - 0
+   * - the plan above
+     - +17.2
+     - 249
+     - 2
+
 Outline at 54%
 --------------
 
@@ -433,11 +611,25 @@ Power and IR drop
 -----------------
 
 - Slice grid: M1 rails, M5 vertical and M6 horizontal straps, with the M6 straps as the slice's supply pins. The M6
-  strap pitch and width are chosen together with the west to east buses, since both need M6 tracks.
+  strap pitch and width are chosen together with the west to east buses, since both need M6 tracks. The pins come in
+  pairs 5.4 um apart, a VSS pin 96 nm below each VDD pin (above it in the mirrored copies), ten pairs a slice.
 - Top grid: M9 vertical and M8 horizontal straps under a 50 um bump array that alternates VDD and VSS over the whole
-  block. M8 and M9 straps are 2 um wide at most, so each bump sits over several parallel straps of its rail. The M8
-  straps lie over the slices' M6 straps and join them through via stacks, which keeps M7 over the slices free for
-  signals.
+  block. M8 and M9 straps are 2 um wide at most and want 1 um between them, so VDD and VSS straps alternate every
+  3 um and each bump sits over two or three straps of its rail. The band, the gaps and the west and east columns
+  have M1 and M2 rails and M5 and M6 straps of their own.
+- Over each slice the M8 straps follow the pin pairs: one VDD and one VSS strap of 1.7 um a pair, the VDD strap
+  over the VDD pin and the VSS strap 1 um below it. Two 2 um straps and their spacing do not fit in 5.4 um.
+- Each M6 pin is joined to its M8 strap by stacks of a V6 array, an M7 piece and a V7 array. The stacks stand in
+  25 columns 6 um apart, one on the pins' centre line, and every pin of both nets has a stack in every column that
+  its strap reaches (24 or 25 a pin, 3,920 in all). The VDD and VSS pieces of a pair share the column and end 96 nm
+  apart. Each column is an M7 obstruction over the slice's height, so the north to south trunks take the 86 of every
+  94 tracks between the columns. The centre column is 0.544 um wide, the others 0.288 um.
+- The band's and the columns' M6 straps are joined to the M8 straps over them by the same stacks, and M8 to M9 by
+  via arrays at every crossing. The gaps and the north strip are too narrow for an M8 strap of their own beside the
+  slices' straps, so each of their M6 straps is joined by longer M7 pieces (up to 5 um) to the nearest strap of its
+  net over the slice beside it, in every second stack column (150 joints).
+- Each 6 um column has a second M5 pair 1.5 to 1.8 um from the slices, because the regular 5.4 um pattern leaves
+  the cells beside the slices up to 4 um of M1 and M2 rail from the nearest M5 strap.
 - The current sources of the IR analysis are spread over each bump's pad, on every strap under it. Each macro counts at
   1.0 mW.
 
@@ -462,6 +654,74 @@ own power. The drop of a slice's grid and the drop of the top grid that feeds it
 
 The top takes the larger share because it carries the whole block's current through M8 and M9, while a slice is fed
 along its own short straps. The split is checked against the first IR run of both levels, and the sum stays 2.4%.
+
+Expected drop of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We work the top's drop out at the workload's power, 350.3 mW (the top's first sign-off power run), of which the
+eight slices draw 43.4 mW each (their own sign-off run). That is 500 mA in each rail, 62 mA of it in each slice. The
+sheet resistances are the sign-off analysis's: 0.401 ohm per square on M7, M8 and M9, 0.380 on M6, 8.2 ohm per V6
+or V7 cut. The limit of 1.9% is 13.3 mV.
+
+The bump array fits 3 columns and 10 rows on the 159.852 x 481.86 um die, so each rail has 15 bumps and each bump
+feeds 33 mA on average. The slices cover 84% of the die and draw 7.7 uA per um2, so a bump over a slice feeds about
+40 mA. Per rail the grid is a sheet of 1.2 ohm per square along M9 (2 um of every 6 um) and 1.27 along M8 (1.7 um of
+every 5.4 um). A disc of 5,135 um2 (radius 40 um) fed at a pad of about 7 um equivalent radius drops
+
+  (40 mA x 1.24 ohm / 2 pi) x (ln(40 / 7) - 1/2) = 9.8 mV
+
+from the bump to the middle between bumps. The array is not symmetric at the die's corners, though. Three columns at
+x = 29.9, 79.9 and 129.9 um leave two corners of each rail 72 um from its nearest bump (VDD in the north, VSS in the
+south). A resistor mesh of the M8 and M9 straps of one rail, with the slices'
+and the band's current spread over it and the nodes under each pad held at the bump's voltage, gives 13.4 mV (1.92%)
+for VDD and 15.9 mV (2.27%) for VSS, both in a corner over slice 0 or slice 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - current
+     - resistance
+     - drop, VDD
+     - drop, VSS
+   * - bump, M9 and M8 to the farthest corner (mesh)
+     - 500 mA a rail
+     -
+     - 13.4 mV
+     - 15.9 mV
+   * - M8 from a stack to the next M9 crossing
+     - 0.25 mA a stack
+     - under 1 ohm over 3 um
+     - under 0.1 mV
+     - under 0.1 mV
+   * - stack, a slice's current spread over its 245 stacks a rail
+     - 0.25 mA
+     - 0.6 ohm (VDD), 1.45 ohm (VSS)
+     - 0.15 mV
+     - 0.36 mV
+   * - stack, a pin's current on its middle node
+     - 6.2 mA
+     - 0.32 ohm (VDD), 0.67 ohm (VSS)
+     - 2.0 mV
+     - 4.2 mV
+   * - sum with the pin's current on its middle node
+     -
+     -
+     - 15.4 mV (2.2%)
+     - 20.1 mV (2.9%)
+
+The two stack rows are alternatives. The slice draws its current through its M5 straps all along each pin, which
+the spread row describes. The sign-off analysis takes a slice as one load on its supply pins and reports it at the
+slice's centre, so we also work the case of a pin's whole current on its middle node. That node sees the centre
+column's stack with the 6 um of M6 to the next columns in parallel (7.9 ohm on either side). A V6 array on a
+0.288 um pin has 4 rows of cuts, 7 columns in the centre piece (0.29 ohm) and 4 elsewhere (0.51 ohm). The VSS piece
+also bridges the 0.6 um between its pin and its strap (0.44 ohm of M7 at 0.544 um width).
+
+The mesh row alone reaches the top's limit of 1.9% for VDD and exceeds it for VSS, so the top cannot meet 1.9% with
+this bump array whatever joins the slices to M8. M8 and M9 already carry the most metal that their width and
+spacing rules allow, a third of each layer for each rail. The top's drop with the slices' own 0.53% to 0.56% comes to
+2.5% to 3.5% at the workload's power, against the 2.4% of the specification. Only a denser bump array or more
+of the budget for the top closes the gap. Both change the requirement, so they are not the grid's to decide.
 
 Test
 ----

@@ -10,7 +10,7 @@ IR_MAP_SLICE_SPEF ?= $(IR_MAP_SLICE_BASE)/6_final.spef
 IR_MAP_TOP_ODB ?= $(IR_MAP_TOP_BASE)/6_final.odb
 IR_MAP_TOP_SPEF ?= $(IR_MAP_TOP_BASE)/6_final.spef
 IR_MAP_SLICE_LIB ?= $(IR_MAP_ROOT)/build/views/mmu_slice_tt.lib
-IR_MAP_SOURCES ?= $(IR_MAP_ROOT)/build/mmu_top/power_sources.toml
+IR_MAP_SOURCES ?= $(IR_MAP_ROOT)/signoff/mmu_top.sources.toml
 IR_MAP_OUT ?= $(IR_MAP_ROOT)/build/ir_map/final
 # The bench, design.json and macro model of the netlists' commit. A SPEF of "placement" estimates the parasitics
 # of a database that is not routed yet.

@@ -28,11 +28,13 @@ set scene [sta::cmd_scene]
 
 # GRID RESISTANCE
 # The database keeps the kit's sheet resistance of M1 to M7 and of the cuts, but the platform leaves M8 and M9 at
-# zero, which stops the solver (PSM-0021). They get the figures of set_layer_rc -resistance 8.4e-3 and 8.9e-3
-# (kOhm per um at the layer's width), as the top's flow sets them. set_layer_rc itself wants a Liberty's units.
-foreach {layer per_um} {M8 8.4e-3 M9 8.9e-3} {
-  set object [$tech findLayer $layer]
-  $object setResistance [expr {$per_um * 1e3 * [$object getWidth] / $dbu}]
+# zero, which stops the solver (PSM-0021). They take M7's 0.401 ohm per square, as in the sign-off analysis. The
+# flow's own 8.4e-3 and 8.9e-3 kOhm per um at the layers' 40 nm width come to 0.336 and 0.356, which read the top's
+# straps 11 to 16% too good.
+set m7_sheet [[$tech findLayer M7] getResistance]
+if {$m7_sheet <= 0} { fail "M7 has no resistance" }
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance $m7_sheet
 }
 set sheet {}
 foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
@@ -71,10 +73,9 @@ foreach inst [$block getInsts] {
 }
 
 # SLICE POWER
-# The solver hangs a macro's whole current on one node of each of its pin shapes, which would put a slice's
-# current into the middle of each M6 strap. Each slice is therefore replaced by a supply view whose M6 pins are
-# cut between the top's stack columns, so that the slice's own run's power enters at every stack, as it does
-# through the slice's M5 straps.
+# Each slice draws its own run's power through its supply pins, as in the sign-off analysis. The solver reports one
+# voltage for each slice, so pins cut between the stack columns would spread the current over every stack and
+# still report a single node, which reads the top's drop at the slices several times too low.
 if {$level eq "top"} {
   require $::env(IR_MAP_SLICE_POWER) "slice power summary"
   set stream [open $::env(IR_MAP_SLICE_POWER)]
@@ -82,82 +83,12 @@ if {$level eq "top"} {
     if {[lindex $line 0] eq "COPY"} { set slice_mw([lindex $line 1]) [lindex $line 2] }
   }
   close $stream
-
-  foreach net {VDD VSS} {
-    set columns($net) {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} { set via [$box getTechVia] }
-        if {[[$via getBottomLayer] getName] ne "M6"} continue
-        lappend columns($net) [$box getViaXY]
-      }
-    }
-  }
-
-  set lef [open $out/slice_supply.lef w]
-  puts $lef "VERSION 5.8 ;\nUNITS\n  DATABASE MICRONS $dbu ;\nEND UNITS\n"
-  set slices {}
   foreach inst $macros {
-    set master [$inst getMaster]
     set name [$inst getName]
-    if {[$master getName] eq "fakeregfile_32x46"} continue
-    if {![info exists slice_mw($name)]} { fail "no power is known for $name ([$master getName])" }
-    if {[$inst getOrient] ni {R0 MX}} { fail "$name is placed [$inst getOrient], not R0 or MX" }
-    set box [$inst getBBox]
-    lappend slices [list $name [$inst getOrient] [$box xMin] [$box yMin] $slice_mw($name)]
-    set view "ir_map_[string map {/ _ \[ _ \] _} $name]"
-    puts $lef "MACRO $view\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
-    puts $lef [format "  SIZE %.3f BY %.3f ;" [expr {double([$master getWidth]) / $dbu}] \
-      [expr {double([$master getHeight]) / $dbu}]]
-    foreach net {VDD VSS} {
-      set xs {}
-      foreach point $columns($net) {
-        lassign $point x y
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          lappend xs [expr {$x - [$box xMin]}]
-        }
-      }
-      set xs [lsort -integer -unique $xs]
-      if {[llength $xs] < 2} { fail "$name has [llength $xs] stack columns of $net" }
-      set cuts {}
-      for {set i 1} {$i < [llength $xs]} {incr i} {
-        lappend cuts [expr {([lindex $xs $i] + [lindex $xs [expr {$i - 1}]]) / 2}]
-      }
-      puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;\n    PORT"
-      foreach pin [[$master findMTerm $net] getMPins] {
-        foreach shape [$pin getGeometry] {
-          set start [$shape xMin]
-          foreach cut [concat $cuts [$shape xMax]] {
-            if {$cut <= $start || $cut > [$shape xMax]} continue
-            puts $lef [format "      LAYER %s ;\n        RECT %.3f %.3f %.3f %.3f ;" [[$shape getTechLayer] getName] \
-              [expr {double($start) / $dbu}] [expr {double([$shape yMin]) / $dbu}] [expr {double($cut) / $dbu}] \
-              [expr {double([$shape yMax]) / $dbu}]]
-            set start $cut
-          }
-        }
-      }
-      puts $lef "    END\n  END $net"
-    }
-    puts $lef "END $view\n"
-  }
-  puts $lef "END LIBRARY"
-  close $lef
-  read_lef -library $out/slice_supply.lef
-
-  foreach slice $slices {
-    lassign $slice name orient x y milliwatts
-    odb::dbInst_destroy [$block findInst $name]
-    set view "ir_map_[string map {/ _ \[ _ \] _} $name]"
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $view] $name]
-    $copy setOrient $orient
-    $copy setLocation $x $y
-    $copy setPlacementStatus FIRM
-    if {[[$copy getBBox] xMin] != $x || [[$copy getBBox] yMin] != $y} { fail "the supply view of $name moved" }
-    foreach net {VDD VSS} { [$copy findITerm $net] connect [$block findNet $net] }
-    psm::set_inst_power $copy $scene [expr {$scale * $milliwatts / 1e3}]
-    set macro_w [expr {$macro_w + $scale * $milliwatts / 1e3}]
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} continue
+    if {![info exists slice_mw($name)]} { fail "no power is known for $name ([[$inst getMaster] getName])" }
+    psm::set_inst_power $inst $scene [expr {$scale * $slice_mw($name) / 1e3}]
+    set macro_w [expr {$macro_w + $scale * $slice_mw($name) / 1e3}]
   }
 }
 puts $summary [format "POWER scale %.3f: cells %.3f mW, macros %.3f mW, total %.3f mW, %.2f mA" $scale \

@@ -66,6 +66,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The band buses get their repeater stations, locked, before anything else is placed.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/repeaters.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = M4
@@ -77,14 +79,16 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Flat timing read hold across the slice boundary 8.4 ps worse at FF than the top against the slice views (flat
+# timing 1), so the top repairs hold to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Global routing is the top's own step (global_route.tcl, run by rules.mk), and ORFS goes on from its 5_1_grt.odb.
-# Detailed routing stalled at 25 to 27 violations from the fifth iteration to the twentieth (M7 beside the supply
-# stacks, M6 at the slices' east pins), so it stops after six and the rest stand in the DRC report.
-export DETAILED_ROUTE_END_ITERATION = 6
+# With the supply stacks only under every fourth M9 strap, detailed routing stalled at 25 to 27 violations from the
+# fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_names.tcl

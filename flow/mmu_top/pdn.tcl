@@ -12,6 +12,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -starts_with POWER
+
+# The pattern above leaves each 6 um column one M5 pair, at the die edge in the east, so the port buffers beside the
+# slices hung on 4 um of M1 and M2 rail. Each column gets a second pair next to the slices.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach offset [list 4.2 [expr {double([[$block getDieArea] dx]) / $dbu - 4.5}]] {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1 \
+    -starts_with POWER
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 1.5 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5 -starts_with POWER
@@ -22,49 +31,61 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRIDS
-# Over each slice the M8 straps follow that copy's own M6 supply pins, VDD over a VDD pin and VSS over a VSS pin.
-# A strap's centre is put on a pin's centre, so the mirrored copies get their own offsets.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# A slice's supply pins come in pairs 5.4 um apart, the VSS pin 96 nm below the VDD pin (above it in the mirrored
+# copies). Two 2 um straps with the 1 um that the deck wants between them do not fit in a pair's 5.4 um, so the M8
+# straps over a slice are 1.7 um wide, one of each net a pair. In the slice's own frame the VDD strap starts at the
+# VDD pin's lower edge and covers it, and the VSS strap ends 1 um below that, so that stacks.tcl joins a VSS pin
+# through an M7 piece 0.6 um longer than the one of a VDD pin.
+set strap_width [expr {round(1.7 * $dbu)}]
+set strap_space [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mmu_slice"} continue
-  foreach net {VDD VSS} {
-    set centres($net) {}
-    foreach shape [supply_pin_shapes $inst $net M6] {
-      lappend centres($net) [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]
-    }
-    set centres($net) [lsort -integer -unique $centres($net)]
-    if {[llength $centres($net)] < 2} {
-      utl::error FLW 940 "[$inst getName] has fewer than two M6 straps of $net"
-    }
-  }
-
-  # The strap pitch is a multiple of the pins' period. pdngen wants the VSS strap in the first half of it, at
-  # least 3 um (2 um of strap and 1 um of space) from the VDD strap.
-  set box [$inst getBBox]
-  set first [lindex $centres(VDD) 0]
-  foreach centre $centres(VDD) {
-    if {$centre - 1 * $dbu >= [$box yMin]} { set first $centre; break }
-  }
-  set period [expr {[lindex $centres(VDD) 1] - [lindex $centres(VDD) 0]}]
-  set apart 0
-  for {set pitch $period} {$pitch <= 8 * $period && !$apart} {incr pitch $period} {
-    foreach centre $centres(VSS) {
-      set offset [expr {(($centre - $first) % $pitch + $pitch) % $pitch}]
-      if {$offset >= 3 * $dbu && 2 * $offset <= $pitch && $offset > $apart} { set apart $offset }
-    }
-  }
-  incr pitch -$period
-  if {!$apart} {
-    utl::error FLW 941 "[$inst getName]: no M8 strap pattern fits the M6 supply pins"
-  }
-
   set name [$inst getName]
-  utl::info FLW 942 [format "%s: M8 pitch %.3f um, VSS %.3f um above VDD, first VDD at %.3f um" $name \
-    [expr {double($pitch) / $dbu}] [expr {double($apart) / $dbu}] [expr {double($first) / $dbu}]]
+  set box [$inst getBBox]
+  set height [[$inst getMaster] getHeight]
+
+  # Strap boxes in the slice's frame, then in the die's
+  set straps {}
+  foreach pin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "M6"} continue
+      set low [$shape yMin]
+      lappend straps [list GROUND [expr {$low - $strap_space - $strap_width}] [expr {$low - $strap_space}]]
+      lappend straps [list POWER $low [expr {$low + $strap_width}]]
+    }
+  }
+  set placed {}
+  foreach strap $straps {
+    lassign $strap kind low high
+    if {[$inst getOrient] eq "MX"} {
+      lassign [list [expr {$height - $high}] [expr {$height - $low}]] low high
+    }
+    if {$low < 0 || $high > $height} {
+      utl::error FLW 1021 "$name: an M8 strap at [expr {double($low) / $dbu}] um leaves the slice"
+    }
+    lappend placed [list $low $kind]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  if {[llength $placed] < 4} { utl::error FLW 1020 "$name has fewer than two M6 supply pin pairs" }
+  lassign [lindex $placed 0] first starts
+  set pitch [expr {[lindex $placed 2 0] - $first}]
+  set index 0
+  foreach strap $placed {
+    lassign $strap low kind
+    set expected [expr {$first + ($index / 2) * $pitch + ($index % 2) * ($strap_width + $strap_space)}]
+    if {$low != $expected} {
+      utl::error FLW 1023 "$name: the supply pin pairs are not evenly spaced, so no M8 strap pattern fits them"
+    }
+    incr index
+  }
+
+  utl::info FLW 1022 [format "%s: M8 straps of %.3f um in pairs %.3f um apart, starting with %s at %.3f um" $name \
+    [expr {double($strap_width) / $dbu}] [expr {double($pitch) / $dbu}] $starts \
+    [expr {double([$box yMin] + $first) / $dbu}]]
+  # pdngen measures a macro grid's offset to the centre of the first strap.
   define_pdn_grid -macro -name $name -instances $name -halo {0 0 0 0} -voltage_domains CORE
-  add_pdn_stripe -grid $name -layer M8 -width 2.0 -pitch [expr {double($pitch) / $dbu}] \
-    -spacing [expr {double($apart) / $dbu - 2.0}] -offset [expr {double($first - [$box yMin]) / $dbu}] \
-    -starts_with POWER
+  add_pdn_stripe -grid $name -layer M8 -width [expr {double($strap_width) / $dbu}] \
+    -pitch [expr {double($pitch) / $dbu}] -spacing [expr {double($strap_space) / $dbu}] \
+    -offset [expr {double($first + $strap_width / 2) / $dbu}] -starts_with $starts
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
