@@ -156,6 +156,17 @@ against the core.
      - 0 (sign-off drc and routing)
      - 25,803
      - 4,130 of 7,631, 54.1%
+   * - :doc:`slice_route_7`
+     - slice
+     - GDS, whole sign-off run
+     - 3ff0002
+     - +0.2 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off drc and routing)
+     - 25,849
+     - 4,133 of 7,631, 54.2%
    * - :doc:`top_route_1`
      - top
      - GDS, whole sign-off run
