@@ -178,3 +178,14 @@ against the core.
      - 26 (router), 4 shorts
      - 8,299
      - not measured
+   * - :doc:`top_route_2`
+     - top
+     - global route; detailed routing under way
+     - e6ac302
+     - +5.9 (global route, SS, one corner)
+     - 0
+     - +20.0 (global route, FF, one corner)
+     - 2 (CUGR)
+     - 1,579 after the first iteration
+     - not counted
+     - not measured

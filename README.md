@@ -6,24 +6,26 @@ toward the link partners and watches the egress queues for pause storms. It is b
 identical accounting slices (`mmu_slice`, hardened once and placed eight times) and a top level (`mmu_top`) with the
 shared pool logic, an AXI4-Lite register block and 40 register-file macros in all.
 
-![The routed slice (slice route 6): macros at the north and south edges, M6 straps across](runs/slice_route_6.png)
+![The routed slice (slice route 7): macros at the north and south edges, M6 straps across](runs/slice_route_7.png)
 
-The design is not signed off. RTL is frozen at commit 25b48da. Both levels are routed to GDS and each has had a
-whole `signoff` run (runs slice_route_6 and top_route_1). The slice passes every check but the static drop (0.53%
-against 0.5%). The top is a first, dirty pass: the `pool_free` broadcast misses setup by 510 ps, and routing leaves
-26 violations. The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in
-the plan (Outline at 54%).
+The design is not signed off. RTL is frozen at commit 25b48da. The slice of slice route 7 (commit 3ff0002) passes
+every `signoff` check but two: static drop on VSS (0.50043% against 0.5%, at one register-file macro) and slew on
+extracted wires (46 pins over at SS). The top was rebuilt from the committed scripts on that slice's views as top
+route 2, with repeater stations on every band bus and supply stacks on every slice pin; its figures are in
+runs/top_route_2. The top's share of the static drop (1.9%) cannot be met with the required 50 um bump array by our
+own arithmetic (plan, Expected drop of the top). The die outline that 54% slice utilization gives is 159.852 x 481.86
+um (77,026 um2), derived in the plan (Outline at 54%).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, at the commit each names, and from the project's scripts run on the
-final databases of slice route 6 and top route 1. `signoff` times with extracted parasitics,
+Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 7 (README
+at the commit that records it); project scripts ran on the final databases of slice route 6 and top route 1. `signoff` times with extracted parasitics,
 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +12.3 ps (`signoff` slack, after the Vt swap); top -510.6 ps, TNS -4.9 ns (22 endpoints, the `pool_free` broadcast) | slice_route_6 (7157790), top_route_1 (bb99e4f) |
-| hold at FF | no negative slack | slice +5.9 ps; top -4.5 ps (a scan input into the bridge) | slice_route_6, top_route_1 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top -510.6 ps, TNS -4.9 ns (22 endpoints, the `pool_free` broadcast, before the repeaters) | slice_route_7 (3ff0002), top_route_1 (bb99e4f) |
+| hold at FF | no negative slack | slice +5.4 ps; top -4.5 ps (a scan input into the bridge) | slice_route_7, top_route_1 |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk flops -6.5 ps against the clk flops after the tree; no axi_clk path among the setup misses | top_route_1 |
 | scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 |
 | modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels | slice_route_6, top_route_1 |
@@ -33,12 +35,12 @@ final databases of slice route 6 and top route 1. `signoff` times with extracted
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
-| slice utilization | 54% routed | 54.1% (`signoff` placement figure and `make routed-targets`) | slice_route_6 |
-| static IR drop, slice (`signoff`) | at most 0.5% | 0.53% VDD, 0.56% VSS, in the rows between the configuration macros | slice_route_6 |
+| slice utilization | 54% routed | 54.2% (`signoff` placement figure) | slice_route_7 |
+| static IR drop, slice (`signoff`) | at most 0.5% | 0.424% VDD, 0.50043% VSS at the register-file macro u_config.lookup[0] | slice_route_7 |
 | static IR drop | 3% at 1.25 times peak | slices 1.38% VDD, 1.70% VSS with the top's drop; the top's own cells 7.72% and 6.49% in the east column (`make ir-map`) | ir_map_1 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
 | SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
-| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,803 placed and routed (`GROUPS_PER_PORT` = 5) | slice_route_6 |
+| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,849 placed and routed (`GROUPS_PER_PORT` = 5) | slice_route_7 |
 | top cells (estimate) | 14,000 | 6,203 synthesized, 8,299 routed | top_route_1 |
 | whole block (estimate) | 214,000 | 214,723 routed | slice_route_6, top_route_1 |
 
@@ -54,32 +56,28 @@ include the locked limits, `signoff/pending` lists every item that is not met ye
 
 What is closed:
 
-- The slice's whole `signoff` run (slice_route_6, recorded in `runs/signoff.csv`): 26 checks pass, among them
+- The slice's whole `signoff` run (slice_route_7, recorded in `runs/signoff.csv`): 26 checks pass, among them
   slack in every mode and corner, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
-  grid, macros, routing, clocks, electrical, drc and lvs. Only the static drop is open.
-- The top's whole `signoff` run (top_route_1) passes lock, placement, size, grid, parasitics, corners, equiv,
-  design, crossings, bench, clocks, exceptions, rtl, constrained, gatesim, sdc and coverage; structure and power
-  pass in a later `--only` run with the allowed AXI inputs and the bump feed points.
+  grid, macros, routing, clocks, drc and lvs.
+- The top's whole `signoff` run of top_route_1 passed lock, placement, size, grid, parasitics, corners, equiv,
+  design, crossings, bench, clocks, exceptions, rtl, constrained, gatesim, sdc and coverage.
+- Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
+  survivor (mutants_2).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
   target checks, and `signoff --early` at both levels. It passed in a fresh clone at commit 9c56006 in about
-  16 minutes at eight cores, with other runs on the machine (runs/ci_1.rst records the earlier rehearsals).
-- On the final databases: `make routed-targets` (utilization, channels, SLVT share, chains), `make bist-netlist`
-  (both levels, fault-free and with stuck bits) and `make scan-flush` (all 12 slice chains and all 99 top chains)
-  pass. `make four-state` passes on the RTL. Every project script fails on its bad inputs.
+  16 minutes (runs/ci_1.rst); it has not been run again since the top's repeater stations joined its placement.
+- On the final databases of slice route 6 and top route 1: `make routed-targets`, `make bist-netlist` and
+  `make scan-flush` passed. `make four-state` passes on the RTL. Every project script fails on its bad inputs.
 
 What is open (each with its figure in `signoff/pending`):
 
-- Slice: the static drop, 0.53% and 0.56% against 0.5%, in the rows between the configuration macros.
-- Top setup: the `pool_free` broadcast from the band register to the eight slices is one net (206.6 fF, 3.2 ns of
-  slew), -510.6 ps at SS; it needs repeaters in the channels. Hold -4.5 ps on a scan input, 18 slew violations.
-- Top routing: 26 violations after six detailed-routing iterations (M7 beside the supply stacks, M6 at the slices'
-  east pins, M5 on the band's VSS strap), which lvs shows as four shorts; the slice LEF of the routed top is that of
-  slice route 5 (macros:lef).
-- Flat timing on the final databases fails: -961.1 ps setup and -41.8 ps hold at SS in func (the same broadcast and
-  hold across the slice boundary). The IR map at 1.25 times peak passes in the slices (1.70% with the top's drop) and fails
-  in the top's east column (7.72%); sign-off's top ir reads 17.9% at slices 6 and 7 (ir_map_1, top_route_1).
-- The top's run was made with the flow scripts as they stood at its start; `make` from this commit would redo the
-  top with later floorplan and stack changes.
+- Slice: static drop on VSS 0.50043% against 0.5% at a register-file macro's own node, and slew on 46 pins at SS
+  (48 at FF) on extracted wires (slice_route_7).
+- Top: the figures of top_route_2 replace those of top_route_1 where that record has them. Routing and DRC of the
+  new grid, hold and slew after the tree, and flat timing are judged there.
+- Top static drop: the plan works out 2.2% VDD and 2.9% VSS for the top alone at the workload's power against its
+  share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
+- The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 2.
 
 ## Layout
 
