@@ -47,3 +47,13 @@ Rehearsal 3
 
 ``.ci/run`` in a fresh clone at commit e384e28 (the scan flush rules included, nothing else of CI changed), at the
 default NUM_CORES of 8 on an idle machine. It passed in 14 min 47 s with the same verdicts as rehearsal 2.
+
+Rehearsal 4
+-----------
+
+``.ci/run`` in a fresh clone at commit ad25050 (the top's placement now inserts the band repeater stations), with
+HOME empty and NUM_CORES = 4, while the top's detailed routing ran beside it at 10 threads. It passed in 32 min 9 s:
+the bench, mutants (464 s) and coverage at the top, the four-state check and its two bad inputs, both levels placed
+with the flow and target checks and their bad copies, and ``signoff --early`` at both levels. The time is over the
+20 minute aim because of the shared machine and the halved thread count, and has not been measured again on an idle
+machine.

@@ -180,12 +180,12 @@ against the core.
      - not measured
    * - :doc:`top_route_2`
      - top
-     - global route; detailed routing under way
+     - GDS; whole sign-off run under way
      - e6ac302
      - +5.9 (global route, SS, one corner)
      - 0
      - +20.0 (global route, FF, one corner)
      - 2 (CUGR)
-     - 1,579 after the first iteration
+     - 18 (router)
      - not counted
      - not measured

@@ -4,9 +4,12 @@ Top route 2: repeater stations, stacks on every slice pin
 Commit e6ac302 for the top's flow, with the views and GDS of slice route 7 (written by ``make views`` from that
 slice's final database). Built from an empty ``build/mmu_top`` with ``make top-gds NUM_CORES=10``. The picture is the
 placed top: slices 0 to 3 above the band, 4 to 7 mirrored below it, the band's logic and the repeater stations in
-the band's outer rows and in the gaps.
+the band's outer rows and in the gaps. The second is the flow's final image, reduced, with the router's markers as
+crosses.
 
 .. image:: top_place_2.png
+
+.. image:: top_route_2.png
 
 ::
 
@@ -22,7 +25,8 @@ the band's outer rows and in the gaps.
                            Bottleneck: (3, 163, 420), M4 in the band
    flow's report after global route (slow and fast corners in one session, global-route parasitics):
                            worst slack max -149.26, worst slack min -124.97
-   detailed routing:       1579 violations after the first iteration (run going on when this was written)
+   detailed routing:       1579, 183, 85, 19, 19, 18, 18, 18, 18, 18 violations
+                           Metal Spacing M4 2, M5 13; Short M6 3
 
 Timing at global route was read again one corner a session (``report_checks`` on ``5_1_grt.odb`` with the SDC of
 func, the slice view of that corner, placement parasitics and propagated clocks):
@@ -49,6 +53,16 @@ func, the slice view of that corner, placement parasitics and propagated clocks)
 The flow's own figures after global route (-149.3 ps setup, -125.0 ps hold) come from a session with both corners
 loaded and global-route parasitics, and do not match either single corner. We have not yet found which paths they
 are. Sign-off reads one corner at a time on extracted wires, so its run decides.
+
+Detailed routing no longer leaves any violation on M7: the stack columns and their reserved tracks cleared the
+shorts of top route 1 there. The 18 left are of two kinds.
+
+- M5 spacing between VSS and signals at y = 112.8 um (the south edge of the gap above slice 6, 12 markers, on
+  ``band_leg_s2_*`` and the slice's band-side pins) and at y = 481.6 um (the die's north edge, on ``s_axi_*``
+  pins). Both are where the core grid's M5 straps end against a slice or the die edge, beside M5 pins and the
+  wires that reach them. The M5 straps there must stop short of the pins' tracks.
+- M6 shorts at the slices' east pins (x = 153.65 to 153.85 um, slices 2 and 4), between a wire at the pin and the
+  slice's abstract, whose obstruction covers the whole outline up to the pins.
 
 Diagnosis so far.
 
