@@ -64,6 +64,66 @@ shorts of top route 1 there. The 18 left are of two kinds.
 - M6 shorts at the slices' east pins (x = 153.65 to 153.85 um, slices 2 and 4), between a wire at the pin and the
   slice's abstract, whose obstruction covers the whole outline up to the pins.
 
+``signoff run signoff/mmu_top.toml --record`` (whole run, out ``build/signoff/mmu_top``), the checks that had
+ended when this was written (drc, levels and goals were still running):
+
+::
+
+   PASS  lock, placement, size, structure, parasitics, grid, equiv, corners, crossings, design, bench, clocks,
+         exceptions, constrained, rtl, sdc, gatesim, power, coverage, mutants
+   OPEN  electrical  slew/func/SS: 1 pins over; worst band_station_s2_pool_free_65/A 0.3209 ns (at most 0.32)
+   OPEN  slack       setup/func/SS: -0.023051 ns, u_slice_7/pool_delta[0] to u_pools.g_pool[0].south_part[9]$_SDFF_PN0_/D;
+                     6 of 3320 endpoints miss, by 0.06497 ns in all
+                     hold/func/SS: -0.046548 ns, credit_priority[22] to u_slice_3/credit_priority[4]; 280 of 3318 miss
+                     hold/func/FF: -0.034223 ns, egress_paused[26] to u_slice_0/egress_paused[26]; 551 of 3318 miss
+   FAIL  macros      pending/lef/*: nothing fails under the pending row mmu_top:macros:lef/*: remove the row
+   OPEN  routing     rules/Metal_Spacing/M4: 2, rules/Metal_Spacing/M5: 13, rules/Short/M6: 3, shorts: 1
+   OPEN  ir          drop/VDD: 2.7039 % (at most 1.9), 18.9 mV at u_slice_7 (79.926, 26.856)
+                     drop/VSS: 2.8837 % (at most 1.9), 20.2 mV at u_slice_3 (79.926, 276.912)
+   OPEN  lvs         shorts: net2749 to net3213
+
+The macros item fails only because the slice LEF now matches by construction and its pending row was still
+listed; the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top route 1
+     - top route 2
+   * - setup at SS (sign-off)
+     - -510.6 ps, 22 endpoints
+     - -23.1 ps, 6 endpoints
+   * - hold at FF (sign-off)
+     - -4.5 ps
+     - -34.2 ps, 551 endpoints (input ports into the slices)
+   * - slew over 320 ps at SS
+     - 18 pins, worst 616 ps
+     - 1 pin, 320.9 ps
+   * - router violations, LVS shorts
+     - 26, 4
+     - 18, 1
+   * - static drop (sign-off), VDD and VSS
+     - 17.9%, 17.5%
+     - 2.70%, 2.88%
+   * - macros:lef
+     - 12 differences
+     - pass
+
+IR. The sign-off analysis and the project's IR map now agree. The map at 1.0 times the workload's power on the
+trial placement read 2.63% VDD at u_slice_7 and 2.82% VSS at u_slice_3, and the plan's hand estimate is 2.2% and
+2.9%; sign-off reads 2.70% and 2.88% at the same slices. The two had disagreed because the map cut each slice pin at
+the stack columns and spread the slice's current over every stack while reporting one node, read the sources from
+a file that nothing wrote any more, and gave M8 and M9 0.336 and 0.356 ohm per square against sign-off's 0.401. Both
+now say that the mesh of M8 and M9 between bumps sets the drop, not the joints into the slices.
+
+Hold. The new misses are paths from the west input ports (and the north ones) into the slices' pins. They passed
+in top route 1. The likely cause, which we have not yet confirmed on the reported reference pins: route 1's tree aligned the top's flops with the slices' latest flops; this tree aligns them with the
+slices' mean, about 40 ps earlier, and the input ports' budgets count from the mean arrival of the top's
+registers. The flow's hold repair after the tree did not see these misses. The next run has to settle one reference
+for the top's port budgets and the slice boundary that both sign-off and flat timing accept, and repair the port
+paths against it.
+
 Diagnosis so far.
 
 - Band buses. The broadcast now meets setup with stations: the band-to-slice paths no longer appear among the
@@ -76,4 +136,4 @@ Diagnosis so far.
   band or the band's stations moved into the gaps).
 - The tree aligns every slice to within 15 ps of the top's flops on placement parasitics.
 
-Not run yet on this top: the whole ``signoff`` run, flat timing, the IR map, scan flush and BIST on the netlist.
+Not run on this top: flat timing, the IR map at 1.25 times peak, scan flush and BIST on the netlist.

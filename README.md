@@ -24,8 +24,8 @@ at the commit that records it); project scripts ran on the final databases of sl
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top -510.6 ps, TNS -4.9 ns (22 endpoints, the `pool_free` broadcast, before the repeaters) | slice_route_7 (3ff0002), top_route_1 (bb99e4f) |
-| hold at FF | no negative slack | slice +5.4 ps; top -4.5 ps (a scan input into the bridge) | slice_route_7, top_route_1 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top -23.1 ps, 6 endpoints (a slice's `pool_delta` through the band adder) | slice_route_7 (3ff0002), top_route_2 (e6ac302) |
+| hold at FF | no negative slack | slice +5.4 ps; top -34.2 ps on 551 input ports into the slices' pins | slice_route_7, top_route_2 |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk flops -6.5 ps against the clk flops after the tree; no axi_clk path among the setup misses | top_route_1 |
 | scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 |
 | modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels | slice_route_6, top_route_1 |
@@ -37,6 +37,7 @@ at the commit that records it); project scripts ran on the final databases of sl
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
 | slice utilization | 54% routed | 54.2% (`signoff` placement figure) | slice_route_7 |
 | static IR drop, slice (`signoff`) | at most 0.5% | 0.424% VDD, 0.50043% VSS at the register-file macro u_config.lookup[0] | slice_route_7 |
+| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | 2.70% VDD, 2.88% VSS at the slices | top_route_2 |
 | static IR drop | 3% at 1.25 times peak | slices 1.38% VDD, 1.70% VSS with the top's drop; the top's own cells 7.72% and 6.49% in the east column (`make ir-map`) | ir_map_1 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
 | SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
@@ -73,10 +74,11 @@ What is open (each with its figure in `signoff/pending`):
 
 - Slice: static drop on VSS 0.50043% against 0.5% at a register-file macro's own node, and slew on 46 pins at SS
   (48 at FF) on extracted wires (slice_route_7).
-- Top: the figures of top_route_2 replace those of top_route_1 where that record has them. Routing and DRC of the
-  new grid, hold and slew after the tree, and flat timing are judged there.
-- Top static drop: the plan works out 2.2% VDD and 2.9% VSS for the top alone at the workload's power against its
-  share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
+- Top (top_route_2): setup -23.1 ps on a slice's `pool_delta` leg, hold -34.2 ps on input ports into the slices,
+  18 router violations and one LVS short (M5 strap ends beside M5 pins, M6 at two slices' east pins), one slew
+  pin at 320.9 ps. M7 is clean, and the slice LEF matches by construction.
+- Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_2), and the plan works out 2.2% and 2.9%
+  for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
 - The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 2.
 
 ## Layout
