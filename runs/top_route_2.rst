@@ -64,8 +64,8 @@ shorts of top route 1 there. The 18 left are of two kinds.
 - M6 shorts at the slices' east pins (x = 153.65 to 153.85 um, slices 2 and 4), between a wire at the pin and the
   slice's abstract, whose obstruction covers the whole outline up to the pins.
 
-``signoff run signoff/mmu_top.toml --record`` (whole run, out ``build/signoff/mmu_top``), the checks that had
-ended when this was written (drc, levels and goals were still running):
+``signoff run signoff/mmu_top.toml --record`` (whole run, out ``build/signoff/mmu_top``, 25 minutes, recorded in
+``runs/signoff.csv``):
 
 ::
 
@@ -81,6 +81,17 @@ ended when this was written (drc, levels and goals were still running):
    OPEN  ir          drop/VDD: 2.7039 % (at most 1.9), 18.9 mV at u_slice_7 (79.926, 26.856)
                      drop/VSS: 2.8837 % (at most 1.9), 20.2 mV at u_slice_3 (79.926, 276.912)
    OPEN  lvs         shorts: net2749 to net3213
+   OPEN  drc         rule/M4.W.3: 636 at (127.10, 473.52) and 635 more in the north strip
+                     rule/V7.S.1-2-3: 360 at (79.97, 475.65) and 359 more; rule/M7.AUX.3: 4 at (80.10, 475.71), (80.10, 173.66)
+   OPEN  levels      the slice's whole run is not PASS
+   PASS  goals
+   SIGNOFF FAIL mmu_top (not signed off): 21 passed; failed: macros; open: routing, ir, drc, lvs, slack,
+                electrical, levels
+
+The V7 and M7 markers stand in the centre stack column (x = 80 um), where the gap and north-strip joints put
+0.288 um pieces and their V7 arrays over the 0.544 um slice stacks of the same column: the overlapping pieces
+bend, and the two V7 arrays come closer than 45 nm. The joints must take the column's own width, or skip the
+centre column. The M4.W.3 markers in the north strip remain, 636 against 758, with no cause found yet.
 
 The macros item fails only because the slice LEF now matches by construction and its pending row was still
 listed; the row is removed.
