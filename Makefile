@@ -139,6 +139,7 @@ ci-flow:
 -include flow/check/bist_netlist.mk
 -include flow/check/ir_map.mk
 -include flow/check/flat_timing.mk
+-include flow/check/nested_macros.mk
 
 # HAND-OFF VIEWS
 -include flow/handoff/rules.mk
@@ -156,7 +157,8 @@ all:
 # levels check reads the slice's verdict), then the project's own scripts and their bad-input tests. Every step
 # runs, and make fails at the end if any step failed.
 SIGNOFF_SCRIPTS := four-state four-state-bad scan-flush scan-flush-bad bist-netlist bist-netlist-bad \
-	routed-targets routed-targets-bad flat-timing flat-timing-bad ir-map ir-map-bad
+	routed-targets routed-targets-bad flat-timing flat-timing-bad ir-map ir-map-bad \
+	nested-macros nested-macros-bad
 
 signoff: all
 	status=0; \

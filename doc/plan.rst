@@ -360,6 +360,15 @@ the setup of the band register that takes it. The slice keeps the other 943 - 45
 setup uncertainty is taken in its own run. Both ends count from the mean flop arrival, which the tree aligns to
 15 ps. We aim for 30 ps of margin on every leg.
 
+The alignment holds only as far as the estimate of the clock wires does. Only M7 crosses a slice, between the stack
+columns, so the nets from the band to the slices' leaf buffers run out to the east column, along it and back. With
+the leaves in front of the clk pins the placement estimate drew a straight line, and on extracted wires the slices'
+clk pins spread from 280 to 352 ps at SS against 307 to 333 ps estimated, while the top's own flops came 40 ps
+earlier than estimated (top route 2). The slices' flops then lagged the top's by up to 70 ps, which cost 46.5 ps of
+hold on the input ports into the slices and part of the setup on their band outputs. The leaves therefore stand in
+the east column at each channel's height, so that the estimate follows the route, and each drives a second buffer
+in front of its clk pin across the channel. The routed top is trimmed again on its extracted wires before sign-off.
+
 The top's own timing runs against the slice's Liberty view. The placed slice shows a setup of about 43 ps on its
 band inputs, and its outputs arrive at the pins before the clock edge, so the slack that repair sees on these paths
 is 390 to 490 ps larger than the margin against the budget. Repair therefore does nothing for a leg that misses its
@@ -630,6 +639,13 @@ Power and IR drop
   net over the slice beside it, in every second stack column (150 joints).
 - Each 6 um column has a second M5 pair 1.5 to 1.8 um from the slices, because the regular 5.4 um pattern leaves
   the cells beside the slices up to 4 um of M1 and M2 rail from the nearest M5 strap.
+- An M5 strap of the band or a gap that comes within 0.1 um of a slice's M5 pin track ends 0.5 um short of the
+  slice. A 0.12 um strap needs 72 nm to any wire, and ending at the M6 strap 0.17 um from the pins it left the router
+  no legal way onto the pins beside it.
+- Over each register-file macro of the slice, M5 straps in VDD and VSS pairs 0.108 um apart cross the macro's M4
+  supply bars every 1.08 um, one pair astride the macro's middle. The analysis draws a macro's current from the
+  middle of each bar, and with the pairs 0.54 um apart only VDD had a strap there, so VSS read 0.50043% at a bar
+  and VDD 0.424% (slice route 7).
 - The current sources of the IR analysis are spread over each bump's pad, on every strap under it. Each macro counts at
   1.0 mW.
 

@@ -37,8 +37,9 @@ proc supply_keepouts {layer_name clearance vertical} {
 }
 
 # Spread the ports evenly over the span from..to (um) of one die edge, taking the layers in turn. Each pin goes on
-# the nearest free track of its layer that no supply wire of that layer covers and no earlier pin has taken.
-proc place_ports_on_edge {ports edge from to layers} {
+# the nearest free track of its layer that no supply wire of that layer covers and no earlier pin has taken. The
+# clearance (um) between a supply wire's edge and a pin's centre line defaults to two minimum spacings.
+proc place_ports_on_edge {ports edge from to layers {clearance {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -51,7 +52,8 @@ proc place_ports_on_edge {ports edge from to layers} {
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
-    set keepouts [supply_keepouts $layer_name [expr {2 * [$layer getSpacing]}] $vertical]
+    set reach [expr {$clearance eq {} ? 2 * [$layer getSpacing] : round($clearance * $dbu)}]
+    set keepouts [supply_keepouts $layer_name $reach $vertical]
     set free($layer_name) {}
     foreach track [lsort -integer $tracks] {
       if {$track < $low || $track > $high} continue

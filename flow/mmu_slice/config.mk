@@ -63,5 +63,10 @@ export PRE_CTS_TCL = $(SLICE_DIR)/cts_macros.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# Repair after placement and global route judges slew and load on estimated wires, which were 24% short of the
+# extracted ones on a scan flop's output and a buffer before 110 loads (slice route 7: 396.8 ps and 350.1 ps against
+# 320). Repair aims 20% inside both limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Setup read 27 ps worse on extracted wires than at global route (slice route 5).
 export SETUP_SLACK_MARGIN = 30

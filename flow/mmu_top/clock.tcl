@@ -9,16 +9,24 @@ estimate_parasitics -placement
 
 # SLICE LEAF BUFFERS
 # The tree builder hangs four slices on each of two nets that run 170 um along the stack, which leaves up to 300 ps
-# of slew at the far clk pins. Each slice pin gets a buffer of its own, in the channel in front of the pin.
+# of slew at the far clk pins. Each slice pin gets a buffer of its own, in the channel in front of the pin. Only M7
+# crosses a slice, between the stack columns, and the router took the nets between the leaves through the east
+# column instead: with the leaves in front of the pins, the placement estimate missed 150 um of each path and the
+# slices' clk pins came out 280 to 352 ps on extracted wires against 307 to 333 estimated (top route 2). The leaves
+# now stand in the east column at the channel's height, so that the estimate follows the route, and each drives a
+# second buffer in front of the pin across the 75 um of channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach index {0 1 2 3 4 5 6 7} {
   set inst [$block findInst u_slice_$index]
   set box [[$inst findITerm clk] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set x [expr {[[$inst getBBox] xMax] / double($dbu) + 3.0}]
   set y [expr {([$inst getOrient] eq "R0" ? [$box yMin] - 1.5 * $dbu : [$box yMax] + 1.5 * $dbu) / $dbu}]
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins u_slice_$index/clk] -location [list $x $y] \
     -buffer_name u_slice_${index}_clock_leaf -net_name u_slice_${index}_clock
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins u_slice_$index/clk] -location [list $x $y] \
+    -buffer_name u_slice_${index}_clock_pin -net_name u_slice_${index}_clock_pin
 }
 estimate_parasitics -placement
 

@@ -48,8 +48,9 @@ set_io_pin_constraint -region right:$band_low-$band_high -pin_names {scan_out[96
 
 # AXI4-Lite pins are spread evenly over the middle 60% of the north edge. Left to the pin placer, all 123 gathered
 # over 30 um at the east end, and the AXI logic behind them overflowed the north strip, the east column and the gap
-# below slice 0.
+# below slice 0. The core's M5 straps are 0.12 um wide, which needs 72 nm to a pin's edge: at the default clearance
+# of 48 nm to the pin's centre line, four pins stood 48 nm from a VSS strap (top route 2).
 source $::env(PROJECT_DIR)/flow/common/pins.tcl
 set die [$block getDieArea]
 place_ports_on_edge [ports_matching {axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* irq}] north \
-  [expr {([$die xMin] + 0.2 * [$die dx]) / $dbu}] [expr {([$die xMin] + 0.8 * [$die dx]) / $dbu}] M5
+  [expr {([$die xMin] + 0.2 * [$die dx]) / $dbu}] [expr {([$die xMin] + 0.8 * [$die dx]) / $dbu}] M5 0.084

@@ -188,7 +188,9 @@ if {!$channel_stacks} { utl::error FLW 1035 "no stack joins the band's or the ch
 # pdngen drops the channels' M8 straps that come within 1 um of the slices' straps. Without a joint, the cells there
 # would hang on their rails from the west and east columns. Each such M6 strap is joined instead to the nearest
 # strap of its net over the slice beside it, by a longer M7 piece in every second stack column, VDD in the even and
-# VSS in the odd ones. A piece crosses no strap of the other net, so it meets only pieces of its own net.
+# VSS in the odd ones. A piece crosses no strap of the other net, so it meets only pieces of its own net. It takes
+# its column's width, so that over the strap its V7 array is the slice stack's own: a 0.288 um joint over the
+# 0.544 um centre stacks put two cut arrays 30 nm apart and bent the M7 (V7.S.1-2-3 and M7.AUX.3, top route 2).
 set gap_joints 0
 proc channel_height {slices y0 y1} {
   set below [[[ord::get_db_block] getDieArea] yMin]
@@ -228,8 +230,8 @@ foreach net {VDD VSS} other {VSS VDD} parity {0 1} {
     if {$covered} continue
     set joined 0
     for {set index $parity} {$index < [llength $columns]} {incr index 2} {
-      set x [lindex $columns $index 0]
-      set half [expr {$piece_width / 2}]
+      lassign [lindex $columns $index] x width
+      set half [expr {$width / 2}]
       set best ""
       foreach cover $m8 {
         lassign $cover a0 b0 a1 b1
@@ -248,8 +250,8 @@ foreach net {VDD VSS} other {VSS VDD} parity {0 1} {
       lassign $best - b0 b1
       odb::dbSBox_create $swire $m7 [expr {$x - $half}] [expr {min($y0, $b0 + $margin)}] [expr {$x + $half}] \
         [expr {max($y1, $b1 - $margin)}] STRIPE
-      odb::dbSBox_create $swire [stack_via V6 $piece_width [expr {$y1 - $y0}]] $x [expr {($y0 + $y1) / 2}] STRIPE
-      odb::dbSBox_create $swire [stack_via V7 $piece_width [expr {$b1 - $b0 - 2 * $margin}]] $x \
+      odb::dbSBox_create $swire [stack_via V6 $width [expr {$y1 - $y0}]] $x [expr {($y0 + $y1) / 2}] STRIPE
+      odb::dbSBox_create $swire [stack_via V7 $width [expr {$b1 - $b0 - 2 * $margin}]] $x \
         [expr {($b0 + $b1) / 2}] STRIPE
       incr joined
     }
@@ -304,3 +306,16 @@ foreach inst $slices {
     odb::dbObstruction_create $block $m7 [expr {$x - $width / 2}] [$box yMin] [expr {$x + $width / 2}] [$box yMax]
   }
 }
+
+# SLICE EDGES
+# A trunk on the last M7 tracks over a slice dropped onto M6 inside the slice's outline and across its east pins
+# (three shorts at slices 2 and 4, top route 2). The outer 0.5 um of M7 over each slice is kept free, so that a
+# trunk along the edge runs in the column beside it.
+set edge [expr {round(0.5 * $dbu)}]
+foreach inst $slices {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge}] [$box yMin] [$box xMax] [$box yMax]
+}
+
+source [file dirname [info script]]/strap_ends.tcl
