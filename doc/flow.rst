@@ -345,6 +345,11 @@ against the lines listed in ``tests/cases``. ``make signoff`` runs them all afte
   top at its bumps, where each slice's power enters at the M6 to M8 stacks. M8 and M9 get 8.4e-3 and 8.9e-3
   kOhm/um, since the platform leaves them at zero. A slice cell's drop plus the top's drop at the slice pins, and
   a top cell's own drop, must each stay within 3%.
+- ``make nested-macros`` (``flow/check/nested_macros.py``) stands in for the top's M4 width rules. The sign-off
+  command draws a black box's pins only at the level that places it, so at the top the register files inside the
+  slices are empty, and the slices' via pads on their supply bars read as M4.W.3. The check draws the register
+  file's LEF pins into its cell, flattens M4 of the top's GDS and runs the kit's M4.W.1 to M4.W.3 lines, taken from
+  the kit's deck when it runs, over the whole die. A marker counts unless it lies on one of the drawn pins.
 - ``make scan-flush`` shifts a marked pattern through every chain of both final netlists in Verilator, and
   ``make four-state`` runs the short four-state reset simulation of the RTL in Icarus, in which no control output may
   be unknown after the resets.

@@ -180,12 +180,23 @@ against the core.
      - not measured
    * - :doc:`top_route_2`
      - top
-     - GDS; whole sign-off run under way
+     - GDS and whole sign-off run
      - e6ac302
      - +5.9 (global route, SS, one corner)
      - 0
      - +20.0 (global route, FF, one corner)
      - 2 (CUGR)
      - 18 (router)
+     - not counted
+     - not measured
+   * - :doc:`top_route_3`
+     - top
+     - GDS and whole sign-off run
+     - 6ff666b
+     - +35.5 (sign-off, SS)
+     - 0
+     - -6.3 (sign-off, FF)
+     - 2 (CUGR)
+     - 1 (router)
      - not counted
      - not measured

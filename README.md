@@ -11,8 +11,7 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 The design is not signed off. RTL is frozen at commit 25b48da. The slice of slice route 7 (commit 3ff0002) passes
 every `signoff` check but two: static drop on VSS (0.50043% against 0.5%, at one register-file macro) and slew on
 extracted wires (46 pins over at SS). The top was rebuilt from the committed scripts on that slice's views as top
-route 2, with repeater stations on every band bus and supply stacks on every slice pin; its figures are in
-runs/top_route_2. The top's share of the static drop (1.9%) cannot be met with the required 50 um bump array by our
+route 3 (commit 6ff666b): setup passes at every corner, and its figures are in runs/top_route_3. The top's share of the static drop (1.9%) cannot be met with the required 50 um bump array by our
 own arithmetic (plan, Expected drop of the top). The die outline that 54% slice utilization gives is 159.852 x 481.86
 um (77,026 um2), derived in the plan (Outline at 54%).
 
@@ -24,8 +23,8 @@ at the commit that records it); project scripts ran on the final databases of sl
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top -23.1 ps, 6 endpoints (a slice's `pool_delta` through the band adder) | slice_route_7 (3ff0002), top_route_2 (e6ac302) |
-| hold at FF | no negative slack | slice +5.4 ps; top -34.2 ps on 551 input ports into the slices' pins | slice_route_7, top_route_2 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top +35.5 ps | slice_route_7 (3ff0002), top_route_3 (6ff666b) |
+| hold at FF | no negative slack | slice +5.4 ps; top -6.3 ps on 3 scan links inside the bridge | slice_route_7, top_route_3 |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk flops -6.5 ps against the clk flops after the tree; no axi_clk path among the setup misses | top_route_1 |
 | scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 |
 | modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels | slice_route_6, top_route_1 |
@@ -37,7 +36,7 @@ at the commit that records it); project scripts ran on the final databases of sl
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
 | slice utilization | 54% routed | 54.2% (`signoff` placement figure) | slice_route_7 |
 | static IR drop, slice (`signoff`) | at most 0.5% | 0.424% VDD, 0.50043% VSS at the register-file macro u_config.lookup[0] | slice_route_7 |
-| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | 2.70% VDD, 2.88% VSS at the slices | top_route_2 |
+| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | 2.70% VDD, 2.88% VSS at the slices | top_route_3 |
 | static IR drop | 3% at 1.25 times peak | slices 1.38% VDD, 1.70% VSS with the top's drop; the top's own cells 7.72% and 6.49% in the east column (`make ir-map`) | ir_map_1 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
 | SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
@@ -60,8 +59,9 @@ What is closed:
 - The slice's whole `signoff` run (slice_route_7, recorded in `runs/signoff.csv`): 26 checks pass, among them
   slack in every mode and corner, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
   grid, macros, routing, clocks, drc and lvs.
-- The top's whole `signoff` run of top_route_1 passed lock, placement, size, grid, parasitics, corners, equiv,
-  design, crossings, bench, clocks, exceptions, rtl, constrained, gatesim, sdc and coverage.
+- The top's whole `signoff` run of top_route_3 (recorded in `runs/signoff.csv`): 22 checks pass, among them
+  setup in every mode and corner, clocks, macros, crossings, mutants, gatesim, equiv, bench and coverage, and LVS
+  finds no short.
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
@@ -74,12 +74,15 @@ What is open (each with its figure in `signoff/pending`):
 
 - Slice: static drop on VSS 0.50043% against 0.5% at a register-file macro's own node, and slew on 46 pins at SS
   (48 at FF) on extracted wires (slice_route_7).
-- Top (top_route_2): setup -23.1 ps on a slice's `pool_delta` leg, hold -34.2 ps on input ports into the slices,
-  18 router violations and one LVS short (M5 strap ends beside M5 pins, M6 at two slices' east pins), one slew
-  pin at 320.9 ps. M7 is clean, and the slice LEF matches by construction.
-- Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_2), and the plan works out 2.2% and 2.9%
+- Top (top_route_3): hold -6.3 ps at FF on three scan links inside the bridge, five band-station inputs over the
+  slew limit (worst 451.8 ps), one router violation at slice 2's band-side edge.
+- Top drc: M4.W.3 on the slices' via pads over the register files nested in them (564 markers), which the
+  command checks at the top without the register files' pins that it draws at the slice. The row in
+  `signoff/pending` starts with 'tool:', and `make nested-macros` stands in: it runs the kit's M4 width rules over
+  the whole top with those pins drawn and found no marker on top_route_2's GDS.
+- Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_3), and the plan works out 2.2% and 2.9%
   for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
-- The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 2.
+- The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 3.
 
 ## Layout
 
@@ -104,7 +107,7 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
 | `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice |
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
-| `make four-state`, `make scan-flush`, `make bist-netlist`, `make flat-timing`, `make routed-targets`, `make ir-map` | the project's own checks; each has a `-bad` target that shows it failing on bad inputs |
+| `make four-state`, `make scan-flush`, `make bist-netlist`, `make flat-timing`, `make routed-targets`, `make ir-map`, `make nested-macros` | the project's own checks; each has a `-bad` target that shows it failing on bad inputs |
 | `make handoff` | the hand-off views of both final databases in `build/handoff`: GDS, LEF abstracts, Liberty at SS, TT and FF, netlists, SPEF, SDC of every mode, and a listing with checksums and the commit (doc/integration.rst) |
 | `make slice-count` | slice synthesis at every `GROUPS_PER_PORT` setting |
 | `make slice-picture`, `make top-picture` | the layout pictures |
