@@ -95,12 +95,11 @@ Diagnosis.
   register files are empty cells, so the same pads stand alone. The pad at (36.212, 7.752) um of the slice's frame
   passes in the slice's run and reads as M4.W.3 at (42.212, 47.472) um in slice 7 here. This is a limit of the
   command, and ``make nested-macros`` stands in: with the register files' pins drawn it finds no M4 width marker on
-  the whole die of top route 2 (this run's GDS has not been checked yet).
+  the whole die of top route 2 or of this run (NESTED MACROS PASS, 1,721,296 M4 shapes, 18 s).
 - The V7 spacing and M7 bends of the centre column are gone with the joints at the column's width, and the M5 and
   M6 router violations at the strap ends and the east pins with the strap ends and the edge keep-out. One M5 spacing
   is left between a pool_free leg and slice 2's outline at its band-side edge.
 - Slew. Five inputs of band stations in the north band read over 320 ps on extracted wires: the nets that feed
   them run longer than the station plan's legs.
 
-Not run on this top: flat timing, the IR map at 1.25 times peak, scan flush, BIST on the netlist and
-``make nested-macros``.
+Not run on this top: flat timing, the IR map at 1.25 times peak, scan flush, and BIST on the netlist.

@@ -89,6 +89,7 @@ export SETUP_SLACK_MARGIN = 0
 # With the supply stacks only under every fourth M9 strap, detailed routing stalled at 25 to 27 violations from the
 # fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
 export DETAILED_ROUTE_END_ITERATION = 12
+export ECO_HOLD_MARGIN = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_names.tcl

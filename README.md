@@ -79,7 +79,7 @@ What is open (each with its figure in `signoff/pending`):
 - Top drc: M4.W.3 on the slices' via pads over the register files nested in them (564 markers), which the
   command checks at the top without the register files' pins that it draws at the slice. The row in
   `signoff/pending` starts with 'tool:', and `make nested-macros` stands in: it runs the kit's M4 width rules over
-  the whole top with those pins drawn and found no marker on top_route_2's GDS.
+  the whole top with those pins drawn and found no marker on the GDS of top_route_2 or top_route_3.
 - Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_3), and the plan works out 2.2% and 2.9%
   for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
 - The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 3.
