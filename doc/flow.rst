@@ -358,6 +358,10 @@ Known gaps
 ----------
 
 - The slice's setup repair leaves no margin for the difference between global-route and extracted parasitics
-  unless ``SETUP_SLACK_MARGIN`` gives it. An ECO on the routed database (repair on the flow's own extraction, then
-  incremental routing) stopped with RSZ-0074 under incremental global routing, and crashed OpenROAD in the global
-  router's callback when it only resized cells.
+  unless ``SETUP_SLACK_MARGIN`` gives it.
+- The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) extracts the
+  routed top in a session of its own, reads the SPEF at both corners, repairs slew and then hold with a 5 ps margin
+  (``ECO_HOLD_MARGIN``), legalizes only the new cells, destroys the wires of every net that they touch and routes
+  incrementally. On top route 3 it added 8 cells and routed 16 nets again, but the detailed router still worked
+  over the whole die for 65 minutes, so an ECO costs about as much as a detailed route. The repair found only one
+  of the five slew misses that sign-off reads on the same wires, and the cause is not known yet.

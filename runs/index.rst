@@ -200,3 +200,25 @@ against the core.
      - 1 (router)
      - not counted
      - not measured
+   * - :doc:`slice_route_8`
+     - slice
+     - GDS and whole sign-off run
+     - 6ff666b
+     - +2.5 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - not read
+     - 0 (router)
+     - not counted
+     - 3,565.8 (cell area)
+   * - :doc:`top_eco_1`
+     - top
+     - route ECO on top route 3 to GDS, sign-off slack, electrical, routing, lvs, clocks
+     - 6ff666b and the ECO stage
+     - +35.4 (sign-off, SS)
+     - 0
+     - +5.5 (sign-off)
+     - not run
+     - 1 (router)
+     - 11,519
+     - not measured

@@ -1,17 +1,17 @@
 name,figure,value
 mmu_slice,bench_enqueues_per_cycle,16
-mmu_slice,cell_area_um2,3587.34
+mmu_slice,cell_area_um2,3565.79
 mmu_slice,core_area_um2,7631.35
 mmu_slice,die_area_um2,8063.85
 mmu_slice,excepted_endpoints,0
 mmu_slice,exceptions,3
-mmu_slice,hold_slack_ns,0.005383
+mmu_slice,hold_slack_ns,0.006845
 mmu_slice,period_ns,0.943
-mmu_slice,power_mw,43.4315
-mmu_slice,setup_slack_ns,0.000234
+mmu_slice,power_mw,43.4169
+mmu_slice,setup_slack_ns,0.002462
 mmu_slice,synth_cells,24878
 mmu_slice,timed_endpoints,20895
-mmu_slice,wire_length_um,194947
+mmu_slice,wire_length_um,191569
 mmu_top,bench_enqueues_per_cycle,16
 mmu_top,cell_area_um2,1476.5
 mmu_top,core_area_um2,76905.4

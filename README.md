@@ -6,43 +6,44 @@ toward the link partners and watches the egress queues for pause storms. It is b
 identical accounting slices (`mmu_slice`, hardened once and placed eight times) and a top level (`mmu_top`) with the
 shared pool logic, an AXI4-Lite register block and 40 register-file macros in all.
 
-![The routed slice (slice route 7): macros at the north and south edges, M6 straps across](runs/slice_route_7.png)
+![The routed slice (slice route 8): macros at the north and south edges, M6 straps across](runs/slice_route_8.png)
 
-The design is not signed off. RTL is frozen at commit 25b48da. The slice of slice route 7 (commit 3ff0002) passes
-every `signoff` check but two: static drop on VSS (0.50043% against 0.5%, at one register-file macro) and slew on
-extracted wires (46 pins over at SS). The top was rebuilt from the committed scripts on that slice's views as top
-route 3 (commit 6ff666b): setup passes at every corner, and its figures are in runs/top_route_3. The top's share of the static drop (1.9%) cannot be met with the required 50 um bump array by our
-own arithmetic (plan, Expected drop of the top). The die outline that 54% slice utilization gives is 159.852 x 481.86
-um (77,026 um2), derived in the plan (Outline at 54%).
+The design is not signed off. RTL is frozen at commit 25b48da. The slice as the flow builds it at commit 6ff666b
+(slice route 8) passes every `signoff` check but one: static drop on VSS, 0.53343% against 0.5%, at a clock buffer
+in the rows beside a register-file pair. The top of slice route 7's views (top route 3, commit 6ff666b, then the
+route ECO of top_eco_1) meets setup and hold at every corner and has an LVS-clean layout; four band-station inputs
+over the slew limit, one router violation and the static drop are open. The top's share of the static drop (1.9%)
+cannot be met with the required 50 um bump array by our own arithmetic (plan, Expected drop of the top). The die
+outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 7 (README
-at the commit that records it); project scripts ran on the final databases of slice route 6 and top route 1. `signoff` times with extracted parasitics,
+Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 8 and top figures from top route 3 and its ECO (this README's commit records
+them); `make routed-targets` and `make scan-flush` ran on slice route 7 and the top after the ECO. `signoff` times with extracted parasitics,
 5% OCV and the specification's uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.2 ps (`signoff` slack); top +35.5 ps | slice_route_7 (3ff0002), top_route_3 (6ff666b) |
-| hold at FF | no negative slack | slice +5.4 ps; top -6.3 ps on 3 scan links inside the bridge | slice_route_7, top_route_3 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +2.5 ps (`signoff` slack); top +35.4 ps | slice_route_8, top_eco_1 (6ff666b and the ECO stage) |
+| hold at FF | no negative slack | slice +6.8 ps; top +5.5 ps (-6.3 ps before the ECO) | slice_route_8, top_eco_1 |
 | AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk flops -6.5 ps against the clk flops after the tree; no axi_clk path among the setup misses | top_route_1 |
 | scan shift | 100 MHz | slice +9.0 ns at SS in scan_shift (`signoff` slack) | slice_route_4 |
 | modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels | slice_route_6, top_route_1 |
-| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 3 chains of 93 to 306 and 96 through the slices; every chain flushed on the final netlists | routed-targets, scan-flush on top_route_1 |
+| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 3 chains of 93 to 306 and 96 through the slices; every chain flushed on the final netlists (99 chains, 26,656 flops) | routed-targets, scan-flush on slice_route_7 and top_eco_1 |
 | enqueue to admit | at most 6 cycles | 5 cycles, an assertion in the bench | bench |
 | enqueue to XOFF | at most 7 cycles | 6 cycles, an assertion in the bench | bench |
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
 | slice utilization | 54% routed | 54.2% (`signoff` placement figure) | slice_route_7 |
-| static IR drop, slice (`signoff`) | at most 0.5% | 0.424% VDD, 0.50043% VSS at the register-file macro u_config.lookup[0] | slice_route_7 |
+| static IR drop, slice (`signoff`) | at most 0.5% | 0.312% VDD, 0.53343% VSS at a clock buffer beside a register-file pair | slice_route_8 |
 | static IR drop, top (`signoff`) | at most 1.9% (the top's share) | 2.70% VDD, 2.88% VSS at the slices | top_route_3 |
 | static IR drop | 3% at 1.25 times peak | slices 1.38% VDD, 1.70% VSS with the top's drop; the top's own cells 7.72% and 6.49% in the east column (`make ir-map`) | ir_map_1 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | top_route_1 |
-| SLVT share | at most 32% | slice 18.9%, top 9.9% by count (`make routed-targets`) | slice_route_6, top_route_1 |
+| SLVT share | at most 32% | slice 17.9%, top 7.2% by count (`make routed-targets`) | slice_route_7, top_eco_1 |
 | cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,849 placed and routed (`GROUPS_PER_PORT` = 5) | slice_route_7 |
-| top cells (estimate) | 14,000 | 6,203 synthesized, 8,299 routed | top_route_1 |
-| whole block (estimate) | 214,000 | 214,723 routed | slice_route_6, top_route_1 |
+| top cells (estimate) | 14,000 | 6,204 synthesized, 11,519 routed, 1,775 of them hold buffers (`make routed-targets`) | top_eco_1 |
+| whole block (estimate) | 214,000 | 218,311 routed | slice_route_7, top_eco_1 |
 
 The top is well below its estimate of 14,000 cells. It holds every top unit of the plan, and no logic is added to
 reach the figure.
@@ -56,33 +57,38 @@ include the locked limits, `signoff/pending` lists every item that is not met ye
 
 What is closed:
 
-- The slice's whole `signoff` run (slice_route_7, recorded in `runs/signoff.csv`): 26 checks pass, among them
+- The slice's whole `signoff` run (slice_route_8, recorded in `runs/signoff.csv`): 26 checks pass, among them
   slack in every mode and corner, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
-  grid, macros, routing, clocks, drc and lvs.
+  grid, macros, routing, clocks, drc and lvs. Every slew, load and fanout item passes; the electrical check failed
+  only on its stale pending row, now removed.
 - The top's whole `signoff` run of top_route_3 (recorded in `runs/signoff.csv`): 22 checks pass, among them
   setup in every mode and corner, clocks, macros, crossings, mutants, gatesim, equiv, bench and coverage, and LVS
-  finds no short.
+  finds no short. After the route ECO (top_eco_1) slack passes in every mode and corner, and lvs and clocks pass.
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
-  target checks, and `signoff --early` at both levels. It passed in a fresh clone at commit 9c56006 in about
-  16 minutes (runs/ci_1.rst); it has not been run again since the top's repeater stations joined its placement.
-- On the final databases of slice route 6 and top route 1: `make routed-targets`, `make bist-netlist` and
-  `make scan-flush` passed. `make four-state` passes on the RTL. Every project script fails on its bad inputs.
+  target checks, and `signoff --early` at both levels. The last landing's CI passed in 1,654 s, over the 20 minutes
+  that the release asks for.
+- `make routed-targets` and `make scan-flush` pass on slice route 7 and the top after the ECO, `make nested-macros`
+  on top route 3, and `make four-state` on the RTL. Every project script fails on its bad inputs.
 
 What is open (each with its figure in `signoff/pending`):
 
-- Slice: static drop on VSS 0.50043% against 0.5% at a register-file macro's own node, and slew on 46 pins at SS
-  (48 at FF) on extracted wires (slice_route_7).
-- Top (top_route_3): hold -6.3 ps at FF on three scan links inside the bridge, five band-station inputs over the
-  slew limit (worst 451.8 ps), one router violation at slice 2's band-side edge.
+- Slice: static drop on VSS 0.53343% against 0.5% at a clock buffer in the rows east of a register-file pair,
+  where the macro halo drops a core M5 strap (slice_route_8). The register files' own nodes, the worst in
+  slice_route_7, now read 2.40 mV at most.
+- Top (top_eco_1): four band-station inputs over the slew limit (worst 451.8 ps), which the ECO's repair does not
+  see, and one router violation at slice 2's band-side edge. The top is built on slice route 7, so its `levels`
+  check stays open until a top is built on a slice that passes.
 - Top drc: M4.W.3 on the slices' via pads over the register files nested in them (564 markers), which the
   command checks at the top without the register files' pins that it draws at the slice. The row in
   `signoff/pending` starts with 'tool:', and `make nested-macros` stands in: it runs the kit's M4 width rules over
   the whole top with those pins drawn and found no marker on the GDS of top_route_2 or top_route_3.
 - Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_3), and the plan works out 2.2% and 2.9%
-  for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and M9 sheet resistance, whatever joins the slices to M8.
-- The IR map, flat timing, scan flush and BIST on the netlist have not been run on slice route 7 or top route 3.
+  for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and
+  M9 sheet resistance, whatever joins the slices to M8.
+- The IR map, flat timing and BIST on the netlist have not been run on the latest databases; the release (v1.0)
+  is not made, and the hand-off views have not been built from these databases.
 
 ## Layout
 
