@@ -69,8 +69,10 @@ What is closed:
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
   target checks, and `signoff --early` at both levels. The last landing's CI passed in 1,654 s, over the 20 minutes
   that the release asks for.
-- `make routed-targets` and `make scan-flush` pass on slice route 7 and the top after the ECO, `make nested-macros`
-  on top route 3, and `make four-state` on the RTL. Every project script fails on its bad inputs.
+- `make routed-targets`, `make scan-flush` and `make bist-netlist` pass on slice route 7 and the top after the ECO,
+  `make nested-macros` on top route 3, and `make four-state` on the RTL. Every project script fails on its bad
+  inputs. Flat timing of the same pair shows no miss at SS in any mode or in func at FF (flat_timing_2); scan_shift
+  and mbist at FF were not run.
 
 What is open (each with its figure in `signoff/pending`):
 
@@ -87,8 +89,8 @@ What is open (each with its figure in `signoff/pending`):
 - Top static drop: `signoff` reads 2.70% VDD and 2.88% VSS (top_route_3), and the plan works out 2.2% and 2.9%
   for the top alone at the workload's power against its share of 1.9%, set by the 50 um bump array and the M8 and
   M9 sheet resistance, whatever joins the slices to M8.
-- The IR map, flat timing and BIST on the netlist have not been run on the latest databases; the release (v1.0)
-  is not made, and the hand-off views have not been built from these databases.
+- The IR map has not been run on the latest databases, flat timing misses two sessions, and the release (v1.0) is
+  not made; the hand-off views have not been built from these databases.
 
 ## Layout
 
