@@ -105,10 +105,13 @@ between macro and edge.
   band through which the lanes run.
 - The north pair is placed one M4 track below the core edge, because the macro placer snaps the pins onto the M4
   track grid and would otherwise push the macro 36 nm out of the core.
-- The tap placer cuts the rows 2.16 um to the side of each macro and 1.08 um above and below it, which is also
-  the placement keep-out. The rows west of the pairs are 21.8 um long and those east of the watchdog macro
-  17.8 um, so every row gets taps from the tap placer. ``tap_empty_rows`` still covers any row left without a tap,
-  and reports how many it added (none in this outline).
+- The tap placer cuts the rows 1.62 um to the side of each macro and 1.08 um above and below it, which is also
+  the placement keep-out. The rows so reach under the core M5 pair that stands just outside the grid's 1.5 um halo
+  on each side of a configuration pair, and every rail of the macro rows has a via of each net at its end (with
+  2.16 um the VSS strap east of the pairs missed the rails, and slice route 8 read its worst drop there). The
+  rows west of the pairs are 22.4 um long and those east of the watchdog macro 18.4 um, so every row gets taps
+  from the tap placer. ``tap_empty_rows`` still covers any row left without a tap, and reports how many it added
+  (none in this outline).
 
 Pins
 ~~~~

@@ -41,7 +41,12 @@ export CORE_AREA = 1.08 1.08 146.772 53.46
 export SLICE_SETUP = $(SLICE_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl
-export MACRO_ROWS_HALO_X = 2.16
+# The rows stop 1.62 um to the side of each macro, inside the core M5 straps that the grid's 1.5 um halo keeps
+# beside it (a VDD and VSS pair at 22.92 to 23.23 um west of the configuration pairs and 39.12 to 39.43 um east).
+# With 2.16 um the rows began at 39.42 um, past the VSS strap, so the M2 rails of the macro rows east of the pairs
+# had no VSS via for 5.2 um and a clock buffer there read the slice's worst static drop (VSS 0.53343%, slice
+# route 8); west of the pairs the rows ended at 22.896 um, before both straps.
+export MACRO_ROWS_HALO_X = 1.62
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
