@@ -2,12 +2,31 @@ wanganui-mmu integration notes
 ==============================
 
 ``mmu_top`` is one hard block of 159.852 x 481.86 um that holds eight ``mmu_slice`` partitions and the shared pool
-logic. The chip places it as a macro, feeds its supply from bumps over its M9 straps and routes no signal over it.
+logic. The chip places it as a macro, feeds its supply from bumps onto its M9 straps and routes no signal over it.
 Port timing and behaviour are specified in the interface specification (wanganui-mmu interface). The outline, the
 floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 
-The block is not signed off yet. The views below come from the best routed databases, and the open items stand with
-their figures in the project README (Sign-off). The figures of the signed-off block will stand in the release record.
+Status
+------
+
+The block is not signed off. Setup and hold pass at every corner in the latest run of each level (slice route 8,
+and top route 3 after top ECO 1), and the top's layout is LVS clean (top ECO 1). These items are open:
+
+- Slice static drop on VSS, 0.53343% against 0.5%, at a clock buffer in the rows east of a register-file pair
+  (slice route 8).
+- Four band-station inputs of the top over the 320 ps slew limit at SS, worst 451.8 ps (top ECO 1).
+- One router violation of the top, an M5 spacing at slice 2's band-side edge (top route 3, unchanged by top ECO 1).
+- Top drc, M4.W.3 on 564 via pads over the register files nested in the slices. The sign-off command draws no pins
+  for those macros at the top, and the project's nested-macro check, which draws them, finds no marker (top route 3).
+- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 3). The plan shows that
+  the 50 um bump array cannot meet that share (wanganui-mmu plan, Expected drop of the top).
+- The top is built on the views of slice route 7, whose own sign-off run did not pass, and no top has been built
+  on slice route 8.
+- The IR map at 1.25 times the peak workload has not been run on the latest databases, flat timing has not run
+  scan_shift and mbist at FF, and the hand-off views have not been built from these databases.
+
+Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
+the release run can replace them one by one.
 
 Outline and placement
 ---------------------
@@ -20,19 +39,19 @@ Outline and placement
    * - die
      - 159.852 x 481.86 um (77,026 um2), origin at the south-west corner
    * - core rows
-     - from y = 0.54 um to the north edge
+     - y from 0.54 to 481.68 um
    * - orientation
      - R0, with events entering on the west edge, results leaving on the east edge and AXI4-Lite on the north edge
    * - slices
-     - eight copies of ``mmu_slice`` (147.852 x 54.54 um) between 6 um columns on the west and east
+     - eight copies of ``mmu_slice`` (147.852 x 54.54 um), x from 6 to 153.852 um, between 6 um columns
    * - pool band
-     - about 21 um high between slices 3 and 4, with the pool logic, the register block and the reset synchronizers
+     - y from 227.928 to 248.832 um, between slices 4 and 3, with the pool logic, the register block and the reset
+       synchronizers
 
-Any other orientation moves these edges with the block. The slices stand as below in the database of top route 1.
-Slices 0 to 3 face the band with their south edge and slices 4 to 7 are mirrored so that they face it with their
-north edge.
+Any other orientation moves these edges with the block. Slices 0 to 3 face the band with their south edge, and
+slices 4 to 7 are mirrored so that they face it with their north edge.
 
-.. list-table::
+.. list-table:: Slice placement (top route 3 after top ECO 1)
    :header-rows: 1
 
    * - slice
@@ -66,11 +85,12 @@ north edge.
 Pins
 ----
 
-The block has 1,581 signal pins: 759 on the west edge, 699 on the east edge and 123 on the north edge. The south edge
-has none. The per-lane, per-port and per-queue pins of slice ``s`` are placed beside that slice, so the chip logic
-that drives them should follow the same north-to-south order. The LEF abstract gives every pin's layer and position.
+The block has 1,581 signal pins: 759 on the west edge, 699 on the east edge and 123 on the north edge. The south
+edge has none. The per-lane, per-port and per-queue pins of slice ``s`` are placed beside that slice, so the chip
+logic that drives them should follow the same north-to-south order. The LEF abstract gives every pin's layer and
+position.
 
-.. list-table::
+.. list-table:: Block pins (top route 3 after top ECO 1)
    :header-rows: 1
 
    * - interface
@@ -81,17 +101,17 @@ that drives them should follow the same north-to-south order. The LEF abstract g
    * - events
      - ``enq_*``, ``credit_*``, ``egress_paused``
      - 656
-     - west, y from 2.1 to 474.6 um
+     - west, y from 2.124 to 474.636 um
      - M4
    * - results
      - ``admit_*``, ``pause_*``, ``watchdog_storm``, ``slice_ready``
      - 600
-     - east, y from 2.0 to 474.7 um
+     - east, y from 2.028 to 474.732 um
      - M4
    * - AXI4-Lite
      - ``s_axi_*``
      - 120
-     - north, x from 33.8 to 126.7 um
+     - north, x from 33.708 to 126.732 um
      - M5
    * - interrupt
      - ``irq``
@@ -101,32 +121,54 @@ that drives them should follow the same north-to-south order. The LEF abstract g
    * - core clock and reset
      - ``clk``, ``rst_n``
      - 2
-     - west, y = 248.5 and 229.5 um (the band)
+     - west, y = 248.46 and 244.236 um (the band)
      - M4
    * - AXI clock and reset
      - ``axi_clk``, ``axi_rst_n``
      - 2
-     - north, x = 32.4 and 33.1 um
+     - north, x = 32.364 and 33.132 um
      - M5
-   * - scan
+   * - scan inputs
      - ``scan_in``, ``scan_enable``, ``test_mode``
      - 101
-     - west, beside the slices and the band
+     - west, beside each slice, with bits 96 to 98 and the controls in the band
      - M4
-   * - scan
+   * - scan outputs
      - ``scan_out``
      - 99
-     - east, beside the slices and the band
+     - east, beside each slice, with bits 96 to 98 in the band
      - M4
 
-Pin positions are those of top route 1. The pins script sets each slice's pin region from that slice's placement, so a
-rebuild keeps the edges and layers, and the hand-off LEF of the release gives the final positions.
+The pins script sets each slice's pin region from that slice's placement, so a rebuild keeps these edges and
+layers. Positions can move by a few tracks, and the hand-off LEF of the release gives the final ones.
+
+The slice's own abstract is handed over with the block. Its pins are given below in the slice's R0 frame.
+
+.. list-table:: Slice pins (slice route 8)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``enq_*``, ``credit_*``, ``egress_paused``
+     - 82
+     - M4 (41) and M6 (41), alternating
+   * - east
+     - ``admit_*``, ``pause_*``, ``watchdog_storm``, ``slice_ready``
+     - 75
+     - M4 (38) and M6 (37), alternating
+   * - south, facing the band
+     - ``pool_*``, ``access_*``, ``bist_*``, ``error_event``, ``storm_event``, ``clk``, ``rst_n``, scan ports
+     - 252
+     - M5
 
 Layers and blockages
 --------------------
 
-The block uses every metal layer, and its abstract has an obstruction over the whole outline on each of them. The chip
-routes no signal over the block.
+The block uses every metal layer, and the chip routes no signal over it. M8 and M9 carry only the block's supply
+over the whole outline, and the chip connects to the block's supply only through its bumps on the M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +180,19 @@ routes no signal over the block.
      - slice and top logic, slice straps (M5, M6)
      - blocked
    * - M7
-     - top signals, north to south over the slices
+     - top signals, north to south over the slices, and the stacks that join the slices' M6 straps to M8
      - blocked
    * - M8
-     - horizontal supply straps, 2 um wide
+     - horizontal supply straps, up to 2 um wide
      - blocked, power only
    * - M9
      - vertical supply straps, 2 um wide, which are the block's supply pins
      - power only, and the bumps land on these straps
+
+The abstract made by the hand-off rules bloats the occupied area of every layer into one obstruction. Written from
+the database of top route 3 after top ECO 1, it covers x from 0 to 159.852 um and y from 0.517 um to the north
+edge on M1 to M9. The strip of 0.517 um along the south edge holds no shape of the block, and the chip should keep
+it free of routing as well, to avoid wires under the block's outline.
 
 Power
 -----
@@ -153,7 +200,7 @@ Power
 VDD and VSS are the only supplies. The grid reaches from the M9 straps through M8 to the slices' M6 straps and the
 top's own rails, so the chip connects only at M9.
 
-.. list-table::
+.. list-table:: Supply straps (top route 3 after top ECO 1)
    :header-rows: 1
 
    * - item
@@ -167,35 +214,39 @@ top's own rails, so the chip connects only at M9.
      - as VDD
 
 The IR analysis of the block feeds it from a 50 um bump array that alternates VDD and VSS in a checkerboard over the
-whole block. It has 10 rows and 3 columns centred on the die (x = 29.926, 79.926 and 129.926 um, y = 15.93 um and every
-50 um above), with a VDD bump at the south-west corner of the array. Each bump has a 16 um pad that covers two or three
-straps of its own rail and feeds them all. A chip bump pattern that differs from this must be checked again for drop.
+whole block. It has 10 rows and 3 columns centred on the die (x = 29.926, 79.926 and 129.926 um, y = 15.93 um and
+every 50 um above), with a VDD bump at the south-west corner of the array. Each bump has a 16 um pad that covers
+two or three straps of its own rail and feeds them all, so each rail has 15 bumps. A chip bump pattern that differs
+from this must be checked again for drop.
 
 .. list-table:: Supply figures
    :header-rows: 1
 
    * - figure
      - value
-     - source
+     - run
    * - supply for power and drop
      - 0.7 V (typical corner)
      - specification corners
    * - power of the whole block at the peak workload (sustained incast, typical corner)
-     - 350.27 mW
-     - top route 1, sign-off power check
+     - 351.42 mW, of which 347.45 mW in the eight slices at 43.43 mW each (the power of slice route 7)
+     - top route 3, sign-off power check
    * - power of one slice at the peak workload
      - 43.42 mW
-     - slice route 6, sign-off power check
+     - slice route 8, sign-off power check
    * - power at 1.25 times the peak workload
-     - 437.8 mW (350.27 mW x 1.25)
-     - derived from top route 1
+     - 439.3 mW (351.42 mW x 1.25)
+     - derived from top route 3
+   * - current in each rail, at 1.0 and 1.25 times
+     - 502 mA and 628 mA, about 33 and 42 mA a bump on average
+     - derived from top route 3
    * - each register-file macro, for IR analysis
      - 1.0 mW
      - specification
 
-The top's sign-off power check counts each slice at the power of the slice's own run. The limit on static drop is 3%
-per rail at 1.25 times the peak workload's power, counted from the bumps, and the plan shares it out between the two
-levels because their drops add.
+The top's sign-off power check counts each slice at the power of the slice run whose views the top was built on.
+The limit on static drop is 3% per rail at 1.25 times the peak workload's power, counted from the bumps. The plan
+shares it out between the two levels because their drops add (wanganui-mmu plan, Power and IR drop).
 
 .. list-table:: IR drop by level
    :header-rows: 1
@@ -204,36 +255,37 @@ levels because their drops add.
      - share of the limit
      - VDD
      - VSS
-     - source
+     - run
    * - slice grid alone, at 1.0 times
      - 0.5%
-     - 0.53%
-     - 0.56%
-     - slice route 6, sign-off ir check
+     - 0.312%, 2.18 mV
+     - 0.53343%, 3.73 mV at a clock buffer
+     - slice route 8, sign-off ir check
    * - top grid, at 1.0 times
      - 1.9%
-     - 17.9% at slices 6 and 7
-     - 17.5%
-     - top route 1, sign-off ir check
+     - 2.70%, 18.9 mV at slice 7
+     - 2.88%, 20.2 mV at slice 3
+     - top route 3, sign-off ir check
    * - slice grid alone, at 1.25 times
      - 0.625%
      - 0.68%
      - 0.76%
-     - IR map 1
+     - IR map 1, on slice route 6 and top route 1
    * - in a slice with the top's drop, at 1.25 times
      - 3.0%
      - 1.38%
      - 1.70%
-     - IR map 1
+     - IR map 1, on slice route 6 and top route 1
    * - the top's own cells, at 1.25 times
      - 2.375%
      - 7.72% in the east column
-     - 6.49%
-     - IR map 1
+     - 6.49% in the east column
+     - IR map 1, on slice route 6 and top route 1
 
-These are the figures of the runs named, and neither level is within its share yet. The two analyses of the top
-disagree on where its grid is weakest (IR map 1 gives the reason). The release record will give the figures of the
-final grid.
+The slice's VDD is within its share and its VSS is not. The top is over its share on both rails. Static drop is
+linear in current, so the top's figures of top route 3 alone come to 3.38% and 3.61% at 1.25 times, over the
+whole limit of 3%. The IR map figures are from databases that predate the top's present grid and stations and will
+change when the map runs again.
 
 Clocks
 ------
@@ -249,17 +301,18 @@ Clocks
      - chip clock generator
    * - ``axi_clk``
      - 1,886 ps (530.2 MHz)
-     - the same source as ``clk``, divided by two
+     - the same source as ``clk``, divided by two, rising edges aligned with ``clk`` at the block pins
    * - both in scan shift
      - 10 ns (100 MHz)
-     - tester
+     - tester, ``axi_clk`` at the same period as ``clk``
 
-- The rising edges of ``axi_clk`` must be aligned with rising edges of ``clk`` at the block pins. Transfers between the
-  two clocks inside the block are plain synchronous paths with no synchronizer.
-- The skew between the ``clk`` and ``axi_clk`` pins must stay within 10 ps at every corner. The block's constraints add
-  these 10 ps to the setup and hold uncertainty of the paths between the two clocks in both directions (40 ps setup and
-  18 ps hold, against 30 ps and 8 ps within one clock), so the block is signed off against exactly this bound. A larger
-  skew can break a path that closed at zero hold slack.
+- Transfers between the two clocks inside the block are plain synchronous paths with no synchronizer.
+- The skew between the ``clk`` and ``axi_clk`` pins must stay within 10 ps at every corner and in every mode. The
+  block's constraints add these 10 ps to the setup and hold uncertainty of the paths between the two clocks in both
+  directions (40 ps setup and 18 ps hold, against 30 ps and 8 ps within one clock), so the block is timed against
+  exactly this bound. A larger skew can break a path that closed at zero hold slack.
+- Inside the block the tree aligns the ``axi_clk`` flops with the ``clk`` flops. After the tree of top route 3
+  they stand 2.1 ps apart, and the slices' flops within -9.9 to +14.7 ps of the top's ``clk`` flops.
 - Each clock's insertion delay from its pin to the registers stands in the Liberty view as its clock tree arcs
   (``max_clock_tree_path`` and ``min_clock_tree_path``).
 
@@ -283,17 +336,19 @@ Resets
   inside the block. Each may be used alone.
 - Every slice is ready at most 40 cycles after ``rst_n`` is released. Until then, and while a slice runs BIST, the
   slice discards its events and holds XOFF on all its ports. ``SLICE_READY`` and the ``slice_ready`` pins show it.
-- A core reset alone clears all counters, so it should be used with a drained buffer. Credits for cells admitted before
-  it set the error interrupt and are otherwise ignored.
-- An AXI reset alone changes no setting and nothing in the datapath. A transfer in flight is dropped, and a write that
-  had already reached the core side completes there.
+- A core reset alone clears all counters, so it should be used with a drained buffer. Credits for cells admitted
+  before it set the error interrupt and are otherwise ignored.
+- An AXI reset alone changes no setting and nothing in the datapath. A transfer in flight is dropped, and a write
+  that had already reached the core side completes there.
 
 Port budgets
 ------------
 
-The budgets below are the time that the chip takes outside the block. Each counts from the mean clock arrival at the
-block's registers, and the hand-off SDC names a register near that mean as the reference of every port delay. Every
-minimum delay is 0. The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
+The budgets below are the time that the chip takes outside the block. The specification gives those of the event,
+result and AXI4-Lite ports (wanganui-mmu plan, Clocks and modes). The block's constraints give the other ports the
+budget of the edge or interface that they share. Each budget counts from the mean clock arrival at the block's
+registers, and the hand-off SDC names a register near that mean as the reference of every port delay. Every minimum
+delay is 0. The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -302,44 +357,63 @@ minimum delay is 0. The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each
      - ports
      - clock
      - outside the block
+     - set by
    * - events (input)
      - ``enq_*``, ``credit_*``, ``egress_paused``
      - ``clk``
      - 380 ps
+     - specification
    * - admit and pause (output)
-     - ``admit_*``, ``pause_*``, ``slice_ready``
+     - ``admit_*``, ``pause_*``
      - ``clk``
      - 425 ps
+     - specification
    * - watchdog flags (output)
      - ``watchdog_storm``
      - ``clk``
      - 470 ps
+     - specification
    * - AXI4-Lite (input and output)
-     - ``s_axi_*``, ``irq``
+     - ``s_axi_*``
      - ``axi_clk``
      - 945 ps
+     - specification
+   * - ready flags (output)
+     - ``slice_ready``
+     - ``clk``
+     - 425 ps
+     - constraints, as the east outputs
+   * - interrupt (output)
+     - ``irq``
+     - ``axi_clk``
+     - 945 ps
+     - constraints, as the AXI4-Lite outputs
    * - scan (input)
      - ``scan_in[0..97]``, ``scan_enable``, ``test_mode``
      - ``clk``
      - 380 ps
+     - constraints, as the west inputs
    * - scan (output)
      - ``scan_out[0..97]``
      - ``clk``
      - 425 ps
+     - constraints, as the east outputs
    * - scan of the AXI chain
      - ``scan_in[98]``, ``scan_out[98]``
      - ``axi_clk``
      - 380 ps in, 425 ps out
+     - constraints
    * - resets
      - ``rst_n``, ``axi_rst_n``
      - none
      - asynchronous, with the wire to the first synchronizer stage held within 943 ps
+     - constraints
 
 Interrupt
 ---------
 
-``irq`` is a level output on ``axi_clk``. It is high while any bit of ``IRQ_STATUS`` is set together with the same bit
-of ``IRQ_ENABLE``. Software clears a status bit by writing 1 to it.
+``irq`` is a level output on ``axi_clk``. It is high while any bit of ``IRQ_STATUS`` is set together with the same
+bit of ``IRQ_ENABLE``. Software clears a status bit by writing 1 to it.
 
 .. list-table::
    :header-rows: 1
@@ -360,30 +434,37 @@ Programming order
 2. Write ``POOL_SIZE[0..3]`` and ``HEADROOM_POOL_SIZE``, keeping the pool sizing rule below.
 3. Write ``PRIORITY_MAP`` of every port, where a map other than the default is wanted.
 4. Write the configuration word of every group used, ``CFG_LO[g]`` and then ``CFG_HI[g]`` for the same group. The
-   ``CFG_HI`` write commits the whole word, so the two writes of one group must not be split by a ``CFG_LO`` write of
-   another group.
+   ``CFG_HI`` write commits the whole word, so the two writes of one group must not be split by a ``CFG_LO`` write
+   of another group.
 5. Write ``PAUSE_REFRESH``, ``WATCHDOG_TIMEOUT`` and ``WATCHDOG_RESTORE`` where the defaults do not fit.
 6. Write ``IRQ_ENABLE``, then start traffic.
 
 While traffic runs, thresholds, ``alpha`` and ``xon_offset`` may be changed at any time. A group's pool and lossless
-bit and a port's priority map may change only when the groups involved are empty and idle, and any other such write is
-refused with SLVERR and changes nothing. After a BIST run the slice holds the default configuration, so steps 3 to 5
-must be repeated for it.
+bit and a port's priority map may change only when the groups involved are empty and idle, and any other such write
+is refused with SLVERR and changes nothing. After a BIST run the slice holds the default configuration, so steps 3
+to 5 must be repeated for it.
 
 Pool sizing rule
 ----------------
 
 The slices see the pool state 8 cycles late, and admission to the min guarantee does not look at free space, so the
-pools can be overrun. The plan derives the reserve (Pool sizing and reserve). Software must keep this much of the
-physical buffer free beyond the sizes that it programs:
+pools can be overrun. The plan derives the reserve (wanganui-mmu plan, Pool sizing and reserve). Software must keep
+this much of the physical buffer free beyond the sizes that it programs:
 
-- 8,064 cells for each of the five pools (four service pools and the headroom pool), 40,320 cells in all,
-- the sum of ``min_guarantee`` over all groups of all slices.
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cells
+   * - stale-view reserve, for each of the five pools (four service pools and the headroom pool)
+     - 8,064, so 40,320 in all
+   * - min guarantees
+     - the sum of ``min_guarantee`` over all groups of all slices
 
 The sum of ``POOL_SIZE[0..3]``, ``HEADROOM_POOL_SIZE``, 40,320 and the min guarantees must not exceed the buffer. For
-example, 256 groups with a min guarantee of 100 cells need 25,600 cells besides the reserve. The headroom limit of each
-lossless group must cover the cells that arrive after XOFF is sent (cable, partner response and the 6 cycles from
-enqueue to pause request) plus 189 cells of decision overshoot.
+example, 256 groups with a min guarantee of 100 cells need 25,600 cells besides the reserve. The headroom limit of
+each lossless group must cover the cells that arrive after XOFF is sent (cable, partner response and the 6 cycles
+from enqueue to pause request) plus 189 cells of decision overshoot.
 
 Test access
 -----------
@@ -398,26 +479,47 @@ Test access
    * - controls
      - ``scan_enable`` and ``test_mode`` at 1 in shift, at 0 in functional operation and in memory BIST
    * - chains
-     - 99, one ``scan_in`` and one ``scan_out`` bit each
+     - 99, one ``scan_in`` and one ``scan_out`` bit each, at most 500 flops a chain
    * - chains of slice ``s``
-     - bits ``12s + c`` for chain ``c`` (0 to 11), on ``clk``, 270 or 271 flops each
+     - bits ``12s + c`` for chain ``c`` (0 to 11), on ``clk``
    * - chains of the top
-     - bits 96 and 97 on ``clk`` (305 and 306 flops), bit 98 on ``axi_clk`` (93 flops)
+     - bits 96 and 97 on ``clk``, bit 98 on ``axi_clk``
    * - polarity
      - chains invert, since the scan flop has only an inverted output
 
-The chain lengths are those of slice route 6 and top route 1 (``make routed-targets``), and ``make scan-flush`` shifts
-a pattern through every chain of both final netlists. No logic in the block reads ``test_mode`` at present. The pin is
-kept so that the test interface is whole, and it must be driven like ``scan_enable``.
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - run
+   * - each slice, 12 chains
+     - 270 (8 chains) or 271 (4 chains), 3,244 a slice
+     - slice route 8, counted on its final netlist
+   * - top, bits 96, 97 and 98
+     - 305, 306 and 93
+     - top route 3, the flow's chain list
+   * - whole block
+     - 26,656
+     - from the two rows above
+
+No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
+must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
+netlists. The project's results table (wanganui-mmu, Targets and results) reports it passing on slice route 7 and
+the top after top ECO 1, but no run record holds that run, and it has not run on slice route 8.
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
 - Write 1 to bit ``s`` of ``TEST_ACCESS`` to test the five macros of slice ``s``. Several bits may be set at once.
-- The slice must be ready, with every group counter at zero and no event in its pipeline. Otherwise the start is refused
-  with SLVERR and bit ``24+s`` of ``TEST_ACCESS`` is set.
-- The slice is ready again within 400 cycles. The result then stands in ``TEST_ACCESS`` (bit ``8+s`` done, bit ``16+s``
-  failed) and in ``SLICE_STATUS`` (a fail bit per macro), and interrupt bit ``8+s`` is set.
+- The slice must be ready, with every group counter at zero and no event in its pipeline. Otherwise the start is
+  refused with SLVERR and bit ``24+s`` of ``TEST_ACCESS`` is set.
+- The slice is ready again within 400 cycles. The result then stands in ``TEST_ACCESS`` (bit ``8+s`` done, bit
+  ``16+s`` failed) and in ``SLICE_STATUS`` (a fail bit per macro), and interrupt bit ``8+s`` is set.
 - The slice then holds the default configuration, so it must be programmed again (steps 3 to 5 above).
+
+The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
+(``make bist-netlist``) is reported as passing on slice route 7 and the top after top ECO 1 (wanganui-mmu,
+Sign-off), with no run record of its own. It has not run on slice route 8.
 
 Hand-off views
 --------------
@@ -437,8 +539,8 @@ without its suffix. Each OpenROAD step runs in its own one-thread session, so ``
      - layout (the top's with the slice's merged in)
      - copy of the final GDS
    * - ``mmu_slice.lef``, ``mmu_top.lef``
-     - abstract: outline, pins by edge and layer, obstructions over the outline (M1 to M6 for the slice, M1 to M9 for
-       the top), supply pins (M6 straps for the slice, M9 straps for the top)
+     - abstract: outline, pins by edge and layer, obstructions over the occupied area (M1 to M6 for the slice, M1
+       to M9 for the top), supply pins (M6 straps for the slice, M9 straps for the top)
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``mmu_slice_{ss,tt,ff}.lib``, ``mmu_top_{ss,tt,ff}.lib``
      - timing model at SS, TT and FF
@@ -457,22 +559,35 @@ without its suffix. Each OpenROAD step runs in its own one-thread session, so ``
        changes
      - ``flow/handoff/listing.sh``
 
-The top's abstract keeps only its M9 supply pins. pdngen also marks the ends of the M1 and M2 rails and of the M6 and
-M8 straps at the die edge as supply pins, and the chip must not connect there. The timing models are written from
-constraints with clocks only, with no driving cell, load, port delay or uncertainty, so that the chip applies its own.
-The SDCs of ``func`` and ``mbist`` are the same, because both modes hold ``scan_enable`` and ``test_mode`` at 0. Each
-SDC names registers of the hand-off netlist as the reference of its port delays, so it is read with that netlist.
-The chip times the block as a cell from the Liberty view. The listing names the database paths, and the run records
-name the commit that built each database.
+The top's abstract keeps only its M9 supply pins. pdngen also marks the ends of the M1 and M2 rails and of the M6
+and M8 straps at the die edge as supply pins, and the chip must not connect there. The timing models are written
+from constraints with clocks only, with no driving cell, load, port delay or uncertainty, so that the chip applies
+its own. The top's timing model is built on the slice's model of the same corner. The SDCs of ``func`` and
+``mbist`` are the same, because both modes hold ``scan_enable`` and ``test_mode`` at 0. Each SDC names registers of
+the hand-off netlist as the reference of its port delays, so it is read with that netlist. The chip times the block
+as a cell from the Liberty view. The listing names the database paths, and the run records name the commit that
+built each database.
+
+The views must come from a matching pair of databases. The top's GDS and netlist hold the slice that the top was
+built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 3 is built on slice route 7, so
+slice route 8 cannot be handed over with it. No hand-off has been built from either pair yet.
 
 Limits of the views
 -------------------
 
-- The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's views derate it by 10% early
-  and late at every corner, so the slice's and the top's timing models and every path through a macro are estimates.
+- The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's views derate it by 10%
+  early and late at every corner. The slice's and the top's timing models, every sign-off slack on a path through
+  a macro and the timing figures of both levels are therefore estimates.
 - The macro has no layout in the kit. Its 40 instances are empty cells in both GDS files.
-- The kit has one set of extraction rules with no RC corners. Each SPEF is that one corner, and the timing models and
-  sign-off use the same parasitics at SS, TT and FF.
+- The kit has one set of extraction rules with no RC corners. Each SPEF is that one corner, and the timing models
+  and sign-off use the same parasitics at SS, TT and FF.
 - The timing models carry arcs and checks at the pins only. They hold no power data, and their area is the cells'
-  area (the outline is in the LEF). Paths that stay inside the block, such as the ``pool_free`` broadcast that is open
-  in top route 1, do not show in them.
+  area (the outline is in the LEF). Paths that stay inside the block, such as the ``pool_free`` broadcast from the
+  band to the slices, do not show in them. Flat timing of slice route 7 with the top after top ECO 1 meets every
+  such path at SS in every mode (worst setup +0.9 ps) and in func at FF (flat timing 2). Scan_shift and mbist at FF
+  were not run.
+- The abstracts' obstructions cover the occupied area, not the whole outline. The top's leaves the south strip of
+  0.517 um open (top route 3 after top ECO 1), and the slice's ends at y = 54.014 um, 0.526 um short of its north
+  edge (slice route 8).
+- The power figures are from the workload's activity at the typical corner, and the IR figures count every macro at
+  1.0 mW as the specification asks.
