@@ -104,26 +104,36 @@ build/count/groups_%.txt: $(SLICE_SOURCES)
 	  build/count/$*/reports/asap7/mmu_slice/base/synth_stat.txt > $@
 
 # CI
-# Two independent halves run side by side: the model tests and the sign-off command's function checks, with
-# mutants at the top (whose draw spans every module), and both levels placed with the flow and target checks on
-# the slice and the early sign-off runs on both placed databases. Each step stops make on failure.
-.PHONY: ci-function ci-flow
+# Three independent parts run side by side: the model tests, the four-state check and the slice's function checks;
+# the top's function checks with mutants (whose draw spans every module); and both levels placed with the flow and
+# target checks on the slice and the early sign-off runs on both placed databases. Each step stops make on failure.
+.PHONY: ci-function ci-slice-function ci-flow ci-slice-checks ci-top-flow
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-slice-function ci-flow
 
 ci-function:
+	signoff run signoff/mmu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+
+ci-slice-function:
 	python3 -m pytest -q tests/model
 	$(MAKE) -j1 four-state four-state-bad
-	signoff run signoff/mmu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 
-# The flow's own make must not share the two jobs of the outer one, or its stages race, so each step runs at -j1.
+# The flow's own make must not share the jobs of the outer one, or its stages race, so each flow step runs at -j1.
+# Once the slice is placed, its checks and the top's placement on its views run side by side.
 ci-flow:
 	$(MAKE) -j1 ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
-	$(MAKE) -j1 check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -j1 slice-place
+	$(MAKE) -j2 ci-slice-checks ci-top-flow
+
+ci-slice-checks:
+	$(MAKE) -j1 check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -j1 slice-targets
 	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early
+
+# The views are four sessions of their own, which may run side by side.
+ci-top-flow:
+	$(MAKE) -j4 views TOP_SLICE_STAGE=3_place
 	$(MAKE) -j1 top-place TOP_SLICE_STAGE=3_place
 	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
 

@@ -328,6 +328,12 @@ and 4 have rank 0, slices 0 and 7 rank 3). No leg runs further than two slice pi
 - The band logic that reads an input bus sits behind a BUFx4 of its own, so that the band driver carries only its
   stations. Band drivers weaker than x4 are resized to x4.
 - The legs between stations and slice pins are dont_touch. The nets on the band side stay open to repair.
+- A leg that the router takes on a resistive detour can still fail slew at its far end while its driver switches
+  in 20 ps: on top route 3 four legs ran 115 um of M3 down the east column, and the far stations read 342 to
+  452 ps at SS. repair_design judges a net by its driver and does not touch the dont_touch legs, so
+  ``repair_load_slew`` (``flow/mmu_top/route.tcl``), after global routing and again in the route ECO on
+  extracted wires, puts one more station in the row nearest to halfway between the driver and the loads above
+  90% of the 320 ps limit, and keeps both halves dont_touch.
 
 .. list-table::
    :header-rows: 1

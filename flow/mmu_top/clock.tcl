@@ -38,6 +38,13 @@ estimate_parasitics -placement
 align_clocks [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *mmu_slice_ss.lib] 15.0 {estimate_parasitics -placement}
 
 # REPAIR
+# The repeater stations stand side by side and were locked for global placement. Repair may size one up into its
+# neighbour (a BUFx10 over a BUFx8 stopped the tree step with DPL-0033), so from here on the legalizer may move them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match band_station_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

@@ -90,6 +90,11 @@ export SETUP_SLACK_MARGIN = 0
 # fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
 export DETAILED_ROUTE_END_ITERATION = 12
 export ECO_HOLD_MARGIN = 5
+# Far-load slew repair (route.tcl) after global route and in the ECO: sign-off's slew limit in ps, the margin below
+# it in percent, and the buffer.
+export FAR_LOAD_SLEW_LIMIT = 320
+export FAR_LOAD_SLEW_MARGIN = 10
+export FAR_LOAD_BUFFER = BUFx8_ASAP7_75t_L
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_names.tcl

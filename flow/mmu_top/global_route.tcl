@@ -12,9 +12,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # REPAIR
-# Slew and capacitance are repaired on the global routes. Setup and hold were repaired after the tree on placement
-# parasitics, and repair_timing here would reroute through FastRoute, which stops the run (GRT-0232).
+# Slew and capacitance are repaired on the global routes, and the far loads of long nets (route.tcl). Setup and hold
+# were repaired after the tree on placement parasitics, and repair_timing here would reroute through FastRoute, which
+# stops the run (GRT-0232).
 repair_design_helper
+repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_grt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -49,11 +49,23 @@ source [file dirname [info script]]/route.tcl
 global_route -start_incremental
 
 # REPAIR
-# Slew and hold only. Setup met on extracted wires in the run before, and every buffer here costs a route of its
-# nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
+# Far-load slew (route.tcl), slew and capacitance, then hold. Setup met on extracted wires in the run before, and
+# every buffer here costs a route of its nets. The hold margin is small for the same reason: the misses were a few ps
+# on scan links.
+repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco
 repair_design -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-report_slack repaired
+
+# HOLD BY MODE
+# The flow's constraints leave scan_enable and test_mode free, which times the scan enable's own tree at the
+# functional clock (up to -80 ps of hold at global route in top route 4). Sign-off holds both constant in every
+# mode, so hold is repaired with them held as in func and mbist, then as in scan_shift.
+set test_ports [get_ports {scan_enable test_mode}]
+foreach {mode value} {func 0 scan_shift 1} {
+  set_case_analysis $value $test_ports
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_slack "repaired, $mode"
+  unset_case_analysis $test_ports
+}
 
 # LEGALIZE
 # Only new and resized cells may move.
