@@ -7,6 +7,39 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# TREE BUFFERS BESIDE THEIR SINKS
+# The tree builder puts a buffer where its branch divides, which over the top is often above a slice, and the
+# legalizer then takes it to the nearest free row. One buffer of the top's register tree went to the gap above
+# slice 3, 70 um from the band flops that it fed, and on extracted wires its leaves came 120 ps late (top route 4,
+# hold -59.8 ps at FF). Each buffer of the register trees of both clocks further than 10 um from the row point
+# nearest its loads' centre goes there. The branches to the slices stay as built: moved as well, they made the
+# slices' clocks early and the input ports into the slices missed setup by up to 109 ps at global route.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_*_axi_clk [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sx 0.0
+  set sy 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+    lassign [$iterm getAvgXY] - x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  lassign [nearest_row_point [expr {round($sx / $loads)}] [expr {round($sy / $loads)}]] x y
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$distance <= 10.0} continue
+  $inst setLocation $x $y
+  utl::info FLW 1065 [format "%s moved %.1f um to its %d loads" [$inst getName] $distance $loads]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SLICE LEAF BUFFERS
 # The tree builder hangs four slices on each of two nets that run 170 um along the stack, which leaves up to 300 ps
 # of slew at the far clk pins. Each slice pin gets a buffer of its own, in the channel in front of the pin. Only M7
@@ -15,8 +48,6 @@ estimate_parasitics -placement
 # slices' clk pins came out 280 to 352 ps on extracted wires against 307 to 333 estimated (top route 2). The leaves
 # now stand in the east column at the channel's height, so that the estimate follows the route, and each drives a
 # second buffer in front of the pin across the 75 um of channel.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach index {0 1 2 3 4 5 6 7} {
   set inst [$block findInst u_slice_$index]
   set box [[$inst findITerm clk] getBBox]

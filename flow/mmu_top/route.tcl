@@ -15,24 +15,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # the loads that are over, driving those loads alone. The lowered limit holds only for the report. The legs are
 # dont_touch (repeaters.tcl), which is also why repair_design passed them.
 
-# The point of a row nearest to (x, y), in database units. Halfway along a leg often lies over a slice, where the
-# legalizer would have to search up to half a slice's height for a site.
-proc nearest_row_point {x y} {
-  set best {}
-  set best_distance -1
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
-    set py [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best [list $px $py]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 proc repair_load_slew {limit_ps margin_percent buffer_cell prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

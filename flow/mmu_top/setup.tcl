@@ -67,3 +67,22 @@ proc slice_insertion {library side} {
   }
   return $insertion
 }
+
+# ROWS
+# The point of a row nearest to (x, y), in database units. A point over a slice can be half a slice's height from
+# the nearest site, further than the legalizer searches.
+proc nearest_row_point {x y} {
+  set best {}
+  set best_distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
