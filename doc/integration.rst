@@ -9,21 +9,20 @@ floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 Status
 ------
 
-The block is not signed off. Setup and hold pass at every corner in the latest run of each level (slice route 8,
-and top route 3 after top ECO 1), and the top's layout is LVS clean (top ECO 1). These items are open:
+The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 4,
+built on slice route 8's views, meets setup and hold at every corner, has no slew miss and no router violation,
+and its layout is LVS clean. These items are open:
 
-- Slice static drop on VSS, 0.53343% against 0.5%, at a clock buffer in the rows east of a register-file pair
-  (slice route 8).
-- Four band-station inputs of the top over the 320 ps slew limit at SS, worst 451.8 ps (top ECO 1).
-- One router violation of the top, an M5 spacing at slice 2's band-side edge (top route 3, unchanged by top ECO 1).
-- Top drc, M4.W.3 on 564 via pads over the register files nested in the slices. The sign-off command draws no pins
-  for those macros at the top, and the project's nested-macro check, which draws them, finds no marker (top route 3).
+- Port skew of the top, 56.7 ps against 47.15 ps at one port register (top route 4). Its cause, a register-tree
+  buffer left 70 um from its flops, is fixed in the flow, and no routed top has the fix yet.
+- The top's ``levels`` check, since no top is built on slice route 9 yet.
+- Top drc, M4.W.3 on 478 via pads over the register files nested in the slices (top route 4). The sign-off command
+  draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
+  marker (top route 3).
 - Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 3). The plan shows that
   the 50 um bump array cannot meet that share (wanganui-mmu plan, Expected drop of the top).
-- The top is built on the views of slice route 7, whose own sign-off run did not pass, and no top has been built
-  on slice route 8.
-- The IR map at 1.25 times the peak workload has not been run on the latest databases, flat timing has not run
-  scan_shift and mbist at FF, and the hand-off views have not been built from these databases.
+- The IR map at 1.25 times the peak workload, scan flush, BIST on the netlists and flat timing have not run on the
+  latest databases, and the hand-off views have not been built from them.
 
 Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
 the release run can replace them one by one.
@@ -258,9 +257,9 @@ shares it out between the two levels because their drops add (wanganui-mmu plan,
      - run
    * - slice grid alone, at 1.0 times
      - 0.5%
-     - 0.312%, 2.18 mV
-     - 0.53343%, 3.73 mV at a clock buffer
-     - slice route 8, sign-off ir check
+     - 0.309%, 2.16 mV
+     - 0.343%, 2.40 mV at a register file
+     - slice route 9, sign-off ir check
    * - top grid, at 1.0 times
      - 1.9%
      - 2.70%, 18.9 mV at slice 7
@@ -282,7 +281,7 @@ shares it out between the two levels because their drops add (wanganui-mmu plan,
      - 6.49% in the east column
      - IR map 1, on slice route 6 and top route 1
 
-The slice's VDD is within its share and its VSS is not. The top is over its share on both rails. Static drop is
+The slice is within its share on both rails. The top is over its share on both rails. Static drop is
 linear in current, so the top's figures of top route 3 alone come to 3.38% and 3.61% at 1.25 times, over the
 whole limit of 3%. The IR map figures are from databases that predate the top's present grid and stations and will
 change when the map runs again.
@@ -506,7 +505,7 @@ Test access
 No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
 must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
 netlists. The project's results table (wanganui-mmu, Targets and results) reports it passing on slice route 7 and
-the top after top ECO 1, but no run record holds that run, and it has not run on slice route 8.
+the top after top ECO 1 (netlist checks 1), and it has not run on later databases.
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
@@ -518,8 +517,8 @@ Memory BIST runs at speed in functional configuration through the test access re
 - The slice then holds the default configuration, so it must be programmed again (steps 3 to 5 above).
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
-(``make bist-netlist``) is reported as passing on slice route 7 and the top after top ECO 1 (wanganui-mmu,
-Sign-off), with no run record of its own. It has not run on slice route 8.
+(``make bist-netlist``) passes on slice route 7 and the top after top ECO 1 (netlist checks 1). It has not run on
+later databases.
 
 Hand-off views
 --------------
@@ -569,8 +568,9 @@ as a cell from the Liberty view. The listing names the database paths, and the r
 built each database.
 
 The views must come from a matching pair of databases. The top's GDS and netlist hold the slice that the top was
-built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 3 is built on slice route 7, so
-slice route 8 cannot be handed over with it. No hand-off has been built from either pair yet.
+built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 4 is built on slice route 8, so
+slice route 9 cannot be handed over with it. ``make handoff`` has been run once, on slice route 7 and top route 3,
+and built every view and the listing.
 
 Limits of the views
 -------------------
@@ -587,7 +587,7 @@ Limits of the views
   such path at SS in every mode (worst setup +0.9 ps) and in func at FF (flat timing 2). Scan_shift and mbist at FF
   were not run.
 - The abstracts' obstructions cover the occupied area, not the whole outline. The top's leaves the south strip of
-  0.517 um open (top route 3 after top ECO 1), and the slice's ends at y = 54.014 um, 0.526 um short of its north
-  edge (slice route 8).
+  0.517 um open (top route 3 after top ECO 1), and the slice's ends at y = 54.059 um, 0.481 um short of its north
+  edge (slice route 9; 54.014 um in slice route 8).
 - The power figures are from the workload's activity at the typical corner, and the IR figures count every macro at
   1.0 mW as the specification asks.

@@ -223,3 +223,36 @@ against the core.
      - 1 (router)
      - 11,519
      - not measured
+   * - :doc:`slice_route_9`
+     - slice
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - d7ba552 (run), 97117d3 (sign-off)
+     - +2.1 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router)
+     - not counted
+     - 3,570.8 (cell area)
+   * - :doc:`top_route_4`
+     - top
+     - GDS and whole sign-off run
+     - cf5f37e (run), 97117d3 (sign-off)
+     - +24.2 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off)
+     - 4 (CUGR)
+     - 0 (router)
+     - not counted
+     - 1,520.8 (cell area)
+   * - :doc:`top_route_4` (trials)
+     - top
+     - global route, stopped
+     - 16efe14 and the version before it
+     - -109 at the slice ports (all tree buffers moved); +49.8 (register trees only), ``scan_enable`` held at 0
+     -
+     - -56.4 (flow, FF)
+     - 3 (CUGR)
+     - not run
+     - not counted
+     - not measured
