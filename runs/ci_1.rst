@@ -57,3 +57,27 @@ the bench, mutants (464 s) and coverage at the top, the four-state check and its
 with the flow and target checks and their bad copies, and ``signoff --early`` at both levels. The time is over the
 20 minute aim because of the shared machine and the halved thread count, and has not been measured again on an idle
 machine.
+
+Rehearsal 5
+-----------
+
+``.ci/run`` in a fresh clone at commit 97117d3, the first with ``make ci`` in three parallel parts (the top's
+function checks with mutants; the model tests, the four-state check and the slice's function checks; and the flow
+part, in which the slice's checks run beside the top's placement once the slice is placed). HOME was empty and
+NUM_CORES 4, and a top sign-off run and a top detailed route at 6 threads shared the machine. It passed in 36 min
+13 s, with every verdict of rehearsal 4:
+
+::
+
+   97 passed in 7.03s
+   PASS  bench        16 of 16 items passed, 154 s          (mmu_top)
+   PASS  coverage     5 of 5 items passed, 189 s            (mmu_top)
+   PASS  mutants      2 of 2 items passed, 725 s            (mmu_top)
+   PASS  bench        15 of 15 items passed, 169 s          (mmu_slice)
+   four_state: PASS (three orders), and both bad inputs fail as expected
+   FLOW CHECK PASS, TARGETS PASS (global and detailed placement), the three bad copies fail as expected
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
+
+The time says nothing of the 20 minute aim, since the machine was shared; the split has not been timed on an idle
+machine.
