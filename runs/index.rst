@@ -4,7 +4,8 @@ Runs
 Besides the flow runs below, :doc:`mutants_1` and :doc:`mutants_2` record the mutant runs and their survivors, :doc:`ci_1` a
 rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset run that found a reset fault in the
 bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1` and :doc:`flat_timing_2` record
-the flat timing runs, and :doc:`netlist_checks_1` the routed targets, scan flush and BIST on the final netlists.
+the flat timing runs, :doc:`netlist_checks_1` the routed targets, scan flush and BIST on the final netlists, and
+:doc:`handoff_1` a trial of the hand-off views.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is

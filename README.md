@@ -76,7 +76,7 @@ What is closed:
   (netlist_checks_1), `make nested-macros` on top route 3, and `make four-state` on the RTL. Every project script
   fails on its bad inputs. Flat timing of the same pair shows no miss at SS in any mode or in func at FF
   (flat_timing_2); scan_shift and mbist at FF were not run. `make handoff` builds every view from a pair of final
-  databases (tried on slice route 7 and top route 3).
+  databases (handoff_1, a trial on slice route 7 and top route 3).
 
 What is open (each with its figure in `signoff/pending`):
 
