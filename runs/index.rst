@@ -257,3 +257,25 @@ against the core.
      - not run
      - not counted
      - not measured
+   * - :doc:`top_route_5`
+     - top
+     - route ECO, stopped
+     - 16efe14
+     - flow only
+     -
+     - +10.5 (flow, extracted, FF)
+     - 0 (CUGR)
+     - 0 (router, before the ECO)
+     - not counted
+     - not measured
+   * - :doc:`top_route_5` (slice trial)
+     - slice
+     - first detailed-routing pass, stopped
+     - 97117d3 and trial layer adjustments
+     - not timed
+     -
+     -
+     - 0 (FastRoute)
+     - 9,929 after pass 0
+     - not counted
+     - not measured

@@ -1,5 +1,5 @@
 Netlist checks 1: slice route 7 with the top after its route ECO
-===============================================================
+================================================================
 
 ``make routed-targets``, ``make scan-flush`` and ``make bist-netlist`` on the final databases of slice route 7 and
 of the top after top_eco_1, the pair that flat_timing_2 timed. The scripts were those of commit 9f3d988 (03db34d

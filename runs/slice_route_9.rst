@@ -1,5 +1,5 @@
 Slice route 9: rows under the core straps beside the macros, SIGNOFF PASS
-========================================================================
+=========================================================================
 
 The slice's flow as committed at d7ba552 (the slice's files are the same at 97117d3). The floorplan and every
 later stage were built again with ``make slice-gds NUM_CORES=9`` and the views with ``make views``; synthesis was

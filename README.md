@@ -83,8 +83,9 @@ What is open (each with its figure in `signoff/pending`):
 - Top clocks (top_route_4): port skew 56.7 ps against 47.15 ps at one port register, under a register-tree
   buffer that the legalizer left 70 um from its flops. The tree step now moves such buffers (16efe14); no routed
   top has that change yet.
-- Top `levels`: the top is built on slice route 8, whose GDS no passing run judged and whose LEF differs from
-  route 9's. Top route 5, on slice route 9's views, was started and is not recorded.
+- Top `levels`: the recorded top is built on slice route 8, whose GDS no passing run judged and whose LEF differs
+  from route 9's. Top route 5, on slice route 9's views with the tree fix, was stopped in its route ECO (hold +10.5
+  ps at FF on extracted wires before the ECO); it has no sign-off run yet (top_route_5).
 - Top drc: M4.W.3 on the slices' via pads over the register files nested in them (478 markers in top_route_4),
   which the command checks at the top without the register files' pins that it draws at the slice. The row in
   `signoff/pending` starts with 'tool:', and `make nested-macros` stands in: it runs the kit's M4 width rules over
