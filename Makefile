@@ -120,21 +120,23 @@ ci-slice-function:
 	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 
 # The flow's own make must not share the jobs of the outer one, or its stages race, so each flow step runs at -j1.
-# Once the slice is placed, its checks and the top's placement on its views run side by side.
+# Once the slice is through global placement, its checks and the rest of its placement run beside the top's flow,
+# which takes its views from the globally placed slice (the slice's abstract is the same from its floorplan on).
 ci-flow:
 	$(MAKE) -j1 ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
-	$(MAKE) -j1 slice-place
 	$(MAKE) -j2 ci-slice-checks ci-top-flow
 
 ci-slice-checks:
+	$(MAKE) -j1 ci-slice-place-checks CI_SLICE_WORK=$(SLICE_WORK)
+	$(MAKE) -j1 slice-place
 	$(MAKE) -j1 check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -j1 slice-targets
 	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early
 
 # The views are four sessions of their own, which may run side by side.
 ci-top-flow:
-	$(MAKE) -j4 views TOP_SLICE_STAGE=3_place
-	$(MAKE) -j1 top-place TOP_SLICE_STAGE=3_place
+	$(MAKE) -j4 views TOP_SLICE_STAGE=3_3_place_gp
+	$(MAKE) -j1 top-place TOP_SLICE_STAGE=3_3_place_gp
 	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
 
 # TOP

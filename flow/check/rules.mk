@@ -7,17 +7,21 @@ SLICE_CONFIG := $(CURDIR)/flow/mmu_slice/config.mk
 check_session = CHECK_ODB=$(2) $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(1) RUN_SCRIPT=$(CHECK_DIR)/$(3).tcl \
 	RUN_LOG_NAME_STEM=$(3) $(4) run
 
-.PHONY: ci-slice-place slice-targets check-targets-bad
+.PHONY: ci-slice-place ci-slice-place-checks slice-targets check-targets-bad
 
 # CI PLACEMENT
 CI_SLICE_WORK ?= $(CURDIR)/build/ci/mmu_slice
 CI_SLICE_RESULTS = $(CI_SLICE_WORK)/results/asap7/mmu_slice/base
 CI_SLICE_LOGS = $(CI_SLICE_WORK)/logs/asap7/mmu_slice/base
 
-# Both checks run on the placed database, and make fails after both have printed.
+# The slice to global placement, from an empty folder.
 ci-slice-place:
 	rm -rf $(CI_SLICE_WORK)
 	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(CI_SLICE_WORK) 3_3_place_gp
+
+# Both checks run on the globally placed database, and make fails after both have printed. The flow check reads
+# the stage logs, so it runs before the rest of the placement adds to them.
+ci-slice-place-checks:
 	status=0; \
 	CHECK_LOGS=$(CI_SLICE_LOGS) \
 	  $(call check_session,$(CI_SLICE_WORK),$(CI_SLICE_RESULTS)/3_3_place_gp.odb,flow_check) || status=1; \
