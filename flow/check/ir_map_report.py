@@ -84,6 +84,71 @@ def worst_at(points, worst):
     return points[0][0], points[0][1]
 
 
+# REGIONS
+# The top's own cells fall in the regions of the floorplan, found from the slices' outlines: the west and east
+# columns beside the stacks, the strips north and south of them, the pool band (the widest space between two slices
+# one above the other) and the gaps between the other slices. A slice's cells are in the register-file band (the
+# rows beside its register files) or in the logic rows north or south of it; each macro is a region of its own kind.
+def top_region(x, y, boxes, band):
+    if not boxes:
+        return "core"
+    if x < min(box[0] for box in boxes):
+        return "west column"
+    if x > max(box[2] for box in boxes):
+        return "east column"
+    if y > max(box[3] for box in boxes):
+        return "north strip"
+    if y < min(box[1] for box in boxes):
+        return "south strip"
+    if band and band[0] <= y <= band[1]:
+        return "pool band"
+    return "gaps between slices"
+
+
+def slice_region(x, y, boxes):
+    if not boxes:
+        return "core"
+    if y > max(box[3] for box in boxes):
+        return "logic rows north of the register files"
+    if y < min(box[1] for box in boxes):
+        return "logic rows south of the register files"
+    return "register-file band"
+
+
+def pool_band(boxes):
+    spans = sorted((box[1], box[3]) for box in boxes)
+    gaps = [(upper_low - lower_high, lower_high, upper_low)
+            for (_, lower_high), (upper_low, _) in zip(spans, spans[1:]) if upper_low > lower_high]
+    if not gaps:
+        return None
+    _, low, high = max(gaps)
+    return low, high
+
+
+def region_table(levels, supply):
+    rows = []
+    for net in NETS:
+        for name in LEVELS:
+            level = levels.get(name)
+            if not level or net not in level["nets"]:
+                continue
+            boxes = list(level["macros"].values())
+            band = pool_band(boxes) if name == "top" else None
+            worst = {}
+            for x, y, drop, instance in level["nets"][net]["points"]:
+                if instance in level["macros"]:
+                    region = "slices (at their pins)" if name == "top" else "register files"
+                elif name == "top":
+                    region = top_region(x, y, boxes, band)
+                else:
+                    region = slice_region(x, y, boxes)
+                if region not in worst or drop > worst[region][0]:
+                    worst[region] = (drop, instance)
+            for region, (drop, instance) in sorted(worst.items(), key=lambda item: -item[1][0]):
+                rows.append((net, name, region, drop, instance))
+    return rows
+
+
 # RESULTS OF ONE LEVEL
 def read_summary(path, what, problems):
     if not path.is_file():
@@ -160,7 +225,7 @@ def main():
     parser.add_argument("--power", required=True, type=Path, help="folder with slice/ and top/ of the power run")
     parser.add_argument("--supply", required=True, type=float, help="volts")
     parser.add_argument("--limit", required=True, type=float, help="percent of the supply, both levels together")
-    parser.add_argument("--pictures", type=Path, help="folder for the VDD maps")
+    parser.add_argument("--pictures", type=Path, help="folder for the maps of both rails and the table by region")
     parser.add_argument("--expect-failure", type=Path,
                         help="pass only if the map fails and prints a line matching every pattern in FILE")
     args = parser.parse_args()
@@ -213,20 +278,35 @@ def main():
         if share > args.limit:
             problems.append(f"{net} drops {share:.3f}% at worst, more than {args.limit:g}%")
 
+    # DROP BY RAIL AND REGION
+    table = region_table(levels, args.supply)
+    if table:
+        say(f"{'rail':<5} {'level':<6} {'region':<40} {'worst mV':>8} {'%':>6}  at")
+        for net, name, region, drop, instance in table:
+            say(f"{net:<5} {name:<6} {region:<40} {1e3 * drop:8.2f} {100 * drop / args.supply:6.3f}  {instance}")
+    if args.pictures:
+        args.pictures.mkdir(parents=True, exist_ok=True)
+        with open(args.pictures / "ir_map_regions.csv", "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["rail", "level", "region", "worst_mV", "worst_percent", "instance"])
+            for net, name, region, drop, instance in table:
+                writer.writerow([net, name, region, f"{1e3 * drop:.2f}", f"{100 * drop / args.supply:.3f}", instance])
+
     # MAPS
     if args.pictures:
         args.pictures.mkdir(parents=True, exist_ok=True)
         for name, level in levels.items():
-            if level is None or "VDD" not in level["nets"] or "die" not in level:
-                problems.append(f"no VDD map of the {name}")
-                continue
-            points = level["nets"]["VDD"]["points"]
-            by_name = {point[3]: point[2] for point in points}
-            macros = [(box, by_name.get(macro, 0.0)) for macro, box in level["macros"].items()]
-            worst = level["nets"]["VDD"]["worst"][0]
-            picture = args.pictures / f"ir_map_{name}_vdd.png"
-            draw(picture, level["die"], macros, [point[:3] for point in points], worst)
-            say(f"{name} VDD map: {picture} (blue no drop, red {1e3 * worst:.2f} mV, cross at the worst)")
+            for net in NETS:
+                if level is None or net not in level["nets"] or "die" not in level:
+                    problems.append(f"no {net} map of the {name}")
+                    continue
+                points = level["nets"][net]["points"]
+                by_name = {point[3]: point[2] for point in points}
+                macros = [(box, by_name.get(macro, 0.0)) for macro, box in level["macros"].items()]
+                worst = level["nets"][net]["worst"][0]
+                picture = args.pictures / f"ir_map_{name}_{net.lower()}.png"
+                draw(picture, level["die"], macros, [point[:3] for point in points], worst)
+                say(f"{name} {net} map: {picture} (blue no drop, red {1e3 * worst:.2f} mV, cross at the worst)")
 
     for problem in problems:
         say(f"problem: {problem}")
