@@ -81,3 +81,25 @@ NUM_CORES 4, and a top sign-off run and a top detailed route at 6 threads shared
 
 The time says nothing of the 20 minute aim, since the machine was shared; the split has not been timed on an idle
 machine.
+
+Rehearsal 6
+-----------
+
+``.ci/run`` in a fresh clone at commit a1225d8, in which the top's flow starts once the slice is through global
+placement (views from the globally placed slice, whose abstract is the same file as the routed slice's), beside
+the slice's checks and the rest of its placement. HOME was empty and NUM_CORES 4, and the top's route ECO ran
+beside it at 10 threads. It passed in 27 min 6 s (1,626 s), with every verdict of rehearsal 5. The flow part was
+the longest: the slice reached global placement after 15 min 21 s, and the top's early run ended 11 min 45 s
+later; the two function parts had ended at 8 min 33 s.
+
+::
+
+   slice  1_2_yosys 2:51   1_synth 0:59   floorplan 2:14 (four steps)   3_3_place_gp 3:40
+   top    views 0:41   synthesis 1:02   floorplan 2:03   3_1 1:12   3_3_place_gp 3:55   3_4 and 3_5 1:04
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
+
+A first attempt took the top's views from the slice's floorplan, so that the top could start three minutes
+sooner. The top's timing-driven global placement then stopped on ``[CRITICAL RSZ-2008] buffering pin
+input2638/Y: wire step options empty`` with a Liberty view timed without any wire, and that order was dropped.
+The time of this rehearsal is again from a shared machine; on an idle one it has not been measured.
