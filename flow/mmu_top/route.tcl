@@ -25,7 +25,10 @@ proc repair_load_slew {limit_ps margin_percent buffer_cell prefix} {
   set loads {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-    set iterm [$block findITerm $name]
+    # The report prints the timer's pin names, in which the database's escapes of brackets are dropped, so each is
+    # found through the timer.
+    set pin [get_pins -quiet $name]
+    set iterm [expr {[llength $pin] == 1 ? [sta::sta_to_db_pin $pin] : "NULL"}]
     if {$iterm eq "NULL"} {
       utl::warn FLW 1064 "far-load slew $slew ps at $name: no such cell pin in the database, left as it is"
       continue
@@ -33,7 +36,7 @@ proc repair_load_slew {limit_ps margin_percent buffer_cell prefix} {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    dict lappend loads [$net getName] [list $iterm $slew]
+    dict lappend loads [$net getName] [list $iterm $slew $pin]
   }
   set count 0
   dict for {net_name entries} $loads {
@@ -49,11 +52,11 @@ proc repair_load_slew {limit_ps margin_percent buffer_cell prefix} {
     set sy 0.0
     set pins {}
     foreach entry $entries {
-      lassign $entry iterm slew
+      lassign $entry iterm slew pin
       lassign [$iterm getAvgXY] - x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
-      lappend pins [get_pins [$iterm getName]]
+      lappend pins $pin
       utl::info FLW 1062 [format "far-load slew %.1f ps at %s on %s" $slew [$iterm getName] $net_name]
     }
     set n [llength $entries]
