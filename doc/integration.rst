@@ -9,20 +9,21 @@ floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 Status
 ------
 
-The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 4,
-built on slice route 8's views, meets setup and hold at every corner, has no slew miss and no router violation,
-and its layout is LVS clean. These items are open:
+The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 5,
+built on slice route 9's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
+at every corner in every mode, slew, load and fanout, clocks with port skew, routing, LVS and ``levels``. These
+items are open:
 
-- Port skew of the top, 56.7 ps against 47.15 ps at one port register (top route 4). Its cause, a register-tree
-  buffer left 70 um from its flops, is fixed in the flow, and no routed top has the fix yet.
-- The top's ``levels`` check, since no top is built on slice route 9 yet.
-- Top drc, M4.W.3 on 478 via pads over the register files nested in the slices (top route 4). The sign-off command
-  draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
-  marker (top route 3).
-- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 3). The plan shows that
+- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 5). The plan shows that
   the 50 um bump array cannot meet that share (wanganui-mmu plan, Expected drop of the top).
-- The IR map at 1.25 times the peak workload, scan flush, BIST on the netlists and flat timing have not run on the
-  latest databases, and the hand-off views have not been built from them.
+- Top drc, M4.W.3 on 523 via pads over the register files nested in the slices (top route 5). The sign-off command
+  draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
+  marker on the same GDS (netlist checks 2).
+- Flat timing of both levels together misses setup at SS by 27.3 ps on 30 endpoints inside slice 7 behind the west
+  input ``credit_valid[15]`` (flat timing 3), a path that the top's own run times at +6.0 ps through the slice's
+  view (Limits of the views).
+- The IR map at 1.25 times the peak workload reads 6.11% on VSS at one band station in the gap between slices 5
+  and 6, against 3%, and it draws the slices at less power than sign-off counts (IR map 2, Power).
 
 Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
 the release run can replace them one by one.
@@ -50,7 +51,7 @@ Outline and placement
 Any other orientation moves these edges with the block. Slices 0 to 3 face the band with their south edge, and
 slices 4 to 7 are mirrored so that they face it with their north edge.
 
-.. list-table:: Slice placement (top route 3 after top ECO 1)
+.. list-table:: Slice placement (top route 3 after top ECO 1; top route 5 has the same floorplan scripts)
    :header-rows: 1
 
    * - slice
@@ -89,7 +90,7 @@ edge has none. The per-lane, per-port and per-queue pins of slice ``s`` are plac
 logic that drives them should follow the same north-to-south order. The LEF abstract gives every pin's layer and
 position.
 
-.. list-table:: Block pins (top route 3 after top ECO 1)
+.. list-table:: Block pins (top route 3 after top ECO 1; top route 5's LEF abstract is the same file)
    :header-rows: 1
 
    * - interface
@@ -143,7 +144,7 @@ layers. Positions can move by a few tracks, and the hand-off LEF of the release 
 
 The slice's own abstract is handed over with the block. Its pins are given below in the slice's R0 frame.
 
-.. list-table:: Slice pins (slice route 8)
+.. list-table:: Slice pins (slice route 8; slice route 9's abstract differs only in its obstructions)
    :header-rows: 1
 
    * - edge
@@ -199,7 +200,7 @@ Power
 VDD and VSS are the only supplies. The grid reaches from the M9 straps through M8 to the slices' M6 straps and the
 top's own rails, so the chip connects only at M9.
 
-.. list-table:: Supply straps (top route 3 after top ECO 1)
+.. list-table:: Supply straps (top route 3 after top ECO 1; top route 5 has the same grid scripts)
    :header-rows: 1
 
    * - item
@@ -228,17 +229,17 @@ from this must be checked again for drop.
      - 0.7 V (typical corner)
      - specification corners
    * - power of the whole block at the peak workload (sustained incast, typical corner)
-     - 351.42 mW, of which 347.45 mW in the eight slices at 43.43 mW each (the power of slice route 7)
-     - top route 3, sign-off power check
+     - 351.2 mW, of which 347.3 mW in the eight slices at 43.41 mW each (the power of slice route 9)
+     - top route 5, sign-off power check
    * - power of one slice at the peak workload
-     - 43.42 mW
-     - slice route 8, sign-off power check
+     - 43.41 mW
+     - slice route 9, sign-off power check
    * - power at 1.25 times the peak workload
-     - 439.3 mW (351.42 mW x 1.25)
-     - derived from top route 3
+     - 439.0 mW (351.2 mW x 1.25)
+     - derived from top route 5
    * - current in each rail, at 1.0 and 1.25 times
-     - 502 mA and 628 mA, about 33 and 42 mA a bump on average
-     - derived from top route 3
+     - 502 mA and 627 mA, about 33 and 42 mA a bump on average
+     - derived from top route 5
    * - each register-file macro, for IR analysis
      - 1.0 mW
      - specification
@@ -264,27 +265,27 @@ shares it out between the two levels because their drops add (wanganui-mmu plan,
      - 1.9%
      - 2.70%, 18.9 mV at slice 7
      - 2.88%, 20.2 mV at slice 3
-     - top route 3, sign-off ir check
+     - top route 5, sign-off ir check (the same figures as top route 3)
    * - slice grid alone, at 1.25 times
      - 0.625%
-     - 0.68%
-     - 0.76%
-     - IR map 1, on slice route 6 and top route 1
+     - 0.39%
+     - 0.40%
+     - IR map 2, on slice route 9 and top route 5
    * - in a slice with the top's drop, at 1.25 times
      - 3.0%
-     - 1.38%
-     - 1.70%
-     - IR map 1, on slice route 6 and top route 1
+     - 1.58%
+     - 1.73%
+     - IR map 2, on slice route 9 and top route 5
    * - the top's own cells, at 1.25 times
      - 2.375%
-     - 7.72% in the east column
-     - 6.49% in the east column
-     - IR map 1, on slice route 6 and top route 1
+     - 0.95% in the pool band
+     - 6.11% at a band station in the gap between slices 5 and 6
+     - IR map 2, on slice route 9 and top route 5
 
 The slice is within its share on both rails. The top is over its share on both rails. Static drop is
-linear in current, so the top's figures of top route 3 alone come to 3.38% and 3.61% at 1.25 times, over the
-whole limit of 3%. The IR map figures are from databases that predate the top's present grid and stations and will
-change when the map runs again.
+linear in current, so the top's figures of top route 5 alone come to 3.38% and 3.61% at 1.25 times, over the
+whole limit of 3%. The IR map draws each slice at 15.7 mW, from the top's workload run on the netlists, where the
+sign-off power check counts 43.41 mW, so its figures in and at the slices are low by about that ratio.
 
 Clocks
 ------
@@ -310,8 +311,12 @@ Clocks
   block's constraints add these 10 ps to the setup and hold uncertainty of the paths between the two clocks in both
   directions (40 ps setup and 18 ps hold, against 30 ps and 8 ps within one clock), so the block is timed against
   exactly this bound. A larger skew can break a path that closed at zero hold slack.
-- Inside the block the tree aligns the ``axi_clk`` flops with the ``clk`` flops. After the tree of top route 3
-  they stand 2.1 ps apart, and the slices' flops within -9.9 to +14.7 ps of the top's ``clk`` flops.
+- Inside the block the tree aligns the ``axi_clk`` flops with the ``clk`` flops. In top route 5 at SS, on its
+  extracted final database, the ``axi_clk`` flops stand 3.0 ps before the ``clk`` flops (mean 479.3 against 482.3
+  ps), and the middle of each slice's flops (halfway between its earliest and latest, 108 to 112 ps apart inside
+  a slice) within -14.4 to +28.8 ps of the top's ``clk`` flops; at FF the figures are -12.5 ps and +2.0 to +25.5
+  ps (``flow/mmu_top/clock_report.tcl``, one corner a session). Sign-off times every path between them with these
+  arrivals.
 - Each clock's insertion delay from its pin to the registers stands in the Liberty view as its clock tree arcs
   (``max_clock_tree_path`` and ``min_clock_tree_path``).
 
@@ -494,18 +499,17 @@ Test access
      - run
    * - each slice, 12 chains
      - 270 (8 chains) or 271 (4 chains), 3,244 a slice
-     - slice route 8, counted on its final netlist
+     - slice route 9, ``make routed-targets`` on its final netlist (netlist checks 2)
    * - top, bits 96, 97 and 98
      - 305, 306 and 93
-     - top route 3, the flow's chain list
+     - top route 5, ``make scan-flush`` on its final netlist (netlist checks 2)
    * - whole block
      - 26,656
      - from the two rows above
 
 No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
 must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
-netlists. The project's results table (wanganui-mmu, Targets and results) reports it passing on slice route 7 and
-the top after top ECO 1 (netlist checks 1), and it has not run on later databases.
+netlists. It passes on slice route 9 and top route 5 (netlist checks 2).
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
@@ -517,8 +521,7 @@ Memory BIST runs at speed in functional configuration through the test access re
 - The slice then holds the default configuration, so it must be programmed again (steps 3 to 5 above).
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
-(``make bist-netlist``) passes on slice route 7 and the top after top ECO 1 (netlist checks 1). It has not run on
-later databases.
+(``make bist-netlist``) passes on slice route 9 and top route 5 (netlist checks 2).
 
 Hand-off views
 --------------
@@ -568,9 +571,8 @@ as a cell from the Liberty view. The listing names the database paths, and the r
 built each database.
 
 The views must come from a matching pair of databases. The top's GDS and netlist hold the slice that the top was
-built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 4 is built on slice route 8, so
-slice route 9 cannot be handed over with it. ``make handoff`` has been run once, on slice route 7 and top route 3,
-and built every view and the listing.
+built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 5 is built on slice route 9, and
+``make handoff`` built every view and the listing from that pair (hand-off 2).
 
 Limits of the views
 -------------------
@@ -583,11 +585,15 @@ Limits of the views
   and sign-off use the same parasitics at SS, TT and FF.
 - The timing models carry arcs and checks at the pins only. They hold no power data, and their area is the cells'
   area (the outline is in the LEF). Paths that stay inside the block, such as the ``pool_free`` broadcast from the
-  band to the slices, do not show in them. Flat timing of slice route 7 with the top after top ECO 1 meets every
-  such path at SS in every mode (worst setup +0.9 ps) and in func at FF (flat timing 2). Scan_shift and mbist at FF
-  were not run.
+  band to the slices, do not show in them. Flat timing of slice route 9 with top route 5 (flat timing 3) meets
+  hold in every mode and corner, and setup everywhere but at SS in func and mbist, where 30 endpoints inside slice
+  7 behind the west input ``credit_valid[15]`` miss by up to 27.3 ps.
+- The slice's timing model holds its internal data and clock paths in its setup and hold arcs. The top's 5% OCV
+  derates apply to cell delay arcs, not to a macro's check arcs, so a chip that times the block from its model
+  sees those paths without the derate: the top's own run times the path above at +6.0 ps where flat timing reads
+  -27.3 ps.
 - The abstracts' obstructions cover the occupied area, not the whole outline. The top's leaves the south strip of
-  0.517 um open (top route 3 after top ECO 1), and the slice's ends at y = 54.059 um, 0.481 um short of its north
+  0.517 um open (top route 3 after top ECO 1, the same file in top route 5), and the slice's ends at y = 54.059 um, 0.481 um short of its north
   edge (slice route 9; 54.014 um in slice route 8).
 - The power figures are from the workload's activity at the typical corner, and the IR figures count every macro at
   1.0 mW as the specification asks.

@@ -59,10 +59,10 @@ value that comes nearest 25,000 cells a slice.
      - slice count run, slice route 6
 
 The top as built holds every top unit of the plan (pool accounting, AXI4-Lite slave, register file, bridge and the
-reset synchronizers) and comes to 6,203 cells of its own at synthesis and 8,299 routed (top route 1), against the
-estimate of 14,000. The routed count adds scan, the clock trees, hold and slew repair and the port buffers. The
-estimate was set before the RTL and carries no function of its own, so we report the difference and add no logic to
-meet it. The band repeaters add to the routed count, and the next routed top gives the figure.
+reset synchronizers) and comes to 6,204 cells of its own at synthesis and 11,987 routed in top route 5 (8,299 in
+top route 1, before the band repeaters), against the estimate of 14,000. The routed count adds scan, the clock
+trees, the band repeater stations, hold and slew repair and the port buffers. The estimate was set before the RTL
+and carries no function of its own, so we report the difference and add no logic to meet it.
 
 Each slice holds five ``fakeregfile_32x46`` macros (1R1W, 32 words of 46 bits, 6.08 x 16.8 um), so 40 in the block.
 Four hold identical copies of the group configuration, one per lane, and the fifth holds the watchdog entries. Their

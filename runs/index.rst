@@ -3,9 +3,10 @@ Runs
 
 Besides the flow runs below, :doc:`mutants_1` and :doc:`mutants_2` record the mutant runs and their survivors, :doc:`ci_1` a
 rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset run that found a reset fault in the
-bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1` and :doc:`flat_timing_2` record
-the flat timing runs, :doc:`netlist_checks_1` the routed targets, scan flush and BIST on the final netlists, and
-:doc:`handoff_1` a trial of the hand-off views.
+bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1`, :doc:`flat_timing_2` and
+:doc:`flat_timing_3` record the flat timing runs, :doc:`netlist_checks_1` and :doc:`netlist_checks_2` the routed
+targets, scan flush, BIST and other project checks on the final netlists, and :doc:`handoff_1` and :doc:`handoff_2` the
+hand-off views, :doc:`ir_map_1` and :doc:`ir_map_2` the IR map at 1.25 times the workload's power.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -257,17 +258,28 @@ against the core.
      - not run
      - not counted
      - not measured
-   * - :doc:`top_route_5`
+   * - :doc:`top_route_5` (ECO 1)
      - top
-     - route ECO, stopped
-     - 16efe14
-     - flow only
-     -
-     - +10.5 (flow, extracted, FF)
+     - GDS and whole sign-off run
+     - 16efe14 (run), 2a763c2 (sign-off)
+     - +6.0 (sign-off, SS); 38 slew misses on scan-enable pins
+     - 0
+     - +12.2 (sign-off)
      - 0 (CUGR)
-     - 0 (router, before the ECO)
-     - not counted
-     - not measured
+     - 0 (router)
+     - 11,987 (routed targets, ECO 2)
+     - 1,512.5 (cell area)
+   * - :doc:`top_route_5` (ECO 2)
+     - top
+     - GDS and whole sign-off run (OPEN: ir, drc)
+     - 16efe14 to the detailed route, dba310a (ECO), 8173dc0 (sign-off)
+     - +6.0 (sign-off, SS)
+     - 0
+     - +12.2 (sign-off)
+     - 0 (CUGR)
+     - 0 (router)
+     - 11,987 (routed targets)
+     - 1,512.5 (cell area)
    * - :doc:`top_route_5` (slice trial)
      - slice
      - first detailed-routing pass, stopped
