@@ -103,3 +103,23 @@ A first attempt took the top's views from the slice's floorplan, so that the top
 sooner. The top's timing-driven global placement then stopped on ``[CRITICAL RSZ-2008] buffering pin
 input2638/Y: wire step options empty`` with a Liberty view timed without any wire, and that order was dropped.
 The time of this rehearsal is again from a shared machine; on an idle one it has not been measured.
+
+Rehearsal 7
+-----------
+
+``.ci/run`` in a fresh clone at the release commit 93cbfb6 (the same CI order as rehearsal 6), with HOME empty and
+the default NUM_CORES of 8, on an idle machine: nothing else of ours ran beside it. It passed in 19 min 40 s
+(1,180 s), with every verdict of rehearsal 6. The two function parts ended after 1 min 50 s (slice) and 6 min 23 s
+(top, mutants 379 s); the slice reached global placement after 11 min 46 s, and the top's early run ended 7 min
+54 s later.
+
+::
+
+   97 passed in 4.59s
+   PASS  mutants      2 of 2 items passed, 379 s           (mmu_top)
+   slice  1_2_yosys 2:12   3_3_place_gp 3:05
+   top    1_2_yosys 0:33   3_3_place_gp 2:21
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
+
+The time is 20 s inside the release's 20 minutes, so any growth of the flow part takes CI over it.

@@ -6,7 +6,8 @@ rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset r
 bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1`, :doc:`flat_timing_2` and
 :doc:`flat_timing_3` record the flat timing runs, :doc:`netlist_checks_1` and :doc:`netlist_checks_2` the routed
 targets, scan flush, BIST and other project checks on the final netlists, and :doc:`handoff_1` and :doc:`handoff_2` the
-hand-off views, :doc:`ir_map_1` and :doc:`ir_map_2` the IR map at 1.25 times the workload's power.
+hand-off views, :doc:`ir_map_1` and :doc:`ir_map_2` the IR map at 1.25 times the workload's power, and :doc:`release_1` release
+1.0 with its two release runs.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is

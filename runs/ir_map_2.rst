@@ -55,12 +55,22 @@ Against ir_map_1 (slice route 6 and top route 1), the top's east column fell fro
 resolved here:
 
 - VSS in one gap. The worst top cell is a band repeater station in the gap between slices 5 and 6
-  (``band_station_s2_s6_pool_delta_18`` at 89.75, 113.94 um) at 42.73 mV, more than four times any other top cell. Top route 4's sign-off ir, with the slices drawing no power, read its worst (2.28% at
-  1.0 times) at a station in the same gap. The map marks one short stretch there, as if that run of the gap's VSS
-  rail had no joint near it; the cause was not looked for in the layout.
-- The power is low against sign-off's. The map takes each slice's power from the top's workload run on the
-  netlists, 15.7 mW a slice with its register files, where sign-off's power check counts each slice at its own
-  run's 43.41 mW and the whole block at 351.2 mW. The map's 1.25 times is therefore about 0.45 times sign-off's
+  (``band_station_s2_s6_pool_delta_18`` at 89.75, 113.94 um) at 42.73 mV, more than four times any other top cell.
+  Top route 4's sign-off ir, with the slices drawing no power, read its worst (2.28% at 1.0 times) at a station in
+  the same gap. The cause is in the grid of the database: the gap's only M6 VSS strap runs at slice 6's north edge
+  (y 112.896 to 113.184 um), and ``flow/mmu_top/strap_ends.tcl``, which ends an M5 strap 0.5 um from a slice whose
+  M5 band pins lie beside it, cut the 17 VSS straps from x = 50.2 to 136.6 um to start at y = 113.228 um, 44 nm
+  short of that strap. Their vias to the gap's M1 and M2 rails remain, but the rails there reach the grid only
+  through the straps at x = 44.8 and 142.0 um, about 97 um of rail apart. Every other gap has its VSS straps on
+  the M6 strap (a query of the M5 and M6 shapes of both nets in all seven gaps), and VDD in this gap is joined.
+  The fix belongs in the strap-end step (keep a join for a strap whose only M6 strap is at the trimmed end, or
+  put the gap's VSS strap where no pin is beside it); it needs the top to be built again from its floorplan, and
+  was not made here.
+- The power is low against sign-off's. The map takes each slice's power from its window of the top's workload run
+  on the netlists, 15.7 mW a slice with its register files, where sign-off's power check, on the same workload
+  (``+test=workload``, slice 0, at TT), counts 43.41 mW a slice and 351.2 mW for the whole block. Whether the
+  window (3,750 cycles of the sustained incast, with the pause protocol holding traffic) or the power model makes
+  the difference was not looked into. The map's 1.25 times is therefore about 0.45 times sign-off's
   figure. Scaled to sign-off's slice power, the drop at the slice pins and inside the slices would be about 2.8
   times the figures above, over 3% on both rails. Sign-off's own ir check at 1.0 times reads 2.70% VDD and 2.88%
   VSS at the slice pins (top_route_5).

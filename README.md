@@ -8,16 +8,19 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The routed top (top route 5): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_5.png)
 
-This is release 1.0 (tag `v1.0`), made from the best routed databases and not signed off as a whole: the slice
-passes, and the top has two open sign-off items and one listed miss of our own, named below. The release record
-in `runs/` names the commit, the runs behind every figure and every check that was not run.
+Release 1.0 is commit 93cbfb6 (tag `v1.0`). It is made from the best routed databases and is not signed off as a
+whole: the slice passes, and the top has two open sign-off items and misses two of the project's own checks, all
+named below. Its release runs say SIGNOFF PASS for the slice (29 checks) and SIGNOFF FAIL for the top, on exactly
+its two pending rows (28 checks pass). `runs/release_1.rst` names the runs behind every figure and every check
+that was not run.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 5 says SIGNOFF OPEN with 27 checks passing and none failing, and two
 items open. One is the top's static drop against its 1.9% share, which our own arithmetic shows the required 50 um
 bump array cannot meet (plan, Expected drop of the top); the other is one drc rule that the command misreads on
 the register files nested in the slices (a 'tool:' row, with `make nested-macros` standing in). Our own flat
-timing across the hierarchy misses setup at SS by 27.3 ps on one west input into slice 7 (flat_timing_3). RTL is
+timing across the hierarchy misses setup at SS by 27.3 ps on one west input into slice 7 (flat_timing_3), and our
+IR map at 1.25 times the peak workload fails on VSS in one gap between slices (ir_map_2). RTL is
 frozen at commit 25b48da. The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2),
 derived in the plan (Outline at 54%).
 
@@ -87,10 +90,9 @@ What is closed:
   on the final pair, and every project script fails on its bad inputs (netlist_checks_2).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
   target checks, and `signoff --early` at both levels, in three parallel parts; the top's placement now starts
-  from the globally placed slice. A rehearsal of the new order in a fresh clone
-  passed in 27 min on a machine shared with a route ECO, at 4 cores (ci_1). The last landing's CI took 1,560 s
-  with the previous order, over the 20 minutes that the release asks for; the new order has not been timed on an
-  idle machine.
+  from the globally placed slice. In a fresh clone at the release commit with an
+  empty HOME, on an idle machine at the default 8 cores, it passed in 19 min 40 s (ci_1, rehearsal 7), inside the
+  20 minutes that the release asks for by 20 s; the last landing's CI, with the previous order, took 1,560 s.
 
 What is open (each with its figure in `signoff/pending`):
 
@@ -106,8 +108,9 @@ What is open (each with its figure in `signoff/pending`):
   the slice's Liberty view, whose check arcs the top's OCV derates do not reach (flat_timing_3). Hold and
   scan_shift pass in every corner.
 - IR map at 1.25 times the peak workload (`make ir-map`): VSS 6.11% at one band station in the gap between slices
-  5 and 6, against 3%; VDD 1.58% within it, but the map draws 15.7 mW a slice from the top's workload where
-  sign-off counts 43.41 mW, so its pass on VDD is not a showing that the target is met (ir_map_2).
+  5 and 6, against 3%, where the strap-end step cut 17 M5 VSS straps 44 nm short of the gap's only M6 VSS strap;
+  VDD 1.58% within it, but the map draws 15.7 mW a slice from the top's workload where sign-off counts 43.41 mW,
+  so its pass on VDD is not a showing that the target is met (ir_map_2).
 - A `make signoff` from a clean checkout has not been run: the databases of this release were built stage by stage
   over several sessions, and the top's global and detailed route predate the far-load lookup fix that its route
   ECO applied (top_route_5).
