@@ -3,7 +3,7 @@ Flat timing 3: slice route 9 with top route 5
 
 ``make flat-timing`` at commit 8173dc0 on the final databases of slice route 9 and of top route 5 after its ECO 2:
 both netlists linked, the top's SPEF and the slice's SPEF for each of the eight instances, one OpenSTA session a
-mode and corner, at 2 threads. To fit the session, it ran as three ``make flat-timing FLAT_MODES=MODE`` calls side
+mode and corner, at 2 threads. To save time, it ran as three ``make flat-timing FLAT_MODES=MODE`` calls side
 by side, one mode each with both corners, each into a work folder of its own. Each call therefore also printed
 ``FAIL mode ... not timed`` for the two modes it left to the others, and the script's own verdict of a single call
 over all modes was not produced. All six sessions ran to the end, in 378 to 446 s each.

@@ -8,7 +8,7 @@ project's own checks, listed below.
 Databases
 ---------
 
-Both levels' final databases lie in one build folder, built stage by stage over several sessions:
+Both levels' final databases lie in one build folder, built stage by stage over two days:
 
 .. list-table::
    :header-rows: 1
