@@ -8,7 +8,7 @@ project's own checks, listed below.
 Databases
 ---------
 
-Both levels' final databases lie in one build folder, built stage by stage over two days:
+Both levels' final databases lie in one build folder, built stage by stage, with stops between stages:
 
 .. list-table::
    :header-rows: 1

@@ -112,7 +112,7 @@ What is open (each with its figure in `signoff/pending`):
   VDD 1.58% within it, but the map draws 15.7 mW a slice from the top's workload where sign-off counts 43.41 mW,
   so its pass on VDD is not a showing that the target is met (ir_map_2).
 - A `make signoff` from a clean checkout has not been run: the databases of this release were built stage by stage
-  over two days, and the top's global and detailed route predate the far-load lookup fix that its route
+  with stops between stages, and the top's global and detailed route predate the far-load lookup fix that its route
   ECO applied (top_route_5).
 
 ## Layout
