@@ -82,7 +82,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Flat timing read hold across the slice boundary 8.4 ps worse at FF than the top against the slice views (flat
 # timing 1), so the top repairs hold to 20 ps.
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# A slice view's check arcs are scalar, taken at an ideal input slew, while the top drove the critical west inputs of
+# slice 7 at 86 ps (top route 5): flat timing then read about 9 ps less setup slack inside the slice than the view,
+# beyond the slice's derates that the view now carries (flat timing 3). The top repairs setup to 10 ps.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 # Global routing is the top's own step (global_route.tcl, run by rules.mk), and ORFS goes on from its 5_1_grt.odb.

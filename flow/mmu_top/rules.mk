@@ -28,9 +28,11 @@ $(TOP_ROOT)/build/views/mmu_slice.lef: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/a
 	SLICE_ODB=$< VIEW_FILE=$@ openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/views/abstract.tcl
 
 # Each corner is written in a session of its own.
-$(TOP_ROOT)/build/views/mmu_slice_%.lib: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/timing.tcl $(TOP_ROOT)/flow/views/views.sdc
+$(TOP_ROOT)/build/views/mmu_slice_%.lib: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/timing.tcl $(TOP_ROOT)/flow/views/views.sdc \
+  $(TOP_ROOT)/flow/views/ocv.sdc
 	mkdir -p $(dir $@)
 	SLICE_ODB=$< SLICE_SPEF=$(TOP_SLICE_RESULTS)/$(TOP_SLICE_STAGE).spef VIEW_SDC=$(TOP_ROOT)/flow/views/views.sdc \
+	  VIEW_OCV=$(TOP_ROOT)/flow/views/ocv.sdc \
 	  VIEW_CORNER=$* VIEW_FILE=$@ PLATFORM_DIR=$(TOP_PLATFORM) \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/views/timing.tcl
 

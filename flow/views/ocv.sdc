@@ -1,0 +1,8 @@
+# The slice's OCV derates, as its interface constraints set them. timing.tcl applies them after writing the view,
+# to measure what each input's check arcs lose under them.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
