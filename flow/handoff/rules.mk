@@ -55,14 +55,17 @@ $(HANDOFF_DIR)/mmu_top.lef: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_FLOW)/top_abstrac
 # TIMING VIEWS
 # One corner a session, from the extracted final database. The top's view takes the slice's view of its corner.
 $(HANDOFF_DIR)/mmu_slice_%.lib: $(HANDOFF_SLICE_FINAL).odb $(HANDOFF_SLICE_FINAL).spef \
-  $(HANDOFF_ROOT)/flow/views/timing.tcl $(HANDOFF_ROOT)/flow/views/views.sdc $(HANDOFF_ROOT)/flow/views/ocv.sdc
+  $(HANDOFF_ROOT)/flow/views/timing.tcl $(HANDOFF_ROOT)/flow/views/views.sdc $(HANDOFF_ROOT)/flow/views/ocv.sdc \
+  $(HANDOFF_ROOT)/flow/views/check_margins.tcl
 	$(call handoff_session,SLICE_ODB=$< SLICE_SPEF=$(HANDOFF_SLICE_FINAL).spef VIEW_SDC=flow/views/views.sdc \
 	  VIEW_OCV=flow/views/ocv.sdc VIEW_CORNER=$* VIEW_FILE=$@,flow/views/timing.tcl,mmu_slice_$*_lib)
 
 $(HANDOFF_DIR)/mmu_top_%.lib: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_FINAL).spef $(HANDOFF_DIR)/mmu_slice_%.lib \
-  $(HANDOFF_FLOW)/top_timing.tcl $(HANDOFF_FLOW)/top_views.sdc
+  $(HANDOFF_FLOW)/top_timing.tcl $(HANDOFF_FLOW)/top_views.sdc $(HANDOFF_FLOW)/top_ocv.sdc \
+  $(HANDOFF_ROOT)/flow/views/check_margins.tcl
 	$(call handoff_session,TOP_ODB=$< TOP_SPEF=$(HANDOFF_TOP_FINAL).spef SLICE_LIB=$(HANDOFF_DIR)/mmu_slice_$*.lib \
-	  VIEW_SDC=flow/handoff/top_views.sdc VIEW_CORNER=$* VIEW_FILE=$@,flow/handoff/top_timing.tcl,mmu_top_$*_lib)
+	  VIEW_SDC=flow/handoff/top_views.sdc VIEW_OCV=flow/handoff/top_ocv.sdc \
+	  VIEW_MARGINS=flow/views/check_margins.tcl VIEW_CORNER=$* VIEW_FILE=$@,flow/handoff/top_timing.tcl,mmu_top_$*_lib)
 
 # CONSTRAINTS BY MODE
 # The slice has a file for each mode and the top one file that reads MODE. Both are written out resolved, so the

@@ -19,3 +19,9 @@ set_propagated_clock [all_clocks]
 # write_timing_model counts the source latency into the arcs, and the chip brings its own.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mmu_top_$::env(VIEW_CORNER) -cell_name mmu_top $::env(VIEW_FILE)
+
+# CHECK ARCS WITH THE TOP'S OCV DERATES
+# As in the slice's views: the chip derates the view's delay arcs, but no derate of the chip's reaches the paths
+# inside a check arc, so each input's setup and hold arcs grow by what the top's derates take from its slack.
+source $::env(VIEW_MARGINS)
+widen_check_arcs $::env(VIEW_FILE) $::env(VIEW_OCV)

@@ -29,7 +29,7 @@ $(TOP_ROOT)/build/views/mmu_slice.lef: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/a
 
 # Each corner is written in a session of its own.
 $(TOP_ROOT)/build/views/mmu_slice_%.lib: $(TOP_SLICE_ODB) $(TOP_ROOT)/flow/views/timing.tcl $(TOP_ROOT)/flow/views/views.sdc \
-  $(TOP_ROOT)/flow/views/ocv.sdc
+  $(TOP_ROOT)/flow/views/ocv.sdc $(TOP_ROOT)/flow/views/check_margins.tcl
 	mkdir -p $(dir $@)
 	SLICE_ODB=$< SLICE_SPEF=$(TOP_SLICE_RESULTS)/$(TOP_SLICE_STAGE).spef VIEW_SDC=$(TOP_ROOT)/flow/views/views.sdc \
 	  VIEW_OCV=$(TOP_ROOT)/flow/views/ocv.sdc \

@@ -52,54 +52,6 @@ close $channel
 # write_timing_model leaves derates out (a view written under them is the same file). The top derates the view's
 # delay arcs as a cell's, so the clock-to-output arcs get the top's 5%; but a setup or hold arc holds the slice's
 # own data and clock paths from the pin, which no derate at the top reaches. Flat timing read 33 ps less setup
-# slack than the view on a west input into slice 7 (flat_timing_3). Each input's setup arcs therefore grow by what
-# its worst setup slack loses under the slice's derates, and its hold arcs by what its worst hold slack loses.
-set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set_input_delay 0 -clock clk $inputs
-set plain {}
-foreach port $inputs {
-  dict set plain [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
-}
-source $::env(VIEW_OCV)
-set margins {}
-set widest {0 0}
-foreach port $inputs {
-  set name [get_full_name $port]
-  lassign [dict get $plain $name] setup hold
-  set margin {}
-  foreach before [list $setup $hold] after [list [get_property $port slack_max] [get_property $port slack_min]] {
-    # An input that reaches no register has no check arc to widen.
-    if {$before eq "INF" || $after eq "INF" || abs($before) > 1e20} { lappend margin 0.0; continue }
-    lappend margin [expr {max(0.0, $before - $after)}]
-  }
-  dict set margins $name $margin
-  lassign $margin a b
-  set widest [list [expr {max([lindex $widest 0], $a)}] [expr {max([lindex $widest 1], $b)}]]
-}
-
-set channel [open $::env(VIEW_FILE)]
-set text [read $channel]
-close $channel
-set out {}
-set pin ""
-set type ""
-set widened 0
-foreach line [split $text \n] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line - pin]} {
-    set type ""
-  } elseif {[regexp {timing_type\s*:\s*(\w+)} $line - type]} {
-  } elseif {[regexp {^(\s*values\()(.*)(\);\s*)$} $line - head body tail] && [dict exists $margins $pin] &&
-            $type in {setup_rising hold_rising}} {
-    set add [lindex [dict get $margins $pin] [expr {$type eq "setup_rising" ? 0 : 1}]]
-    set body [regsub -all {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $body {[format %.5f [expr {\1 + $add}]]}]
-    set line "$head[subst -novariables -nobackslashes $body]$tail"
-    incr widened
-  }
-  lappend out $line
-}
-if {!$widened} { utl::error FLW 982 "no setup or hold arc in $::env(VIEW_FILE) to widen" }
-set channel [open $::env(VIEW_FILE) w]
-puts -nonewline $channel [join $out \n]
-close $channel
-utl::info FLW 983 [format "%d check tables widened for the slice's derates: setup up to %.1f ps, hold up to %.1f ps" \
-  $widened {*}$widest]
+# slack than the view on a west input into slice 7 (flat_timing_3).
+source [file dirname [info script]]/check_margins.tcl
+widen_check_arcs $::env(VIEW_FILE) $::env(VIEW_OCV)
