@@ -546,7 +546,9 @@ without its suffix. Each OpenROAD step runs in its own one-thread session, so ``
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``mmu_slice_{ss,tt,ff}.lib``, ``mmu_top_{ss,tt,ff}.lib``
      - timing model at SS, TT and FF
-     - ``write_timing_model``, one corner a session, on the extracted routed database with a propagated clock
+     - ``write_timing_model``, one corner a session, on the extracted routed database with a propagated clock;
+       each input's setup and hold arcs then widened by what the level's OCV derates take from its slack
+       (``flow/views/check_margins.tcl``)
    * - ``mmu_slice.v``, ``mmu_top.v``
      - final netlist with the scan chains stitched
      - copy of the final netlist
@@ -588,10 +590,15 @@ Limits of the views
   band to the slices, do not show in them. Flat timing of slice route 9 with top route 5 (flat timing 3) meets
   hold in every mode and corner, and setup everywhere but at SS in func and mbist, where 30 endpoints inside slice
   7 behind the west input ``credit_valid[15]`` miss by up to 27.3 ps.
-- The slice's timing model holds its internal data and clock paths in its setup and hold arcs. The top's 5% OCV
-  derates apply to cell delay arcs, not to a macro's check arcs, so a chip that times the block from its model
-  sees those paths without the derate: the top's own run times the path above at +6.0 ps where flat timing reads
-  -27.3 ps.
+- A timing model holds the level's internal data and clock paths in its setup and hold arcs. A chip's OCV derates
+  apply to cell delay arcs, not to a macro's check arcs, and ``write_timing_model`` leaves derates out. Each
+  input's setup and hold arcs are therefore widened by what the level's own 5% derates (and the macros' 10%) take
+  from that input's worst slack: on the release databases up to 24.3 ps of setup and 16.7 ps of hold at SS for the
+  slice, and 45.9 ps and 32.2 ps for the top. Before this, the top's own run timed the path above at +6.0 ps
+  where flat timing read -27.3 ps; with the widened slice view it reads -18.1 ps on the same database.
+- The check arcs are scalar, taken at an ideal input slew. A slow edge into an input makes the first gates inside
+  slower than the arc allows for: about 9 ps on the path above, driven at 86 ps. The top repairs setup to 10 ps
+  for this reason; a chip should leave a like margin on the block's inputs or drive them sharply.
 - The abstracts' obstructions cover the occupied area, not the whole outline. The top's leaves the south strip of
   0.517 um open (top route 3 after top ECO 1, the same file in top route 5), and the slice's ends at y = 54.059 um, 0.481 um short of its north
   edge (slice route 9; 54.014 um in slice route 8).

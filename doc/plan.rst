@@ -648,6 +648,12 @@ Power and IR drop
 - An M5 strap of the band or a gap that comes within 0.1 um of a slice's M5 pin track ends 0.5 um short of the
   slice. A 0.12 um strap needs 72 nm to any wire, and ending at the M6 strap 0.17 um from the pins it left the router
   no legal way onto the pins beside it.
+- Where the only M6 strap of a trimmed strap's net lies in the part removed, a second M6 strip of that net, as wide
+  as the strap (a V5 cut spans its M6 exactly) and 32 nm off it, takes the join: the trimmed straps reach it through
+  the core grid's V5 arrays, and the strap's M7 joints are lengthened over it with a V6 array each. This happens in
+  the gap between slices 5 and 6 only, where the VSS M6 strap lies 0.17 um from slice 6: 17 VSS straps from x = 50
+  to 137 um, one strip at y = 113.248 to 113.536 um and eight joints. Without it those straps ended 44 nm short of
+  the strap, and the IR map read 6.11% of VSS drop in that gap (IR map 2).
 - Over each register-file macro of the slice, M5 straps in VDD and VSS pairs 0.108 um apart cross the macro's M4
   supply bars every 1.08 um, one pair astride the macro's middle. The analysis draws a macro's current from the
   middle of each bar, and with the pairs 0.54 um apart only VDD had a strap there, so VSS read 0.50043% at a bar
