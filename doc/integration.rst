@@ -579,8 +579,8 @@ built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 
 Limits of the views
 -------------------
 
-- The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's views derate it by 10%
-  early and late at every corner. The slice's and the top's timing models, every sign-off slack on a path through
+- The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's constraints derate it by 10%
+  early and late at every corner, and the slice's views carry that derate in their widened check arcs (below). The slice's and the top's timing models, every sign-off slack on a path through
   a macro and the timing figures of both levels are therefore estimates.
 - The macro has no layout in the kit. Its 40 instances are empty cells in both GDS files.
 - The kit has one set of extraction rules with no RC corners. Each SPEF is that one corner, and the timing models
