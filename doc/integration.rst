@@ -580,7 +580,8 @@ Limits of the views
 -------------------
 
 - The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's constraints derate it by 10%
-  early and late at every corner, and the slice's views carry that derate in their widened check arcs (below). The slice's and the top's timing models, every sign-off slack on a path through
+  early and late at every corner. The views leave that derate out of their arcs, as they leave out all derates
+  (below); the check arcs do not change with it, since no input's path to a register runs through a macro's arc. The slice's and the top's timing models, every sign-off slack on a path through
   a macro and the timing figures of both levels are therefore estimates.
 - The macro has no layout in the kit. Its 40 instances are empty cells in both GDS files.
 - The kit has one set of extraction rules with no RC corners. Each SPEF is that one corner, and the timing models
