@@ -49,17 +49,28 @@ source [file dirname [info script]]/route.tcl
 global_route -start_incremental
 
 # REPAIR
-# Far-load slew (route.tcl), slew and capacitance, then hold. Setup met on extracted wires in the run before, and
-# every buffer here costs a route of its nets. The hold margin is small for the same reason: the misses were a few ps
+# Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
+# route of its nets. The hold margin is small for the same reason: the misses were a few ps
 # on scan links.
 repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco
 repair_design -verbose
+
+# SETUP IN FUNC
+# The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
+# margin on estimated wires. Where the extracted wires still miss setup, with scan_enable and test_mode held at 0
+# as sign-off holds them in func and mbist, the repair takes it back to zero before hold is repaired.
+set test_ports [get_ports {scan_enable test_mode}]
+set_case_analysis 0 $test_ports
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+  report_slack "setup repaired, func"
+}
+unset_case_analysis $test_ports
 
 # HOLD BY MODE
 # The flow's constraints leave scan_enable and test_mode free, which times the scan enable's own tree at the
 # functional clock (up to -80 ps of hold at global route in top route 4). Sign-off holds both constant in every
 # mode, so hold is repaired with them held as in func and mbist, then as in scan_shift.
-set test_ports [get_ports {scan_enable test_mode}]
 foreach {mode value} {func 0 scan_shift 1} {
   set_case_analysis $value $test_ports
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
