@@ -751,6 +751,23 @@ spacing rules allow, a third of each layer for each rail. The top's drop with th
 2.5% to 3.5% at the workload's power, against the 2.4% of the specification. Only a denser bump array or more
 of the budget for the top closes the gap. Both change the requirement, so they are not the grid's to decide.
 
+Power basis of the figures above
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 350.3 mW above is sign-off's power, and sign-off adds the configured 1.0 mW of each register file to the
+macro's own Liberty power (its ``macro_mw`` is added to each instance, as ``signoff help layout`` states), which
+on the workload is 5.84 mW a macro. A slice's 43.41 mW (slice route 9's sign-off run) is 9.20 mW of cells, 29.21 mW
+of register-file Liberty power and 5.0 mW added, so each of the 40 macros counts at 6.84 mW. The specification
+counts each macro at 1.0 mW for IR analysis. At that count a slice draws 14.20 mW, and the block 117.5 mW with
+the top's own 3.93 mW (top route 5's sign-off run), a third of 351.2 mW. Static drop is linear in current, and the
+top's grid sees each slice as one load at its pins, so every top row of the table above scales by 0.335: 5.2 mV
+(0.74%) for VDD and 6.7 mV (0.97%) for VSS with a pin's current on its middle node, against the top's 1.9%.
+Scaled the same way, top route 5's sign-off drop of 2.70% and 2.88% is 0.90% and 0.96%. The IR map counts each
+macro at 1.0 mW as the specification asks (IR map 2 read 1.19% and 1.33% at the slices' pins at 1.25 times,
+0.95% and 1.06% at the workload's power). At the specification's count, the arithmetic and IR map 2's
+figures at the slices' pins are therefore within the top's 1.9%; sign-off's ``ir`` cannot show this, because the
+command has no way to count a macro at a set power.
+
 Test
 ----
 

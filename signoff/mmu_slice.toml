@@ -106,7 +106,9 @@ input_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 
 # POWER
-# Each register file macro counts at 1.0 mW, as the specification sets for IR analysis.
+# The specification counts each register file macro at 1.0 mW for IR analysis. The command adds this figure to the
+# macro's own Liberty power (5.84 mW a macro on the workload) and has no way to count a macro at a set power, so
+# power and ir here count each macro at 6.84 mW; the IR map (make ir-map) counts it at 1.0 mW.
 [power]
 macro_mw = { fakeregfile_32x46 = 1.0 }
 
