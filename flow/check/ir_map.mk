@@ -52,8 +52,10 @@ define ir_map_solve
 	  IR_MAP_SLICE_POWER=$(IR_MAP_OUT)/slice/power.txt)
 endef
 
+IR_MAP_LIMITS_SLICE ?= $(IR_MAP_ROOT)/signoff/mmu_slice.limits.toml
+IR_MAP_LIMITS_TOP ?= $(IR_MAP_ROOT)/signoff/mmu_top.limits.toml
 IR_MAP_REPORT = python3 $(IR_MAP_CHECK)/ir_map_report.py --supply $(IR_MAP_SUPPLY) --limit $(IR_MAP_LIMIT) \
-  --power $(IR_MAP_OUT)
+  --power $(IR_MAP_OUT) --scale $(IR_MAP_SCALE) --limits-slice $(IR_MAP_LIMITS_SLICE)
 
 .PHONY: ir-map ir-map-activity ir-map-analysis ir-map-bad
 
@@ -62,7 +64,8 @@ IR_MAP_REPORT = python3 $(IR_MAP_CHECK)/ir_map_report.py --supply $(IR_MAP_SUPPL
 ir-map: ir-map-activity
 	$(ir_map_power)
 	$(call ir_map_solve,$(IR_MAP_OUT),$(IR_MAP_SCALE),$(IR_MAP_SOURCES))
-	$(IR_MAP_REPORT) --slice $(IR_MAP_OUT)/slice --top $(IR_MAP_OUT)/top --pictures $(IR_MAP_OUT)
+	$(IR_MAP_REPORT) --limits-top $(IR_MAP_LIMITS_TOP) --slice $(IR_MAP_OUT)/slice --top $(IR_MAP_OUT)/top \
+	  --pictures $(IR_MAP_OUT)
 
 ir-map-activity:
 	python3 $(IR_MAP_CHECK)/ir_map_activity.py --out $(IR_MAP_OUT)/activity --top-odb $(IR_MAP_TOP_ODB) \
@@ -72,15 +75,20 @@ ir-map-activity:
 ir-map-analysis:
 	$(ir_map_power)
 	$(call ir_map_solve,$(IR_MAP_OUT),$(IR_MAP_SCALE),$(IR_MAP_SOURCES))
-	$(IR_MAP_REPORT) --slice $(IR_MAP_OUT)/slice --top $(IR_MAP_OUT)/top --pictures $(IR_MAP_OUT)
+	$(IR_MAP_REPORT) --limits-top $(IR_MAP_LIMITS_TOP) --slice $(IR_MAP_OUT)/slice --top $(IR_MAP_OUT)/top \
+	  --pictures $(IR_MAP_OUT)
 
 # A top fed at one bump for each rail, and the workload's power at four times the margin, must each fail with
-# the lines listed in tests/cases. Both reuse the power of the last ir-map run.
+# the lines listed in tests/cases, and so must the last run's map judged against a top share of 0.1%. All reuse
+# the power of the last ir-map run.
 ir-map-bad:
 	rm -rf $(IR_MAP_OUT)/bad_one_bump $(IR_MAP_OUT)/bad_scale
 	$(call ir_map_solve,$(IR_MAP_OUT)/bad_one_bump,$(IR_MAP_SCALE),$(IR_MAP_CASES)/ir_map_one_bump.toml)
-	$(IR_MAP_REPORT) --slice $(IR_MAP_OUT)/bad_one_bump/slice --top $(IR_MAP_OUT)/bad_one_bump/top \
+	$(IR_MAP_REPORT) --limits-top $(IR_MAP_LIMITS_TOP) --slice $(IR_MAP_OUT)/bad_one_bump/slice \
+	  --top $(IR_MAP_OUT)/bad_one_bump/top \
 	  --expect-failure $(IR_MAP_CASES)/ir_map_one_bump.expected
 	$(call ir_map_solve,$(IR_MAP_OUT)/bad_scale,5.0,$(IR_MAP_SOURCES))
-	$(IR_MAP_REPORT) --slice $(IR_MAP_OUT)/bad_scale/slice --top $(IR_MAP_OUT)/bad_scale/top \
-	  --expect-failure $(IR_MAP_CASES)/ir_map_power_scale.expected
+	$(IR_MAP_REPORT) --limits-top $(IR_MAP_LIMITS_TOP) --slice $(IR_MAP_OUT)/bad_scale/slice \
+	  --top $(IR_MAP_OUT)/bad_scale/top --expect-failure $(IR_MAP_CASES)/ir_map_power_scale.expected
+	$(IR_MAP_REPORT) --limits-top $(IR_MAP_CASES)/ir_map_small_share.limits.toml --slice $(IR_MAP_OUT)/slice \
+	  --top $(IR_MAP_OUT)/top --expect-failure $(IR_MAP_CASES)/ir_map_small_share.expected

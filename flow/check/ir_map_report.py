@@ -4,6 +4,7 @@ import csv
 import re
 import struct
 import sys
+import tomllib
 import zlib
 from pathlib import Path
 
@@ -225,6 +226,9 @@ def main():
     parser.add_argument("--power", required=True, type=Path, help="folder with slice/ and top/ of the power run")
     parser.add_argument("--supply", required=True, type=float, help="volts")
     parser.add_argument("--limit", required=True, type=float, help="percent of the supply, both levels together")
+    parser.add_argument("--scale", type=float, default=1.25, help="times the workload's power that was solved")
+    parser.add_argument("--limits-slice", required=True, type=Path, help="the slice's limits file (its IR share)")
+    parser.add_argument("--limits-top", required=True, type=Path, help="the top's limits file (its IR share)")
     parser.add_argument("--pictures", type=Path, help="folder for the maps of both rails and the table by region")
     parser.add_argument("--expect-failure", type=Path,
                         help="pass only if the map fails and prints a line matching every pattern in FILE")
@@ -236,6 +240,15 @@ def main():
     def say(line):
         print(line)
         output.append(line)
+
+    # SHARES
+    # Each level's share of the drop, at the workload's power in its limits file, scaled to the power solved.
+    shares = {}
+    for name, path in (("slice", args.limits_slice), ("top", args.limits_top)):
+        try:
+            shares[name] = float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"]) * args.scale
+        except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+            problems.append(f"no IR share of the {name} in {path}: {error}")
 
     levels = {name: read_level(name, folder, args.power, args.supply, problems)
               for name, folder in zip(LEVELS, (args.slice, args.top))}
@@ -277,6 +290,16 @@ def main():
             f"of {args.limit:g}%")
         if share > args.limit:
             problems.append(f"{net} drops {share:.3f}% at worst, more than {args.limit:g}%")
+        for name, drop, where in (("slice", slice_drop, "inside a slice"),
+                                  ("top", max(pin_drop, own), "in the top's grid, at the slice pins or its own cells")):
+            if name not in shares:
+                continue
+            percent = 100 * drop / args.supply
+            verdict = "within" if percent <= shares[name] else "over"
+            say(f"share {name} {net}: {1e3 * drop:.2f} mV ({percent:.3f}%) {where}, {verdict} the {name}'s share of "
+                f"{shares[name]:.3f}% at {args.scale:g} times")
+            if percent > shares[name]:
+                problems.append(f"{net} drops {percent:.3f}% {where}, more than the {name}'s {shares[name]:.3f}%")
 
     # DROP BY RAIL AND REGION
     table = region_table(levels, args.supply)
