@@ -764,9 +764,10 @@ top's grid sees each slice as one load at its pins, so every top row of the tabl
 (0.74%) for VDD and 6.7 mV (0.97%) for VSS with a pin's current on its middle node, against the top's 1.9%.
 Scaled the same way, top route 5's sign-off drop of 2.70% and 2.88% is 0.90% and 0.96%. The IR map counts each
 macro at 1.0 mW as the specification asks (IR map 2 read 1.19% and 1.33% at the slices' pins at 1.25 times,
-0.95% and 1.06% at the workload's power). At the specification's count, the arithmetic and IR map 2's
-figures at the slices' pins are therefore within the top's 1.9%; sign-off's ``ir`` cannot show this, because the
-command has no way to count a macro at a set power.
+0.95% and 1.06% at the workload's power). At the specification's count, the arithmetic and the IR map
+are therefore within the top's 1.9%: IR map 3 (top route 6) reads the top's grid at 1.191% VDD and 1.327% VSS at
+1.25 times, within 2.375%, and the whole drop at 1.728% against 3%. Sign-off's ``ir`` cannot show this, because
+the command has no way to count a macro at a set power.
 
 Test
 ----

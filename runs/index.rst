@@ -4,10 +4,11 @@ Runs
 Besides the flow runs below, :doc:`mutants_1` and :doc:`mutants_2` record the mutant runs and their survivors, :doc:`ci_1` a
 rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset run that found a reset fault in the
 bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1`, :doc:`flat_timing_2` and
-:doc:`flat_timing_3` record the flat timing runs, :doc:`netlist_checks_1` and :doc:`netlist_checks_2` the routed
-targets, scan flush, BIST and other project checks on the final netlists, and :doc:`handoff_1` and :doc:`handoff_2` the
-hand-off views, :doc:`ir_map_1` and :doc:`ir_map_2` the IR map at 1.25 times the workload's power, and :doc:`release_1` release
-1.0 with its two release runs.
+:doc:`flat_timing_3` and :doc:`flat_timing_4` record the flat timing runs, :doc:`netlist_checks_1`,
+:doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
+final netlists, :doc:`handoff_1`, :doc:`handoff_2` and :doc:`handoff_3` the hand-off views, :doc:`ir_map_1`,
+:doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, and :doc:`release_1` release 1.0
+with its two release runs.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -281,6 +282,17 @@ against the core.
      - 0 (router)
      - 11,987 (routed targets)
      - 1,512.5 (cell area)
+   * - :doc:`top_route_6`
+     - top
+     - GDS and whole sign-off run (OPEN: ir, drc, both 'tool:' rows)
+     - cf602c3 and the route ECO of 4823890 (run), eb91bb6 (sign-off)
+     - +26.1 (sign-off, SS, derated slice views); flat +2.1, +20.9 across the boundary
+     - 0
+     - +7.9 (sign-off); flat +6.4
+     - 0 (CUGR)
+     - 0 (router); drc M4.W.3 613 ('tool:' row)
+     - 12,646 (routed targets)
+     - 1,561.5 (cell area)
    * - :doc:`top_route_5` (slice trial)
      - slice
      - first detailed-routing pass, stopped
