@@ -9,21 +9,21 @@ floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 Status
 ------
 
-The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 5,
+The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 6,
 built on slice route 9's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
-at every corner in every mode, slew, load and fanout, clocks with port skew, routing, LVS and ``levels``. These
-items are open:
+at every corner in every mode, slew, load and fanout, clocks with port skew, routing, LVS and ``levels``. Flat
+timing of both levels together passes in every mode at SS and FF (flat timing 4), and the IR map at 1.25 times
+the peak workload passes on both rails and levels (IR map 3). Two items of the top's sign-off run stay open, both
+where the command cannot judge this design:
 
-- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 5). The plan shows that
-  the 50 um bump array cannot meet that share (wanganui-mmu plan, Expected drop of the top).
-- Top drc, M4.W.3 on 523 via pads over the register files nested in the slices (top route 5). The sign-off command
+- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 6). The command adds
+  the configured 1.0 mW of each register file to the macro's own Liberty power, so it counts each of the 40 macros
+  at 6.84 mW, where the specification counts each at 1.0 mW for IR analysis. At that count the same drop is 0.90%
+  and 0.96%, and the IR map, which counts each macro at 1.0 mW, reads the top's grid within its share (wanganui-mmu
+  plan, Power basis of the figures above).
+- Top drc, M4.W.3 on 613 via pads over the register files nested in the slices (top route 6). The sign-off command
   draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
-  marker on the same GDS (netlist checks 2).
-- Flat timing of both levels together misses setup at SS by 27.3 ps on 30 endpoints inside slice 7 behind the west
-  input ``credit_valid[15]`` (flat timing 3), a path that the top's own run times at +6.0 ps through the slice's
-  view (Limits of the views).
-- The IR map at 1.25 times the peak workload reads 6.11% on VSS at one band station in the gap between slices 5
-  and 6, against 3%, and it draws the slices at less power than sign-off counts (IR map 2, Power).
+  marker on the same GDS (netlist checks 3).
 
 Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
 the release run can replace them one by one.
@@ -51,7 +51,7 @@ Outline and placement
 Any other orientation moves these edges with the block. Slices 0 to 3 face the band with their south edge, and
 slices 4 to 7 are mirrored so that they face it with their north edge.
 
-.. list-table:: Slice placement (top route 3 after top ECO 1; top route 5 has the same floorplan scripts)
+.. list-table:: Slice placement (top route 3 after top ECO 1; top routes 5 and 6 have the same floorplan scripts)
    :header-rows: 1
 
    * - slice
@@ -90,7 +90,7 @@ edge has none. The per-lane, per-port and per-queue pins of slice ``s`` are plac
 logic that drives them should follow the same north-to-south order. The LEF abstract gives every pin's layer and
 position.
 
-.. list-table:: Block pins (top route 3 after top ECO 1; top route 5's LEF abstract is the same file)
+.. list-table:: Block pins (top route 3 after top ECO 1; the LEF abstracts of top routes 5 and 6 are the same file)
    :header-rows: 1
 
    * - interface
@@ -200,7 +200,7 @@ Power
 VDD and VSS are the only supplies. The grid reaches from the M9 straps through M8 to the slices' M6 straps and the
 top's own rails, so the chip connects only at M9.
 
-.. list-table:: Supply straps (top route 3 after top ECO 1; top route 5 has the same grid scripts)
+.. list-table:: Supply straps (top route 3 after top ECO 1; top routes 5 and 6 have the same M8 and M9 grid)
    :header-rows: 1
 
    * - item
@@ -229,20 +229,24 @@ from this must be checked again for drop.
      - 0.7 V (typical corner)
      - specification corners
    * - power of the whole block at the peak workload (sustained incast, typical corner)
-     - 351.2 mW, of which 347.3 mW in the eight slices at 43.41 mW each (the power of slice route 9)
-     - top route 5, sign-off power check
+     - 351.4 mW, of which 347.3 mW in the eight slices at 43.41 mW each (the power of slice route 9), with each
+       register file at its Liberty power plus 1.0 mW
+     - top route 6, sign-off power check
    * - power of one slice at the peak workload
      - 43.41 mW
      - slice route 9, sign-off power check
    * - power at 1.25 times the peak workload
-     - 439.0 mW (351.2 mW x 1.25)
-     - derived from top route 5
+     - 439.2 mW (351.4 mW x 1.25)
+     - derived from top route 6
    * - current in each rail, at 1.0 and 1.25 times
      - 502 mA and 627 mA, about 33 and 42 mA a bump on average
-     - derived from top route 5
+     - derived from top route 6
    * - each register-file macro, for IR analysis
      - 1.0 mW
      - specification
+   * - power of the whole block with each register file at 1.0 mW
+     - 117.7 mW: 14.20 mW a slice (9.20 mW of cells and five macros at 1.0 mW) and 4.09 mW of top cells
+     - derived from top route 6 and slice route 9
 
 The top's sign-off power check counts each slice at the power of the slice run whose views the top was built on.
 The limit on static drop is 3% per rail at 1.25 times the peak workload's power, counted from the bumps. The plan
@@ -261,31 +265,37 @@ shares it out between the two levels because their drops add (wanganui-mmu plan,
      - 0.309%, 2.16 mV
      - 0.343%, 2.40 mV at a register file
      - slice route 9, sign-off ir check
-   * - top grid, at 1.0 times
+   * - top grid, at 1.0 times, with each register file at 6.84 mW
      - 1.9%
      - 2.70%, 18.9 mV at slice 7
      - 2.88%, 20.2 mV at slice 3
-     - top route 5, sign-off ir check (the same figures as top route 3)
+     - top route 6, sign-off ir check (the same figures as top route 5)
    * - slice grid alone, at 1.25 times
      - 0.625%
      - 0.39%
      - 0.40%
-     - IR map 2, on slice route 9 and top route 5
+     - IR map 3, on slice route 9 and top route 6
+   * - top grid at the slices' pins or its own cells, at 1.25 times
+     - 2.375%
+     - 1.19% at slice 7
+     - 1.33% at slice 3
+     - IR map 3, on slice route 9 and top route 6
    * - in a slice with the top's drop, at 1.25 times
      - 3.0%
      - 1.58%
      - 1.73%
-     - IR map 2, on slice route 9 and top route 5
+     - IR map 3, on slice route 9 and top route 6
    * - the top's own cells, at 1.25 times
-     - 2.375%
-     - 0.95% in the pool band
-     - 6.11% at a band station in the gap between slices 5 and 6
-     - IR map 2, on slice route 9 and top route 5
+     - 3.0%
+     - 0.89% in the pool band
+     - 1.12% at a band station in the gap between slices 1 and 2
+     - IR map 3, on slice route 9 and top route 6
 
-The slice is within its share on both rails. The top is over its share on both rails. Static drop is
-linear in current, so the top's figures of top route 5 alone come to 3.38% and 3.61% at 1.25 times, over the
-whole limit of 3%. The IR map draws each slice at 15.7 mW, from the top's workload run on the netlists, where the
-sign-off power check counts 43.41 mW, so its figures in and at the slices are low by about that ratio.
+The slice is within its share on both rails, and so is the top at the specification's count of 1.0 mW a
+register file, which the IR map uses. Sign-off's power, with each register file at its Liberty power plus 1.0 mW,
+is three times that count, and sign-off's drop of the top grid at it is over the top's share; scaled to the
+specification's count it is 0.90% and 0.96%. The register file has a typical view only, so these figures are
+estimates.
 
 Clocks
 ------
@@ -311,10 +321,10 @@ Clocks
   block's constraints add these 10 ps to the setup and hold uncertainty of the paths between the two clocks in both
   directions (40 ps setup and 18 ps hold, against 30 ps and 8 ps within one clock), so the block is timed against
   exactly this bound. A larger skew can break a path that closed at zero hold slack.
-- Inside the block the tree aligns the ``axi_clk`` flops with the ``clk`` flops. In top route 5 at SS, on its
-  extracted final database, the ``axi_clk`` flops stand 3.0 ps before the ``clk`` flops (mean 479.3 against 482.3
+- Inside the block the tree aligns the ``axi_clk`` flops with the ``clk`` flops. In top route 6 at SS, on its
+  extracted final database, the ``axi_clk`` flops stand 3.3 ps before the ``clk`` flops (mean 468.9 against 472.2
   ps), and the middle of each slice's flops (halfway between its earliest and latest, 108 to 112 ps apart inside
-  a slice) within -14.4 to +28.8 ps of the top's ``clk`` flops; at FF the figures are -12.5 ps and +2.0 to +25.5
+  a slice) within -3.8 to +38.3 ps of the top's ``clk`` flops; at FF the figures are -10.9 ps and +9.0 to +34.4
   ps (``flow/mmu_top/clock_report.tcl``, one corner a session). Sign-off times every path between them with these
   arrivals.
 - Each clock's insertion delay from its pin to the registers stands in the Liberty view as its clock tree arcs
@@ -502,14 +512,14 @@ Test access
      - slice route 9, ``make routed-targets`` on its final netlist (netlist checks 2)
    * - top, bits 96, 97 and 98
      - 305, 306 and 93
-     - top route 5, ``make scan-flush`` on its final netlist (netlist checks 2)
+     - top route 6, ``make scan-flush`` on its final netlist (netlist checks 3)
    * - whole block
      - 26,656
      - from the two rows above
 
 No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
 must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
-netlists. It passes on slice route 9 and top route 5 (netlist checks 2).
+netlists. It passes on slice route 9 and top route 6 (netlist checks 3).
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
@@ -521,7 +531,7 @@ Memory BIST runs at speed in functional configuration through the test access re
 - The slice then holds the default configuration, so it must be programmed again (steps 3 to 5 above).
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
-(``make bist-netlist``) passes on slice route 9 and top route 5 (netlist checks 2).
+(``make bist-netlist``) passes on slice route 9 and top route 6 (netlist checks 3).
 
 Hand-off views
 --------------
@@ -573,35 +583,37 @@ as a cell from the Liberty view. The listing names the database paths, and the r
 built each database.
 
 The views must come from a matching pair of databases. The top's GDS and netlist hold the slice that the top was
-built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 5 is built on slice route 9, and
-``make handoff`` built every view and the listing from that pair (hand-off 2).
+built on, so ``HANDOFF_SLICE_FINAL`` must name that slice's database. Top route 6 is built on slice route 9, and
+``make handoff`` built every view and the listing from that pair (hand-off 3).
 
 Limits of the views
 -------------------
 
 - The register-file macro (``fakeregfile_32x46``) has a typical Liberty only. The slice's constraints derate it by 10%
   early and late at every corner. The views leave that derate out of their arcs, as they leave out all derates
-  (below); the check arcs do not change with it, since no input's path to a register runs through a macro's arc. The slice's and the top's timing models, every sign-off slack on a path through
-  a macro and the timing figures of both levels are therefore estimates.
+  (below); the check arcs do not change with it, since no input's path to a register runs through a macro's arc.
+  The slice's and the top's timing models, every sign-off slack on a path through a macro and the timing figures
+  of both levels are therefore estimates.
 - The macro has no layout in the kit. Its 40 instances are empty cells in both GDS files.
 - The kit has one set of extraction rules with no RC corners. Each SPEF is that one corner, and the timing models
   and sign-off use the same parasitics at SS, TT and FF.
 - The timing models carry arcs and checks at the pins only. They hold no power data, and their area is the cells'
   area (the outline is in the LEF). Paths that stay inside the block, such as the ``pool_free`` broadcast from the
-  band to the slices, do not show in them. Flat timing of slice route 9 with top route 5 (flat timing 3) meets
-  hold in every mode and corner, and setup everywhere but at SS in func and mbist, where 30 endpoints inside slice
-  7 behind the west input ``credit_valid[15]`` miss by up to 27.3 ps.
+  band to the slices, do not show in them. Flat timing of slice route 9 with top route 6 (flat timing 4) meets
+  setup and hold in every mode and corner: +2.1 ps of setup at SS inside the slices and +20.9 ps across the
+  boundary, +6.4 ps of hold at FF.
 - A timing model holds the level's internal data and clock paths in its setup and hold arcs. A chip's OCV derates
   apply to cell delay arcs, not to a macro's check arcs, and ``write_timing_model`` leaves derates out. Each
   input's setup and hold arcs are therefore widened by what the level's own 5% derates (and the macros' 10%) take
-  from that input's worst slack: on the release databases up to 24.3 ps of setup and 16.7 ps of hold at SS for the
-  slice, and 45.9 ps and 32.2 ps for the top. Before this, the top's own run timed the path above at +6.0 ps
-  where flat timing read -27.3 ps; with the widened slice view it reads -18.1 ps on the same database.
+  from that input's worst slack: up to 24.3 ps of setup and 16.7 ps of hold at SS for the slice, and 43.0 ps and
+  32.3 ps for the top of top route 6 (hand-off 3). On top route 5, built on views without this, the top's own run
+  timed ``credit_valid[15]`` into slice 7 at +6.0 ps where flat timing read -27.3 ps (flat timing 3); top route 6,
+  built on the widened views, reads +26.1 ps at worst across the boundary, and flat timing +20.9 ps.
 - The check arcs are scalar, taken at an ideal input slew. A slow edge into an input makes the first gates inside
   slower than the arc allows for: about 9 ps on the path above, driven at 86 ps. The top repairs setup to 10 ps
   for this reason; a chip should leave a like margin on the block's inputs or drive them sharply.
 - The abstracts' obstructions cover the occupied area, not the whole outline. The top's leaves the south strip of
-  0.517 um open (top route 3 after top ECO 1, the same file in top route 5), and the slice's ends at y = 54.059 um, 0.481 um short of its north
+  0.517 um open (top route 3 after top ECO 1, the same file in top routes 5 and 6), and the slice's ends at y = 54.059 um, 0.481 um short of its north
   edge (slice route 9; 54.014 um in slice route 8).
 - The power figures are from the workload's activity at the typical corner, and the IR figures count every macro at
   1.0 mW as the specification asks.
