@@ -123,3 +123,24 @@ the default NUM_CORES of 8, on an idle machine: nothing else of ours ran beside 
    SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
 
 The time is 20 s inside the release's 20 minutes, so any growth of the flow part takes CI over it.
+
+Rehearsal 8
+-----------
+
+``.ci/run`` in a fresh clone at commit 86f0b2e (the slice's views now widen their check arcs, which the top's
+placement in CI reads), with HOME empty and the default NUM_CORES of 8. The machine was not idle: the IR map (3
+threads), flat timing (2 threads), the hand-off views and the bad-input targets ran beside it. It passed in 21
+min 20 s (1,280 s), with every verdict of rehearsal 7.
+
+::
+
+   97 passed in 5.25s
+   PASS  mutants      2 of 2 items passed, 431 s           (mmu_top)
+   [INFO FLW-0983] 960 check tables widened for the level's derates: setup up to 18.0 ps, hold up to 5.1 ps   (views from 3_3_place_gp)
+   slice  1_synth 0:40   3_3_place_gp 3:00
+   top    1_synth 0:19   3_3_place_gp 3:11
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
+
+It is 1 min 20 s over the 20 minutes that the requirements aim at, on a loaded machine; rehearsal 7 took
+1,180 s on an idle one. An idle run with the widened views has not been measured here.
