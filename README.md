@@ -6,54 +6,59 @@ toward the link partners and watches the egress queues for pause storms. It is b
 identical accounting slices (`mmu_slice`, hardened once and placed eight times) and a top level (`mmu_top`) with the
 shared pool logic, an AXI4-Lite register block and 40 register-file macros in all.
 
-![The routed top (top route 5): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_5.png)
+![The routed top (top route 6): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_6.png)
 
-Release 1.0 is commit 93cbfb6 (tag `v1.0`). It is made from the best routed databases and is not signed off as a
-whole: the slice passes, and the top has two open sign-off items and misses two of the project's own checks, all
-named below. Its release runs say SIGNOFF PASS for the slice (29 checks) and SIGNOFF FAIL for the top, on exactly
-its two pending rows (28 checks pass). `runs/release_1.rst` names the runs behind every figure and every check
-that was not run.
+Release 1.0 is commit 93cbfb6 (tag `v1.0`), made from slice route 9 and top route 5, the best routed databases
+then, and not signed off as a whole: its release runs say SIGNOFF PASS for the slice (29 checks) and SIGNOFF FAIL
+for the top on exactly its two pending rows (28 checks pass), and two of the project's own checks missed on that
+pair. `runs/release_1.rst` names the runs behind every figure of the release and every check that was not run.
+The figures below are newer than the release: they come from top route 6, built after it.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
-The top is not: its whole run on top route 5 says SIGNOFF OPEN with 27 checks passing and none failing, and two
-items open. One is the top's static drop against its 1.9% share, which our own arithmetic shows the required 50 um
-bump array cannot meet (plan, Expected drop of the top); the other is one drc rule that the command misreads on
-the register files nested in the slices (a 'tool:' row, with `make nested-macros` standing in). Our own flat
-timing across the hierarchy misses setup at SS by 27.3 ps on one west input into slice 7 (flat_timing_3), and our
-IR map at 1.25 times the peak workload fails on VSS in one gap between slices (ir_map_2). RTL is
-frozen at commit 25b48da. The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2),
+The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
+items open, both rows of `signoff/pending` that start with 'tool:', where the command cannot judge this design.
+One is the top's static drop: the command adds the specification's 1.0 mW of each register file to the macro's
+own Liberty power, so it counts each at 6.84 mW where the specification counts it at 1.0 mW for IR analysis, and
+our IR map, which counts each at 1.0 mW, stands in. The other is one drc rule that the command misreads on the
+register files nested in the slices, with `make nested-macros` standing in. Every project script passes on the
+final pair of slice route 9 and top route 6: flat timing across the hierarchy in every mode at SS and FF
+(flat_timing_4), the IR map at 1.25 times the peak workload on both rails and levels (ir_map_3), scan flush,
+BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). A `make signoff` from a
+clean checkout has not been run. RTL is frozen at commit 25b48da. The die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2),
 derived in the plan (Outline at 54%).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 9 and
-top figures from top route 5 after its route ECO 2, whose whole `signoff` runs are recorded in `runs/signoff.csv`
-at this README's commit; the project's own checks ran on the same pair (netlist_checks_2, flat_timing_3).
-`signoff` times with extracted parasitics, 5% OCV and the specification's uncertainty.
+top figures from top route 6, whose whole `signoff` runs are recorded in `runs/signoff.csv` at this README's
+commit; the project's own checks ran on the same pair (netlist_checks_3, flat_timing_4, ir_map_3). `signoff`
+times with extracted parasitics, 5% OCV and the specification's uncertainty; the top is timed through the slice's
+Liberty views, whose check arcs carry the slice's own derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +2.1 ps and top +6.0 ps (`signoff` slack); flat across both levels -27.3 ps on 30 endpoints in slice 7 (`make flat-timing`) | slice_route_9, top_route_5, flat_timing_3 |
-| hold at FF | no negative slack | slice +6.4 ps; top +12.2 ps; flat +6.4 ps in every mode | slice_route_9, top_route_5, flat_timing_3 |
-| AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk port registers within 2.0 ps of their mean and no axi_clk miss in any mode | top_route_5 |
-| scan shift | 100 MHz | slice +9.06 ns at SS in scan_shift (`signoff` slack); top +298.7 ps, on the reset input's 943 ps bound, the rest more; flat +293.7 ps | slice_route_9, top_route_5, flat_timing_3 |
-| modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels and by flat timing | slice_route_9, top_route_5, flat_timing_3 |
-| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 3 chains of 93 to 306 and 96 through the slices; every chain flushed on the final netlists (99 chains, 26,656 flops) | netlist_checks_2 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +2.1 ps and top +26.1 ps (`signoff` slack); flat across both levels +2.1 ps, +20.9 ps across the boundary (`make flat-timing`) | slice_route_9, top_route_6, flat_timing_4 |
+| hold at FF | no negative slack | slice +6.4 ps; top +7.9 ps; flat +6.4 ps in every mode | slice_route_9, top_route_6, flat_timing_4 |
+| AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk port registers within 6.1 ps of their mean and no axi_clk miss in any mode | top_route_6 |
+| scan shift | 100 MHz | slice +9.06 ns at SS in scan_shift (`signoff` slack); top +316.8 ps, on the reset input's 943 ps bound, the rest more; flat +316.8 ps | slice_route_9, top_route_6, flat_timing_4 |
+| modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels and by flat timing | slice_route_9, top_route_6, flat_timing_4 |
+| scan chains | at most 500 flops | slice 12 chains of 270 and 271; top 3 chains of 93 to 306 and 96 through the slices; every chain flushed on the final netlists (99 chains, 26,656 flops) | netlist_checks_3 |
 | enqueue to admit | at most 6 cycles | 5 cycles, an assertion in the bench | bench |
 | enqueue to XOFF | at most 7 cycles | 6 cycles, an assertion in the bench | bench |
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | coverage_1 |
-| slice utilization | 54% routed | 53.94% (`make routed-targets`) | netlist_checks_2 |
-| static IR drop, slice (`signoff`) | at most 0.5% | 0.309% VDD, 0.343% VSS at a register file | slice_route_9 |
-| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | 2.70% VDD at slice 7, 2.88% VSS at slice 3, with the slices at their own run's power | top_route_5 |
-| static IR drop | 3% at 1.25 times peak | `make ir-map` fails: VSS 6.11% at a band station in the gap between slices 5 and 6; VDD 1.58% in a slice with the top's drop, on a slice power of 15.7 mW against sign-off's 43.41 mW | ir_map_2 |
-| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | netlist_checks_2 |
-| SLVT share | at most 32% | slice 17.9%, top 6.9% by count (`make routed-targets`) | netlist_checks_2 |
-| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,610 routed (`GROUPS_PER_PORT` = 5) | slice_route_9, netlist_checks_2 |
-| top cells (estimate) | 14,000 | 6,204 synthesized, 11,987 routed (`make routed-targets`) | top_route_5, netlist_checks_2 |
-| whole block (estimate) | 214,000 | 216,867 routed | netlist_checks_2 |
-| power at the peak workload | for information | 351.2 mW at TT, 43.41 mW a slice (`signoff` power) | top_route_5, slice_route_9 |
+| slice utilization | 54% routed | 53.94% (`make routed-targets`) | netlist_checks_3 |
+| static IR drop, slice (`signoff`) | at most 0.5% | 0.309% VDD, 0.343% VSS at a register file, with each register file at 6.84 mW | slice_route_9 |
+| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | open ('tool:' row): 2.70% VDD at slice 7, 2.88% VSS at slice 3, with each register file at its Liberty power plus 1.0 mW (6.84 mW); 0.90% and 0.96% scaled to the specification's 1.0 mW a macro | top_route_6 |
+| static IR drop, each level's share (`make ir-map`, each macro at 1.0 mW) | slice 0.5%, top 1.9%, at 1.25 times: 0.625% and 2.375% | slice 0.393% VDD, 0.402% VSS; top grid 1.191% VDD, 1.327% VSS | ir_map_3 |
+| static IR drop (`make ir-map`) | 3% at 1.25 times peak | 1.583% VDD and 1.728% VSS in a slice with the top's drop; 1.120% VSS in the top's own cells | ir_map_3 |
+| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | netlist_checks_3 |
+| SLVT share | at most 32% | slice 17.9%, top 6.5% by count (`make routed-targets`) | netlist_checks_3 |
+| cells per slice (estimate) | 25,000 | 24,878 synthesized, 25,610 routed (`GROUPS_PER_PORT` = 5) | slice_route_9, netlist_checks_3 |
+| top cells (estimate) | 14,000 | 6,204 synthesized, 12,646 routed (`make routed-targets`) | top_route_6, netlist_checks_3 |
+| whole block (estimate) | 214,000 | 217,526 routed | netlist_checks_3 |
+| power at the peak workload | for information | 351.4 mW at TT, 43.41 mW a slice (`signoff` power, each register file at its Liberty power plus 1.0 mW); 117.7 mW with each register file at 1.0 mW | top_route_6, slice_route_9 |
 
 The top is well below its estimate of 14,000 cells. It holds every top unit of the plan, and no logic is added to
 reach the figure.
@@ -66,8 +71,8 @@ written from the extracted routed databases, the final netlists with scan, SPEF,
 mode, and `listing.txt` with each file's sha256 and the commit it was built at. None of these files is committed.
 `doc/integration.rst` is written for the chip team: outline, pins, layers, bumps and rails, supply figures, clocks,
 resets, port budgets, test access, the pool sizing rule and the known limits of the views (the register-file macro
-has a typical view only, so every timing view is an estimate). `make handoff` built all 20 views and the
-listing from slice route 9 and top route 5 in about 3 minutes (handoff_2).
+has a typical view only, so every timing view is an estimate; each view's check arcs carry its level's derates,
+and are scalar). `make handoff` built all 20 views and the listing from slice route 9 and top route 6 (handoff_3).
 
 ## Sign-off
 
@@ -80,40 +85,43 @@ What is closed:
 
 - The slice: slice_route_9's whole `signoff` run says SIGNOFF PASS (28 checks pass), among them slack in every
   mode and corner, electrical, ir, drc, lvs, routing, mutants, gatesim, equiv, crossings and bench. It passed
-  again in the build folder of top route 5, on the same GDS.
-- The top's whole `signoff` run of top_route_5: 27 checks pass and none fails, among them slack in every mode and
-  corner, electrical (slew, load and fanout), clocks with port skew, routing, lvs, levels, mutants, gatesim,
-  equiv, crossings, power, macros, bench and coverage.
+  again in the build folder of top route 5, on the same GDS, which top route 6 is built on.
+- The top's whole `signoff` run of top_route_6: 27 checks pass and none fails, among them slack in every mode and
+  corner (setup +26.1 ps at SS, hold +7.9 ps at FF), electrical (slew, load and fanout), clocks with port skew,
+  routing, lvs, levels, mutants, gatesim, equiv, crossings, power, macros, bench and coverage.
+- Flat timing across both levels (`make flat-timing`) passes in every mode at SS and FF (flat_timing_4): the
+  slice's views now carry the slice's OCV derates in their check arcs, which closed the 33 ps by which the top's
+  run had read a west input into slice 7 better than flat timing (flat_timing_3).
+- The IR map at 1.25 times the peak workload (`make ir-map`) passes on both rails and both levels, and each
+  level's share of it (ir_map_3): the top's gap between slices 5 and 6 has its VSS straps joined again (6.11% in
+  ir_map_2, 1.12% at worst in any gap now).
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
-  on the final pair, and every project script fails on its bad inputs (netlist_checks_2).
+  on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
+  ir_map_3).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
-  target checks, and `signoff --early` at both levels, in three parallel parts; the top's placement now starts
-  from the globally placed slice. In a fresh clone at the release commit with an
-  empty HOME, on an idle machine at the default 8 cores, it passed in 19 min 40 s (ci_1, rehearsal 7), inside the
-  20 minutes that the release asks for by 20 s; the last landing's CI, with the previous order, took 1,560 s.
+  target checks, and `signoff --early` at both levels, in three parallel parts. On an idle machine at the release
+  commit it passed in 19 min 40 s (rehearsal 7); with the widened views, on a machine busy with other runs, in
+  21 min 20 s (rehearsal 8, ci_1), against the 20 minutes that the requirements aim at.
 
 What is open (each with its figure in `signoff/pending`):
 
-- Top static drop (`ir`): 2.70% VDD and 2.88% VSS against the top's share of 1.9%, with every slice pin joined.
-  The plan works out 2.2% and 2.9% for the top alone, set by the required 50 um bump array and the M8 and M9 sheet
-  resistance, so a denser bump array or another share is a requirement decision.
-- Top drc: M4.W.3 on the slices' via pads over the register files nested in them (523 markers on the 157 windows
-  drawn), which the command checks at the top without the register files' pins that it draws at the slice. The
-  row starts with 'tool:', and `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top
-  with those pins drawn and finds no marker on top route 5's GDS.
-- Flat timing (`make flat-timing`): setup -27.3 ps at SS in func and mbist on 30 endpoints in slice 7, all behind
-  the west port `credit_valid[15]` and two hold buffers. The sign-off run times the same path at +6.0 ps through
-  the slice's Liberty view, whose check arcs the top's OCV derates do not reach (flat_timing_3). Hold and
-  scan_shift pass in every corner.
-- IR map at 1.25 times the peak workload (`make ir-map`): VSS 6.11% at one band station in the gap between slices
-  5 and 6, against 3%, where the strap-end step cut 17 M5 VSS straps 44 nm short of the gap's only M6 VSS strap;
-  VDD 1.58% within it, but the map draws 15.7 mW a slice from the top's workload where sign-off counts 43.41 mW,
-  so its pass on VDD is not a showing that the target is met (ir_map_2).
-- A `make signoff` from a clean checkout has not been run: the databases of this release were built stage by stage
-  with stops between stages, and the top's global and detailed route predate the far-load lookup fix that its route
-  ECO applied (top_route_5).
+- Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9%. The command adds
+  the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
+  one of the 40 macros counts at 6.84 mW, 234 mW of the block's 351.4 mW, where the specification counts each at
+  1.0 mW for IR analysis; it has no way to count a macro at a set power. At the specification's count the same
+  drop is 0.90% and 0.96%. `make ir-map` stands in: it counts each macro at 1.0 mW, and reads the top's grid at
+  1.191% and 1.327% against 2.375% at 1.25 times (ir_map_3; plan, Power basis of the figures above).
+- Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (613 markers on
+  the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
+  it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
+  those pins drawn and finds no marker on top route 6's GDS.
+- A `make signoff` from a clean checkout has not been run. Top route 6 was built in one make from synthesis to
+  GDS at the committed flow, but its sign-off and checks ran in a build folder that holds slice route 9's
+  databases and whole run from earlier sessions.
+- The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
+  the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
 ## Layout
 
@@ -136,7 +144,7 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | `make` | both levels to GDS: the slice, its views (one corner a session), then the top (`NUM_CORES`, default 8) |
 | `make signoff` | everything `make` builds, the whole `signoff` run at both levels (slice first, `--record`), then every project script and its bad-input test |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
-| `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice |
+| `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice, their check arcs widened by the slice's derates |
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
 | `make four-state`, `make scan-flush`, `make bist-netlist`, `make flat-timing`, `make routed-targets`, `make ir-map`, `make nested-macros` | the project's own checks; each has a `-bad` target that shows it failing on bad inputs |
 | `make handoff` | the hand-off views of both final databases in `build/handoff`: GDS, LEF abstracts, Liberty at SS, TT and FF, netlists, SPEF, SDC of every mode, and a listing with checksums and the commit (doc/integration.rst) |
