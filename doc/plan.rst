@@ -62,7 +62,7 @@ The top as built holds every top unit of the plan (pool accounting, AXI4-Lite sl
 reset synchronizers) and comes to 6,204 cells of its own at synthesis and 12,646 routed in top route 6 (11,987 in
 top route 5, 8,299 in top route 1, before the band repeaters), against the estimate of 14,000. The routed count adds
 scan, the clock trees, the band repeater stations, hold and slew repair and the port buffers; top route 6 has 659
-more hold buffers than top route 5 for the slice views' wider hold arcs. The estimate was set before the RTL
+more cells than top route 5, nearly all of them hold buffers for the slice views' wider hold arcs. The estimate was set before the RTL
 and carries no function of its own, so we report the difference and add no logic to meet it.
 
 Each slice holds five ``fakeregfile_32x46`` macros (1R1W, 32 words of 46 bits, 6.08 x 16.8 um), so 40 in the block.
