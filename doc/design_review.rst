@@ -101,7 +101,9 @@ names the testbench run, model test or flow run that covers it. Model tests are 
      - Sources are spread over each bump's pad on every strap under it, with several parallel 2 um straps per bump. The
        split moves to 0.5% for the slice and 1.9% for the top (2.4% at workload power, 3% at 1.25 times) and is checked
        against the first IR run of both levels.
-     - ``signoff run`` ir at both levels; the project's IR map at 1.25 times peak
+     - ``make ir-map`` at 1.25 times peak, judging the whole drop and each level's share with each macro at 1.0 mW
+       (passes in ir_map_3); ``signoff run`` ir at the slice (passes in slice_route_9) and at the top (a 'tool:' row
+       of ``signoff/pending``: the command counts each register file at its Liberty power plus 1.0 mW)
    * - R11
      - Cell ceilings of 50,000 and 28,000 let the size check pass a 75,000-cell slice.
      - medium
