@@ -29,7 +29,8 @@ Make targets
    * - ``slice-cts``, ``slice-route``, ``slice-gds``
      - ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and ``6_final.gds``
    * - ``slice-views``
-     - LEF and one Liberty view per corner
+     - LEF and one Liberty view per corner, each written in a session of its own; each input's setup and hold
+       arcs are then widened by what the slice's derates take from its worst slack (``flow/views/check_margins.tcl``)
    * - ``views``, ``signoff``
      - both levels, with the top's rules taken from ``flow/mmu_top/rules.mk``
 
@@ -347,7 +348,9 @@ against the lines listed in ``tests/cases``. ``make signoff`` runs them all afte
   solver session without Liberty sets each instance's power times 1.25. The slice is fed along its M6 pins and the
   top at its bumps, where each slice's power enters at the M6 to M8 stacks. M8 and M9 get 8.4e-3 and 8.9e-3
   kOhm/um, since the platform leaves them at zero. A slice cell's drop plus the top's drop at the slice pins, and
-  a top cell's own drop, must each stay within 3%.
+  a top cell's own drop, must each stay within 3%; the slice's own drop must stay within its share and the top's
+  drop (at the slice pins or in its cells) within the top's, each read from its limits file and scaled to 1.25
+  times.
 - ``make nested-macros`` (``flow/check/nested_macros.py``) stands in for the top's M4 width rules. The sign-off
   command draws a black box's pins only at the level that places it, so at the top the register files inside the
   slices are empty, and the slices' via pads on their supply bars read as M4.W.3. The check draws the register
@@ -361,10 +364,11 @@ Known gaps
 ----------
 
 - The slice's setup repair leaves no margin for the difference between global-route and extracted parasitics
-  unless ``SETUP_SLACK_MARGIN`` gives it.
+  unless ``SETUP_SLACK_MARGIN`` gives it. The top repairs setup to 10 ps, for the input slew that the slice views'
+  scalar check arcs leave out.
 - The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) extracts the
-  routed top in a session of its own, reads the SPEF at both corners, repairs slew and then hold with a 5 ps margin
-  (``ECO_HOLD_MARGIN``), legalizes only the new cells, destroys the wires of every net that they touch and routes
+  routed top in a session of its own, reads the SPEF at both corners, repairs slew, then setup in func where it
+  misses, then hold with a 5 ps margin (``ECO_HOLD_MARGIN``), legalizes only the new cells, destroys the wires of every net that they touch and routes
   incrementally. On top route 3 it added 8 cells and routed 16 nets again, but the detailed router still worked
   over the whole die for 65 minutes, so an ECO costs about as much as a detailed route. The repair found only one
   of the five slew misses that sign-off reads on the same wires, and the cause is not known yet.
