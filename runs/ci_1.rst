@@ -144,3 +144,19 @@ min 20 s (1,280 s), with every verdict of rehearsal 7.
 
 It is 1 min 20 s over the 20 minutes that the requirements aim at, on a loaded machine; rehearsal 7 took
 1,180 s on an idle one. An idle run with the widened views has not been measured here.
+
+Rehearsal 9
+-----------
+
+``.ci/run`` in a fresh clone at commit 2639c2c, with HOME empty and the default NUM_CORES of 8, on an idle
+machine: nothing else of ours ran beside it. It passed in 19 min 28 s (1,168 s), with every verdict of
+rehearsal 8, 12 s faster than rehearsal 7 with the widened views (mutants 336 s against 379 s).
+
+::
+
+   97 passed in 3.83s
+   PASS  mutants      2 of 2 items passed, 336 s           (mmu_top)
+   slice  1_synth 0:21   3_3_place_gp 2:43
+   top    1_synth 0:19   3_3_place_gp 2:49
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)

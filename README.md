@@ -101,9 +101,9 @@ What is closed:
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
-  target checks, and `signoff --early` at both levels, in three parallel parts. On an idle machine at the release
-  commit it passed in 19 min 40 s (rehearsal 7); with the widened views, on a machine busy with other runs, in
-  21 min 20 s (rehearsal 8, ci_1), against the 20 minutes that the requirements aim at.
+  target checks, and `signoff --early` at both levels, in three parallel parts. In a fresh clone with an empty
+  HOME on an idle machine it passed in 19 min 28 s with the widened views (rehearsal 9, ci_1), inside the 20
+  minutes that the requirements aim at; on a machine busy with other runs it took 21 min 20 s (rehearsal 8).
 
 What is open (each with its figure in `signoff/pending`):
 
