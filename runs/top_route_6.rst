@@ -2,10 +2,11 @@ Top route 6: the gap 5/6 VSS join, slice views with the slice's derates, setup r
 =================================================================================================
 
 The top built again from synthesis, with ``make top-gds NUM_CORES=10`` on slice route 9's database, in one make
-through its route ECO, fill and GDS. The flow was that of commit 4823890 (the flow files that the run read are
-the same files at 4823890, and the slice views it used are byte for byte the ones that the later form of
-``flow/views/timing.tcl`` writes). Three changes against top route 5, each from a miss of a project check on
-top route 5:
+through its route ECO, fill and GDS. The run read the flow of commit cf602c3, and the route ECO of 4823890,
+which was in place before that stage started. The commits after cf602c3 change how the slice's views are written
+(``flow/views/check_margins.tcl``, and ``views.sdc`` without the macro derate lines) but not the views they give:
+hand-off 3 wrote all three of them again at eb91bb6, byte for byte the ones this run used. Three changes against
+top route 5, each from a miss of a project check on top route 5:
 
 - ``strap_ends.tcl`` keeps the VSS join in the gap between slices 5 and 6 (IR map 2: 6.11% of VSS drop there).
   An M6 strip of VSS beside the gap's only VSS M6 strap takes the 17 trimmed M5 straps' V5 arrays and joins the
