@@ -35,7 +35,8 @@ top route 5, each from a miss of a project check on top route 5:
 
    repair after the tree:  setup 350 endpoints (scan_enable free), 8 buffers, 63 resized; 2914 hold buffers
                            (top route 5: 2256; the fast view's hold arcs are up to 9.2 ps wider)
-   global route:           [INFO FLW-1063] far-load slew: 9 buffers at 288.0 ps and above
+   global route:           Total wire overflow: 1  (CUGR; one edge, Bottleneck: (3, 168, 427), as in top route 5)
+                           [INFO FLW-1063] far-load slew: 9 buffers at 288.0 ps and above
    detailed routing:       1439, 157, 70, 11, 11, 0 violations                   (45 min at 10 threads)
    route ECO:              [INFO FLW-1042] extracted, slow corner: setup -245.7 ps, hold 36.9 ps   (scan_enable free)
                            [INFO FLW-1042] repaired, func, slow corner: setup 24.9 ps, hold 36.9 ps
