@@ -267,7 +267,7 @@ against the core.
      - +6.0 (sign-off, SS); 38 slew misses on scan-enable pins
      - 0
      - +12.2 (sign-off)
-     - 1 (CUGR's total wire overflow, one edge on M4)
+     - 1 (CUGR's total wire overflow, at one edge)
      - 0 (router)
      - 11,987 (routed targets, ECO 2)
      - 1,512.5 (cell area)
@@ -278,7 +278,7 @@ against the core.
      - +6.0 (sign-off, SS)
      - 0
      - +12.2 (sign-off)
-     - 1 (CUGR's total wire overflow, one edge on M4)
+     - 1 (CUGR's total wire overflow, at one edge)
      - 0 (router)
      - 11,987 (routed targets)
      - 1,512.5 (cell area)
@@ -289,7 +289,7 @@ against the core.
      - +26.1 (sign-off, SS, derated slice views); flat +2.1, +20.9 across the boundary
      - 0
      - +7.9 (sign-off); flat +6.4
-     - 1 (CUGR's total wire overflow, one edge on M4)
+     - 1 (CUGR's total wire overflow, at one edge)
      - 0 (router); drc M4.W.3 613 ('tool:' row)
      - 12,646 (routed targets)
      - 1,561.5 (cell area)
