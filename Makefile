@@ -157,24 +157,49 @@ ci-top-flow:
 -include flow/handoff/rules.mk
 
 # BUILD
+# The thread counts of the two levels' flows are pinned, because a run repeats exactly only at the same count:
+# slice route 9 was built at 9 and top route 6 at 10.
+SLICE_CORES ?= 9
+TOP_CORES ?= 10
+
 # The slice to GDS, its views one corner a session, then the top to GDS. Each step is its own make, because the
-# views' rules name the slice's final database, which only the first step makes.
+# views' rules name the slice's final database, which only the first step makes. The flow's own make runs at -j1,
+# or its stages race.
 all:
-	$(MAKE) slice-gds
-	$(MAKE) views
-	$(MAKE) top-gds
+	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
+	$(MAKE) -j4 views
+	$(MAKE) -j1 top-gds NUM_CORES=$(TOP_CORES)
 
 # SIGN-OFF
-# Both levels from the committed files to GDS, the sign-off command at each level (slice first, since the top's
-# levels check reads the slice's verdict), then the project's own scripts and their bad-input tests. Every step
-# runs, and make fails at the end if any step failed.
-SIGNOFF_SCRIPTS := four-state four-state-bad scan-flush scan-flush-bad bist-netlist bist-netlist-bad \
-	routed-targets routed-targets-bad flat-timing flat-timing-bad ir-map ir-map-bad \
-	nested-macros nested-macros-bad
+# Both levels from the committed files to GDS, the sign-off command at each level, and the project's own scripts
+# with their bad-input tests. The slice's sign-off and the four-state check run beside the top's flow (the top's
+# levels check reads the slice's verdict, which is long done when the top's run starts); the top's sign-off and
+# the scripts on the final databases then run side by side. Every step runs, and make fails at the end if any
+# step failed.
+SIGNOFF_SCRIPTS := scan-flush bist-netlist routed-targets flat-timing ir-map nested-macros
+SIGNOFF_SETTINGS := FLAT_JOBS=3 IR_MAP_THREADS=4
 
-signoff: all
+.PHONY: signoff-slice signoff-top signoff-top-flow $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIPTS))
+signoff:
+	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
+	$(MAKE) -j4 views
 	status=0; \
-	signoff run signoff/mmu_slice.toml --record || status=1; \
-	signoff run signoff/mmu_top.toml --record || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "$$script failed"; status=1; }; done; \
+	$(MAKE) -k -j3 signoff-slice signoff-script-four-state signoff-top-flow || status=1; \
+	$(MAKE) -k -j7 signoff-top $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) $(SIGNOFF_SETTINGS) || status=1; \
+	exit $$status
+
+signoff-slice:
+	signoff run signoff/mmu_slice.toml --record
+
+signoff-top:
+	signoff run signoff/mmu_top.toml --record
+
+signoff-top-flow:
+	$(MAKE) -j1 top-gds NUM_CORES=$(TOP_CORES)
+
+# A script, then its bad inputs; the second runs even when the first fails.
+signoff-script-%:
+	status=0; \
+	$(MAKE) -j1 $* || { echo "$* failed"; status=1; }; \
+	$(MAKE) -j1 $*-bad || { echo "$*-bad failed"; status=1; }; \
 	exit $$status

@@ -35,6 +35,12 @@ set top_spef [setting FLAT_TOP_SPEF]
 set slice_netlist [setting FLAT_SLICE_NETLIST]
 set slice_spef [setting FLAT_SLICE_SPEF]
 set threads [setting FLAT_THREADS]
+set jobs [setting FLAT_JOBS]
+if {![string is integer -strict $jobs] || $jobs < 1} {
+  puts "FAIL FLAT_JOBS $jobs is not a count of sessions"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
 set session_limit [setting FLAT_SESSION_SECONDS]
 set with_top_spef [expr {![setting FLAT_WITHOUT_TOP_SPEF]}]
 set corners [setting FLAT_CORNERS]
@@ -92,85 +98,113 @@ set keys {slices 1 crossing_nets 1 unannotated 3 top_unannotated 1 clock 2 setup
   crossing_hold 1 end 0}
 set table {}
 set input_failed 0
+
+# Up to FLAT_JOBS sessions run side by side, and they are read in the order of the list below: before a session is
+# read, it and the next FLAT_JOBS - 1 are started. A session's time runs from its start to its log's last write.
+set order {}
 foreach corner $corners {
   foreach mode $wanted_modes {
-    set name ${mode}_$corner
-    if {$input_failed} {
-      fail "$name not timed"
-      continue
-    }
-    set session_out $out/$name
-    file mkdir $session_out
-    set log $session_out/session.log
-    set started [clock seconds]
-    set status [catch {
-      exec env FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SESSION_OUT=$session_out FLAT_ROOT=$root \
-        FLAT_TOP_SPEF=$session_top_spef timeout $session_limit \
-        sta -threads $threads -no_splash -no_init -exit $root/flow/check/flat_session.tcl >& $log
-    }]
-    set seconds [expr {[clock seconds] - $started}]
+    lappend order [list $corner $mode]
+  }
+}
+set running [dict create]
+proc start_session {corner mode} {
+  global out root session_top_spef session_limit threads running
+  set name ${mode}_$corner
+  set session_out $out/$name
+  file mkdir $session_out
+  set log $session_out/session.log
+  # Opened for writing, since its output goes to the log; closing it waits for the session to end.
+  set pipe [open |[list env FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SESSION_OUT=$session_out FLAT_ROOT=$root \
+    FLAT_TOP_SPEF=$session_top_spef timeout $session_limit \
+    sta -threads $threads -no_splash -no_init -exit $root/flow/check/flat_session.tcl >& $log] w]
+  dict set running $name [list $pipe [clock seconds]]
+}
+proc end_session {name} {
+  global running
+  lassign [dict get $running $name] pipe started
+  set status [catch {close $pipe}]
+  dict unset running $name
+  return [list $status $started]
+}
 
-    # Every line of the summary must be understood, and the log must hold no error.
-    set result [dict create]
-    set summary $session_out/summary.txt
-    if {[file exists $summary]} {
-      set channel [open $summary r]
-      foreach line [split [string trimright [read $channel]] \n] {
-        set words [split $line]
-        set key [lindex $words 0]
-        if {$key eq "input" && [lindex $words 1] eq "FAIL"} {
-          fail "$name [join [lrange $words 2 end]]"
-          set input_failed 1
-        } elseif {[dict exists $keys $key] && [llength $words] == [dict get $keys $key] + 1} {
-          dict lappend result $key [lrange $words 1 end]
-        } else {
-          fail "$name unparsed summary line: $line"
-        }
-      }
-      close $channel
-    }
-    # Only the kit's own Liberty warnings and black boxes for cells without logic may stand in the log.
-    set channel [open $log r]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^Error} $line]} {
-        fail "$name: $line"
-      } elseif {[regexp {^Warning} $line] && ![regexp {^Warning 1212: \S+/lib/NLDM/asap7sc7p5t_\S+ line \d+, timing group from output port\.$} $line]
-                && ![regexp {^Warning 198: .* module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ not found\. Creating black box for \S+\.$} $line]} {
-        fail "$name unexpected warning: $line"
+for {set index 0} {$index < [llength $order]} {incr index} {
+  lassign [lindex $order $index] corner mode
+  set name ${mode}_$corner
+  if {$input_failed} {
+    if {[dict exists $running $name]} { end_session $name }
+    fail "$name not timed"
+    continue
+  }
+  foreach next [lrange $order $index [expr {$index + $jobs - 1}]] {
+    lassign $next next_corner next_mode
+    if {![dict exists $running ${next_mode}_$next_corner]} { start_session $next_corner $next_mode }
+  }
+  lassign [end_session $name] status started
+  set session_out $out/$name
+  set log $session_out/session.log
+  set seconds [expr {[file mtime $log] - $started}]
+
+  # Every line of the summary must be understood, and the log must hold no error.
+  set result [dict create]
+  set summary $session_out/summary.txt
+  if {[file exists $summary]} {
+    set channel [open $summary r]
+    foreach line [split [string trimright [read $channel]] \n] {
+      set words [split $line]
+      set key [lindex $words 0]
+      if {$key eq "input" && [lindex $words 1] eq "FAIL"} {
+        fail "$name [join [lrange $words 2 end]]"
+        set input_failed 1
+      } elseif {[dict exists $keys $key] && [llength $words] == [dict get $keys $key] + 1} {
+        dict lappend result $key [lrange $words 1 end]
+      } else {
+        fail "$name unparsed summary line: $line"
       }
     }
     close $channel
-    if {[file exists $session_out/unannotated.txt]} {
-      set channel [open $session_out/unannotated.txt r]
-      foreach entry [lrange [split [string trim [read $channel]] \n] 0 4] {
-        if {$entry ne ""} { puts "$name without parasitics: $entry" }
-      }
-      close $channel
-    }
-    if {![dict exists $result end]} {
-      if {!$input_failed} { fail "$name session did not finish (exit status $status after $seconds s, see $log)" }
-      set input_failed 1
-      continue
-    }
-
-    # Figures
-    set unannotated [lindex [dict get $result unannotated] 0 0]
-    foreach clock [dict get $result clock] {
-      puts "$name clock [lindex $clock 0] period [lindex $clock 1] ps"
-    }
-    foreach check {setup hold} {
-      lassign [lindex [dict get $result $check] 0] worst total count
-      puts "$name $check: WNS $worst ps, TNS $total ps, $count violating endpoints"
-      if {$worst < 0} { fail "$name $check slack $worst ps" }
-    }
-    set row [list $mode $corner {*}[lindex [dict get $result setup] 0] {*}[lindex [dict get $result hold] 0] \
-      [dict get $result crossing_setup] [dict get $result crossing_hold] [dict get $result crossing_nets] $unannotated]
-    if {[dict exists $result top_unannotated]} {
-      puts "$name [dict get $result top_unannotated] nets inside the top have no parasitics"
-    }
-    puts "$name session took $seconds s"
-    lappend table $row
   }
+  # Only the kit's own Liberty warnings and black boxes for cells without logic may stand in the log.
+  set channel [open $log r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Error} $line]} {
+      fail "$name: $line"
+    } elseif {[regexp {^Warning} $line] && ![regexp {^Warning 1212: \S+/lib/NLDM/asap7sc7p5t_\S+ line \d+, timing group from output port\.$} $line]
+              && ![regexp {^Warning 198: .* module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ not found\. Creating black box for \S+\.$} $line]} {
+      fail "$name unexpected warning: $line"
+    }
+  }
+  close $channel
+  if {[file exists $session_out/unannotated.txt]} {
+    set channel [open $session_out/unannotated.txt r]
+    foreach entry [lrange [split [string trim [read $channel]] \n] 0 4] {
+      if {$entry ne ""} { puts "$name without parasitics: $entry" }
+    }
+    close $channel
+  }
+  if {![dict exists $result end]} {
+    if {!$input_failed} { fail "$name session did not finish (exit status $status after $seconds s, see $log)" }
+    set input_failed 1
+    continue
+  }
+
+  # Figures
+  set unannotated [lindex [dict get $result unannotated] 0 0]
+  foreach clock [dict get $result clock] {
+    puts "$name clock [lindex $clock 0] period [lindex $clock 1] ps"
+  }
+  foreach check {setup hold} {
+    lassign [lindex [dict get $result $check] 0] worst total count
+    puts "$name $check: WNS $worst ps, TNS $total ps, $count violating endpoints"
+    if {$worst < 0} { fail "$name $check slack $worst ps" }
+  }
+  set row [list $mode $corner {*}[lindex [dict get $result setup] 0] {*}[lindex [dict get $result hold] 0] \
+    [dict get $result crossing_setup] [dict get $result crossing_hold] [dict get $result crossing_nets] $unannotated]
+  if {[dict exists $result top_unannotated]} {
+    puts "$name [dict get $result top_unannotated] nets inside the top have no parasitics"
+  }
+  puts "$name session took $seconds s"
+  lappend table $row
 }
 foreach corner $every_corner {
   if {$corner ni $corners} { fail "corner $corner not timed" }
