@@ -322,7 +322,8 @@ Project checks on the routed design
 
 These scripts cover what the sign-off command does not judge. Each prints its figures and a last line with PASS or
 FAIL, exits non-zero on a miss or on anything it cannot read, and has a ``-bad`` target that runs it on bad inputs
-against the lines listed in ``tests/cases``. ``make signoff`` runs them all after the command.
+against the lines listed in ``tests/cases``. ``make signoff`` runs them all, each with its ``-bad`` target, side by
+side with the top's sign-off run once the top is routed; the four-state check runs beside the top's flow.
 
 - ``make routed-targets`` (``flow/check/routed_targets.tcl``) reads both levels' final databases. Slice utilization
   counts standard cells, tie and tap cells included, and macros over the core, with fill and decap left out, as the
@@ -341,7 +342,8 @@ against the lines listed in ``tests/cases``. ``make signoff`` runs them all afte
   instance (``read_spef -path``) and ``constraints/mmu_top.sdc`` with the mode set as sign-off sets it, plus the
   macros' 10% derate (``constraints/flat/macros.sdc``). The top's clocks propagate through the slices' own trees.
   OpenSTA drops the parasitics of a net that crosses a slice pin, so ``flow/check/flat_stitch.tcl`` joins its two
-  pieces into one network. More than 20 loaded nets without parasitics fail the run.
+  pieces into one network. More than 20 loaded nets without parasitics fail the run. ``FLAT_JOBS`` sessions run
+  side by side (1 by default, 3 in ``make signoff``), and their results are read in the same order as one at a time.
 - ``make ir-map`` checks the static drop at 1.25 times the peak workload's power on both rails. The workload run
   of the bench runs on the netlists of both routed databases, and a SAIF is kept only while the bench measures the
   sustained incast. OpenSTA gives each instance's power at TT from it, each register file counts at 1.0 mW, and a

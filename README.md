@@ -141,8 +141,8 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 |---|---|
 | `.ci/run` | the CI test: installs pytest and runs `make ci` |
 | `make ci` | model tests, `signoff` lock, design, bench and coverage at both levels with mutants at the top, both levels placed, the flow and target checks with their bad-input tests, and `signoff --early` at both levels |
-| `make` | both levels to GDS: the slice, its views (one corner a session), then the top (`NUM_CORES`, default 8) |
-| `make signoff` | everything `make` builds, the whole `signoff` run at both levels (slice first, `--record`), then every project script and its bad-input test |
+| `make` | both levels to GDS: the slice, its views (one corner a session), then the top, at pinned thread counts (`SLICE_CORES` 9, `TOP_CORES` 10), since a flow run repeats exactly only at the same count |
+| `make signoff` | everything `make` builds, the whole `signoff` run at both levels (`--record`; the slice's beside the top's flow), and every project script with its bad-input test, side by side with the top's run |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
 | `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice, their check arcs widened by the slice's derates |
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
