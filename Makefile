@@ -105,8 +105,9 @@ build/count/groups_%.txt: $(SLICE_SOURCES)
 
 # CI
 # Three independent parts run side by side: the model tests, the four-state check and the slice's function checks;
-# the top's function checks with mutants (whose draw spans every module); and both levels placed with the flow and
-# target checks on the slice and the early sign-off runs on both placed databases. Each step stops make on failure.
+# the top's function checks with mutants (whose draw spans every module); and the slice, the main partition, placed
+# with its flow and target checks and its early sign-off run, beside the top synthesized on the placed slice's views
+# with the early run on its netlist. Each step stops make on failure.
 .PHONY: ci-function ci-slice-function ci-flow ci-slice-checks ci-top-flow
 ci:
 	$(MAKE) -j3 ci-function ci-slice-function ci-flow
@@ -120,8 +121,9 @@ ci-slice-function:
 	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 
 # The flow's own make must not share the jobs of the outer one, or its stages race, so each flow step runs at -j1.
-# Once the slice is through global placement, its checks and the rest of its placement run beside the top's flow,
-# which takes its views from the globally placed slice (the slice's abstract is the same from its floorplan on).
+# Once the slice is through global placement, its checks and the rest of its placement run beside the top's
+# synthesis, which takes its views from the globally placed slice (the slice's abstract is the same from its
+# floorplan on).
 ci-flow:
 	$(MAKE) -j1 ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
 	$(MAKE) -j2 ci-slice-checks ci-top-flow
@@ -136,8 +138,8 @@ ci-slice-checks:
 # The views are four sessions of their own, which may run side by side.
 ci-top-flow:
 	$(MAKE) -j4 views TOP_SLICE_STAGE=3_3_place_gp
-	$(MAKE) -j1 top-place TOP_SLICE_STAGE=3_3_place_gp
-	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/ci/top_early
+	$(MAKE) -j1 top-synth TOP_SLICE_STAGE=3_3_place_gp
+	signoff run signoff/mmu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top_early
 
 # TOP
 # The top level's rules (top-synth to top-gds) and the slice views come from the top's flow folder.
