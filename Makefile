@@ -128,11 +128,20 @@ ci-flow:
 	$(MAKE) -j1 ci-slice-place CI_SLICE_WORK=$(SLICE_WORK)
 	$(MAKE) -j2 ci-slice-checks ci-top-flow
 
+# The bad copies are made from the globally placed slice, so their tests run beside the rest of its placement.
+.PHONY: ci-slice-rest ci-slice-bad ci-slice-early
 ci-slice-checks:
 	$(MAKE) -j1 ci-slice-place-checks CI_SLICE_WORK=$(SLICE_WORK)
+	$(MAKE) -j2 ci-slice-rest ci-slice-bad
+
+ci-slice-rest:
 	$(MAKE) -j1 slice-place
+	$(MAKE) -j2 slice-targets ci-slice-early
+
+ci-slice-bad:
 	$(MAKE) -j1 check-targets-bad CHECK_BAD_SOURCE=$(SLICE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -j1 slice-targets
+
+ci-slice-early:
 	signoff run signoff/mmu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/ci/slice_early
 
 # The views are four sessions of their own, which may run side by side.
