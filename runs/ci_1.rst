@@ -160,3 +160,50 @@ rehearsal 8, 12 s faster than rehearsal 7 with the widened views (mutants 336 s 
    top    1_synth 0:19   3_3_place_gp 2:49
    SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed      (--early)
    SIGNOFF PARTIAL mmu_top (not signed off): 4 passed        (--early)
+
+Landing CI after rehearsal 9
+----------------------------
+
+The landing of c5b5d88 passed CI in 1,374 s, 2 min 54 s over the 20 minutes that the requirements aim at, on the
+landing's own machine. The longest part was the flow: the top was placed in CI only for its early run.
+
+Rehearsals 10 and 11
+--------------------
+
+CI now places only the slice, the main partition, as the requirements ask. The top is synthesized on the views
+of the globally placed slice and its early run reads that netlist (``signoff help early``: a level that CI doesn't
+place, whose taps are not judged). Rehearsal 11 also runs the slice's bad-input target tests beside the rest of its
+placement, and its target check beside its early run.
+
+Both ran in a fresh clone with an empty HOME and the default NUM_CORES of 8, beside the slice's detailed routing
+at 9 threads (``make signoff`` from a clean checkout), so neither machine was idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rehearsal
+     - commit
+     - slice through global placement
+     - top early run ended
+     - slice early run ended
+     - total
+   * - 10
+     - aad5534
+     - about 740 s
+     - about 895 s
+     - about 1,145 s
+     - 1,148 s, passed
+   * - 11
+     - 94d855f
+     - 974 s
+     - 1,137 s
+     - 1,284 s
+     - 1,285 s, passed
+
+Times are from the start of ``.ci/run``, read from the results' file times; rehearsal 10's clone was removed before
+its start was read, so its times assume that the run ended 3 s after the slice's early run, as in rehearsal 11. The
+machine was more loaded during rehearsal 11: the slice reached global placement about 230 s later, and the function
+part's mutants took 498 s against 392 s. After global placement, the slice's part took 405 s in rehearsal 10 and
+310 s in rehearsal 11. Every verdict is that of rehearsal 9, except that the top's early run now reads a netlist
+(placement not applicable, three checks passing, lock not applicable in a clone outside the project's folder). An
+idle rehearsal of this order has not been run.

@@ -100,10 +100,11 @@ What is closed:
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
-- CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, both levels placed with the flow and
-  target checks, and `signoff --early` at both levels, in three parallel parts. In a fresh clone with an empty
-  HOME on an idle machine it passed in 19 min 28 s with the widened views (rehearsal 9, ci_1), inside the 20
-  minutes that the requirements aim at; on a machine busy with other runs it took 21 min 20 s (rehearsal 8).
+- CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, the slice placed with the flow and
+  target checks, the top synthesized, and `signoff --early` at both levels (the top's on its netlist), in three
+  parallel parts. The last landing's CI took 1,374 s with the top placed as well; with only the slice placed, a
+  fresh clone with an empty HOME passed in 1,148 s and 1,285 s beside the slice's detailed routing (rehearsals 10
+  and 11, ci_1). An idle rehearsal of this order has not been run.
 
 What is open (each with its figure in `signoff/pending`):
 
@@ -140,7 +141,7 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test: installs pytest and runs `make ci` |
-| `make ci` | model tests, `signoff` lock, design, bench and coverage at both levels with mutants at the top, both levels placed, the flow and target checks with their bad-input tests, and `signoff --early` at both levels |
+| `make ci` | model tests, `signoff` lock, design, bench and coverage at both levels with mutants at the top, the slice placed with the flow and target checks and their bad-input tests, the top synthesized, and `signoff --early` at both levels |
 | `make` | both levels to GDS: the slice, its views (one corner a session), then the top, at pinned thread counts (`SLICE_CORES` 9, `TOP_CORES` 10), since a flow run repeats exactly only at the same count |
 | `make signoff` | everything `make` builds, the whole `signoff` run at both levels (`--record`; the slice's beside the top's flow), and every project script with its bad-input test, side by side with the top's run |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
