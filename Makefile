@@ -190,7 +190,9 @@ all:
 SIGNOFF_SCRIPTS := scan-flush bist-netlist routed-targets flat-timing ir-map nested-macros
 SIGNOFF_SETTINGS := FLAT_JOBS=3 IR_MAP_THREADS=4
 
-.PHONY: signoff-slice signoff-top signoff-top-flow $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIPTS))
+SIGNOFF_SCRIPT_TARGETS := $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIPTS))
+
+.PHONY: signoff-slice signoff-top signoff-top-flow $(SIGNOFF_SCRIPT_TARGETS)
 signoff:
 	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j4 views
@@ -208,8 +210,9 @@ signoff-top:
 signoff-top-flow:
 	$(MAKE) -j1 top-gds NUM_CORES=$(TOP_CORES)
 
-# A script, then its bad inputs; the second runs even when the first fails.
-signoff-script-%:
+# A script, then its bad inputs; the second runs even when the first fails. The rule is a static pattern rule,
+# because make never applies an implicit rule to a phony target and would then do nothing for it.
+$(SIGNOFF_SCRIPT_TARGETS): signoff-script-%:
 	status=0; \
 	$(MAKE) -j1 $* || { echo "$* failed"; status=1; }; \
 	$(MAKE) -j1 $*-bad || { echo "$*-bad failed"; status=1; }; \
