@@ -7,8 +7,8 @@ bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`fla
 :doc:`flat_timing_3` and :doc:`flat_timing_4` record the flat timing runs, :doc:`netlist_checks_1`,
 :doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
 final netlists, :doc:`handoff_1`, :doc:`handoff_2` and :doc:`handoff_3` the hand-off views, :doc:`ir_map_1`,
-:doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, and :doc:`release_1` release 1.0
-with its two release runs.
+:doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
+with its two release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -304,3 +304,25 @@ against the core.
      - 9,929 after pass 0
      - not counted
      - not measured
+   * - :doc:`signoff_make_1`
+     - slice
+     - GDS and whole sign-off run, SIGNOFF PASS (``make signoff`` from a clean checkout)
+     - bf54a34
+     - +2.1 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router)
+     - 25,610 (sign-off placed cells)
+     - 3,570.8 (cell area)
+   * - :doc:`signoff_make_1`
+     - top
+     - GDS and whole sign-off run (OPEN: ir, drc, both 'tool:' rows; ``make signoff`` from a clean checkout)
+     - bf54a34
+     - +26.1 (sign-off, SS); flat +2.1, +20.9 across the boundary
+     - 0
+     - +7.9 (sign-off); flat +6.4
+     - 1 (CUGR's total wire overflow, at one edge)
+     - 0 (router); drc M4.W.3 613 ('tool:' row)
+     - 12,646 (routed targets)
+     - 1,561.5 (cell area)

@@ -23,15 +23,18 @@ our IR map, which counts each at 1.0 mW, stands in. The other is one drc rule th
 register files nested in the slices, with `make nested-macros` standing in. Every project script passes on the
 final pair of slice route 9 and top route 6: flat timing across the hierarchy in every mode at SS and FF
 (flat_timing_4), the IR map at 1.25 times the peak workload on both rails and levels (ir_map_3), scan flush,
-BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). A `make signoff` from a
-clean checkout has not been run. RTL is frozen at commit 25b48da. The die outline that 54% slice utilization
+BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). `make signoff` from a
+clean checkout (signoff_make_1) rebuilt both levels into the same databases as slice route 9 and top route 6, byte
+for byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows); the IR map of that run did not finish.
+RTL is frozen at commit 25b48da. The die outline that 54% slice utilization
 gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 9 and
 top figures from top route 6, whose whole `signoff` runs are recorded in `runs/signoff.csv` at this README's
-commit; the project's own checks ran on the same pair (netlist_checks_3, flat_timing_4, ir_map_3). `signoff`
+commit; the project's own checks ran on the same pair (netlist_checks_3, flat_timing_4, ir_map_3). `make signoff`
+from a clean checkout rebuilt the same pair byte for byte and gave the same figures (signoff_make_1). `signoff`
 times with extracted parasitics, 5% OCV and the specification's uncertainty; the top is timed through the slice's
 Liberty views, whose check arcs carry the slice's own derates.
 
@@ -118,9 +121,12 @@ What is open (each with its figure in `signoff/pending`):
   the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
-- A `make signoff` from a clean checkout has not been run. Top route 6 was built in one make from synthesis to
-  GDS at the committed flow, but its sign-off and checks ran in a build folder that holds slice route 9's
-  databases and whole run from earlier sessions.
+- `make signoff` from a clean checkout (signoff_make_1, at bf54a34) has not completed every step. It rebuilt
+  both levels byte for byte as slice route 9 and top route 6; the slice's run said SIGNOFF PASS, the top's SIGNOFF OPEN on the same two 'tool:' rows, and
+  flat timing, scan flush, BIST, routed targets, nested macros and four-state passed with their bad inputs
+  failing. The IR map and its bad inputs did not finish before the session's end. The script targets of bf54a34
+  ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was pulled into the checkout during the top's
+  flow, and the four-state check, which the first half had skipped, ran by hand.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
   the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
