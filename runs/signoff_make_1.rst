@@ -81,11 +81,13 @@ From 22:57 the top's whole run and the scripts ran side by side (``FLAT_JOBS=3``
    * - ``make four-state``, ``make four-state-bad`` (by hand, see above)
      - ``four_state: PASS`` in all three reset orders; both bad inputs fail as expected
    * - ``make ir-map``, ``make ir-map-bad``
-     - not finished: the workload's activity was written and the power step was running at 23:31, when this
-       record was written; the session's end stops it. Its last complete run on the same databases is ir_map_3
+     - ``IR MAP PASS`` at 23:36 with ir_map_3's figures (worst 1.583% VDD and 1.728% VSS with both levels' drops;
+       top grid 1.191% and 1.327% against 2.375%); ``make ir-map-bad`` was still running when this record was
+       written
 
 ``runs/signoff.csv`` as written by both ``--record`` runs is the same file as before the run, so the figures of the
 README stand, now from a clean rebuild.
 
-Not done in this run: the IR map and its bad inputs (above), ``make handoff`` from the clean checkout, and the
-release runs. The make itself was still running for the IR map when the session ended, so it has no exit status.
+Not done in this run: the IR map's bad inputs (above), ``make handoff`` from the clean checkout, and the release
+runs. The make itself was still running ``make ir-map-bad`` when this record was written, so it has no exit status
+here.

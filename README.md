@@ -25,7 +25,7 @@ final pair of slice route 9 and top route 6: flat timing across the hierarchy in
 (flat_timing_4), the IR map at 1.25 times the peak workload on both rails and levels (ir_map_3), scan flush,
 BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). `make signoff` from a
 clean checkout (signoff_make_1) rebuilt both levels into the same databases as slice route 9 and top route 6, byte
-for byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows); the IR map of that run did not finish.
+for byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows); only the IR map's bad inputs had not finished there.
 RTL is frozen at commit 25b48da. The die outline that 54% slice utilization
 gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
 
@@ -122,11 +122,12 @@ What is open (each with its figure in `signoff/pending`):
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
 - `make signoff` from a clean checkout (signoff_make_1, at bf54a34) has not completed every step. It rebuilt
-  both levels byte for byte as slice route 9 and top route 6; the slice's run said SIGNOFF PASS, the top's SIGNOFF OPEN on the same two 'tool:' rows, and
-  flat timing, scan flush, BIST, routed targets, nested macros and four-state passed with their bad inputs
-  failing. The IR map and its bad inputs did not finish before the session's end. The script targets of bf54a34
-  ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was pulled into the checkout during the top's
-  flow, and the four-state check, which the first half had skipped, ran by hand.
+  both levels byte for byte as slice route 9 and top route 6; the slice's run said SIGNOFF PASS, the top's
+  SIGNOFF OPEN on the same two 'tool:' rows, and flat timing, the IR map, scan flush, BIST, routed targets, nested
+  macros and four-state passed with their bad inputs failing, except the IR map's bad inputs, which had not
+  finished. The script targets of bf54a34 ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was
+  pulled into the checkout during the top's flow, and the four-state check, which the first half had skipped, ran
+  by hand.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
   the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
