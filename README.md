@@ -16,18 +16,18 @@ The figures below are newer than the release: they come from top route 6, built 
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
-items open, both rows of `signoff/pending` that start with 'tool:', where the command cannot judge this design.
-One is the top's static drop: the command adds the 1.0 mW that the configuration gives each register file to the
-macro's own Liberty power, so it counts each at 6.84 mW where the specification counts it at 1.0 mW for IR analysis, and
-our IR map, which counts each at 1.0 mW, stands in. The other is one drc rule that the command misreads on the
-register files nested in the slices, with `make nested-macros` standing in. Every project script passes on the
-final pair of slice route 9 and top route 6: flat timing across the hierarchy in every mode at SS and FF
-(flat_timing_4), the IR map at 1.25 times the peak workload on both rails and levels (ir_map_3), scan flush,
-BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). `make signoff` from a
-clean checkout (signoff_make_1) rebuilt both levels into the same databases as slice route 9 and top route 6, byte
-for byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows); only the IR map's bad inputs had not finished there.
-RTL is frozen at commit 25b48da. The die outline that 54% slice utilization
-gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
+items open, both rows of `signoff/pending` that start with 'tool:', where the command cannot judge this design. One
+is the top's static drop: the command adds the 1.0 mW that the configuration gives each register file to the
+macro's own Liberty power, so it counts each at 6.84 mW where the specification counts it at 1.0 mW for IR
+analysis, and our IR map, which counts each at 1.0 mW, stands in. The other is one drc rule that the command
+misreads on the register files nested in the slices, with `make nested-macros` standing in. Every project script
+passes on the final pair of slice route 9 and top route 6: flat timing across the hierarchy in every mode at SS and
+FF (flat_timing_4), the IR map at 1.25 times the peak workload on both rails and levels (ir_map_3), scan flush,
+BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). `make signoff` from a clean
+checkout (signoff_make_1) rebuilt both levels into the same databases as slice route 9 and top route 6, byte for
+byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows);
+only the IR map's bad inputs had not finished there. RTL is frozen at commit 25b48da. The die outline that 54%
+slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
 
 ## Targets and results
 
