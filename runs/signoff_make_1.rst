@@ -81,13 +81,13 @@ From 22:57 the top's whole run and the scripts ran side by side (``FLAT_JOBS=3``
    * - ``make four-state``, ``make four-state-bad`` (by hand, see above)
      - ``four_state: PASS`` in all three reset orders; both bad inputs fail as expected
    * - ``make ir-map``, ``make ir-map-bad``
-     - ``IR MAP PASS`` at 23:36 with ir_map_3's figures (worst 1.583% VDD and 1.728% VSS with both levels' drops;
-       top grid 1.191% and 1.327% against 2.375%); ``make ir-map-bad`` was still running when this record was
-       written
+     - ``IR MAP PASS`` with ir_map_3's figures (worst 1.583% VDD and 1.728% VSS with both levels' drops; top
+       grid 1.191% and 1.327% against 2.375%); all three bad inputs fail as expected
 
 ``runs/signoff.csv`` as written by both ``--record`` runs is the same file as before the run, so the figures of the
 README stand, now from a clean rebuild.
 
-Not done in this run: the IR map's bad inputs (above), ``make handoff`` from the clean checkout, and the release
-runs. The make itself was still running ``make ir-map-bad`` when this record was written, so it has no exit status
-here.
+The make ended with exit status 0 after 5 h 38 min 35 s (18:02 to 23:41). ``git status`` in the clone then showed
+no change: ``runs/signoff.csv`` as written by both ``--record`` runs is the file as committed.
+
+Not done in this run: ``make handoff`` from the clean checkout, and the release runs.

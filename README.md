@@ -26,8 +26,8 @@ FF (flat_timing_4), the IR map at 1.25 times the peak workload on both rails and
 BIST on the netlists, routed targets, nested macros and four-state (netlist_checks_3). `make signoff` from a clean
 checkout (signoff_make_1) rebuilt both levels into the same databases as slice route 9 and top route 6, byte for
 byte, and its runs gave the same verdicts and figures (the top's run SIGNOFF OPEN on the same two 'tool:' rows);
-only the IR map's bad inputs had not finished there. RTL is frozen at commit 25b48da. The die outline that 54%
-slice utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
+the make ended with exit status 0 after 5 h 39 min. RTL is frozen at commit 25b48da. The die outline that 54% slice
+utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outline at 54%).
 
 ## Targets and results
 
@@ -98,6 +98,11 @@ What is closed:
 - The IR map at 1.25 times the peak workload (`make ir-map`) passes on both rails and both levels, and each
   level's share of it (ir_map_3): the top's gap between slices 5 and 6 has its VSS straps joined again (6.11% in
   ir_map_2, 1.12% at worst in any gap now).
+- `make signoff` from a clean checkout (signoff_make_1, at bf54a34) rebuilt both levels byte for byte as slice
+  route 9 and top route 6 and ended with exit status 0: the slice's run said SIGNOFF PASS, the top's SIGNOFF OPEN
+  on the same two 'tool:' rows, and every project script passed with its bad inputs failing. The script targets of
+  bf54a34 ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was pulled into the checkout during the
+  top's flow, and the four-state check, which the first half had skipped, ran by hand.
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
@@ -121,13 +126,6 @@ What is open (each with its figure in `signoff/pending`):
   the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
-- `make signoff` from a clean checkout (signoff_make_1, at bf54a34) has not completed every step. It rebuilt
-  both levels byte for byte as slice route 9 and top route 6; the slice's run said SIGNOFF PASS, the top's
-  SIGNOFF OPEN on the same two 'tool:' rows, and flat timing, the IR map, scan flush, BIST, routed targets, nested
-  macros and four-state passed with their bad inputs failing, except the IR map's bad inputs, which had not
-  finished. The script targets of bf54a34 ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was
-  pulled into the checkout during the top's flow, and the four-state check, which the first half had skipped, ran
-  by hand.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
   the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
