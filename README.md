@@ -126,6 +126,8 @@ What is open (each with its figure in `signoff/pending`):
   the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
+- No release has been made from signoff_make_1 yet: its release runs (`--release` at both levels) and
+  `make handoff` in the clean checkout have not been run. Release 1.0 is older than it.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
   the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
