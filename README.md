@@ -8,11 +8,11 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The routed top (top route 6): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_6.png)
 
-Release 1.0 is commit 93cbfb6 (tag `v1.0`), made from slice route 9 and top route 5, the best routed databases
-then, and not signed off as a whole: its release runs say SIGNOFF PASS for the slice (29 checks) and SIGNOFF FAIL
-for the top on exactly its two pending rows (28 checks pass), and two of the project's own checks missed on that
-pair. `runs/release_1.rst` names the runs behind every figure of the release and every check that was not run.
-The figures below are newer than the release: they come from top route 6, built after it.
+This is release 1.1 (tag `v1.1`), made from the databases that `make signoff` built from a clean checkout
+(signoff_make_1), and not signed off as a whole: the slice passes, and the top has two open sign-off items, both
+rows of `signoff/pending` that start with 'tool:', named below. The release record in `runs/` names the commit,
+the runs behind every figure and every check that was not run. Release 1.0 (tag `v1.0`, commit 93cbfb6) was made
+from slice route 9 and top route 5 (`runs/release_1.rst`).
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -126,8 +126,6 @@ What is open (each with its figure in `signoff/pending`):
   the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
-- No release has been made from signoff_make_1 yet: its release runs (`--release` at both levels) and
-  `make handoff` in the clean checkout have not been run. Release 1.0 is older than it.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
   the slew it drives into the slices' inputs (about 5 ps in flat_timing_4).
 
