@@ -207,3 +207,43 @@ part's mutants took 498 s against 392 s. After global placement, the slice's par
 310 s in rehearsal 11. Every verdict is that of rehearsal 9, except that the top's early run now reads a netlist
 (placement not applicable, three checks passing, lock not applicable in a clone outside the project's folder). An
 idle rehearsal of this order has not been run.
+
+Landing CI after rehearsal 11
+-----------------------------
+
+The landing of 7a7d487, the first with only the slice placed, passed CI in 966 s on the landing's own machine.
+
+Rehearsal 12
+------------
+
+``.ci/run`` in a fresh clone at the release commit bf2c378, with an empty HOME, the default NUM_CORES of 8 and no
+other run on the machine. It passed in 15 min 36 s (936 s):
+
+::
+
+   97 passed in 5.68s                                                                   (model tests)
+   four_state: PASS in all three reset orders; both bad inputs fail as expected
+   SIGNOFF PARTIAL mmu_slice (not signed off): 3 passed; not applicable: lock            (design, bench, coverage)
+   SIGNOFF PARTIAL mmu_top (not signed off): 4 passed; not applicable: lock              (with mutants, 374 s)
+   FLOW CHECK PASS, TARGETS PASS                                                         (slice placed)
+   SIGNOFF PARTIAL mmu_top (not signed off): 3 passed; not applicable: lock, placement    (--early, netlist)
+   SIGNOFF PARTIAL mmu_slice (not signed off): 4 passed; not applicable: lock            (--early)
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ended, from the start of ``.ci/run``
+   * - slice function checks (lock, design, bench, coverage)
+     - 114 s
+   * - top function checks with mutants
+     - 378 s
+   * - slice through global placement
+     - 643 s
+   * - top early run on its netlist
+     - 789 s
+   * - slice early run, the last part
+     - 936 s
+
+Times are read from the results' file times.

@@ -6,9 +6,9 @@ rehearsal of CI in a fresh clone, and :doc:`four_state_1` the four-state reset r
 bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`flat_timing_1`, :doc:`flat_timing_2` and
 :doc:`flat_timing_3` and :doc:`flat_timing_4` record the flat timing runs, :doc:`netlist_checks_1`,
 :doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
-final netlists, :doc:`handoff_1`, :doc:`handoff_2` and :doc:`handoff_3` the hand-off views, :doc:`ir_map_1`,
+final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`handoff_4` the hand-off views, :doc:`ir_map_1`,
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
-with its two release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout.
+and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is

@@ -8,11 +8,12 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The routed top (top route 6): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_6.png)
 
-This is release 1.1 (tag `v1.1`), made from the databases that `make signoff` built from a clean checkout
-(signoff_make_1), and not signed off as a whole: the slice passes, and the top has two open sign-off items, both
-rows of `signoff/pending` that start with 'tool:', named below. The release record in `runs/` names the commit,
-the runs behind every figure and every check that was not run. Release 1.0 (tag `v1.0`, commit 93cbfb6) was made
-from slice route 9 and top route 5 (`runs/release_1.rst`).
+Release 1.1 is commit bf2c378 (tag `v1.1`), made from the databases that `make signoff` built from a clean
+checkout (signoff_make_1), and not signed off as a whole: its release runs say SIGNOFF PASS for the slice (29
+checks) and SIGNOFF FAIL for the top on exactly its two pending rows (28 checks pass), both rows that start with
+'tool:', named below. Every project script passed on these databases. `runs/release_2.rst` names the runs behind
+every figure and every check that was not run. Release 1.0 (tag `v1.0`, commit 93cbfb6) was made from slice route
+9 and top route 5 (`runs/release_1.rst`).
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -34,7 +35,8 @@ utilization gives is 159.852 x 481.86 um (77,026 um2), derived in the plan (Outl
 Figures come from the runs named in `runs/`, at the commit each names. Slice figures are from slice route 9 and
 top figures from top route 6, whose whole `signoff` runs are recorded in `runs/signoff.csv` at this README's
 commit; the project's own checks ran on the same pair (netlist_checks_3, flat_timing_4, ir_map_3). `make signoff`
-from a clean checkout rebuilt the same pair byte for byte and gave the same figures (signoff_make_1). `signoff`
+from a clean checkout rebuilt the same pair byte for byte and gave the same figures (signoff_make_1), and so did
+the release runs of release 1.1 on its databases (release_2). `signoff`
 times with extracted parasitics, 5% OCV and the specification's uncertainty; the top is timed through the slice's
 Liberty views, whose check arcs carry the slice's own derates.
 
@@ -75,7 +77,8 @@ mode, and `listing.txt` with each file's sha256 and the commit it was built at. 
 `doc/integration.rst` is written for the chip team: outline, pins, layers, bumps and rails, supply figures, clocks,
 resets, port budgets, test access, the pool sizing rule and the known limits of the views (the register-file macro
 has a typical view only, so every timing view is an estimate; each view's check arcs carry its level's derates,
-and are scalar). `make handoff` built all 20 views and the listing from slice route 9 and top route 6 (handoff_3).
+and are scalar). `make handoff` built all 20 views and the listing in the clean checkout of release 1.1, at its
+commit (handoff_4).
 
 ## Sign-off
 
@@ -103,6 +106,9 @@ What is closed:
   on the same two 'tool:' rows, and every project script passed with its bad inputs failing. The script targets of
   bf54a34 ran nothing (a pattern rule on phony targets); the fix (fe33e4b) was pulled into the checkout during the
   top's flow, and the four-state check, which the first half had skipped, ran by hand.
+- Release 1.1 (release_2): both `--release` runs at bf2c378 in the clean checkout, on the databases of
+  signoff_make_1, with the figures of the runs before them; the slice's SIGNOFF PASS, the top's SIGNOFF FAIL only
+  on its two 'tool:' rows, `record` passing at both levels. `make handoff` built every view there (handoff_4).
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
@@ -110,9 +116,8 @@ What is closed:
   ir_map_3).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, the slice placed with the flow and
   target checks, the top synthesized, and `signoff --early` at both levels (the top's on its netlist), in three
-  parallel parts. The last landing's CI took 1,374 s with the top placed as well; with only the slice placed, a
-  fresh clone with an empty HOME passed in 1,148 s and 1,285 s beside the slice's detailed routing (rehearsals 10
-  and 11, ci_1). An idle rehearsal of this order has not been run.
+  parallel parts. With only the slice placed, the last landing's CI passed in 966 s, and a fresh clone at the
+  release commit with an empty HOME passed in 936 s on an idle machine (ci_1, rehearsal 12).
 
 What is open (each with its figure in `signoff/pending`):
 
