@@ -163,6 +163,7 @@ ci-top-flow:
 -include flow/check/ir_map.mk
 -include flow/check/flat_timing.mk
 -include flow/check/nested_macros.mk
+-include flow/check/readback.mk
 
 # HAND-OFF VIEWS
 -include flow/handoff/rules.mk

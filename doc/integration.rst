@@ -333,6 +333,12 @@ Clocks
   arrivals.
 - Each clock's insertion delay from its pin to the registers stands in the Liberty view as its clock tree arcs
   (``max_clock_tree_path`` and ``min_clock_tree_path``).
+- The port budgets are referred to the block's registers, so the chip's tree delivers each clock to its pin ahead
+  of the chip's own flops by that insertion delay (241.6 to 287.6 ps on ``clk`` and 422.5 to 441.6 ps on
+  ``axi_clk``, rising, at SS). Read back in a chip netlist with ideal clocks, where the chip flops and the pins
+  switch together and a chip flop is wired straight to every pin, the views give setup slack of at least 318.4 ps
+  at SS and hold slack down to -23.3 ps at SS and -22.4 ps at FF, on inputs such as ``enq_valid[5]``
+  (``make handoff-readback``, hand-off 4).
 
 Resets
 ------

@@ -134,4 +134,5 @@ Not run
 
 - ``make signoff`` at bf2c378 itself (above); the make that built the release databases ran at bf54a34 and
   fe33e4b, whose flow, view, script and sign-off files are those of bf2c378.
-- The hand-off views were not read back into a chip-level tool.
+- The hand-off views were read back only after the release commit, with ``make handoff-readback`` (handoff_4: every
+  part passes on the release's views); they were not read into a commercial chip-level tool.

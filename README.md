@@ -78,7 +78,7 @@ mode, and `listing.txt` with each file's sha256 and the commit it was built at. 
 resets, port budgets, test access, the pool sizing rule and the known limits of the views (the register-file macro
 has a typical view only, so every timing view is an estimate; each view's check arcs carry its level's derates,
 and are scalar). `make handoff` built all 20 views and the listing in the clean checkout of release 1.1, at its
-commit (handoff_4).
+commit, and `make handoff-readback` read them back as a chip would, with every part passing (handoff_4).
 
 ## Sign-off
 
@@ -159,5 +159,6 @@ and `signoff` are needed. `build/` holds every result and is never committed.
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
 | `make four-state`, `make scan-flush`, `make bist-netlist`, `make flat-timing`, `make routed-targets`, `make ir-map`, `make nested-macros` | the project's own checks; each has a `-bad` target that shows it failing on bad inputs |
 | `make handoff` | the hand-off views of both final databases in `build/handoff`: GDS, LEF abstracts, Liberty at SS, TT and FF, netlists, SPEF, SDC of every mode, and a listing with checksums and the commit (doc/integration.rst) |
+| `make handoff-readback`, `make handoff-readback-bad` | reads the views of `build/handoff` back as a chip would: each level's abstract, Liberty view at SS and FF and netlist agree pin for pin, the pins touch the outline, every pin is timed in a chip netlist, and each GDS has its abstract's outline; the `-bad` target shows it failing on a broken copy |
 | `make slice-count` | slice synthesis at every `GROUPS_PER_PORT` setting |
 | `make slice-picture`, `make top-picture` | the layout pictures |
