@@ -1,6 +1,4 @@
 # HAND-OFF READ-BACK
-# Reads the views of build/handoff (make handoff) back as a chip would: the GDS of both levels against their
-# abstracts, and each level's abstract, Liberty view and netlist at SS and FF (flow/check/readback.tcl).
 READBACK_DIR ?= $(CURDIR)/build/handoff
 READBACK_OUT := $(CURDIR)/build/readback
 READBACK_PLATFORM := $(FLOW_HOME)/platforms/asap7

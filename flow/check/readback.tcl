@@ -1,19 +1,9 @@
-# HAND-OFF READ-BACK
-# Reads one level's hand-off views as a chip would: the LEF abstract on the kit's technology LEF, the level's
-# Liberty view at one corner, and the level as a cell in a chip netlist, with a chip flop on every signal pin.
-#   1. The signal pins agree in name and direction between the LEF abstract, the Liberty view and the netlist.
-#   2. Every signal pin of the abstract touches the outline, and the supply pins are on the layer that the plan
-#      gives them: M9 for the top, where the chip joins its bumps, and M6 for the slice, where the top joins it.
-#   3. In the chip netlist every output and every input is timed from a chip flop or into one, except an input
-#      that the level's netlist leaves without a load or that its hand-off SDC holds constant.
-# The chip's clocks are ideal at the specification's periods and its nets have no wire, so the slacks printed are
-# for information: they show that the arcs are read, not what a chip will see.
 set level $::env(RB_LEVEL)
 set corner [string toupper $::env(RB_CORNER)]
 set dir $::env(RB_DIR)
 set out $::env(RB_OUT)
 set platform $::env(PLATFORM_DIR)
-set supply_layer [dict get {mmu_top M9 mmu_slice M6} $level]
+set supply_layer [dict get {mmu_top M9 mmu_slice M6} $level]   ;# bumps join the top on M9, the top joins a slice on M6
 set failures 0
 set shown 0
 proc fail {text} {
@@ -28,7 +18,6 @@ read_lef $dir/$level.lef
 set db [ord::get_db]
 set master [$db findMaster $level]
 if {$master eq "NULL"} { utl::error FLW 1072 "no macro $level in $dir/$level.lef" }
-set unit [[$db getTech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
 set lef {}
@@ -114,8 +103,8 @@ foreach {view pins} [list "the Liberty view" $liberty "the netlist" $netlist] {
 }
 
 # CHIP NETLIST
-# One chip flop launches each input and one captures each output. The AXI4-Lite pins and the interrupt are on
-# axi_clk, every other pin on clk, as the interface specification puts them.
+# One chip flop launches each input and one captures each output, on axi_clk for the AXI4-Lite pins and the
+# interrupt and on clk for the rest.
 set clocks [lsearch -all -inline -regexp [dict keys $lef] {^(clk|axi_clk)$}]
 if {"clk" ni $clocks} { utl::error FLW 1075 "no clk pin on $level" }
 set flop DFFHQNx1_ASAP7_75t_R
@@ -169,6 +158,9 @@ link_design chip_top
 create_clock -name clk -period 943 [get_ports clk]
 if {"axi_clk" in $clocks} { create_clock -name axi_clk -period 1886 -waveform {0 943} [get_ports axi_clk] }
 
+# TIMED PINS
+# An input without a load in the netlist, or held constant by the func SDC, has no arc and may stay untimed. The
+# chip's clocks are ideal and its nets have no wire, so the slacks only show that the arcs are read.
 set timed 0
 set untimed {}
 set worst {INF INF}

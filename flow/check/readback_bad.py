@@ -1,8 +1,3 @@
-# HAND-OFF READ-BACK: BAD INPUTS
-# Writes a hand-off folder in RB_BAD with four faults, every other file linked to the good folder RB_DIR:
-#   mmu_top.lef       pin admit_accept[0] left out, and pin irq moved inside the outline
-#   mmu_top_ss.lib    the setup and hold arcs of input enq_valid[5] left out
-#   mmu_slice.gds     one shape outside the outline
 import os
 import re
 import sys
@@ -26,6 +21,7 @@ def write(name, text, was):
         target.write(text)
 
 
+# UNCHANGED FILES
 for name in os.listdir(good):
     if os.path.isfile(os.path.join(good, name)) and name not in ("mmu_top.lef", "mmu_top_ss.lib", "mmu_slice.gds"):
         link = os.path.join(bad, name)
@@ -33,6 +29,8 @@ for name in os.listdir(good):
             os.remove(link)
         os.symlink(os.path.join(good, name), link)
 
+# FAULTS
+# A pin missing from the abstract and a pin off the outline, an input without arcs, a shape outside the outline
 lef = read("mmu_top.lef")
 edited = re.sub(r"^  PIN admit_accept\[0\]\n.*?^  END admit_accept\[0\]\n", "", lef, count=1, flags=re.M | re.S)
 edited = re.sub(r"(^  PIN irq\n.*?^\s+RECT)[^;]*;", r"\1  50.000 50.000 50.024 50.240 ;", edited, count=1, flags=re.M | re.S)

@@ -1,6 +1,3 @@
-# HAND-OFF READ-BACK: THE GDS
-# Each level's hand-off GDS must have one top cell of the level's name whose extent is the outline of its LEF
-# abstract, and the top's GDS must hold the slice's layout, placed eight times.
 import os
 import re
 import sys

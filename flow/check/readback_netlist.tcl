@@ -1,11 +1,7 @@
-# HAND-OFF READ-BACK: THE NETLIST'S PORTS
-# Links a level's hand-off netlist on the kit's cells (and, for the top, the slice's hand-off view) and writes one
-# line per port: name, direction and the number of cell input pins that the port's net reaches. The read-back
-# session takes an input that reaches no cell, or that the hand-off SDC holds constant, as one a chip may leave
-# untimed.
+# PORT LOADS
+# One line per port: name, direction and the cell inputs that its net reaches.
 set corner [string toupper $::env(RB_CORNER)]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-# The kit's five cell groups at the three threshold voltages that the flow uses, as the block was built.
 foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner}_nldm_*.lib*] {
   read_liberty $library
 }
