@@ -108,7 +108,8 @@ What is closed:
   top's flow, and the four-state check, which the first half had skipped, ran by hand.
 - Release 1.1 (release_2): both `--release` runs at bf2c378 in the clean checkout, on the databases of
   signoff_make_1, with the figures of the runs before them; the slice's SIGNOFF PASS, the top's SIGNOFF FAIL only
-  on its two 'tool:' rows, `record` passing at both levels. `make handoff` built every view there (handoff_4).
+  on its two 'tool:' rows, `record` passing at both levels. `make handoff` built every view there, and
+  `make handoff-readback` read them back as a chip would, with every part passing (handoff_4).
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
