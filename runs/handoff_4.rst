@@ -43,7 +43,7 @@ After the release, ``make handoff-readback`` (``flow/check/readback.tcl``, ``rea
 ``readback_gds.py``, added after bf2c378) read these 20 views back as a chip would, from the same folder. It reads
 each level's LEF abstract on the kit's technology LEF, its Liberty view at SS and at FF and its netlist, and
 places the level as a cell in a chip netlist with a chip flop on every signal pin; KLayout reads both GDS files.
-Every part passed, in one minute:
+Every part passed, in 30 s:
 
 ::
 
