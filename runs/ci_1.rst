@@ -247,3 +247,10 @@ other run on the machine. It passed in 15 min 36 s (936 s):
      - 936 s
 
 Times are read from the results' file times.
+
+Rehearsal 13
+------------
+
+The same at 46eb131, which adds the hand-off read-back outside CI: a fresh clone, an empty HOME, the default
+NUM_CORES of 8 and no other run on the machine. It passed in 16 min 41 s (1,001 s) with the verdicts of rehearsal
+12.
