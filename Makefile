@@ -35,7 +35,8 @@ slice-floorplan: slice-synth
 	$(SLICE_FLOW) floorplan
 
 slice-place: slice-floorplan
-	@$(call stale,$(SLICE_RESULTS)/3_3_place_gp.odb,flow/mmu_slice/scan_stitch.tcl flow/common/scan.tcl)
+	@$(call stale,$(SLICE_RESULTS)/3_3_place_gp.odb,flow/mmu_slice/scan_stitch.tcl flow/common/scan.tcl flow/mmu_slice/spares.tcl \
+	  flow/common/spares.tcl)
 	@$(call stale,$(SLICE_RESULTS)/3_4_place_resized.odb,flow/mmu_slice/place_repair.tcl)
 	@$(call stale,$(SLICE_RESULTS)/3_5_place_dp.odb,flow/mmu_slice/place_report.tcl)
 	$(SLICE_FLOW) place

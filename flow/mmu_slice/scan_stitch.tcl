@@ -1,4 +1,5 @@
 source $::env(SLICE_SETUP)
+source $::env(PROJECT_DIR)/flow/mmu_slice/spares.tcl
 
 # SCAN CHAINS
 set lengths [scan_stitch scan_in scan_out $::slice_chains $::slice_chain_limit BUFx2_ASAP7_75t_L \

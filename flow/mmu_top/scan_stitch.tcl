@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common/scan.tcl
+source $::env(PROJECT_DIR)/flow/mmu_top/spares.tcl
 
 # CLOCK DOMAINS
 # Each scan flop is traced back from its clock pin, through buffers and clock gates, to a clock port.
