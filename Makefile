@@ -169,6 +169,9 @@ ci-top-flow:
 # HAND-OFF VIEWS
 -include flow/handoff/rules.mk
 
+# METAL-ONLY CHANGE
+-include flow/eco/rules.mk
+
 # BUILD
 # The thread counts of the two levels' flows are pinned, because a run repeats exactly only at the same count:
 # slice route 9 was built at 9 and top route 6 at 10.

@@ -304,7 +304,8 @@ Global registers
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - bits 7:0 error of slice ``s``, 15:8 BIST done, 23:16 storm entered
+     - bits 7:0 error of slice ``s``, 15:8 BIST done, 23:16 storm entered, 27:24 service pool ``p`` exhausted,
+       28 headroom pool exhausted
    * - 0x0064
      - ``IRQ_ENABLE``
      - RW
@@ -322,6 +323,29 @@ Global registers
      - bits 7:0 ``slice_ready``
 
 A status bit that is set and cleared in the same cycle stays set.
+
+Pool exhaustion
+~~~~~~~~~~~~~~~
+
+Bits 24 to 28 of ``IRQ_STATUS`` tell software that a pool has run out of free space, so that it can resize the pools
+or lower ``alpha`` before drops spread. Bit ``24 + p`` belongs to service pool ``p`` and bit 28 to the headroom pool.
+
+Let ``F(n)`` be the free space that the band broadcasts in cycle ``n`` (``size - use`` clamped at zero, as above). The
+bit is set at the end of cycle ``n`` when ``F(n-1)`` is nonzero and ``F(n)`` is zero, and reads 1 from cycle ``n+1``.
+A core reset counts as zero free space for every pool, so a pool whose size is still 0 after reset never sets its
+bit. Writing a size of 0, or a size below the pool's use, to a pool with free space sets the bit in the same way.
+
+The bit depends only on the sequence of ``F``. A size write reaches ``F`` two cycles after the register block takes it
+(``pool_size`` in the next cycle, ``F`` in the one after), and pool use changes reach it in the same cycle as the size.
+A size write and the use change that would exhaust the pool, when both reach ``F`` in one cycle, therefore form one
+free-space value: the bit is set only if that value is zero.
+
+A bit stays set while the pool is empty and after it has free space again, until software clears it. A pool that
+runs out again after the bit was cleared sets it again.
+
+The bits are reset by ``rst_n`` alone, like every status and enable bit, and an AXI reset leaves them as they are.
+Accesses in the first cycle after either reset follow the rules of the register access section: after a core reset
+the bits read 0 once the bridge serves transfers again, and after an AXI reset they read what the core side holds.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -463,6 +487,20 @@ Ordering where requests meet
      - dropped; a write already on the core side completes whole
    * - pool delta and pool size write in one cycle
      - free space uses the new size from the next cycle
+   * - pool runs out and a W1C of its exhaustion bit in one cycle
+     - the bit stays set
+   * - pool runs out while its exhaustion bit is set
+     - the bit stays set; nothing is counted
+   * - size write that reaches free space in the cycle in which the pool runs out
+     - one free-space value from both; the bit is set only if it is zero
+   * - exhaustion bit set and its ``IRQ_ENABLE`` bit written in one cycle
+     - ``irq`` follows both from the next ``axi_clk`` edge
+   * - ``rst_n`` alone while a set exhaustion bit has not yet reached ``irq``
+     - the bit is cleared by the reset; ``irq`` may rise for the ``axi_clk`` cycles until the cleared status reaches it,
+       at most two, and is low from then until software enables a bit that is set again
+   * - ``axi_rst_n`` alone while a set exhaustion bit has not yet reached ``irq``
+     - the bit stays set; ``irq`` is low while the AXI reset holds and rises at the first ``axi_clk`` edge after its
+       synchronizer releases
 
 Test ports
 ----------

@@ -822,3 +822,164 @@ The self-checking testbench ``mmu_top_tb`` is written from the specification and
 sustained incast, which prints ``FIGURE enqueues_per_cycle``), ``admission``, ``pause``, ``watchdog``, ``registers``,
 ``core_reset``, ``axi_reset``, ``reset_length``, ``bist``, ``bist_fault`` and ``random``. The latency bounds of 6, 7 and
 8 cycles are assertions in it.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of unused cells, so that a fix after the base layers are made needs new metal and via
+masks only. A fix maps its new logic onto these cells and wires them in metal. The base layers (cells, places, fill)
+stay as they are.
+
+Cell types
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use in a fix
+     - slice cluster
+     - band cluster
+     - north strip cluster
+     - column cluster
+   * - ``SDFHx1_ASAP7_75t_L``
+     - new state
+     - 2
+     - 4
+     - 2
+     - 0
+   * - ``NAND2x1_ASAP7_75t_R``
+     - logic
+     - 4
+     - 10
+     - 4
+     - 2
+   * - ``NOR2x1_ASAP7_75t_R``
+     - logic
+     - 4
+     - 10
+     - 4
+     - 2
+   * - ``INVx1_ASAP7_75t_R``
+     - logic, polarity
+     - 4
+     - 8
+     - 4
+     - 2
+   * - ``AOI21x1_ASAP7_75t_R``
+     - and-or logic, muxes
+     - 2
+     - 4
+     - 2
+     - 0
+   * - ``OAI21x1_ASAP7_75t_R``
+     - or-and logic, muxes
+     - 2
+     - 4
+     - 2
+     - 0
+   * - ``XOR2x2_ASAP7_75t_R``
+     - compares, parity
+     - 2
+     - 4
+     - 2
+     - 0
+   * - ``BUFx2_ASAP7_75t_R``
+     - long ECO nets, fanout
+     - 2
+     - 4
+     - 2
+     - 2
+   * - ``HB2xp67_ASAP7_75t_R``
+     - hold delay
+     - 2
+     - 2
+     - 2
+     - 2
+   * - ``TIELOx1_ASAP7_75t_R``
+     - ties every input of the cluster
+     - 1
+     - 1
+     - 1
+     - 1
+
+- Spare flops are scan flops, the same ``SDFHx1`` that every flop becomes at the scan swap. They are stitched into the
+  chains with the other flops, so a spare that a fix takes for new state is scan-tested already and no chain needs
+  rewiring. An unused spare shifts like any flop and captures its tied ``D`` (0). Their ``CLK`` is on ``clk`` in the
+  slices and the band and on ``axi_clk`` in the north strip, where the AXI4-Lite slave sits. A fix on the other clock
+  moves the ``CLK`` pin to a leaf net of that clock in metal. The column clusters have no flops, because only port
+  buffers sit there.
+- The delay cell is ``HB2xp67``. The flow's dont-use list bars the ``xp`` sizes from repair, but a spare is placed by
+  script, and hold fixes in metal need a cell that is slower than a buffer.
+- Every input of a cluster, the flops' ``D`` included, is tied to the cluster's own tie-low cell. Outputs are open.
+  ``SE`` of the spare flops is on ``scan_enable`` and ``SI`` in the chain. The gates and the tie cell, with its net,
+  are dont_touch, so repair neither sizes, buffers nor removes them. The flops stay free, since a dont_touch flop
+  stops the tree builder (ODB-0370).
+
+Clusters and reach
+~~~~~~~~~~~~~~~~~~
+
+A cluster serves the logic within its reach. A net of 32 um on M3 has about 4.9 fF and 2.9 ps of wire delay at the
+kit's RC (36 ohm and 0.154 fF a micron), about the load of five gate inputs, so a spare cell wired that far from the
+logic it joins costs no more than one more fanout. We place the clusters so that no point of the core where cells
+stand is more than 32 um (x plus y) from a cluster, and no point of the band or the north strip more than 24 um,
+since the top's own logic and its fixes sit there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and region
+     - region (um)
+     - clusters
+     - pitch (um)
+     - reach (um)
+   * - slice core
+     - 145.692 x 52.38
+     - 4 x 2
+     - 36.42 x 26.19
+     - 18.21 + 13.10 = 31.3
+   * - top band
+     - 159.84 x 20.9
+     - 6
+     - 26.64
+     - 13.32 + 10.45 = 23.8
+   * - top north strip
+     - 159.84 x 5.7
+     - 4
+     - 39.96
+     - 19.98 + 2.85 = 22.8
+   * - top west and east columns
+     - 6 x 481.14 each
+     - 8 each, one beside each slice
+     - 57.6
+     - 28.8 + 3.0 = 31.8
+
+A slice holds 8 clusters of 25 cells (200 cells, 21.8 um2), 0.29 points of its 7,631 um2 core, so the routed slice
+stays in its band of 53% to 55%. The top holds 6 band clusters of 51 cells, 4 north clusters of 25 and 16 column
+clusters of 11 (582 cells). Spares count in utilization like any cell, and neither outline changes.
+
+``flow/common/spares.tcl`` places them after global placement. It reads the rows, takes out the sites of fixed cells
+(macros, taps, port buffers, repeater stations) and hard blockages, and puts each cell of a cluster at the free site
+nearest the cluster's centre, FIRM, in the row's orientation. Detailed placement then legalizes the other cells around
+them. Each level's script derives the centres from the core and, in the top, from the slices' positions: the band is
+the widest gap between two slices, the north strip lies above the highest slice, and the columns lie beside the
+slices. Each run writes ``spare_cells.txt`` with every spare cell and its place.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A functional change after freeze leaves the base's RTL and scripts as they are, so that make rebuilds the base
+database. The change is a patch in ``eco/`` that make applies to a copy of the RTL and the testbench, and the ECO is a
+scripted stage on the routed base database:
+
+1. The patched RTL is synthesized as the base was.
+2. The changed registers are those whose next state differs from the base's, and the new ones. Their fan-in cones in
+   the new netlist are cut at nets that the base already has (found by simulating both netlists on the same random
+   register and port values and matching signatures), and what is left is the patch.
+3. The patch is mapped onto the spare cell types only and each cell is given the nearest free spare of its type. The
+   script writes which spares it took and which are left.
+4. The spares are connected in the routed database, the changed nets are routed incrementally in metal, and the
+   result is extracted and signed off with ``[frozen]`` against the base: the same cells in the same places, the same
+   pins, pin order and outline, with changes on the metal and via layers alone.
+
+Hold misses on the changed nets are fixed with spare buffers and delay cells on the same database.

@@ -1,12 +1,13 @@
-include = ["signoff/mmu_top.limits.toml", "signoff/mmu_top.sources.toml"]
-design = "design.json"
+include = ["signoff/mmu_top.limits.toml", "signoff/mmu_top.sources.toml", "signoff/mmu_top.$variant.toml"]
+name = "mmu_top-$variant"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
-[files]
-synth = "build/mmu_top/results/asap7/mmu_top/base/1_2_yosys.v"
-odb = "build/mmu_top/results/asap7/mmu_top/base/6_final.odb"
-gds = "build/mmu_top/results/asap7/mmu_top/base/6_final.gds"
+# VARIANTS
+# base is the frozen design with its spare cells, eco the metal-only change on its routed database
+# (signoff run signoff/mmu_top.toml -D variant=eco). Each variant's file gives its design, files and frozen table.
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
