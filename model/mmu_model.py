@@ -80,7 +80,8 @@ BIST_START = 0x420
 IRQ_ERROR = 0
 IRQ_BIST_DONE = 8
 IRQ_STORM = 16
-IRQ_MASK = (1 << 24) - 1
+IRQ_POOL_EXHAUSTED = 24      # service pools 0 to 3, then the headroom pool
+IRQ_MASK = (1 << 29) - 1
 
 
 class CounterOverflow(Exception):
@@ -530,6 +531,7 @@ class MmuModel:
         self.pool_size = [0] * POOL_IDS
         self.pool_use = [0] * POOL_IDS
         self.use_history = deque([tuple(self.pool_use)] * self.free_age, maxlen=self.free_age)
+        self.last_free = [0] * POOL_IDS       # a core reset counts as no free space
         self.irq_status = 0
         self.irq_enable = 0
         self.bist_refused = 0
@@ -561,6 +563,12 @@ class MmuModel:
         free = self.free_space()
         out = CycleOutputs(cycle)
         deltas = [0] * POOL_IDS
+
+        # pool exhaustion
+        for pool in range(POOL_IDS):
+            if self.last_free[pool] != 0 and free[pool] == 0:
+                self.set_irq(IRQ_POOL_EXHAUSTED + pool)
+        self.last_free = free
 
         for index, slice_ in enumerate(self.slices):
             lanes = slice(LANES * index, LANES * index + LANES)
