@@ -87,23 +87,22 @@ proc spare_place {inst x y free} {
   return $free
 }
 
-# Create one cluster around (x, y) in um: the cells of contents ({master count} pairs), all inputs on one tie-low
-# cell, outputs open. Gates and the tie cell are dont_touch. Flops stay free, so that the tree builder and scan
-# stitching treat them as any flop: D is tied, CLK goes to clock_net and SE to the scan enable.
+# Create one cluster around (x, y) in um: the cells of contents ({master count} pairs), their inputs on tie-low
+# cells of at most 16 loads each, outputs open. Gates and ties are dont_touch. Flops stay free, so that the tree
+# builder and scan stitching treat them as any flop: D is tied, CLK goes to clock_net and SE to the scan enable.
 proc spare_cluster {name x y contents clock_net enable_net free} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
-
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie]
-  set tie_net [odb::dbNet_create $block ${name}_tie_low]
-  [$tie findITerm L] connect $tie_net
-  $tie setDoNotTouch 1
-  set free [spare_place $tie $x $y $free]
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
   set cells 0
+  set ties 0
+  set tie_net NULL
+  set tie_nets {}
+  set tie_loads 16
   foreach {master_name count} $contents {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { utl::error FLW 1081 "no master $master_name" }
@@ -116,7 +115,20 @@ proc spare_cluster {name x y contents clock_net enable_net free} {
           CLK { $iterm connect $clock_net }
           SE { $iterm connect $enable_net }
           SI { }
-          default { $iterm connect $tie_net }
+          default {
+            if {$tie_loads == 16} {
+              set tie [odb::dbInst_create $block $tie_master ${name}_tie_$ties]
+              set tie_net [odb::dbNet_create $block ${name}_tie_low_$ties]
+              [$tie findITerm L] connect $tie_net
+              $tie setDoNotTouch 1
+              lappend tie_nets $tie_net
+              set free [spare_place $tie $x $y $free]
+              incr ties
+              set tie_loads 0
+            }
+            $iterm connect $tie_net
+            incr tie_loads
+          }
         }
       }
       if {![string match SDFH* $master_name]} { $inst setDoNotTouch 1 }
@@ -124,8 +136,8 @@ proc spare_cluster {name x y contents clock_net enable_net free} {
       incr cells
     }
   }
-  $tie_net setDoNotTouch 1
-  return [list $free $cells]
+  foreach net $tie_nets { $net setDoNotTouch 1 }
+  return [list $free $cells $ties]
 }
 
 # Every cluster of targets ({name x y contents clock_net} in um), written to report with each cell's place.
@@ -133,21 +145,23 @@ proc spare_clusters {targets enable_net report} {
   set block [ord::get_db_block]
   set free [spare_free_sites]
   set total 0
+  set tie_total 0
   foreach target $targets {
     lassign $target name x y contents clock_net
-    lassign [spare_cluster $name $x $y $contents $clock_net $enable_net $free] free cells
+    lassign [spare_cluster $name $x $y $contents $clock_net $enable_net $free] free cells ties
     incr total $cells
+    incr tie_total $ties
   }
 
   set dbu [$block getDbUnitsPerMicron]
   set out [open $report w]
   puts $out "cluster\tcell\tmaster\tx_um\ty_um"
   foreach inst [$block getInsts] {
-    if {![regexp {^(spare_[a-z0-9_]+?)_([a-z0-9]+_[0-9]+|tie)$} [$inst getName] -> cluster]} continue
+    if {![regexp {^(spare_[a-z]+_[0-9]+(?:_[0-9]+)?)_[a-z0-9]+_[0-9]+$} [$inst getName] -> cluster]} continue
     set location [$inst getLocation]
     puts $out [format "%s\t%s\t%s\t%.3f\t%.3f" $cluster [$inst getName] [[$inst getMaster] getName] \
       [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
   close $out
-  utl::info FLW 1082 "[llength $targets] spare clusters, $total cells and [llength $targets] tie cells"
+  utl::info FLW 1082 "[llength $targets] spare clusters, $total cells and $tie_total tie cells"
 }

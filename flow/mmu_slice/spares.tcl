@@ -30,7 +30,7 @@ for {set row 0} {$row < 2} {incr row} {
   for {set column 0} {$column < 4} {incr column} {
     set x [expr {$core_x + ($column + 0.5) * $core_width / 4}]
     set y [expr {$core_y + ($row + 0.5) * $core_height / 2}]
-    lappend targets [list spare_${column}_$row $x $y $contents $clock]
+    lappend targets [list spare_core_${column}_$row $x $y $contents $clock]
   }
 }
 spare_clusters $targets $enable $::env(RESULTS_DIR)/spare_cells.txt

@@ -39,12 +39,14 @@ set west_column [expr {($core_x + [lindex $slices 0 2]) / 2}]
 set east_column [expr {([lindex $slices 0 3] + $core_x + $core_width) / 2}]
 
 set band_contents {
-  SDFHx1_ASAP7_75t_L 4
-  NAND2x1_ASAP7_75t_R 10
-  NOR2x1_ASAP7_75t_R 10
+  SDFHx1_ASAP7_75t_L 6
+  NAND2x1_ASAP7_75t_R 14
+  NOR2x1_ASAP7_75t_R 14
   INVx1_ASAP7_75t_R 8
   AOI21x1_ASAP7_75t_R 4
   OAI21x1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 4
+  OAI22x1_ASAP7_75t_R 4
   XOR2x2_ASAP7_75t_R 4
   BUFx2_ASAP7_75t_R 4
   HB2xp67_ASAP7_75t_R 2
