@@ -156,3 +156,99 @@ bound of 8 (8 cycles since the sum moved to S5), the stage delays of S2, S3 and 
 440 ps inside the block, about 600 to 700 M7 nets over the slice next to the band against 2,328 tracks, about 100 west
 to east nets against 781 M6 tracks, 12 chains of about 417 flops per slice, and 15.88 decisions per cycle needed against
 16 lanes.
+
+Pool exhaustion interrupt and spare cells
+-----------------------------------------
+
+The specification change that adds the pool exhaustion bits (``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 28:24) and the
+plan's spare cells and metal-only change were read the same way before the RTL was changed, by a reader who had only
+the requirements, the interface specification and the plan. E1 to E11 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The change needs about 160 two-input gates and 15 flops, 95 gates of them for five 20-bit zero detects. The
+       first band clusters held 168 two-input gates and 24 flops, so the change took about 95% of them and drained
+       five of the six clusters. Rebuilding one address decode would not have fitted.
+     - high
+     - Band clusters now hold 6 flops, 14 NAND2, 14 NOR2, 4 AOI22 and 4 OAI22 besides the rest (36 flops and 372
+       gates in the band). The plan states the change's count against these totals.
+     - ECO run record (spares used and left by type and cluster)
+   * - E2
+     - Read data bits 24 to 28 and the ``irq`` register's input are the old function with new terms added. If the new
+       synthesis restructures the read multiplexer, a cut only at nets of equal function finds nothing and the patch
+       rebuilds the whole multiplexer.
+     - medium
+     - The cut takes any base net that the solver proves equal or complementary to a new net, so decodes and partial
+       terms that both netlists share are taken from the base. The patch size is reported by the ECO run, and the
+       final netlist is proved against the new synthesis by ``equiv``.
+     - ECO run record (patch size); ``signoff run -D variant=eco`` equiv and rtl
+   * - E3
+     - The AXI reset passes two ``axi_clk`` flops, so ``irq`` samples a set bit at the first two edges after
+       ``axi_rst_n`` asserts and is reset only at the third. The specification said ``irq`` was low while the reset
+       held, and the ready rule had the same flaw.
+     - medium
+     - Both rules now give the windows at the pins: possibly high at the first two edges, low from the third, and
+       back at the third or fourth edge after release.
+     - ``mmu_top_tb +test=axi_reset``
+   * - E4
+     - The specification defined the bit on the broadcast free space ``F(n)`` but tied neither ``F`` to events at the
+       pins nor a size write to the AXI handshake, so a size write meeting the run-out had no single expected outcome.
+     - medium
+     - ``F(n)`` includes the events of cycle ``n-8`` and earlier. A global write is taken two ``clk`` edges after its
+       handshake edge and reaches ``F`` after the third.
+     - ``mmu_top_tb +test=registers``; ``tests/model`` pool exhaustion cases
+   * - E5
+     - An ``IRQ_ENABLE`` write accepted in the first ``axi_clk`` cycle after ``rst_n`` deasserts met two rules: SLVERR
+       until the core half leaves reset, and normal service after deassertion.
+     - medium
+     - The rule now says that a transfer accepted at one of the first two ``axi_clk`` edges after deassertion may be
+       answered SLVERR, and that every transfer from the third edge on is served.
+     - ``mmu_top_tb +test=core_reset``
+   * - E6
+     - ``ID`` stayed as it was, so software could not tell a part without the new bits from one with them.
+     - medium
+     - ``ID`` bits 7:4 give the revision, 1 with the pool exhaustion bits. The metal-only change sets it.
+     - ``mmu_top_tb +test=registers``
+   * - E7
+     - "``irq`` is the OR of status and enable" read literally as status OR enable, and bits 31:29 were not defined.
+     - low
+     - ``irq`` is high while any bit is set in both registers. Bits 31:29 read 0 and ignore writes.
+     - ``mmu_top_tb +test=registers``
+   * - E8
+     - The BIST rule "sets bit 24+s (refused)" could be read as ``IRQ_STATUS`` bit ``24+s``, now a pool exhaustion bit.
+     - low
+     - The rule names ``TEST_ACCESS`` and says that a refusal sets no interrupt bit.
+     - ``mmu_top_tb +test=bist``
+   * - E9
+     - A fix that moves a spare flop's ``CLK`` to the other clock leaves it in a chain of the first clock.
+     - low
+     - The plan says that such a fix also moves the flop into a chain of its new clock in metal.
+     - scan flush on the ECO netlist
+   * - E10
+     - One dont_touch tie cell drove up to 90 inputs of a band cluster, which repair may not fix if a fanout or load
+       limit applies.
+     - low
+     - Each tie cell drives 16 inputs at most.
+     - ``signoff run`` electrical on both levels
+   * - E11
+     - The 3 um gaps between slices hold repeater stations but no cluster, so a point there is up to about 80 um from a
+       spare, against the stated reach.
+     - low
+     - No cluster in the gaps, whose nets are dont_touch legs. The plan states the exception and where such a fix
+       takes its cells.
+     - none needed; the plan's reach table leaves the gaps out
+
+Checked and found holding: a W1C in the run-out cycle leaves the bit set, a run-out with the bit already set changes
+nothing, a pool whose size stays 0 and a pool clamped at zero after an overrun never set the bit, a size written to 0
+or to the use or below sets it only from free space, the headroom bit follows the same rule, ``rst_n`` alone leaves
+``irq`` high for at most two ``axi_clk`` cycles, an AXI reset alone leaves status and enable as they are, and the
+reach, cell counts, areas and wire load of the spare plan. Not checked by the reading: the timing of the patch paths
+and the VT of the spare cells against the scan swap.

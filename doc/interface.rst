@@ -250,7 +250,9 @@ output on ``axi_clk``.
 - Address bits 1:0 and ``*prot`` are ignored. A write whose ``wstrb`` is not ``4'b1111`` is answered SLVERR and changes
   nothing.
 - An unmapped address is answered DECERR. A read-only register ignores writes and answers OKAY.
-- While the AXI reset is asserted, and until its synchronizer releases, ``awready``, ``wready`` and ``arready`` are low.
+- The AXI reset passes two ``axi_clk`` flops each way. ``awready``, ``wready`` and ``arready`` are low from the third
+  ``axi_clk`` edge after ``axi_rst_n`` asserts at the pin (they may still be high at the first two) until the third or
+  fourth edge after it deasserts.
   A transfer offered in the first cycle after reset waits and then completes normally.
 - While the core reset is asserted, and until the core half of the bridge has left reset, every transfer is answered
   SLVERR, with read data 0.
@@ -259,8 +261,9 @@ output on ``axi_clk``.
 - A transfer in flight when ``rst_n`` asserts is answered by the third rising edge of ``axi_clk`` after the assertion,
   SLVERR with read data 0 unless the core side had answered it first. A write already handed to the core side may or
   may not have taken effect. A transfer offered while ``rst_n`` is asserted, with no other transfer open, is answered
-  SLVERR within two ``axi_clk`` cycles. Every transfer offered after ``rst_n`` deasserts is served normally, and no
-  request from before the reset is replayed.
+  SLVERR within two ``axi_clk`` cycles. The core reset passes two ``clk`` flops, so a transfer accepted at one of the
+  first two ``axi_clk`` edges after ``rst_n`` deasserts may still be answered SLVERR with read data 0. Every transfer
+  accepted from the third edge on is served normally, and no request from before the reset is replayed.
 - A transfer in flight when ``axi_rst_n`` asserts is dropped, as AXI requires of a master in reset. A write already
   handed to the core side then completes there, whole, and its response is discarded.
 
@@ -278,8 +281,8 @@ Global registers
    * - 0x0000
      - ``ID``
      - R
-     - 0x4D550108
-     - block identity; bits 3:0 give GPP
+     - 0x4D550118
+     - block identity; bits 3:0 give GPP, bits 7:4 the revision (0 without and 1 with the pool exhaustion bits)
    * - 0x0010 + 4p
      - ``POOL_SIZE[p]``
      - RW
@@ -310,7 +313,8 @@ Global registers
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same layout; ``irq`` is the OR of status and enable
+     - same layout; ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Bits 31:29 of
+       both registers read 0 and ignore writes
    * - 0x0070
      - ``TEST_ACCESS``
      - RW
@@ -330,13 +334,16 @@ Pool exhaustion
 Bits 24 to 28 of ``IRQ_STATUS`` tell software that a pool has run out of free space, so that it can resize the pools
 or lower ``alpha`` before drops spread. Bit ``24 + p`` belongs to service pool ``p`` and bit 28 to the headroom pool.
 
-Let ``F(n)`` be the free space that the band broadcasts in cycle ``n`` (``size - use`` clamped at zero, as above). The
+Let ``F(n)`` be the free space that the band broadcasts in cycle ``n`` (``size - use`` clamped at zero, as above).
+``F(n)`` includes the changes of every event that stood on the pins in cycle ``n-8`` or earlier, and of none later. The
 bit is set at the end of cycle ``n`` when ``F(n-1)`` is nonzero and ``F(n)`` is zero, and reads 1 from cycle ``n+1``.
 A core reset counts as zero free space for every pool, so a pool whose size is still 0 after reset never sets its
 bit. Writing a size of 0, or a size below the pool's use, to a pool with free space sets the bit in the same way.
 
-The bit depends only on the sequence of ``F``. A size write reaches ``F`` two cycles after the register block takes it
-(``pool_size`` in the next cycle, ``F`` in the one after), and pool use changes reach it in the same cycle as the size.
+The bit depends only on the sequence of ``F``. The register block takes a global write in the ``clk`` cycle that ends
+at the second ``clk`` edge after the ``axi_clk`` edge that completes its write handshake, when the bridge is idle. A new
+pool size then reaches ``F`` in the cycle after the third ``clk`` edge from that handshake edge, together with the use
+changes of the events that reach ``F`` in that cycle.
 A size write and the use change that would exhaust the pool, when both reach ``F`` in one cycle, therefore form one
 free-space value: the bit is set only if that value is zero.
 
@@ -447,7 +454,7 @@ Memory BIST
 
 Writing 1 to bit ``s`` of ``TEST_ACCESS`` starts BIST on slice ``s``, which is taken only if the slice is ready, every
 group counter of the slice is zero and no event is in its pipeline. Otherwise the write answers SLVERR and sets bit
-``24+s`` (refused) until the next accepted start. A write of 1 to ``BIST_START`` of the slice starts BIST under the same
+``24+s`` of ``TEST_ACCESS`` (refused) until the next accepted start. No interrupt bit is set by a refusal. A write of 1 to ``BIST_START`` of the slice starts BIST under the same
 conditions and sets or clears that slice's refused bit in the same way. A write with several start bits set judges each slice on its own and
 starts every slice that qualifies. It answers SLVERR if any start was refused. During BIST and the sweep after it the
 slice is not ready, discards events, sets its error bit for every discarded credit and holds XOFF on all its ports. A
@@ -499,8 +506,8 @@ Ordering where requests meet
      - the bit is cleared by the reset; ``irq`` may rise for the ``axi_clk`` cycles until the cleared status reaches it,
        at most two, and is low from then until software enables a bit that is set again
    * - ``axi_rst_n`` alone while a set exhaustion bit has not yet reached ``irq``
-     - the bit stays set; ``irq`` is low while the AXI reset holds and rises at the first ``axi_clk`` edge after its
-       synchronizer releases
+     - the bit stays set; ``irq`` may be high at the first two ``axi_clk`` edges after ``axi_rst_n`` asserts, is low from
+       the third until ``axi_rst_n`` deasserts, and rises again at the third or fourth edge after that
 
 Test ports
 ----------

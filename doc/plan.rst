@@ -845,19 +845,19 @@ Cell types
    * - ``SDFHx1_ASAP7_75t_L``
      - new state
      - 2
-     - 4
+     - 6
      - 2
      - 0
    * - ``NAND2x1_ASAP7_75t_R``
      - logic
      - 4
-     - 10
+     - 14
      - 4
      - 2
    * - ``NOR2x1_ASAP7_75t_R``
      - logic
      - 4
-     - 10
+     - 14
      - 4
      - 2
    * - ``INVx1_ASAP7_75t_R``
@@ -878,6 +878,18 @@ Cell types
      - 4
      - 2
      - 0
+   * - ``AOI22x1_ASAP7_75t_R``
+     - wide and-or logic, wide zero detects
+     - 0
+     - 4
+     - 0
+     - 0
+   * - ``OAI22x1_ASAP7_75t_R``
+     - wide or-and logic
+     - 0
+     - 4
+     - 0
+     - 0
    * - ``XOR2x2_ASAP7_75t_R``
      - compares, parity
      - 2
@@ -897,23 +909,25 @@ Cell types
      - 2
      - 2
    * - ``TIELOx1_ASAP7_75t_R``
-     - ties every input of the cluster
-     - 1
-     - 1
-     - 1
+     - ties the inputs, 16 at most each
+     - 3
+     - 9
+     - 3
      - 1
 
 - Spare flops are scan flops, the same ``SDFHx1`` that every flop becomes at the scan swap. They are stitched into the
   chains with the other flops, so a spare that a fix takes for new state is scan-tested already and no chain needs
   rewiring. An unused spare shifts like any flop and captures its tied ``D`` (0). Their ``CLK`` is on ``clk`` in the
   slices and the band and on ``axi_clk`` in the north strip, where the AXI4-Lite slave sits. A fix on the other clock
-  moves the ``CLK`` pin to a leaf net of that clock in metal. The column clusters have no flops, because only port
+  moves the ``CLK`` pin to a leaf net of that clock in metal, and moves the flop out of its chain into one of that
+  clock's chains by rewiring ``SI`` and the next flop's ``SI`` in metal, since chains are kept by clock domain. The column clusters have no flops, because only port
   buffers sit there.
 - The delay cell is ``HB2xp67``. The flow's dont-use list bars the ``xp`` sizes from repair, but a spare is placed by
   script, and hold fixes in metal need a cell that is slower than a buffer.
-- Every input of a cluster, the flops' ``D`` included, is tied to the cluster's own tie-low cell. Outputs are open.
-  ``SE`` of the spare flops is on ``scan_enable`` and ``SI`` in the chain. The gates and the tie cell, with its net,
-  are dont_touch, so repair neither sizes, buffers nor removes them. The flops stay free, since a dont_touch flop
+- Every input of a cluster, the flops' ``D`` included, is tied to one of the cluster's own tie-low cells, each with
+  16 loads at most, so that no tie net is near a fanout or load limit. Outputs are open. ``SE`` of the spare flops is
+  on ``scan_enable`` and ``SI`` in the chain. The gates and the tie cells, with their nets, are dont_touch, so repair
+  neither sizes, buffers nor removes them. The flops stay free, since a dont_touch flop
   stops the tree builder (ODB-0370).
 
 Clusters and reach
@@ -954,9 +968,19 @@ since the top's own logic and its fixes sit there.
      - 57.6
      - 28.8 + 3.0 = 31.8
 
-A slice holds 8 clusters of 25 cells (200 cells, 21.8 um2), 0.29 points of its 7,631 um2 core, so the routed slice
-stays in its band of 53% to 55%. The top holds 6 band clusters of 51 cells, 4 north clusters of 25 and 16 column
-clusters of 11 (582 cells). Spares count in utilization like any cell, and neither outline changes.
+A slice holds 8 clusters of 27 cells with their ties (216 cells, 22.5 um2), 0.29 points of its 7,631 um2 core, so
+the routed slice stays in its band of 53% to 55%. The top holds 6 band clusters of 77 cells, 4 north clusters of 27
+and 16 column clusters of 11 (746 cells). Spares count in utilization like any cell, and neither outline changes.
+
+The gaps of 3 um between slices hold only the band repeater stations, whose legs are dont_touch. We put no cluster
+there, so a point in a gap can be up to about 80 um from a spare, and a fix on a station net takes its cells from
+the band or a column.
+
+The band's spares are sized for the first change that we know of, the pool exhaustion interrupt. Its logic is about
+160 two-input gates and 15 flops: five zero detects of 20 bits (19 two-input gates each, fewer with AOI22 and OAI22),
+the status, enable and free-space-was-zero flops of five pools with their set, clear and write logic, their read-back
+and the ``irq`` term. The six band clusters hold 36 flops and 372 gates, so the change takes under half of the
+gates and flops, and the rest stays for later fixes.
 
 ``flow/common/spares.tcl`` places them after global placement. It reads the rows, takes out the sites of fixed cells
 (macros, taps, port buffers, repeater stations) and hard blockages, and puts each cell of a cluster at the free site
