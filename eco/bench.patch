@@ -112,7 +112,27 @@ diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
 diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 --- a/tb/mmu_tests.svh
 +++ b/tb/mmu_tests.svh
-@@ -246,11 +246,11 @@
+@@ -172,11 +172,17 @@
+ endtask
+ 
+ task automatic read_expect(input logic [15:0] address, input logic [31:0] value, input string what);
++  read_expect_bits(address, value, 32'hffff_ffff, what);
++endtask
++
++task automatic read_expect_bits(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask,
++                                input string what);
+   logic [1:0] response;
+   logic [31:0] data;
+   read_register(address, 1'b0, response, data);
+-  if (response !== OKAY || data !== value)
+-    fail($sformatf("%s: read of %h gave %h (response %b), expected %h", what, address, data, response, value));
++  if (response !== OKAY || ((data ^ value) & mask) !== 32'h0)
++    fail($sformatf("%s: read of %h gave %h (response %b), expected %h in bits %h", what, address, data, response,
++                   value, mask));
+ endtask
+ 
+ task automatic check_slice_counters(input int slice);
+@@ -246,11 +252,11 @@
  
  // One checked irq level, sampled away from interrupt changes.
  task automatic check_irq(input string what);
@@ -126,7 +146,22 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
      check_count++;
      if (irq !== (|pending))
        fail($sformatf("%s: irq %b, expected %b (status %h, enable %h)", what, irq, |pending, irq_status, irq_enable));
-@@ -954,6 +954,7 @@
+@@ -571,12 +577,12 @@
+   read_expect(slice_address(1, 12'h100 + 8 * group), 32'd0, "saturated shared use");
+   read_expect(slice_address(1, 12'h104 + 8 * group), 32'd0, "saturated headroom use");
+   read_expect(16'h003c, 32'd0, "pool charged only the applied change");
+-  read_expect(16'h0060, 32'h0000_0002, "error bit of slice 1 alone");
++  read_expect_bits(16'h0060, 32'h0000_0002, 32'h00ff_ffff, "error bit of slice 1 alone");
+   tick(8);
+   check_irq("error interrupt enabled");
+   write(16'h0060, 32'h0000_0002);
+   tick(8);
+-  read_expect(16'h0060, 32'h0000_0000, "error bit cleared");
++  read_expect_bits(16'h0060, 32'h0000_0000, 32'h00ff_ffff, "error bit cleared");
+   check_irq("error interrupt cleared");
+   write(16'h0064, 32'h0);
+ 
+@@ -954,6 +960,7 @@
    order_pair(16'h0018, 32'h0006_789a, 1'b1, "pair after a read");
    write(16'h0014, 32'h0000_0777);
    order_pair(16'h0018, 32'h0000_0bcd, 1'b0, "pair after a write");
@@ -134,7 +169,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
  
    // global registers
    read(16'h0000);
-@@ -1176,6 +1177,8 @@
+@@ -1176,6 +1183,8 @@
    check_irq("error interrupt cleared");
    read(16'h0060);
    write(16'h0064, 32'h0);
@@ -143,7 +178,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
  endtask
  
  // For each priority in turn, the map sends it alone to entry 0 and the others
-@@ -1482,6 +1485,7 @@
+@@ -1482,6 +1491,7 @@
    check_pools();
    check_pool_sums(8'b0010_0101);
    core_reset_across_transfers();
@@ -151,7 +186,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
  endtask
  
  // CORE RESET ACROSS TRANSFERS
-@@ -1759,6 +1763,7 @@
+@@ -1759,6 +1769,7 @@
    check_irq("interrupts after the AXI resets");
    check_pools();
    check_slice_counters(1);
@@ -159,7 +194,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
  endtask
  
  // MINIMUM RESET LENGTHS
-@@ -2234,10 +2239,476 @@
+@@ -2234,10 +2245,477 @@
      check_slice_counters(random_range(0, 7));
      check_pools();
      read(16'h0060);
@@ -181,7 +216,6 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +// entry 0 of port 1 whose alpha of 1/4096 keeps it out of shared, so its cells go to headroom.
 +localparam int EXHAUST_SLICE = 7;
 +
-+int exhaustion_same_offset;                 // race offset at which a size write and a use change meet
 +int race_rise;                              // first cycle with irq high in a race, NEVER when none
 +int irq_low_from;                           // irq must be low from 5 cycles after this one, NEVER when off
 +
@@ -199,18 +233,20 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +  configure(EXHAUST_SLICE, GPP, make_config(0, 4000, 15, 0, 0, 1'b1));
 +endtask
 +
-+// Both lanes in one cycle, so both cells counts are decided against the same free space.
++// Both lanes in one cycle, so both cells counts are decided against the same free space. Each call waits for a
++// clk edge, so the event stands in the cycle that begins there and a second call never overwrites the first.
 +task automatic exhaust_fill(input int pool, input int cells);
++  @(posedge clk);
 +  enqueue_group(EXHAUST_SLICE, 0, exhaust_group(pool), cells > 63 ? 63 : cells);
 +  if (cells > 63)
 +    enqueue_group(EXHAUST_SLICE, 1, exhaust_group(pool), cells - 63);
 +endtask
 +
 +task automatic exhaust_drain(input int pool, input int cells);
++  @(posedge clk);
 +  credit_group(EXHAUST_SLICE, 0, exhaust_group(pool), cells > 63 ? 63 : cells, pool == 4);
 +  if (cells > 63)
 +    credit_group(EXHAUST_SLICE, 1, exhaust_group(pool), cells - 63, pool == 4);
-+  tick(1);
 +endtask
 +
 +task automatic exhaustion_expect(input logic [4:0] bits, input string what);
@@ -347,59 +383,77 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +endtask
 +
 +// The write starts at a fixed axi_clk edge, and the event of pool 1 comes the given number of cycles after that
-+// (before it when negative): kind 0 fills the pool with 100 cells, kind 1 credits 10.
++// (before it when negative): kind 0 fills the pool with 100 cells, kind 1 credits 10. The model takes the write
++// at its response.
++int race_event;                             // cycle of the race's event
++int race_handshake;                         // axi_clk edge that completed the race's write
++int race_start;                             // cycle in which the race's write was offered
++
 +task automatic exhaustion_race(input int kind, input int offset, input logic [15:0] address, input logic [31:0] data,
 +                               input int watch_edges, output logic [1:0] response);
 +  transfer_t watch;
 +  fork
 +    begin
 +      @(posedge axi_clk);
-+      tick(24 + offset);
++      tick(23 + offset);
 +      if (kind == 0)
 +        exhaust_fill(1, 100);
 +      else
-+        credit_group(EXHAUST_SLICE, 0, exhaust_group(1), 10, 1'b0);
++        exhaust_drain(1, 10);
++      race_event = cycle;
 +    end
 +    begin
++      int kind_written;
++      int slice;
++      int index;
 +      @(posedge axi_clk);
 +      tick(23);
 +      axi_edge();
++      race_start = cycle;
 +      axi_write(address, data, 4'hf, 1'b1, -1, response, watch);
++      race_handshake = watch.handshake_cycle;
++      decode(address, kind_written, slice, index);
++      if (response === OKAY)
++        apply_write(kind_written, slice, index, data);
 +    end
 +    begin
 +      @(posedge axi_clk);
 +      wait_irq_rise(watch_edges, race_rise);
 +    end
 +  join
-+  if (response !== OKAY)
++  if (response !== OKAY || race_handshake == NEVER)
 +    fail($sformatf("exhaustion race: write of %h to %h answered %b", data, address, response));
 +  tick(30);
 +endtask
 +
-+// A size write and the use change that exhausts the pool are swept across each other. Growing the size to 150
-+// while the use reaches the old size of 100 sets the bit only when the size comes later, and shrinking it to 95
-+// while a credit brings the use from 100 to 90 sets it only when the size comes earlier. The offset at which
-+// neither sets is the one where both reach F in one cycle.
++// A write whose handshake completes at axi_clk edge H is taken in cycle H+1, and a new size reaches F in cycle
++// H+3, while the event of cycle m reaches F in cycle m+8. Growing the size to 150 while the use reaches the old
++// size of 100 sets the bit only when the size comes later, and shrinking it to 95 while a credit brings the use
++// from 100 to 90 sets it only when the size comes earlier. When both come in one cycle neither sets.
 +task automatic registers_exhaustion_races();
 +  int first;
 +  int last;
-+  int found;
-+  bit grown [40];
-+  bit shrunk [40];
++  int lag;
++  bit grown;
++  bit shrunk;
 +  string pattern;
 +  logic [1:0] response;
 +  logic [31:0] data;
 +  first = -20;
 +  last = 12;
-+  exhaustion_same_offset = NEVER;
++  lag = NEVER;
++  pattern = "";
 +  exhaustion_open[1] = 1'b1;
 +  for (int offset = first; offset <= last; offset++) begin
 +    set_pool(1, 100);
 +    exhaustion_clear(5'b00010);
 +    exhaustion_race(0, offset, 16'h0014, 32'd150, 0, response);
-+    apply_write(R_POOL_SIZE, -1, 1, 32'd150);
 +    read_register(16'h0060, 1'b0, response, data);
-+    grown[offset - first] = data[25];
++    grown = data[25];
++    if (grown !== (race_handshake + 3 > race_event + 8))
++      fail($sformatf("size 100 to 150 with handshake in cycle %0d against the fill of cycle %0d: exhaustion bit %b",
++                     race_handshake, race_event, grown));
++    lag = race_handshake - race_start;
 +    exhaust_drain(1, 100);
 +    tick(16);
 +
@@ -408,72 +462,58 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +    tick(24);
 +    exhaustion_clear(5'b00010);
 +    exhaustion_race(1, offset, 16'h0014, 32'd95, 0, response);
-+    apply_write(R_POOL_SIZE, -1, 1, 32'd95);
 +    read_register(16'h0060, 1'b0, response, data);
-+    shrunk[offset - first] = data[25];
++    shrunk = data[25];
++    if (shrunk !== (race_handshake + 3 < race_event + 8))
++      fail($sformatf("size 150 to 95 with handshake in cycle %0d against the credit of cycle %0d: exhaustion bit %b",
++                     race_handshake, race_event, shrunk));
 +    exhaust_drain(1, 90);
 +    tick(16);
++    pattern = {pattern, $sformatf(" %0d:%b%b", race_event + 8 - race_handshake - 3, grown, shrunk)};
 +  end
-+
-+  found = 0;
-+  pattern = "";
-+  for (int offset = first; offset <= last; offset++) begin
-+    pattern = {pattern, $sformatf(" %0d:%b%b", offset, grown[offset - first], shrunk[offset - first])};
-+    if (!grown[offset - first] && !shrunk[offset - first]) begin
-+      found++;
-+      exhaustion_same_offset = offset;
-+    end
-+  end
-+  $display("registers: exhaustion races (offset:grown,shrunk)%s", pattern);
-+  if (found != 1 || exhaustion_same_offset == first || exhaustion_same_offset == last) begin
-+    fail($sformatf("size write against the exhausting use change: %0d offsets set neither bit, expected one inside the sweep",
-+                   found));
-+    exhaustion_same_offset = NEVER;
-+  end else begin
-+    for (int offset = first; offset <= last; offset++)
-+      if (grown[offset - first] !== (offset < exhaustion_same_offset)
-+          || shrunk[offset - first] !== (offset > exhaustion_same_offset))
-+        fail($sformatf("size write against the exhausting use change at offset %0d: bits %b%b, one free-space value at offset %0d",
-+                       offset, grown[offset - first], shrunk[offset - first], exhaustion_same_offset));
-+  end
++  $display("registers: size write against use change (use change minus size in F cycles: grown, shrunk)%s", pattern);
++  if (lag == NEVER || lag - 5 <= first || lag - 5 >= last)
++    fail($sformatf("size write against use change: the sweep does not bring both into one cycle (handshake lag %0d)",
++                   lag));
 +  set_pool(1, 100);
 +
-+  // A W1C taken in the cycle that the register block would take a size write meets the set two offsets earlier,
-+  // because the size reaches F two cycles after it is taken.
-+  if (exhaustion_same_offset != NEVER)
-+    for (int offset = exhaustion_same_offset - 6; offset <= exhaustion_same_offset + 2; offset++) begin
++  // W1C taken in cycle H+1 against the set at the end of cycle m+8
++  if (lag != NEVER)
++    for (int offset = lag - 11; offset <= lag - 3; offset++) begin
 +      bit kept;
 +      exhaustion_clear(5'b00010);
 +      exhaustion_race(0, offset, 16'h0060, pool_bit(1), 0, response);
 +      read_register(16'h0060, 1'b0, response, data);
 +      kept = data[25];
-+      if (kept !== (offset >= exhaustion_same_offset - 2))
-+        fail($sformatf("W1C against the exhaustion of pool 1 at offset %0d: bit reads %b, the set of offset %0d meets the clear",
-+                       offset, kept, exhaustion_same_offset - 2));
++      if (kept !== (race_event + 8 >= race_handshake + 1))
++        fail($sformatf("W1C taken in cycle %0d against the set at the end of cycle %0d: bit reads %b", race_handshake + 1,
++                       race_event + 8, kept));
 +      exhaust_drain(1, 100);
 +      tick(16);
 +    end
 +
-+  // The enable written in the cycle of the set, and one cycle either side, against the enable written beforehand.
-+  if (exhaustion_same_offset != NEVER)
-+    for (int offset = exhaustion_same_offset - 3; offset <= exhaustion_same_offset - 1; offset++) begin
++  // The enable taken one cycle after the set, in its cycle and one cycle before, against the enable written beforehand
++  if (lag != NEVER)
++    for (int offset = lag - 8; offset <= lag - 6; offset++) begin
 +      int rise [2];
++      int set_cycle;
++      int take_cycle;
 +      for (int late = 0; late < 2; late++) begin
 +        write(16'h0064, late ? 32'h0 : pool_bit(1));
 +        exhaustion_clear(5'b00010);
 +        exhaustion_race(0, offset, 16'h0064, pool_bit(1), 50, response);
-+        apply_write(R_IRQ_ENABLE, -1, 0, pool_bit(1));
-+        rise[late] = race_rise;
++        rise[late] = race_rise - race_event;
++        set_cycle = race_event + 8;
++        take_cycle = race_handshake + 1;
 +        irq_expect(1'b1, $sformatf("exhaustion bit set and enabled at offset %0d", offset));
 +        exhaust_drain(1, 100);
 +        tick(16);
 +      end
 +      if (rise[0] == NEVER || rise[1] == NEVER)
 +        fail($sformatf("enable against the exhaustion of pool 1 at offset %0d: irq never rose", offset));
-+      else if (offset == exhaustion_same_offset - 3 ? !(rise[1] == rise[0] || rise[1] == rise[0] + 2)
-+                                                     : rise[1] != rise[0])
-+        fail($sformatf("enable against the exhaustion of pool 1 at offset %0d: irq rose in cycle %0d, with the enable written beforehand in cycle %0d",
-+                       offset, rise[1], rise[0]));
++      else if (set_cycle < take_cycle ? !(rise[1] == rise[0] || rise[1] == rise[0] + 2) : rise[1] != rise[0])
++        fail($sformatf("enable taken in cycle %0d, set at the end of cycle %0d: irq rose %0d cycles after the event, with the enable written beforehand %0d",
++                       take_cycle, set_cycle, rise[1], rise[0]));
 +    end
 +  write(16'h0064, 32'h0);
 +  exhaustion_open[1] = 1'b0;
@@ -508,7 +548,6 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +  int reference;
 +  exhaustion_reset_setup(2);
 +  exhaustion_clear(5'b00100);
-+  @(posedge clk);
 +  exhaust_fill(2, 100);
 +  event_cycle = cycle;
 +  wait_irq_rise(40, rise);
@@ -529,7 +568,6 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +      exhaust_fill(pool, 30);
 +      tick(1);
 +    end
-+    @(posedge clk);
 +    exhaust_fill(2, 100);
 +    tick(delay - 1);
 +    assert_core_reset();
@@ -562,7 +600,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +endtask
 +
 +// axi_rst_n alone for 4 axi_clk cycles, asserted in each cycle around the set of pool 3's bit. irq must be low
-+// while the AXI reset holds and rise at the first axi_clk edge after its two-flop synchronizer releases.
++// from the third axi_clk edge of the reset until the release, and high again from the fourth edge after it.
 +task automatic axi_reset_exhaustion();
 +  logic [1:0] response;
 +  logic [31:0] data;
@@ -570,7 +608,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +  int rise;
 +  int reference;
 +  int assert_cycle;
-+  bit high [3];
++  bit high [4];
 +  drain(8'b1001_0110, 1000);
 +  set_pool(3, 100);
 +  write(16'h0064, pool_bit(3));
@@ -580,7 +618,6 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +  credit_percent = 60;
 +  traffic_on = 1'b1;
 +  exhaustion_clear(5'b01000);
-+  @(posedge clk);
 +  exhaust_fill(3, 100);
 +  event_cycle = cycle;
 +  wait_irq_rise(40, rise);
@@ -596,7 +633,6 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +
 +  for (int delay = reference - 5; delay <= reference; delay++) begin
 +    exhaustion_clear(5'b01000);
-+    @(posedge clk);
 +    exhaust_fill(3, 100);
 +    tick(delay - 1);
 +    @(posedge clk);
@@ -615,15 +651,15 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +    axi_rst_n = 1'b1;
 +    fork
 +      read_register(16'h0060, 1'b1, response, data);
-+      for (int count = 0; count < 3; count++) begin
++      for (int count = 0; count < 4; count++) begin
 +        @(posedge axi_clk);
 +        #(axi_sample_ns);
 +        high[count] = irq === 1'b1;
 +      end
 +    join
-+    if (high[0] || high[1] || !high[2])
-+      fail($sformatf("axi reset %0d cycles after the exhausting event: irq after the release %b%b%b, expected 001",
-+                     delay, high[0], high[1], high[2]));
++    if (high[0] || high[1] || !high[3])
++      fail($sformatf("axi reset %0d cycles after the exhausting event: irq at the first four edges after the release %b%b%b%b",
++                     delay, high[0], high[1], high[2], high[3]));
 +    if (response !== OKAY || data[27] !== 1'b1)
 +      fail($sformatf("axi reset %0d cycles after the exhausting event: IRQ_STATUS reads %h (response %b) in the first cycle after, bit 27 expected",
 +                     delay, data, response));
@@ -639,7 +675,41 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 diff -ruN a/tb/mmu_top_tb.sv b/tb/mmu_top_tb.sv
 --- a/tb/mmu_top_tb.sv
 +++ b/tb/mmu_top_tb.sv
-@@ -649,8 +649,8 @@
+@@ -406,6 +406,7 @@
+   typedef struct packed {
+     int start_cycle;
+     int end_cycle;
++    int handshake_cycle;                    // axi_clk edge that completes a write's address and data
+     bit dropped;
+     bit reset_low_always;
+     bit reset_low_seen;
+@@ -441,6 +442,7 @@
+       axi_edge();
+     axi_write_busy = 1'b1;
+     watch.start_cycle = cycle;
++    watch.handshake_cycle = NEVER;
+     watch.dropped = 1'b0;
+     response = 2'bxx;
+     s_axi_awaddr = address;
+@@ -480,6 +482,8 @@
+         break;
+       end
+       axi_edge();
++      if ((address_now || data_now) && (address_done || address_now) && (data_done || data_now))
++        watch.handshake_cycle = cycle;
+       if (address_now) begin
+         s_axi_awvalid = 1'b0;
+         address_done = 1'b1;
+@@ -641,7 +645,7 @@
+     value = '0;
+     known = '1;
+     case (kind)
+-      R_ID: value = {28'h4d55010, 4'(GPP)};
++      R_ID: value = {28'h4d55011, 4'(GPP)};
+       R_POOL_SIZE: value = 32'(pool_size[index]);
+       R_POOL_USE: begin
+         value = 32'(pool_use[index]);
+@@ -649,8 +653,8 @@
            known = '0;
        end
        R_IRQ_STATUS: begin
@@ -650,7 +720,7 @@ diff -ruN a/tb/mmu_top_tb.sv b/tb/mmu_top_tb.sv
          // BIST done and storm bits follow outputs with no stated latency
          for (int other = 0; other < loop_slices; other++)
            if (bist_state[other] != 0)
-@@ -659,7 +659,7 @@
+@@ -659,7 +663,7 @@
            if (cycle - last_storm_change[other] < 16)
              known[16 + other] = 1'b0;
        end
@@ -659,7 +729,7 @@ diff -ruN a/tb/mmu_top_tb.sv b/tb/mmu_top_tb.sv
        R_TEST_ACCESS: begin
          for (int other = 0; other < loop_slices; other++) begin
            value[other] = bist_state[other] == 2;
-@@ -817,9 +817,14 @@
+@@ -817,9 +821,14 @@
  
    function automatic void apply_write(input int kind, input int slice, input int index, input logic [31:0] data);
      case (kind)
@@ -677,7 +747,7 @@ diff -ruN a/tb/mmu_top_tb.sv b/tb/mmu_top_tb.sv
        R_TEST_ACCESS: begin
          for (int other = 0; other < loop_slices; other++)
            if (data[other])
-@@ -1072,6 +1077,7 @@
+@@ -1072,6 +1081,7 @@
        random_state = 1;
      cycle_limit = 200000;
      crossing_pool = -1;

@@ -37,7 +37,7 @@ BIST_CYCLES = 360           # BIST start to slice_ready, at most 400
 WATCHDOG_LATENCY = 3
 
 # RESET VALUES
-ID_BASE = 0x4D550100
+ID_BASE = 0x4D550110           # revision 1 holds the pool exhaustion bits
 REFRESH_DEFAULT = 0x4000
 TIMEOUT_DEFAULT = 3313892
 RESTORE_DEFAULT = 3313892

@@ -9,7 +9,7 @@ IDENTITY = sum(priority << (3 * priority) for priority in range(8))
 def test_reset_values():
     model = ready_model()
 
-    assert model.read(ID) == (OKAY, 0x4D550108)
+    assert model.read(ID) == (OKAY, 0x4D550118)
     assert model.read(POOL_SIZE) == (OKAY, 0)
     assert model.read(TEST_ACCESS) == (OKAY, 0)
     assert model.read(SLICE_READY) == (OKAY, 0xFF)
@@ -247,7 +247,7 @@ def test_pool_use_register_matches_counters():
 def test_groups_per_port_in_identity():
     model = ready_model(groups_per_port=5)
 
-    assert model.read(ID) == (OKAY, 0x4D550105)
+    assert model.read(ID) == (OKAY, 0x4D550115)
 
 
 def test_cfg_hi_to_unmapped_group_with_fewer_groups():
