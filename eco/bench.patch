@@ -43,7 +43,7 @@ diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
      end
  endfunction
  
-+// The band's broadcast trails the free space of the decisions by a few cycles, and a size write lands before its
++// A read samples the status at a point that the register path leaves open, and a size write lands before its
 +// response, so an exhaustion bit is not judged for 16 cycles after the model sets it or its pool size is written.
 +function automatic logic [28:0] exhaustion_recent();
 +  logic [28:0] mask;
