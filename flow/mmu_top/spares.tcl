@@ -40,11 +40,11 @@ set east_column [expr {([lindex $slices 0 3] + $core_x + $core_width) / 2}]
 
 set band_contents {
   SDFHx1_ASAP7_75t_L 6
-  NAND2x1_ASAP7_75t_R 14
-  NOR2x1_ASAP7_75t_R 14
-  INVx1_ASAP7_75t_R 8
-  AOI21x1_ASAP7_75t_R 4
-  OAI21x1_ASAP7_75t_R 4
+  NAND2x1_ASAP7_75t_R 28
+  NOR2x1_ASAP7_75t_R 20
+  INVx1_ASAP7_75t_R 12
+  AOI21x1_ASAP7_75t_R 6
+  OAI21x1_ASAP7_75t_R 6
   AOI22x1_ASAP7_75t_R 4
   OAI22x1_ASAP7_75t_R 4
   XOR2x2_ASAP7_75t_R 4
