@@ -94,18 +94,18 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
  
    // SLICE STATUS
    input  logic [SLICES-1:0] slice_ready,
-@@ -44,8 +45,8 @@
-   localparam logic [14:0] TEST_ACCESS_OFFSET = 15'h0070;
+@@ -45,7 +46,9 @@
    localparam logic [14:0] SLICE_READY_OFFSET = 15'h0074;
  
--  localparam logic [31:0] ID_VALUE = {28'h4D55010, 4'(GROUPS_PER_PORT)};
+   localparam logic [31:0] ID_VALUE = {28'h4D55010, 4'(GROUPS_PER_PORT)};
 -  localparam int IRQ_W = 3 * SLICES;
-+  localparam logic [31:0] ID_VALUE = {28'h4D55011, 4'(GROUPS_PER_PORT)};
-+  localparam int IRQ_W = 3 * SLICES + POOL_IDS;
++  localparam logic [31:0] ID_REVISION = 32'h10;
++  localparam int SLICE_IRQ_W = 3 * SLICES;
++  localparam int IRQ_W = SLICE_IRQ_W + POOL_IDS;
  
    logic [14:0] address;
    logic write_strobe;
-@@ -80,7 +81,7 @@
+@@ -80,7 +83,7 @@
    logic [IRQ_W-1:0] irq_enable;
  
    assign bist_end = (bist_done & ~bist_done_q) | (bist_running_q & ~bist_running);
@@ -114,6 +114,85 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    assign irq_clear = (write_strobe && address == IRQ_STATUS_OFFSET) ? access_wdata[IRQ_W-1:0] : '0;
  
    always_ff @(posedge clk) begin
+@@ -99,7 +102,13 @@
+     end
+   end
+ 
+-  assign interrupt = |(irq_status & irq_enable);
++  // The slice bits and the pool bits are ORed as two terms, and the slice term
++  // is kept as a net of its own. It is the whole interrupt of the base layout,
++  // so a metal-only change adds the pool term to it instead of rebuilding it.
++  (* keep *) logic slice_interrupt;
++
++  assign slice_interrupt = |(irq_status[SLICE_IRQ_W-1:0] & irq_enable[SLICE_IRQ_W-1:0]);
++  assign interrupt = slice_interrupt | (|(irq_status[IRQ_W-1:SLICE_IRQ_W] & irq_enable[IRQ_W-1:SLICE_IRQ_W]));
+ 
+   // TEST ACCESS
+   logic [SLICES-1:0] refused;
+@@ -113,27 +122,47 @@
+   end
+ 
+   // READ
++  // The read data of the base layout is kept as a net of its own and the
++  // revision and pool bits are ORed onto it, for the same reason.
++  (* keep *) logic [31:0] base_rdata;
++  logic [31:0] added_rdata;
++
+   always_comb begin
+     access_hit = 1'b1;
+-    access_rdata = '0;
++    base_rdata = '0;
+     case (address)
+-      ID_OFFSET: access_rdata = ID_VALUE;
+-      POOL_SIZE_OFFSET: access_rdata[COUNT_W-1:0] = pool_size[0];
+-      POOL_SIZE_OFFSET + 15'h4: access_rdata[COUNT_W-1:0] = pool_size[1];
+-      POOL_SIZE_OFFSET + 15'h8: access_rdata[COUNT_W-1:0] = pool_size[2];
+-      POOL_SIZE_OFFSET + 15'hC: access_rdata[COUNT_W-1:0] = pool_size[3];
+-      HEADROOM_POOL_SIZE_OFFSET: access_rdata[COUNT_W-1:0] = pool_size[HEADROOM_POOL];
+-      POOL_USE_OFFSET: access_rdata[POOL_USE_W-1:0] = pool_use[0];
+-      POOL_USE_OFFSET + 15'h4: access_rdata[POOL_USE_W-1:0] = pool_use[1];
+-      POOL_USE_OFFSET + 15'h8: access_rdata[POOL_USE_W-1:0] = pool_use[2];
+-      POOL_USE_OFFSET + 15'hC: access_rdata[POOL_USE_W-1:0] = pool_use[3];
+-      HEADROOM_POOL_USE_OFFSET: access_rdata[POOL_USE_W-1:0] = pool_use[HEADROOM_POOL];
+-      IRQ_STATUS_OFFSET: access_rdata[IRQ_W-1:0] = irq_status;
+-      IRQ_ENABLE_OFFSET: access_rdata[IRQ_W-1:0] = irq_enable;
+-      TEST_ACCESS_OFFSET: access_rdata = {refused, bist_fail, bist_done, bist_running};
+-      SLICE_READY_OFFSET: access_rdata[SLICES-1:0] = slice_ready;
++      ID_OFFSET: base_rdata = ID_VALUE;
++      POOL_SIZE_OFFSET: base_rdata[COUNT_W-1:0] = pool_size[0];
++      POOL_SIZE_OFFSET + 15'h4: base_rdata[COUNT_W-1:0] = pool_size[1];
++      POOL_SIZE_OFFSET + 15'h8: base_rdata[COUNT_W-1:0] = pool_size[2];
++      POOL_SIZE_OFFSET + 15'hC: base_rdata[COUNT_W-1:0] = pool_size[3];
++      HEADROOM_POOL_SIZE_OFFSET: base_rdata[COUNT_W-1:0] = pool_size[HEADROOM_POOL];
++      POOL_USE_OFFSET: base_rdata[POOL_USE_W-1:0] = pool_use[0];
++      POOL_USE_OFFSET + 15'h4: base_rdata[POOL_USE_W-1:0] = pool_use[1];
++      POOL_USE_OFFSET + 15'h8: base_rdata[POOL_USE_W-1:0] = pool_use[2];
++      POOL_USE_OFFSET + 15'hC: base_rdata[POOL_USE_W-1:0] = pool_use[3];
++      HEADROOM_POOL_USE_OFFSET: base_rdata[POOL_USE_W-1:0] = pool_use[HEADROOM_POOL];
++      IRQ_STATUS_OFFSET: base_rdata[SLICE_IRQ_W-1:0] = irq_status[SLICE_IRQ_W-1:0];
++      IRQ_ENABLE_OFFSET: base_rdata[SLICE_IRQ_W-1:0] = irq_enable[SLICE_IRQ_W-1:0];
++      TEST_ACCESS_OFFSET: base_rdata = {refused, bist_fail, bist_done, bist_running};
++      SLICE_READY_OFFSET: base_rdata[SLICES-1:0] = slice_ready;
+       default: access_hit = 1'b0;
+     endcase
+   end
+ 
++  always_comb begin
++    added_rdata = '0;
++    if (address == ID_OFFSET) begin
++      added_rdata = ID_REVISION;
++    end
++    if (address == IRQ_STATUS_OFFSET) begin
++      added_rdata[IRQ_W-1:SLICE_IRQ_W] = irq_status[IRQ_W-1:SLICE_IRQ_W];
++    end
++    if (address == IRQ_ENABLE_OFFSET) begin
++      added_rdata[IRQ_W-1:SLICE_IRQ_W] = irq_enable[IRQ_W-1:SLICE_IRQ_W];
++    end
++  end
++
++  assign access_rdata = base_rdata | added_rdata;
++
+ endmodule
 diff -ruN a/rtl/slice_bridge.sv b/rtl/slice_bridge.sv
 --- a/rtl/slice_bridge.sv
 +++ b/rtl/slice_bridge.sv
