@@ -17,3 +17,53 @@ $(ECO_WORK)/design.json: $(ECO_PATCHES) $(ECO_ROOT)/design.json $(ECO_ROOT)/flow
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_WORK)/src < $$patch || exit 1; done
 	cd $(ECO_ROOT) && python3 flow/eco/design.py design.json build/eco/src > $@.tmp
 	mv $@.tmp $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The top's own files from the patched copy, synthesized as the base is, into the eco variant of the top's flow.
+ECO_RESULTS := $(TOP_WORK)/results/asap7/mmu_top/eco
+ECO_TOP_FILES = $(shell python3 -c 'import json, sys; top = json.load(open(sys.argv[1]))["files"]; \
+  slice = set(json.load(open(sys.argv[2]))["files"]) - {"rtl/mmu_pkg.sv"}; \
+  print(" ".join(sys.argv[3] + "/" + name[len("build/eco/src/"):] for name in top \
+  if name[len("build/eco/src/"):] not in slice))' $(ECO_WORK)/design.json $(ECO_ROOT)/designs/mmu_slice.json $(ECO_WORK)/src)
+
+.PHONY: eco-synth eco-patch eco-route eco-final eco
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_WORK)/design.json $(TOP_VIEWS)
+	$(TOP_ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_TOP_FILES)" synth
+
+# PATCH
+# The changed points, their cones cut at nets of the base, mapped onto spare types and given spares.
+ECO_LIBERTY := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
+  $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+ECO_SCRIPTS := $(wildcard $(ECO_ROOT)/flow/eco/*.py)
+
+eco-patch: $(ECO_WORK)/patch/edits.tcl
+
+$(ECO_WORK)/patch/edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def $(ECO_SCRIPTS)
+	python3 $(ECO_ROOT)/flow/eco/patch.py --base $(TOP_RESULTS)/6_final.v --base-def $(TOP_RESULTS)/6_final.def \
+	  --new $(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) --block $(TOP_SLICE_VIEWS)/mmu_slice_ss.lib \
+	  --work $(ECO_WORK)/patch
+
+# CONNECTION AND ROUTING
+# The spares are connected on a copy of the routed base database and the changed nets routed. ORFS then writes
+# the final database, netlist, parasitics and GDS of the eco variant as it does for the base.
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(ECO_ROOT)/flow/eco/apply.tcl \
+  $(TOP_FLOW)/route.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_EDITS=$(ECO_WORK)/patch/edits.tcl RUN_SCRIPT=$(ECO_ROOT)/flow/eco/apply.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_final.sdc
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco: eco-final
