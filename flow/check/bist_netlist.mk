@@ -1,9 +1,9 @@
 # MEMORY BIST ON THE NETLIST
 BIST_NETLIST_RUN = python3 $(CURDIR)/tests/bist_netlist/run_bist_netlist.py
-BIST_NETLIST_OUT := $(CURDIR)/build/bist_netlist
+BIST_NETLIST_OUT := $(CURDIR)/build/bist_netlist$(CHECK_SUFFIX)
 BIST_NETLIST_CASES := $(CURDIR)/tests/cases
 BIST_NETLIST_SLICE_ODB ?= $(CURDIR)/build/mmu_slice/results/asap7/mmu_slice/base/6_final.odb
-BIST_NETLIST_TOP_ODB ?= $(CURDIR)/build/mmu_top/results/asap7/mmu_top/base/6_final.odb
+BIST_NETLIST_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 BIST_NETLIST_SLICE = --top mmu_slice --odb $(BIST_NETLIST_SLICE_ODB)
 
 .PHONY: bist-netlist bist-netlist-slice bist-netlist-top bist-netlist-bad

@@ -1,10 +1,10 @@
 # FLAT TIMING
 FLAT_TIMING_RUN = tclsh $(CURDIR)/flow/check/flat_timing.tcl
-FLAT_TIMING_WORK := $(CURDIR)/build/flat_timing
+FLAT_TIMING_WORK := $(CURDIR)/build/flat_timing$(CHECK_SUFFIX)
 FLAT_TIMING_CASES := $(CURDIR)/tests/cases
 
-FLAT_TOP_NETLIST ?= $(CURDIR)/build/mmu_top/results/asap7/mmu_top/base/6_final.v
-FLAT_TOP_SPEF ?= $(CURDIR)/build/mmu_top/results/asap7/mmu_top/base/6_final.spef
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(CURDIR)/build/mmu_slice/results/asap7/mmu_slice/base/6_final.v
 FLAT_SLICE_SPEF ?= $(CURDIR)/build/mmu_slice/results/asap7/mmu_slice/base/6_final.spef
 

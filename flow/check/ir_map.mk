@@ -4,14 +4,14 @@ IR_MAP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 IR_MAP_CHECK := $(IR_MAP_ROOT)/flow/check
 IR_MAP_CASES := $(IR_MAP_ROOT)/tests/cases
 IR_MAP_SLICE_BASE ?= $(IR_MAP_ROOT)/build/mmu_slice/results/asap7/mmu_slice/base
-IR_MAP_TOP_BASE ?= $(IR_MAP_ROOT)/build/mmu_top/results/asap7/mmu_top/base
+IR_MAP_TOP_BASE ?= $(CHECK_TOP_RESULTS)
 IR_MAP_SLICE_ODB ?= $(IR_MAP_SLICE_BASE)/6_final.odb
 IR_MAP_SLICE_SPEF ?= $(IR_MAP_SLICE_BASE)/6_final.spef
 IR_MAP_TOP_ODB ?= $(IR_MAP_TOP_BASE)/6_final.odb
 IR_MAP_TOP_SPEF ?= $(IR_MAP_TOP_BASE)/6_final.spef
 IR_MAP_SLICE_LIB ?= $(IR_MAP_ROOT)/build/views/mmu_slice_tt.lib
 IR_MAP_SOURCES ?= $(IR_MAP_ROOT)/signoff/mmu_top.sources.toml
-IR_MAP_OUT ?= $(IR_MAP_ROOT)/build/ir_map/final
+IR_MAP_OUT ?= $(IR_MAP_ROOT)/build/ir_map/final$(CHECK_SUFFIX)
 # The bench, design.json and macro model of the netlists' commit. A SPEF of "placement" estimates the parasitics
 # of a database that is not routed yet.
 IR_MAP_BENCH_ROOT ?= $(IR_MAP_ROOT)

@@ -1,10 +1,10 @@
 # NESTED MACROS
 # The register files have no GDS, so the top's GDS shows the slices' via pads on their supply bars as isolated M4.
 # This check draws the macros' pins back in and runs the kit's M4 width rules over the whole die.
-NESTED_GDS ?= $(CURDIR)/build/mmu_top/results/asap7/mmu_top/base/6_final.gds
+NESTED_GDS ?= $(CHECK_TOP_RESULTS)/6_final.gds
 NESTED_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 NESTED_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-NESTED_OUT := $(CURDIR)/build/nested_drc
+NESTED_OUT := $(CURDIR)/build/nested_drc$(CHECK_SUFFIX)
 NESTED_CASES := $(CURDIR)/tests/cases
 
 nested_check = CHECK_GDS=$(1) CHECK_LEF=$(NESTED_LEF) CHECK_DECK=$(NESTED_DECK) CHECK_WORK=$(2) \

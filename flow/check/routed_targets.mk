@@ -1,7 +1,7 @@
 # ROUTED TARGETS
 ROUTED_SLICE_ODB ?= $(CURDIR)/build/mmu_slice/results/asap7/mmu_slice/base/6_final.odb
-ROUTED_TOP_ODB ?= $(CURDIR)/build/mmu_top/results/asap7/mmu_top/base/6_final.odb
-ROUTED_OUT := $(CURDIR)/build/routed_targets
+ROUTED_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
+ROUTED_OUT := $(CURDIR)/build/routed_targets$(CHECK_SUFFIX)
 ROUTED_CASES := $(CURDIR)/tests/cases
 ROUTED_SCRIPTS := $(CURDIR)/flow/check
 

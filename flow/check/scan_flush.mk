@@ -1,6 +1,6 @@
 # SCAN FLUSH
 SCAN_FLUSH_RUN = python3 $(CURDIR)/tests/scan_flush/run_scan_flush.py
-SCAN_FLUSH_OUT := $(CURDIR)/build/scan_flush
+SCAN_FLUSH_OUT := $(CURDIR)/build/scan_flush$(CHECK_SUFFIX)
 SCAN_FLUSH_CASES := $(CURDIR)/tests/cases
 
 # Each level is flushed on its routed database when there is one, else on the placed one. The chain list is
@@ -8,7 +8,7 @@ SCAN_FLUSH_CASES := $(CURDIR)/tests/cases
 # them.
 scan_flush_odb = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
 SCAN_FLUSH_SLICE_ODB ?= $(call scan_flush_odb,$(SLICE_RESULTS))
-SCAN_FLUSH_TOP_ODB ?= $(call scan_flush_odb,$(TOP_RESULTS))
+SCAN_FLUSH_TOP_ODB ?= $(call scan_flush_odb,$(CHECK_TOP_RESULTS))
 SCAN_FLUSH_SLICE = --odb $(SCAN_FLUSH_SLICE_ODB) --chains $(SLICE_RESULTS)/scan_chains.txt --top mmu_slice
 
 .PHONY: scan-flush scan-flush-slice scan-flush-top scan-flush-bad
@@ -22,7 +22,7 @@ scan-flush-slice:
 # flushed, the slices' 96 through the top's scan ports.
 scan-flush-top:
 	$(SCAN_FLUSH_RUN) --out $(SCAN_FLUSH_OUT)/top --odb $(SCAN_FLUSH_TOP_ODB) \
-	  --chains $(TOP_RESULTS)/scan_chains.txt --top mmu_top --axi-clk \
+	  --chains $(CHECK_TOP_RESULTS)/scan_chains.txt --top mmu_top --axi-clk \
 	  --slice-odb $(SCAN_FLUSH_SLICE_ODB) --slice-chains $(SLICE_RESULTS)/scan_chains.txt
 
 # A length off by one in what the bench expects of chain 5, and a copy of the netlist in which chain 4 skips a

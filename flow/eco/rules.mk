@@ -60,6 +60,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/spare_cells.txt $(ECO_RESULTS)/
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
