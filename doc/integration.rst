@@ -201,6 +201,10 @@ it free of routing as well, to avoid wires under the block's outline.
 Power
 -----
 
+Current density (electromigration) of the grid and of the signal wires is not checked at either level, because the
+ASAP7 kit gives no current-density rules (its technology LEF has no DCCURRENTDENSITY). The chip team should judge
+the straps and vias against its own rules with the currents of the IR map.
+
 VDD and VSS are the only supplies. The grid reaches from the M9 straps through M8 to the slices' M6 straps and the
 top's own rails, so the chip connects only at M9.
 
@@ -450,6 +454,15 @@ bit of ``IRQ_ENABLE``. Software clears a status bit by writing 1 to it.
      - a BIST run of slice ``s`` ended
    * - 23:16
      - a queue of slice ``s`` entered storm
+   * - 27:24
+     - service pool ``p`` (bit ``24 + p``) ran out of free space
+   * - 28
+     - the headroom pool ran out of free space
+
+Bits 28:24 come with the metal-only change of release 1.2, and ``ID`` bits 7:4 then read 1. A pool sets its bit
+when its broadcast free space goes from nonzero to zero, so a pool whose size stays 0 never sets it. Software
+clears the bit, resizes the pools or lowers ``alpha``, and enables the bit again if it wants to hear of the next
+run-out.
 
 Programming order
 -----------------
@@ -542,6 +555,38 @@ Memory BIST runs at speed in functional configuration through the test access re
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
 (``make bist-netlist``) passes on slice route 9 and top route 6 (netlist checks 3).
+
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in metal only. They are placed after global placement, FIRM, and listed
+with their places in ``spare_cells.txt`` beside each level's final database. Gates and tie cells are dont_touch, and
+every input is tied low. Spare flops are scan flops in the chains of their clock. The plan (wanganui-mmu plan, Spare
+cells and metal-only changes) gives the types and the reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and region
+     - clusters
+     - cells a cluster, ties included
+     - flops and clock
+   * - slice, over the core
+     - 8
+     - 27
+     - 2 on ``clk``
+   * - top, band
+     - 6
+     - 109
+     - 6 on ``clk``
+   * - top, north strip
+     - 4
+     - 27
+     - 2 on ``axi_clk``
+   * - top, west and east columns
+     - 16
+     - 11
+     - none
 
 Hand-off views
 --------------
