@@ -74,11 +74,16 @@ def bit_names(module):
             if isinstance(bit, str) or bit in names:
                 continue
             if len(bits) == 1 and offset == 0:
-                names[bit] = name
+                names[bit] = odb_name(name)
             else:
                 position = offset + (len(bits) - 1 - index if upto else index)
                 names[bit] = f"{name}[{position}]"
     return names
+
+
+def odb_name(name):
+    """A name as OpenDB holds it: brackets that are part of an escaped Verilog name carry a backslash."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def register_key(cell_name):

@@ -5,7 +5,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from netlist import bit_names, netlist_json, read_liberty_functions, register_key
+from netlist import bit_names, netlist_json, odb_name, read_liberty_functions, register_key
 from prove import Prover
 from simulate import Netlist, random_values
 
@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--verify", help="registers held by spares (the patch report); only compare, and fail on a "
+                        "difference")
     arguments = parser.parse_args()
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -79,6 +81,18 @@ def main():
     new = Netlist(new_module, library, blocks)
     base_names = bit_names(base_module)
     mask = (1 << WIDTH) - 1
+    if arguments.verify:
+        held = {}
+        section = None
+        for line in Path(arguments.verify).read_text().splitlines():
+            if line.startswith("#"):
+                section = line
+                continue
+            if section and section.startswith("# new registers"):
+                key, spare = line.split()
+                held[key] = spare
+        for key, spare in held.items():
+            base.registers[key] = base.registers.pop(register_key(spare))
 
     # SIMULATION
     spare_registers = {key for key in base.registers if key.startswith("spare_")}
@@ -112,6 +126,11 @@ def main():
     if undecided:
         sys.exit(f"eco: equality of {len(undecided)} points undecided, e.g. {undecided[:3]}")
     changed += [key for key, answer in zip(alike, answers) if answer is False]
+    if arguments.verify:
+        print(f"eco: {len(alike)} points proved equal, {len(changed)} differ, {len(added)} registers unmatched")
+        for key in changed + added:
+            print("eco: differs:", " ".join(map(str, key)))
+        sys.exit(1 if changed or added else 0)
     removed = [key for key in base_points if key[0] == "register" and key not in new_points
                and key[1] not in spare_registers]
 
@@ -207,8 +226,10 @@ def main():
             return resolved[bit]
 
         targets = {}
-        for key in changed + added:
+        for key in changed:
             targets[key] = resolve(new_points[key])
+        for key in added:
+            new_flops.setdefault(key[1], {"cell": new.registers[key[1]]})
         for key in list(new_flops):
             cell = new.cells[new_flops[key]["cell"]]
             new_flops[key]["d"] = resolve(cell["connections"]["D"][0])
@@ -275,7 +296,7 @@ def main():
             name = f"flop_qn_{flop_order.index(item[1])}"
             if f"input {name}" not in ports:
                 ports.append(f"input {name}")
-            return f"~{name}"
+            return name
         return f"n{item[1]}"
 
     for name in patch_cells:
@@ -470,12 +491,12 @@ def main():
         bit = mapped["ports"][port]["bits"][0]
         net = net_for(bit)[1] or ""
         if key[0] == "register":
-            edits.append(f"eco_connect {{{base.registers[key[1]]}}} D {{{net}}}")
+            edits.append(f"eco_connect {{{odb_name(base.registers[key[1]])}}} D {{{net}}}")
         elif key[0] == "clock_gate":
-            edits.append(f"eco_connect {{{key[1]}}} ENA {{{net}}}")
+            edits.append(f"eco_connect {{{odb_name(key[1])}}} ENA {{{net}}}")
         elif key[0] == "block":
             pin = key[2] if len(base.cells[key[1]]["connections"][key[2]]) == 1 else f"{key[2]}[{key[3]}]"
-            edits.append(f"eco_connect {{{key[1]}}} {{{pin}}} {{{net}}}")
+            edits.append(f"eco_connect {{{odb_name(key[1])}}} {{{pin}}} {{{net}}}")
         else:
             name = key[1] if len(base.ports[key[1]]["bits"]) == 1 else f"{key[1]}[{key[2]}]"
             edits.append(f"eco_connect_port {{{name}}} {{{net}}}")

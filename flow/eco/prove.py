@@ -3,7 +3,6 @@ import re
 import subprocess
 from pathlib import Path
 
-from netlist import register_key
 from simulate import HELD_PORTS
 
 
@@ -41,6 +40,7 @@ class Prover:
         self.free = {}
         self.defined = set()
         self.forced = {}
+        self.register_keys = {}
         self.port_bits = {}
         for netlist in netlists.values():
             for name, port in netlist.ports.items():
@@ -84,7 +84,10 @@ class Prover:
         if kind in netlist.blocks:
             return self.free_variable(("block", cell_name, pin, index))
         if kind.startswith(("DFFHQN", "SDFH")):
-            return f"(not {self.free_variable(('register', register_key(cell_name)))})"
+            keys = self.register_keys.get(id(netlist))
+            if keys is None:
+                keys = self.register_keys[id(netlist)] = {cell: key for key, cell in netlist.registers.items()}
+            return f"(not {self.free_variable(('register', keys[cell_name]))})"
         if kind.startswith("ICG"):
             return self.free_variable(("clock", cell_name))
         return None

@@ -99,6 +99,8 @@ class Netlist:
                 continue
             library = self.library.get(kind)
             if library is None:
+                if not cell["connections"]:
+                    continue
                 raise ValueError(f"{name}: no library cell {kind}")
             if not library["outputs"]:
                 continue
