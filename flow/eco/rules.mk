@@ -67,4 +67,18 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-eco: eco-final
+# VERIFICATION
+# The final netlist of the change against the synthesized patched RTL, with the new registers taken as the spares
+# that hold them. The bad input is the base netlist itself, which lacks the change and must fail.
+ECO_VERIFY = python3 $(ECO_ROOT)/flow/eco/patch.py --base-def $(TOP_RESULTS)/6_final.def --new $(ECO_RESULTS)/1_2_yosys.v \
+  --liberty $(ECO_LIBERTY) --block $(TOP_SLICE_VIEWS)/mmu_slice_ss.lib --verify $(ECO_WORK)/patch/patch_report.txt
+
+.PHONY: eco-verify eco-verify-bad
+eco-verify: $(ECO_RESULTS)/6_final.gds
+	$(ECO_VERIFY) --base $(ECO_RESULTS)/6_final.v --work $(ECO_WORK)/verify
+
+eco-verify-bad: $(ECO_WORK)/patch/edits.tcl
+	if $(ECO_VERIFY) --base $(TOP_RESULTS)/6_final.v --work $(ECO_WORK)/verify_bad; then \
+	  echo "eco-verify-bad: the base netlist passed as the change"; exit 1; fi
+
+eco: eco-final eco-verify eco-verify-bad
