@@ -994,16 +994,25 @@ Metal-only change
 
 A functional change after freeze leaves the base's RTL and scripts as they are, so that make rebuilds the base
 database. The change is a patch in ``eco/`` that make applies to a copy of the RTL and the testbench, and the ECO is a
-scripted stage on the routed base database:
+scripted stage on the routed base database (``flow/eco``):
 
 1. The patched RTL is synthesized as the base was.
-2. The changed registers are those whose next state differs from the base's, and the new ones. Their fan-in cones in
-   the new netlist are cut at nets that the base already has (found by simulating both netlists on the same random
-   register and port values and matching signatures), and what is left is the patch.
-3. The patch is mapped onto the spare cell types only and each cell is given the nearest free spare of its type. The
-   script writes which spares it took and which are left.
-4. The spares are connected in the routed database, the changed nets are routed incrementally in metal, and the
-   result is extracted and signed off with ``[frozen]`` against the base: the same cells in the same places, the same
-   pins, pin order and outline, with changes on the metal and via layers alone.
+2. Both netlists are simulated on the same random values of every register, input port and slice output, 4,096
+   vectors at once. A register whose next state, or an output whose value, differs on a vector has changed. Every
+   other point is proved unchanged by the solver (z3), since a rare condition such as one address decoded can hide
+   from random vectors.
+3. The fan-in cone of each changed register and each new register is walked back in the new netlist. The walk stops
+   at a base net that the solver proves equal or complementary to the new net, or at a register. The patch RTL keeps
+   the base's interrupt term and read data as nets of their own (a keep attribute). Where such a net has no base
+   twin, the changed point is built as its base net ORed with its new cone, with the kept net taken as 0, once the
+   solver has proved that form equal to the new function. Read data and interrupt logic are then extended, not
+   copied.
+4. The cells that are left are mapped by Yosys onto the spare gate types alone (NAND2, NOR2, inverter, AOI21, OAI21,
+   AOI22, OAI22, XOR2), and each gate and new flop takes the nearest free spare of its type to the mean place of what
+   it connects. The script writes which spares it took and which are left.
+5. The spares are connected on a copy of the routed base database, every net whose pins changed is routed again,
+   and ORFS writes the final views. The final netlist is compared once more with the synthesized patched RTL, and
+   the change is signed off with ``[frozen]`` against the base: the same cells in the same places, the same pins,
+   pin order and outline, with changes on M1 to M7 and their vias alone.
 
 Hold misses on the changed nets are fixed with spare buffers and delay cells on the same database.
