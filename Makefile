@@ -118,7 +118,7 @@ ci-function:
 
 # The metal-only change's RTL and bench, applied to a copy.
 ci-eco-function:
-	$(MAKE) -j1 eco-sources
+	$(MAKE) -j1 base-rtl base-rtl-bad eco-sources
 	signoff run signoff/mmu_top.toml -D variant=eco --only lock,design,bench --out build/ci/eco_function
 
 ci-slice-function:
@@ -211,6 +211,7 @@ SIGNOFF_SCRIPT_TARGETS := $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIP
 
 .PHONY: signoff-slice signoff-top signoff-top-flow signoff-eco-flow signoff-top-eco $(SIGNOFF_SCRIPT_TARGETS)
 signoff:
+	$(MAKE) -j1 base-rtl base-rtl-bad
 	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j4 views
 	status=0; \

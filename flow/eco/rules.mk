@@ -2,7 +2,23 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ECO_WORK := $(ECO_ROOT)/build/eco
 ECO_PATCHES := $(ECO_ROOT)/eco/rtl.patch $(ECO_ROOT)/eco/bench.patch
 
-.PHONY: eco-sources
+.PHONY: eco-sources base-rtl base-rtl-bad
+
+# BASE RTL
+# The base is built from the RTL of release 1.1, pinned by its commit. The bad input is the commit before the RTL
+# freeze, whose slice reset differs.
+BASE_RTL_COMMIT := bf2c378
+BASE_RTL_FILES := rtl design.json designs/mmu_slice.json
+
+base-rtl:
+	cd $(ECO_ROOT) && git diff --quiet $(BASE_RTL_COMMIT) -- $(BASE_RTL_FILES) \
+	  || { echo "base-rtl: the RTL differs from $(BASE_RTL_COMMIT)"; git diff --stat $(BASE_RTL_COMMIT) -- $(BASE_RTL_FILES); exit 1; }
+	@echo "base-rtl: the RTL is that of $(BASE_RTL_COMMIT)"
+
+base-rtl-bad:
+	cd $(ECO_ROOT) && if git diff --quiet 25b48da^ -- $(BASE_RTL_FILES); then \
+	  echo "base-rtl-bad: a commit of other RTL compared equal"; exit 1; fi
+	@echo "base-rtl-bad: the commit before the RTL freeze differs, as it must"
 
 # PATCHED SOURCES
 # The base's RTL and bench stay as they are. The change is applied to a copy, and a design description of the copy
