@@ -202,8 +202,10 @@ the requirements, the interface specification and the plan. E1 to E11 came from 
      - The specification defined the bit on the broadcast free space ``F(n)`` but tied neither ``F`` to events at the
        pins nor a size write to the AXI handshake, so a size write meeting the run-out had no single expected outcome.
      - medium
-     - ``F(n)`` includes the events of cycle ``n-8`` and earlier. A global write is taken two ``clk`` edges after its
-       handshake edge and reaches ``F`` after the third.
+     - ``F(n)`` includes the events of cycle ``n-9`` and earlier. A global write is taken two ``clk`` edges after its
+       handshake edge and reaches ``F`` after the third. The first wording said ``n-8``. The bench's races found the
+       RTL one cycle later, which is the plan's pool loop (free space registered at the end of cycle 8), and the
+       specification was corrected to it.
      - ``mmu_top_tb +test=registers``; ``tests/model`` pool exhaustion cases
    * - E5
      - An ``IRQ_ENABLE`` write accepted in the first ``axi_clk`` cycle after ``rst_n`` deasserts met two rules: SLVERR

@@ -335,7 +335,7 @@ Bits 24 to 28 of ``IRQ_STATUS`` tell software that a pool has run out of free sp
 or lower ``alpha`` before drops spread. Bit ``24 + p`` belongs to service pool ``p`` and bit 28 to the headroom pool.
 
 Let ``F(n)`` be the free space that the band broadcasts in cycle ``n`` (``size - use`` clamped at zero, as above).
-``F(n)`` includes the changes of every event that stood on the pins in cycle ``n-8`` or earlier, and of none later. The
+``F(n)`` includes the changes of every event that stood on the pins in cycle ``n-9`` or earlier, and of none later. The
 bit is set at the end of cycle ``n`` when ``F(n-1)`` is nonzero and ``F(n)`` is zero, and reads 1 from cycle ``n+1``.
 A core reset counts as zero free space for every pool, so a pool whose size is still 0 after reset never sets its
 bit. Writing a size of 0, or a size below the pool's use, to a pool with free space sets the bit in the same way.

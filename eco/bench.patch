@@ -427,7 +427,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +endtask
 +
 +// A write whose handshake completes at axi_clk edge H is taken in cycle H+1, and a new size reaches F in cycle
-+// H+3, while the event of cycle m reaches F in cycle m+8. Growing the size to 150 while the use reaches the old
++// H+3, while the event of cycle m reaches F in cycle m+9. Growing the size to 150 while the use reaches the old
 +// size of 100 sets the bit only when the size comes later, and shrinking it to 95 while a credit brings the use
 +// from 100 to 90 sets it only when the size comes earlier. When both come in one cycle neither sets.
 +task automatic registers_exhaustion_races();
@@ -450,7 +450,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +    exhaustion_race(0, offset, 16'h0014, 32'd150, 0, response);
 +    read_register(16'h0060, 1'b0, response, data);
 +    grown = data[25];
-+    if (grown !== (race_handshake + 3 > race_event + 8))
++    if (grown !== (race_handshake + 3 > race_event + 9))
 +      fail($sformatf("size 100 to 150 with handshake in cycle %0d against the fill of cycle %0d: exhaustion bit %b",
 +                     race_handshake, race_event, grown));
 +    lag = race_handshake - race_start;
@@ -464,12 +464,12 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +    exhaustion_race(1, offset, 16'h0014, 32'd95, 0, response);
 +    read_register(16'h0060, 1'b0, response, data);
 +    shrunk = data[25];
-+    if (shrunk !== (race_handshake + 3 < race_event + 8))
++    if (shrunk !== (race_handshake + 3 < race_event + 9))
 +      fail($sformatf("size 150 to 95 with handshake in cycle %0d against the credit of cycle %0d: exhaustion bit %b",
 +                     race_handshake, race_event, shrunk));
 +    exhaust_drain(1, 90);
 +    tick(16);
-+    pattern = {pattern, $sformatf(" %0d:%b%b", race_event + 8 - race_handshake - 3, grown, shrunk)};
++    pattern = {pattern, $sformatf(" %0d:%b%b", race_event + 9 - race_handshake - 3, grown, shrunk)};
 +  end
 +  $display("registers: size write against use change (use change minus size in F cycles: grown, shrunk)%s", pattern);
 +  if (lag == NEVER || lag - 5 <= first || lag - 5 >= last)
@@ -477,7 +477,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +                   lag));
 +  set_pool(1, 100);
 +
-+  // W1C taken in cycle H+1 against the set at the end of cycle m+8
++  // W1C taken in cycle H+1 against the set at the end of cycle m+9
 +  if (lag != NEVER)
 +    for (int offset = lag - 11; offset <= lag - 3; offset++) begin
 +      bit kept;
@@ -485,9 +485,9 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +      exhaustion_race(0, offset, 16'h0060, pool_bit(1), 0, response);
 +      read_register(16'h0060, 1'b0, response, data);
 +      kept = data[25];
-+      if (kept !== (race_event + 8 >= race_handshake + 1))
++      if (kept !== (race_event + 9 >= race_handshake + 1))
 +        fail($sformatf("W1C taken in cycle %0d against the set at the end of cycle %0d: bit reads %b", race_handshake + 1,
-+                       race_event + 8, kept));
++                       race_event + 9, kept));
 +      exhaust_drain(1, 100);
 +      tick(16);
 +    end
@@ -503,7 +503,7 @@ diff -ruN a/tb/mmu_tests.svh b/tb/mmu_tests.svh
 +        exhaustion_clear(5'b00010);
 +        exhaustion_race(0, offset, 16'h0064, pool_bit(1), 50, response);
 +        rise[late] = race_rise - race_event;
-+        set_cycle = race_event + 8;
++        set_cycle = race_event + 9;
 +        take_cycle = race_handshake + 1;
 +        irq_expect(1'b1, $sformatf("exhaustion bit set and enabled at offset %0d", offset));
 +        exhaust_drain(1, 100);
