@@ -28,7 +28,7 @@ where the command cannot judge this design:
 Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
 the release run can replace them one by one.
 
-Release 1.1 (tag ``v1.1``) carries these databases as ``make signoff`` rebuilt them from a clean checkout, byte for
+Release 1.1 (commit bf2c378) carries these databases as ``make signoff`` rebuilt them from a clean checkout, byte for
 byte, and its views are those that ``make handoff`` built there (hand-off 4); its release runs gave the figures
 below again.
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 93cbfb6, tagged ``v1.0``. It is made from the best routed databases, and the design is not
+Release 1.0 is commit 93cbfb6. It is made from the best routed databases, and the design is not
 signed off as a whole: the slice says SIGNOFF PASS, and the top has two open sign-off items and misses two of the
 project's own checks, listed below.
 

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit bf2c378, tagged ``v1.1``. It is made from the databases that ``make signoff`` built from a
+Release 1.1 is commit bf2c378. It is made from the databases that ``make signoff`` built from a
 clean checkout (signoff_make_1), and the design is not signed off as a whole: the slice says SIGNOFF PASS, and the
 top has two open sign-off items, both rows of ``signoff/pending`` that start with 'tool:', listed below. Every
 project script passed on these databases.

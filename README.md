@@ -8,11 +8,11 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 
 ![The routed top (top route 6): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_6.png)
 
-Release 1.1 is commit bf2c378 (tag `v1.1`), made from the databases that `make signoff` built from a clean
+Release 1.1 is commit bf2c378, made from the databases that `make signoff` built from a clean
 checkout (signoff_make_1), and not signed off as a whole: its release runs say SIGNOFF PASS for the slice (29
 checks) and SIGNOFF FAIL for the top on exactly its two pending rows (28 checks pass), both rows that start with
 'tool:', named below. Every project script passed on these databases. `runs/release_2.rst` names the runs behind
-every figure and every check that was not run. Release 1.0 (tag `v1.0`, commit 93cbfb6) was made from slice route
+every figure and every check that was not run. Release 1.0 (commit 93cbfb6) was made from slice route
 9 and top route 5 (`runs/release_1.rst`).
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
