@@ -58,11 +58,13 @@ repair_design -verbose
 # SETUP IN FUNC
 # The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
 # margin on estimated wires. Where the extracted wires still miss setup, with scan_enable and test_mode held at 0
-# as sign-off holds them in func and mbist, the repair takes it back to zero before hold is repaired.
+# as sign-off holds them in func and mbist, the repair takes it back to zero before hold is repaired. Buffer
+# removal is left out: on the routed top with spares its first move stopped global routing with GRT-0703 (no
+# segment at the pin), since the merged net's wires no longer reach the pins that it gathers.
 set test_ports [get_ports {scan_enable test_mode}]
 set_case_analysis 0 $test_ports
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
   report_slack "setup repaired, func"
 }
 unset_case_analysis $test_ports
