@@ -98,3 +98,16 @@ eco-verify-bad: $(ECO_WORK)/patch/edits.tcl
 	  echo "eco-verify-bad: the base netlist passed as the change"; exit 1; fi
 
 eco: eco-final eco-verify eco-verify-bad
+
+# PICTURE
+# The band of the changed top, with the spares taken in red and the change's new nets in blue.
+ECO_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_VIEWS)/mmu_slice.lef
+
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	sed -n '/^# spare gates taken/,/^# spares used/p' $(ECO_WORK)/patch/patch_report.txt > $(ECO_WORK)/spares_taken.txt
+	sed -n '/^# new registers/,/^# removed/p' $(ECO_WORK)/patch/patch_report.txt | awk '!/^#/ { print $$2 }' \
+	  >> $(ECO_WORK)/spares_taken.txt
+	klayout -b -r $(ECO_ROOT)/flow/eco/picture.py -rd layout=$(ECO_RESULTS)/6_final.def -rd lefs="$(ECO_LEFS)" \
+	  -rd used=$(ECO_WORK)/spares_taken.txt -rd window="0 225 159.852 252" -rd png=$(ECO_WORK)/band.png -rd width=1000
