@@ -88,8 +88,9 @@ proc spare_place {inst x y free} {
 }
 
 # Create one cluster around (x, y) in um: the cells of contents ({master count} pairs), their inputs on tie-low
-# cells of at most 16 loads each, outputs open. Gates and ties are dont_touch. Flops stay free, so that the tree
-# builder and scan stitching treat them as any flop: D is tied, CLK goes to clock_net and SE to the scan enable.
+# cells of at most 16 loads each, outputs open. Returns the cells to be made dont_touch, gates and ties. Flops stay
+# free, so that the tree builder and scan stitching treat them as any flop: D is tied, CLK goes to clock_net and SE
+# to the scan enable.
 proc spare_cluster {name x y contents clock_net enable_net free} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -102,6 +103,7 @@ proc spare_cluster {name x y contents clock_net enable_net free} {
   set ties 0
   set tie_net NULL
   set tie_nets {}
+  set held {}
   set tie_loads 16
   foreach {master_name count} $contents {
     set master [$db findMaster $master_name]
@@ -120,7 +122,7 @@ proc spare_cluster {name x y contents clock_net enable_net free} {
               set tie [odb::dbInst_create $block $tie_master ${name}_tie_$ties]
               set tie_net [odb::dbNet_create $block ${name}_tie_low_$ties]
               [$tie findITerm L] connect $tie_net
-              $tie setDoNotTouch 1
+              lappend held $tie
               lappend tie_nets $tie_net
               set free [spare_place $tie $x $y $free]
               incr ties
@@ -131,13 +133,13 @@ proc spare_cluster {name x y contents clock_net enable_net free} {
           }
         }
       }
-      if {![string match SDFH* $master_name]} { $inst setDoNotTouch 1 }
+      if {![string match SDFH* $master_name]} { lappend held $inst }
       set free [spare_place $inst $x $y $free]
       incr cells
     }
   }
   foreach net $tie_nets { $net setDoNotTouch 1 }
-  return [list $free $cells $ties]
+  return [list $free $cells $ties $held]
 }
 
 # Every cluster of targets ({name x y contents clock_net} in um), written to report with each cell's place.
@@ -146,12 +148,18 @@ proc spare_clusters {targets enable_net report} {
   set free [spare_free_sites]
   set total 0
   set tie_total 0
+  set held {}
   foreach target $targets {
     lassign $target name x y contents clock_net
-    lassign [spare_cluster $name $x $y $contents $clock_net $enable_net $free] free cells ties
+    lassign [spare_cluster $name $x $y $contents $clock_net $enable_net $free] free cells ties cluster_held
     incr total $cells
     incr tie_total $ties
+    lappend held {*}$cluster_held
   }
+
+  # Supply pins first: global_connect leaves a dont_touch cell unconnected.
+  global_connect
+  foreach inst $held { $inst setDoNotTouch 1 }
 
   set dbu [$block getDbUnitsPerMicron]
   set out [open $report w]
