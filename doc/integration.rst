@@ -588,6 +588,10 @@ cells and metal-only changes) gives the types and the reach.
      - 11
      - none
 
+Release 1.2's change takes spares of the band. Its trial on a development top took 192 gates and 15 flops, and left
+29 of the 44 spare flops and, in the band, 8 AOI21 of 36 and well over half of every other type (metal ECO 1 in
+``runs/``). The release's own figures will replace these.
+
 Hand-off views
 --------------
 

@@ -851,31 +851,31 @@ Cell types
    * - ``NAND2x1_ASAP7_75t_R``
      - logic
      - 4
-     - 14
+     - 28
      - 4
      - 2
    * - ``NOR2x1_ASAP7_75t_R``
      - logic
      - 4
-     - 14
+     - 20
      - 4
      - 2
    * - ``INVx1_ASAP7_75t_R``
      - logic, polarity
      - 4
-     - 8
+     - 12
      - 4
      - 2
    * - ``AOI21x1_ASAP7_75t_R``
      - and-or logic, muxes
      - 2
-     - 4
+     - 6
      - 2
      - 0
    * - ``OAI21x1_ASAP7_75t_R``
      - or-and logic, muxes
      - 2
-     - 4
+     - 6
      - 2
      - 0
    * - ``AOI22x1_ASAP7_75t_R``
@@ -911,7 +911,7 @@ Cell types
    * - ``TIELOx1_ASAP7_75t_R``
      - ties the inputs, 16 at most each
      - 3
-     - 9
+     - 13
      - 3
      - 1
 
@@ -969,25 +969,18 @@ since the top's own logic and its fixes sit there.
      - 28.8 + 3.0 = 31.8
 
 A slice holds 8 clusters of 27 cells with their ties (216 cells, 22.5 um2), 0.29 points of its 7,631 um2 core, so
-the routed slice stays in its band of 53% to 55%. The top holds 6 band clusters of 77 cells, 4 north clusters of 27
-and 16 column clusters of 11 (746 cells). Spares count in utilization like any cell, and neither outline changes.
+the routed slice stays in its band of 53% to 55%. The top holds 6 band clusters of 109 cells, 4 north clusters of 27
+and 16 column clusters of 11 (938 cells). Spares count in utilization like any cell, and neither outline changes.
 
 The gaps of 3 um between slices hold only the band repeater stations, whose legs are dont_touch. We put no cluster
 there, so a point in a gap can be up to about 80 um from a spare, and a fix on a station net takes its cells from
 the band or a column.
 
-The band's spares are sized for the first change that we know of, the pool exhaustion interrupt. Its logic is about
-160 two-input gates and 15 flops: five zero detects of 20 bits (19 two-input gates each, fewer with AOI22 and OAI22),
-the status, enable and free-space-was-zero flops of five pools with their set, clear and write logic, their read-back
-and the ``irq`` term. The six band clusters hold 36 flops and 372 gates, so the change takes under half of the
-gates and flops, and the rest stays for later fixes.
-
-``flow/common/spares.tcl`` places them after global placement. It reads the rows, takes out the sites of fixed cells
-(macros, taps, port buffers, repeater stations) and hard blockages, and puts each cell of a cluster at the free site
-nearest the cluster's centre, FIRM, in the row's orientation. Detailed placement then legalizes the other cells around
-them. Each level's script derives the centres from the core and, in the top, from the slices' positions: the band is
-the widest gap between two slices, the north strip lies above the highest slice, and the columns lie beside the
-slices. Each run writes ``spare_cells.txt`` with every spare cell and its place.
+The band's spares are sized for the first change that we know of, the pool exhaustion interrupt. A trial of it on
+a routed top with spares (metal ECO 1 in ``runs/``) took 192 gates (80 NAND2, 46 NOR2, 28 AOI21, 21 inverters, 10
+OAI21 and 7 OAI22) and 15 flops. The first band clusters held fewer NAND2 than that, so a band cluster now holds 28
+NAND2, 20 NOR2, 12 inverters and 6 of each AOI21 and OAI21 with 6 flops, and the six hold 36 flops and 516 gates.
+The change then takes 37% of the band's gates and 15 of its flops. AOI21 is the scarcest type after it (28 of 36).
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~

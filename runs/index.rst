@@ -8,7 +8,8 @@ bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`fla
 :doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
 final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`handoff_4` the hand-off views, :doc:`ir_map_1`,
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
-and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout.
+and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout. :doc:`eco_function_1` records the eco variant's
+bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -326,3 +327,36 @@ against the core.
      - 0 (router); drc M4.W.3 613 ('tool:' row)
      - 12,646 (routed targets)
      - 1,561.5 (cell area)
+   * - :doc:`slice_route_10`
+     - slice
+     - GDS and whole sign-off run with spare cells (FAIL: grid, ir, the spares' supply pins; development run)
+     - 7241b8a (run), be34b7f (sign-off)
+     - +4.3 (sign-off, SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router); drc passes
+     - 25,829 (216 spares and ties)
+     - 3,592.1 (cell area), 54.22%
+   * - :doc:`top_route_7`
+     - top
+     - GDS with spare cells on release 1.1's slice views; sign-off run partial (FAIL: grid, electrical, slack)
+     - bfbd173, route ECO of eef3efd
+     - -8.5 (sign-off, SS)
+     - -128.6 (26 endpoints)
+     - +5.1 (route ECO, FF)
+     - not read
+     - 0 (router)
+     - 14,064 (938 spares and ties)
+     - 1,691.4 (cell area)
+   * - :doc:`metal_eco_1`
+     - top
+     - ECO trial on top route 7's detailed route: patch found, mapped, wired and proved; detailed route of the change
+     - 31844b3
+     - not timed
+     -
+     -
+     - incremental, passed
+     - see record
+     - 192 spare gates and 15 spare flops taken
+     -

@@ -15,6 +15,16 @@ checks) and SIGNOFF FAIL for the top on exactly its two pending rows (28 checks 
 every figure and every check that was not run. Release 1.0 (commit 93cbfb6) was made from slice route
 9 and top route 5 (`runs/release_1.rst`).
 
+Release 1.2 is being built and is not released. It adds spare cells to both levels for fixes in metal only, and on
+the top's spares a pool exhaustion interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bits 28:24, `ID` revision 1), the first
+metal-only change. The change is specified in the interface specification, was reviewed before the RTL was touched
+(E1 to E11 in `doc/design_review.rst`) and is an RTL and bench patch in `eco/` on the frozen RTL of release 1.1. Its
+bench, coverage and mutants pass on the patched RTL (eco_function_1). The spares, the ECO stage (`make eco`) and
+the eco variant of the top's sign-off configuration are in place and have run on development databases only
+(slice_route_10, top_route_7, metal_eco_1, listed under What is open). The one clean `make signoff` that builds
+the base with spares and the change, the release runs and the hand-off of release 1.2 have not run yet, so every
+figure below is still release 1.1's.
+
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
 items open, both rows of `signoff/pending` that start with 'tool:', where the command cannot judge this design. One
@@ -112,6 +122,13 @@ What is closed:
   `make handoff-readback` read them back as a chip would, with every part passing (handoff_4).
 - Mutants at the top: 28 of 30, control logic 20 of 20; the bridge's core reset rule kills the last control
   survivor (mutants_2).
+- The pool exhaustion interrupt on RTL (eco_function_1, commit 8d17684): the eco variant's bench passes all 12 runs
+  with the new cases, coverage is 100% of lines and branches, and mutants 28 of 30 and 20 of 20 in control logic,
+  the two survivors being those of mutants_2. The model has one test a rule (`tests/model/test_pool_exhaustion.py`).
+  The bench's races found the specification one cycle early on the broadcast free space, which was corrected.
+- The ECO stage's patch finder on the routed development top (metal_eco_1): 192 spare gates and 15 spare flops, and
+  the wired netlist proved equal to the synthesized patched RTL at all 3,297 points, with the unpatched base failing
+  the same comparison.
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
@@ -122,14 +139,24 @@ What is closed:
 
 What is open (each with its figure in `signoff/pending`):
 
-- Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9%. The command adds
+- Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
+  top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
+  from the change's databases and `make handoff-readback`. None of these has run. The development runs found three
+  faults that the base must not have: the spares' supply pins (fixed, be34b7f), a crash of the top's route ECO in
+  setup repair (fixed, eef3efd), and on top route 7 a setup miss of 8.5 ps on west inputs into slice 5 with two
+  overloaded hold buffers (open; top_route_7).
+- The change's own sign-off (`-D variant=eco` with `frozen`, `equiv` and `rtl`), its timing and drop before and
+  after, and its routing: only the trial on a development database has run, and its detailed route had not ended
+  when this README was written (metal_eco_1).
+- Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
+  signoff 1.6d on release 1.1's top at the start of the work on release 1.2, with the same figures). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
   one of the 40 macros counts at 6.84 mW, 234 mW of the block's 351.4 mW, where the specification counts each at
   1.0 mW for IR analysis; it has no way to count a macro at a set power. At the specification's count the same
   drop is 0.90% and 0.96%. `make ir-map` stands in: it counts each macro at 1.0 mW, and reads the top's grid at
   1.191% and 1.327% against 2.375% at 1.25 times (ir_map_3; plan, Power basis of the figures above).
 - Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (613 markers on
-  the 157 windows drawn in top route 6), which the command checks at the top without the register files' pins that
+  the 157 windows drawn in top route 6, and again 613 in the same new judgement), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
