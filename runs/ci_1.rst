@@ -254,3 +254,13 @@ Rehearsal 13
 The same at 46eb131, which adds the hand-off read-back outside CI: a fresh clone, an empty HOME, the default
 NUM_CORES of 8 and no other run on the machine. It passed in 16 min 41 s (1,001 s) with the verdicts of rehearsal
 12.
+
+Rehearsal 14
+------------
+
+At 5136390, which adds the spare cells to the slice's placement and a fourth part to CI: the base RTL checked
+against release 1.1's commit (with its bad input), the patches applied to a copy, and the eco variant's lock,
+design and bench. A fresh clone, an empty HOME and the default NUM_CORES of 8, but not an idle machine: a detailed
+route of 6 threads and a whole sign-off run of the top shared it. It passed in 23 min 26 s (1,406 s), 77 min of user
+time. Every part gave the verdicts of rehearsal 13, the eco variant's bench passed its 16 items, and the slice's
+flow check and its bad input passed on the placement with spares. Its time on an idle machine was not measured.

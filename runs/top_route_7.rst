@@ -65,15 +65,21 @@ same reason; the fix (be34b7f) came after this run.
 Sign-off
 --------
 
-``signoff run signoff/mmu_top.toml`` (variant base, out ``signoff_top`` of the run's build folder) was still
-running when this record was written. Its first checks::
+``signoff run signoff/mmu_top.toml`` (variant base, out ``signoff_top`` of the run's build folder, on the release
+1.1 slice's passing run for ``levels``). Its drc was still running when this record was written. The rest::
 
    FAIL  grid        fail pins: 1788 supply pins are on no net of their kind ... spare_band_0_tie_0/VDD, ...
    FAIL  electrical  fail slew/func/SS: 4 pins over; worst place4478/A 0.7602 ns (at most 0.32), hold8029/Y 0.7253 ns
                      fail capacitance/func/SS: 2 pins over; worst hold8029/Y 30.13 fF (at most 23.04)
    FAIL  slack       fail setup/func/SS: -0.008525 ns (at least 0), credit_valid[11] to u_slice_5/credit_valid[1];
                      26 of 3364 endpoints miss, by 0.1286 ns in all
-   PASS  equiv, placement, size, structure, parasitics, corners, design, crossings, lock
+   OPEN  ir          error run: the current of spare_band_0_tie_0, spare_band_0_nand2x1_0, ... and 891 more cannot
+                     be counted, since their supply pins are on no supply net
+   PASS  equiv, rtl, lvs, bench, coverage, mutants, gatesim, crossings, clocks, constrained, exceptions, sdc,
+         routing, power, macros, placement, size, structure, parasitics, corners, design, lock
+
+The ``ir`` item reads OPEN only because the pending row of the top's drop (a 'tool:' row, about the macros' power)
+matches every ``ir`` item of the top. On this run the drop was not computed at all, for the spares' supply pins.
 
 Diagnosis, for the base of release 1.2:
 

@@ -135,7 +135,9 @@ What is closed:
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, the slice placed with the flow and
   target checks, the top synthesized, and `signoff --early` at both levels (the top's on its netlist), in three
   parallel parts. With only the slice placed, the last landing's CI passed in 966 s, and a fresh clone at the
-  release commit with an empty HOME passed in 936 s on an idle machine (ci_1, rehearsal 12).
+  release commit with an empty HOME passed in 936 s on an idle machine (ci_1, rehearsal 12). With the spares and
+  the eco variant's design and bench as a fourth part, a fresh clone at 5136390 with an empty HOME passed in
+  1,406 s beside a detailed route and a sign-off run (rehearsal 14, not on an idle machine).
 
 What is open (each with its figure in `signoff/pending`):
 
