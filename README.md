@@ -168,7 +168,9 @@ What is open (each with its figure in `signoff/pending`):
 
 - `rtl/` SystemVerilog, one module per file; `sim/` the register-file macro model used by every simulation.
 - `tb/` the self-checking top testbench; `model/` the Python reference model and `tests/model/` its tests.
-- `constraints/` SDC by mode and level; `flow/` the Tcl flow library and each level's hook scripts.
+- `constraints/` SDC by mode and level; `flow/` the Tcl flow library and each level's hook scripts, with the
+  metal-only change's stage in `flow/eco`.
+- `eco/` the patches of the RTL and the bench that make the pool exhaustion interrupt, applied to a copy.
 - `doc/` the plan (the specification with floorplan and clocking), the interface specification, the integration
   notes, the review table and the flow notes.
 - `runs/` the table of runs and a record of each run that decided something.
@@ -186,6 +188,7 @@ and `signoff` are needed, and the SMT solver z3 (Debian package `z3`) for the me
 | `make signoff` | everything `make` builds, the whole `signoff` run at the slice, the base top and the change (`-D variant=eco`), all with `--record`, and every project script with its bad-input test on the base and again on the change (`TOP_VARIANT=eco`) |
 | `make eco-sources` | applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the RTL and bench in `build/eco/src`, with its design description for the eco variant |
 | `make eco` | the metal-only change on the routed base top: the patched RTL synthesized, the changed registers and their cones found and mapped onto spares (`flow/eco/patch.py`, report in `build/eco/patch`), the spares wired and the changed nets routed, the final views, and the final netlist proved equal to the patched synthesis (`eco-verify`, with `eco-verify-bad` failing on the base) |
+| `make eco-picture` | the band of the changed top with the spares taken and the change's new nets |
 | `make base-rtl`, `make base-rtl-bad` | the base's RTL is that of release 1.1's commit; the bad input is a commit before the RTL freeze |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
 | `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice, their check arcs widened by the slice's derates |
