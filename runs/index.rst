@@ -340,7 +340,7 @@ against the core.
      - 3,592.1 (cell area), 54.22%
    * - :doc:`top_route_7`
      - top
-     - GDS with spare cells on release 1.1's slice views; sign-off run partial (FAIL: grid, electrical, slack)
+     - GDS with spare cells on release 1.1's slice views; whole sign-off run (FAIL: grid, electrical, slack, record)
      - bfbd173, route ECO of eef3efd
      - -8.5 (sign-off, SS)
      - -128.6 (26 endpoints)
@@ -351,12 +351,12 @@ against the core.
      - 1,691.4 (cell area)
    * - :doc:`metal_eco_1`
      - top
-     - ECO trial on top route 7's detailed route: patch found, mapped, wired and proved; detailed route of the change
+     - ECO trial on top route 7's detailed route: patch found, mapped, wired, proved and routed
      - 31844b3
      - not timed
      -
      -
      - incremental, passed
-     - see record
+     - 0 (router)
      - 192 spare gates and 15 spare flops taken
      -

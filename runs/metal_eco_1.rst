@@ -79,9 +79,21 @@ wires off every net whose pins changed::
 
    [INFO FLW-1094] ECO: 395 nets routed again
 
-Incremental global routing passed, and no cell was added, removed, resized or moved. Detailed routing of the
-whole top then ran with the routing of all other nets in place; the 395 nets include the tie nets that lost loads.
-See the end of this record for how far it got.
+Incremental global routing passed, and no cell was added, removed, resized or moved (``apply.tcl`` compares every
+cell's master, place and orientation before and after and stops otherwise). Detailed routing of the whole top then
+ran with the routing of all other nets in place; the 395 nets include the tie nets that lost loads. It converged
+and the database was written::
+
+   iterations:  ... 1,235 (1st), 129 (2nd), 16 (3rd), 9, 9, 0 violations
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:37:54, elapsed time = 01:40:48
+   Total wire length = 215966 um (M2 9,399, M3 20,670, M4 39,792, M5 6,978, M6 14,548, M7 124,577; M1, M8, M9 0)
+
+The router took 1 h 41 min at 6 threads, beside a sign-off run and CI, because a detailed route of a routed top
+runs every tile again however small the change. Its wires lie on M2 to M7 only, the top's routing layers, and on
+their vias. The total grew from 207,704 um after the base's own detailed route, which is more than the new nets
+need: the router also redrew neighbours of the changed nets (the base had been routed again after this copy by
+the flow's own route ECO, so the two totals are not of the same database either).
 
 Faults found
 ------------
@@ -94,5 +106,6 @@ Faults found
   spare as another register than the one it holds until the prover learnt the mapping.
 
 Not run: ORFS's final report and GDS of the trial, its sign-off run (``-D variant=eco``, with ``frozen``,
-``equiv`` and ``rtl``), timing and drop before and after, and the project's scripts on it. The release's ``make
+``equiv`` and ``rtl``), timing and drop before and after, the layers changed as ``frozen`` counts them, hold and
+setup on the new paths, and the project's scripts on it. The release's ``make
 signoff`` runs the stage on the final base with all of these.

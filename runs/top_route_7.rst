@@ -66,7 +66,10 @@ Sign-off
 --------
 
 ``signoff run signoff/mmu_top.toml`` (variant base, out ``signoff_top`` of the run's build folder, on the release
-1.1 slice's passing run for ``levels``). Its drc was still running when this record was written. The rest::
+1.1 slice's passing run for ``levels``, 45 minutes)::
+
+   SIGNOFF FAIL mmu_top-base (not signed off): 24 passed; failed: grid, slack, electrical, record; open: ir, drc
+   OPEN  drc         fail rule/M4.W.3: 617 ... (the 'tool:' row; 613 on top route 6)
 
    FAIL  grid        fail pins: 1788 supply pins are on no net of their kind ... spare_band_0_tie_0/VDD, ...
    FAIL  electrical  fail slew/func/SS: 4 pins over; worst place4478/A 0.7602 ns (at most 0.32), hold8029/Y 0.7253 ns
@@ -84,6 +87,7 @@ matches every ``ir`` item of the top. On this run the drop was not computed at a
 Diagnosis, for the base of release 1.2:
 
 - grid: the spares' supply pins, fixed in be34b7f.
+- record: the run was not recorded, and its figures differ from ``runs/signoff.csv`` of release 1.1.
 - electrical: two hold buffers of the route ECO (``hold8029``, ``hold7994``) drive loads that the ECO's repair did
   not see on extracted wires, and a placement buffer (``place4478``) is behind one of them. Top route 6 had none.
 - slack: 8.5 ps of setup on west inputs into slice 5 after the route ECO's setup repair had read +1.0 ps. The repair

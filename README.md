@@ -126,9 +126,9 @@ What is closed:
   with the new cases, coverage is 100% of lines and branches, and mutants 28 of 30 and 20 of 20 in control logic,
   the two survivors being those of mutants_2. The model has one test a rule (`tests/model/test_pool_exhaustion.py`).
   The bench's races found the specification one cycle early on the broadcast free space, which was corrected.
-- The ECO stage's patch finder on the routed development top (metal_eco_1): 192 spare gates and 15 spare flops, and
-  the wired netlist proved equal to the synthesized patched RTL at all 3,297 points, with the unpatched base failing
-  the same comparison.
+- The ECO stage on the routed development top (metal_eco_1): 192 spare gates and 15 spare flops, the wired netlist
+  proved equal to the synthesized patched RTL at all 3,297 points (the unpatched base fails the same comparison),
+  no cell added, moved or resized, and the changed nets routed with no violation.
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
@@ -147,9 +147,9 @@ What is open (each with its figure in `signoff/pending`):
   faults that the base must not have: the spares' supply pins (fixed, be34b7f), a crash of the top's route ECO in
   setup repair (fixed, eef3efd), and on top route 7 a setup miss of 8.5 ps on west inputs into slice 5 with two
   overloaded hold buffers (open; top_route_7).
-- The change's own sign-off (`-D variant=eco` with `frozen`, `equiv` and `rtl`), its timing and drop before and
-  after, and its routing: only the trial on a development database has run, and its detailed route had not ended
-  when this README was written (metal_eco_1).
+- The change's own sign-off (`-D variant=eco` with `frozen`, `equiv` and `rtl`) and its timing and drop before and
+  after: only the trial on a development database has run, whose detailed route ended with no violation after
+  1 h 41 min (metal_eco_1).
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
   signoff 1.6d on release 1.1's top at the start of the work on release 1.2, with the same figures). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
