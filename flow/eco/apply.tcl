@@ -67,21 +67,9 @@ proc eco_connect_port {port_name net_name} {
   dict set ::eco_nets $net_name 1
 }
 
-source [file dirname [info script]]/../mmu_top/route.tcl
-global_route -start_incremental
+source [file dirname [info script]]/../common/route_changed.tcl
+set ::route_changed_setup [file dirname [info script]]/../mmu_top/route.tcl
 source $::env(ECO_EDITS)
-
-# NETS ROUTED AGAIN
-# Every net whose pins changed loses its wires. The router then routes them and nothing else.
-set routed 0
-dict for {name flag} $::eco_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr routed
-}
-utl::info FLW 1094 "ECO: $routed nets routed again"
-global_route -end_incremental
 global_connect
 
 # CELLS AFTER
@@ -90,8 +78,15 @@ if {$cells_after ne $cells_before} {
   utl::error FLW 1095 "ECO: cells were added, removed, resized or moved"
 }
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+# ROUTING
+# Every net whose pins changed loses its wires, and those nets alone are routed, with every other wire of the base
+# held where it is (route_changed.tcl).
+set names {}
+dict for {name flag} $::eco_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { lappend names $name }
+}
+utl::info FLW 1094 "ECO: [llength $names] nets routed again"
+route_changed_nets $names $::env(RESULTS_DIR)/eco_route
 if {![design_is_routed]} { utl::error FLW 1096 "ECO: nets are left unrouted" }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -68,7 +68,7 @@ $(ECO_WORK)/patch/edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(ECO_ROOT)/flow/eco/apply.tcl \
-  $(TOP_FLOW)/route.tcl
+  $(TOP_FLOW)/route.tcl $(wildcard $(ECO_ROOT)/flow/common/route_*)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
