@@ -183,10 +183,10 @@ CHECK_SUFFIX = $(if $(filter base,$(TOP_VARIANT)),,_$(TOP_VARIANT))
 
 # BUILD
 # The thread counts of the two levels' flows are pinned, because a run repeats exactly only at the same count.
-# The slice runs alone on the machine, the top beside the slice's sign-off run.
+# The slice runs alone on the machine, the top beside the slice's sign-off run, the change beside the top's.
 SLICE_CORES ?= 14
 TOP_CORES ?= 10
-ECO_CORES ?= 4
+ECO_CORES ?= 6
 
 # The slice to GDS, its views one corner a session, then the top to GDS. Each step is its own make, because the
 # views' rules name the slice's final database, which only the first step makes. The flow's own make runs at -j1,
@@ -201,26 +201,30 @@ all:
 # Both levels from the committed files to GDS, the metal-only change on the routed top, the sign-off command at
 # each level and on the change, and the project's own scripts with their bad-input tests. The slice's sign-off and
 # the four-state check run beside the top's flow (the top's levels check reads the slice's verdict, which is long
-# done when the top's run starts). The base top's sign-off, the change and the scripts on the base then run side by
-# side, and last the change's sign-off with the scripts on it. Every step runs, and make fails at the end if any
-# step failed.
+# done when the top's run starts). The base top's sign-off and the scripts on the base then run beside the change,
+# whose sign-off starts as soon as its database is made; the scripts on the change come last. Every step runs, and
+# make fails at the end if any step failed.
 SIGNOFF_SCRIPTS := scan-flush bist-netlist routed-targets flat-timing ir-map nested-macros
 SIGNOFF_SETTINGS := FLAT_JOBS=3 IR_MAP_THREADS=4
 
 SIGNOFF_SCRIPT_TARGETS := $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIPTS))
 
-.PHONY: signoff-slice signoff-top signoff-top-flow signoff-eco-flow signoff-top-eco $(SIGNOFF_SCRIPT_TARGETS)
+.PHONY: signoff-slice signoff-top signoff-top-flow signoff-eco-flow signoff-top-eco signoff-eco $(SIGNOFF_SCRIPT_TARGETS)
 signoff:
 	$(MAKE) -j1 base-rtl base-rtl-bad
 	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j4 views
 	status=0; \
 	$(MAKE) -k -j3 signoff-slice signoff-script-four-state signoff-top-flow || status=1; \
-	$(MAKE) -k -j8 signoff-top signoff-eco-flow $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) $(SIGNOFF_SETTINGS) \
+	$(MAKE) -k -j8 signoff-top signoff-eco $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) $(SIGNOFF_SETTINGS) \
 	  || status=1; \
-	$(MAKE) -k -j7 signoff-top-eco $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) TOP_VARIANT=eco $(SIGNOFF_SETTINGS) \
-	  || status=1; \
+	$(MAKE) -k -j6 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) TOP_VARIANT=eco $(SIGNOFF_SETTINGS) || status=1; \
 	exit $$status
+
+# The change, then its sign-off.
+signoff-eco:
+	$(MAKE) -j1 signoff-eco-flow
+	$(MAKE) -j1 signoff-top-eco
 
 signoff-slice:
 	signoff run signoff/mmu_slice.toml --record

@@ -368,9 +368,18 @@ Known gaps
 - The slice's setup repair leaves no margin for the difference between global-route and extracted parasitics
   unless ``SETUP_SLACK_MARGIN`` gives it. The top repairs setup to 10 ps, for the input slew that the slice views'
   scalar check arcs leave out.
-- The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) extracts the
-  routed top in a session of its own, reads the SPEF at both corners, repairs slew, then setup in func where it
-  misses, then hold with a 5 ps margin (``ECO_HOLD_MARGIN``), legalizes only the new cells, destroys the wires of every net that they touch and routes
-  incrementally. On top route 3 it added 8 cells and routed 16 nets again, but the detailed router still worked
-  over the whole die for 65 minutes, so an ECO costs about as much as a detailed route. The repair found only one
-  of the five slew misses that sign-off reads on the same wires, and the cause is not known yet.
+- The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) works in rounds. A
+  round extracts the routed top in a session of its own, reads the SPEF at both corners, repairs far-load slew and
+  slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps), then hold with a 5 ps margin (``ECO_HOLD_MARGIN``)
+  that keeps the setup margin, moves each new hold buffer whose loads lie more than ``ECO_HOLD_BUFFER_REACH``
+  (10 um) away to their mean place, legalizes only the new and resized cells, repairs slew once more at their legal
+  places, and routes only the nets that it changed (``flow/common/route_changed.tcl``: the other nets are held as
+  special shapes in a scratch session, and the result is compared with the scratch session on every layer). A
+  second round runs when the first round's extraction still shows a slew, capacitance, setup or hold miss. A round
+  judges its own new nets on estimates: on top route 7 two hold buffers that drove 57 um of wire passed the repair
+  and broke sign-off's slew limit, and a repair to zero setup read -8.5 ps at sign-off. Hold repair puts its delay
+  cell by the driver, and repair_design left such a cell's slew and load misses on extracted wires in two rounds
+  (top route 8); moved to their loads, the delay cells drive short wires, and the second round's far-load repair
+  buffers the drivers' longer ones.
+- The detailed router visits the whole die in every pass even when it routes only the changed nets: 8 to 10 minutes
+  a pass at 4 threads on the top (runs/eco_routing_1.rst), against 40 minutes a pass with every net.

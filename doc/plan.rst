@@ -1003,8 +1003,10 @@ scripted stage on the routed base database (``flow/eco``):
 4. The cells that are left are mapped by Yosys onto the spare gate types alone (NAND2, NOR2, inverter, AOI21, OAI21,
    AOI22, OAI22, XOR2), and each gate and new flop takes the nearest free spare of its type to the mean place of what
    it connects. The script writes which spares it took and which are left.
-5. The spares are connected on a copy of the routed base database, every net whose pins changed is routed again,
-   and ORFS writes the final views. The final netlist is compared once more with the synthesized patched RTL, and
+5. The spares are connected on a copy of the routed base database, and every net whose pins changed is routed
+   again, alone: every other net is held as special shapes in a scratch session, so that no other wire moves
+   (``flow/common/route_changed.tcl``), and the routed database is compared with that session on every layer. ORFS
+   then writes the final views. The final netlist is compared once more with the synthesized patched RTL, and
    the change is signed off with ``[frozen]`` against the base: the same cells in the same places, the same pins,
    pin order and outline, with changes on M1 to M7 and their vias alone.
 

@@ -5,16 +5,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# EXTRACTION
-# Extraction drops the router's patch wires from the database that it works on, so it runs in a session of its own
-# on the file. Every net is estimated first, so that the nets which the repair adds get an estimate, and the
-# extracted parasitics replace the estimates of all others at both corners.
-set spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route_pre_eco.odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) \
-  -threads $::env(NUM_CORES) -no_init -no_splash -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# ROUNDS
+# A round extracts the database, repairs it on the extracted wires, legalizes the new and resized cells and routes
+# the changed nets alone (route_changed.tcl). A second round runs when the first changed anything: the repairs of a
+# round judge their own new nets on estimates, and on top route 7 two hold buffers drove 57 um of wire that their
+# estimate had missed (0.73 ns of slew at sign-off). The last round's extraction is the check: it repairs nothing.
+source [file dirname [info script]]/route.tcl
+source [file dirname [info script]]/../common/route_changed.tcl
+set ::route_changed_setup [file dirname [info script]]/route.tcl
+set block [ord::get_db_block]
+set test_ports [get_ports {scan_enable test_mode}]
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 
 proc report_slack {stage} {
   foreach corner {slow fast} {
@@ -23,10 +24,29 @@ proc report_slack {stage} {
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
 }
-report_slack extracted
+proc report_modes {stage} {
+  foreach {mode value} {func 0 scan_shift 1} {
+    set_case_analysis $value $::test_ports
+    report_slack "$stage, $mode"
+    unset_case_analysis $::test_ports
+  }
+}
 
-# CELLS AND NETS BEFORE
-set block [ord::get_db_block]
+# EXTRACTION
+# Extraction drops the router's patch wires from the database that it works on, so it runs in a session of its own
+# on a file. Every net is estimated first, so that the nets which the repair adds get an estimate, and the
+# extracted parasitics replace the estimates of all others at both corners.
+proc extract_round {odb} {
+  set spef [file rootname $odb].spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash \
+    -exit [file dirname $::route_eco_script]/extract.tcl >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+set ::route_eco_script [info script]
+
+# CELLS AND NETS
 proc cell_state {block} {
   set state {}
   foreach inst [$block getInsts] {
@@ -42,86 +62,171 @@ proc net_pins {block} {
   }
   return $pins
 }
-set cells_before [cell_state $block]
-set pins_before [net_pins $block]
 
-source [file dirname [info script]]/route.tcl
-global_route -start_incremental
+# LEGALIZATION
+# Only new and resized cells may move.
+proc legalize_new {block cells_before} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement -verbose
+}
+
+# HOLD BUFFERS BY THEIR LOADS
+# Hold repair puts its delay cell by the driver, so the weak cell drives the whole wire to the loads. On top route 7
+# and in both rounds of top route 8's first ECO, two HB4xp67 at the AXI block drove 57 um down to a buffer (26.6 fF,
+# 0.64 ns of slew against 0.32), and repair_design left them. A new hold buffer whose loads lie further than
+# ECO_HOLD_BUFFER_REACH um from it is moved to their mean place, so that the driver, which drove that wire before
+# the repair, still drives it, and the delay cell drives a short one.
+proc place_hold_buffers {block cells_before} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_HOLD_BUFFER_REACH) * $dbu}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![string match "hold*" [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} continue
+      lassign [$iterm getAvgXY] - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      lassign [$bterm getFirstPinLocation] - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+    if {$n == 0} continue
+    set x [expr {round($sx / $n)}]
+    set y [expr {round($sy / $n)}]
+    lassign [$inst getLocation] ix iy
+    if {abs($x - $ix) + abs($y - $iy) <= $reach} continue
+    utl::info FLW 1045 [format "hold buffer %s moved %.1f um to its %d loads" [$inst getName] \
+      [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}] $n]
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 1046 "$moved hold buffers moved to their loads"
+}
+
+proc violators {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 
 # REPAIR
 # Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
-# route of its nets. The hold margin is small for the same reason: the misses were a few ps
-# on scan links.
-repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco
-repair_design -verbose
+# route of its nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
+proc repair_round {round} {
+  set block [ord::get_db_block]
+  set cells_before [cell_state $block]
+  set pins_before [net_pins $block]
+  repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco$round
+  repair_design -verbose
 
-# SETUP IN FUNC
-# The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
-# margin on estimated wires. Where the extracted wires still miss setup, with scan_enable and test_mode held at 0
-# as sign-off holds them in func and mbist, the repair takes it back to zero before hold is repaired. Buffer
-# removal is left out: on the routed top with spares its first move stopped global routing with GRT-0703 (no
-# segment at the pin), since the merged net's wires no longer reach the pins that it gathers.
-set test_ports [get_ports {scan_enable test_mode}]
-set_case_analysis 0 $test_ports
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-  report_slack "setup repaired, func"
-}
-unset_case_analysis $test_ports
-
-# HOLD BY MODE
-# The flow's constraints leave scan_enable and test_mode free, which times the scan enable's own tree at the
-# functional clock (up to -80 ps of hold at global route in top route 4). Sign-off holds both constant in every
-# mode, so hold is repaired with them held as in func and mbist, then as in scan_shift.
-foreach {mode value} {func 0 scan_shift 1} {
-  set_case_analysis $value $test_ports
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  report_slack "repaired, $mode"
-  unset_case_analysis $test_ports
-}
-
-# LEGALIZE
-# Only new and resized cells may move.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  # SETUP IN FUNC
+  # The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
+  # margin on estimated wires. Where the extracted wires miss that margin, with scan_enable and test_mode held at 0
+  # as sign-off holds them in func and mbist, the repair takes it back to the margin before hold is repaired. On top
+  # route 7 a repair to zero read +1.0 ps here and -8.5 ps at sign-off, on the west inputs into slice 5 (the flow's
+  # extraction against sign-off's, and the hold buffers on the same inputs), so the ECO repairs to ECO_SETUP_MARGIN and
+  # hold repair keeps that margin. Buffer removal is left out: on the routed top with spares its first move stopped
+  # global routing with GRT-0703 (no segment at the pin), since the merged net's wires no longer reach the pins that it
+  # gathers.
+  set_case_analysis 0 $::test_ports
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < $::setup_margin} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+    report_slack "setup repaired, func"
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
+  unset_case_analysis $::test_ports
 
-# NETS ROUTED AGAIN
-# A net loses its wires when its pins changed or when one of its cells is new, resized or moved.
-set changed {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
-}
-set cells_after [cell_state $block]
-dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+  # HOLD BY MODE
+  # The flow's constraints leave scan_enable and test_mode free, which times the scan enable's own tree at the
+  # functional clock (up to -80 ps of hold at global route in top route 4). Sign-off holds both constant in every
+  # mode, so hold is repaired with them held as in func and mbist, then as in scan_shift.
+  foreach {mode value} {func 0 scan_shift 1} {
+    set_case_analysis $value $::test_ports
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    report_slack "repaired, $mode"
+    unset_case_analysis $::test_ports
   }
-}
-dict for {name flag} $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 1041 "[expr {[dict size $cells_after] - [dict size $cells_before]}] cells added,\
-  [dict size $changed] nets routed again"
-global_route -end_incremental
-global_connect
 
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
-if {![design_is_routed]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
+
+  place_hold_buffers $block $cells_before
+  legalize_new $block $cells_before
+
+  # Hold repair judges a new buffer's net where it made the buffer, and legalization may put it further from its
+  # load. The moved cells' nets are estimated again at their legal places, so repair_design sees them here.
+  set cells_legal [dict size [cell_state $block]]
+  repair_design -verbose
+  if {[dict size [cell_state $block]] != $cells_legal} { legalize_new $block $cells_before }
+  report_modes "round $round, repaired"
+
+  # A net is routed again when its pins changed or when one of its cells is new, resized or moved.
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
+  }
+  set cells_after [cell_state $block]
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+  }
+  # Nets that the repair removed are gone from the database.
+  set names {}
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 0} { lappend names $name }
+  }
+  utl::info FLW 1041 "round $round: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added,\
+    [llength $names] nets routed again"
+  if {[llength $names] == 0} { return 0 }
+  global_connect
+  route_changed_nets $names $::env(RESULTS_DIR)/route_eco_$round
+  if {![design_is_routed]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
+  return 1
+}
+
+extract_round $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+report_modes extracted
+set round 1
+while {[repair_round $round]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_round_$round.odb
+  extract_round $::env(RESULTS_DIR)/5_2_route_round_$round.odb
+  report_modes "round $round, extracted"
+  set misses 0
+  foreach {mode value} {func 0 scan_shift 1} {
+    set_case_analysis $value $::test_ports
+    if {$mode eq "func" && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} { incr misses }
+    foreach corner {slow fast} { if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} { incr misses } }
+    unset_case_analysis $::test_ports
+  }
+  if {[violators] == 0 && $misses == 0} break
+  if {$round == 2} {
+    utl::warn FLW 1044 "round 2 left [violators] slew and capacitance violators and $misses timing misses;\
+      sign-off judges them"
+    break
+  }
+  incr round
+}
+report_check_types -max_slew -max_capacitance -violators
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

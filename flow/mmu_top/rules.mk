@@ -56,15 +56,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/global_route.tc
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
 # ROUTE ECO
-# ORFS's detailed route is kept as 5_2_route_pre_eco.odb. The ECO repairs it on its extracted wires and writes
-# 5_2_route.odb, from which ORFS goes on to fill and finish. It reads only the kept database, so it never runs on
-# its own output.
+# ORFS's detailed route is kept as 5_2_route_pre_eco.odb. The ECO repairs it on its extracted wires in rounds, routes
+# only the nets that a round changed, and writes 5_2_route.odb, from which ORFS goes on to fill and finish. It reads
+# only the kept database, so it never runs on its own output.
 $(TOP_RESULTS)/5_2_route_pre_eco.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/extract.tcl \
-  $(TOP_FLOW)/route.tcl
+  $(TOP_FLOW)/route.tcl $(wildcard $(TOP_ROOT)/flow/common/route_*)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 
 top-route: top-cts
