@@ -7,9 +7,10 @@ set_propagated_clock [all_clocks]
 
 # ROUNDS
 # A round extracts the database, repairs it on the extracted wires, legalizes the new and resized cells and routes
-# the changed nets alone (route_changed.tcl). A second round runs when the first changed anything: the repairs of a
-# round judge their own new nets on estimates, and on top route 7 two hold buffers drove 57 um of wire that their
-# estimate had missed (0.73 ns of slew at sign-off). The last round's extraction is the check: it repairs nothing.
+# the changed nets alone (route_changed.tcl), then extracts again. A second round runs when that extraction still
+# shows a slew, load, setup or hold miss: the repairs of a round judge their own new nets on estimates, and on top
+# route 7 two hold buffers drove 57 um of wire that their estimate had missed (0.73 ns of slew at sign-off). After
+# the second round the extraction only reports.
 source [file dirname [info script]]/route.tcl
 source [file dirname [info script]]/../common/route_changed.tcl
 set ::route_changed_setup [file dirname [info script]]/route.tcl
