@@ -122,7 +122,7 @@ ci-eco-function:
 	signoff run signoff/mmu_top.toml -D variant=eco --only lock,design,bench --out build/ci/eco_function
 
 ci-slice-function:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/eco
 	$(MAKE) -j1 four-state four-state-bad
 	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 

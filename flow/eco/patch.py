@@ -434,12 +434,15 @@ def main():
 
     taken = {}
 
-    def take(master, place):
+    def take(master, place, clock=None):
         free = spares.get(master, [])
+        if clock is not None:
+            # A spare flop keeps the clock that the tree gives it, so a new register takes one of its own clock.
+            free = [spare for spare in free if base.clock_root(spare) == clock]
         if not free:
-            sys.exit(f"eco: no free spare {master} is left")
+            sys.exit(f"eco: no free spare {master} is left" + (f" on clock {clock}" if clock else ""))
         best = min(free, key=lambda spare: abs(places[spare][0] - place[0]) + abs(places[spare][1] - place[1]))
-        free.remove(best)
+        spares[master].remove(best)
         return best
 
     for name in sorted(gates, key=lambda item: (position[item][0], position[item][1])):
@@ -454,7 +457,10 @@ def main():
         candidates = [item for item in [place] + places_of_q if item]
         place = (sum(x for x, _ in candidates) / len(candidates), sum(y for _, y in candidates) / len(candidates)) \
             if candidates else centre
-        flop_spares[key] = take(SPARE_FLOP, place)
+        clock = new.clock_root(new.registers[key])
+        if clock is None:
+            sys.exit(f"eco: the clock of new register {key} is not traced to a port")
+        flop_spares[key] = take(SPARE_FLOP, place, clock)
 
     # EDITS
     # A Tcl file of connections for the routed base database.

@@ -43,6 +43,29 @@ class Netlist:
     def pin_bit(self, cell, pin, index=0):
         return self.cells[cell]["connections"][pin][index]
 
+    def clock_root(self, cell):
+        """The input port that clocks a register: its clock pin's net traced back through the single-input cells of
+        a clock tree (buffers, inverters, delay cells) and clock gates. None where the trace ends elsewhere."""
+        bit = self.pin_bit(cell, "CLK")
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            for name, port in self.ports.items():
+                if port["direction"] == "input" and bit in port["bits"]:
+                    return name
+            driver = self.drivers.get(bit)
+            if driver is None:
+                return None
+            kind = self.cells[driver[0]]["type"]
+            inputs = [pin for pin, direction in self.cells[driver[0]]["port_directions"].items() if direction == "input"]
+            if kind.startswith("ICG"):
+                bit = self.pin_bit(driver[0], "CLK")
+            elif len(inputs) == 1 and re.match(r"^(BUF|INV|HB|CKINV)", kind):
+                bit = self.pin_bit(driver[0], inputs[0])
+            else:
+                return None
+        return None
+
     def free_inputs(self):
         """Keys of the free variables: ('port', name, index), ('register', key) and ('block', cell, pin, index)."""
         keys = []
