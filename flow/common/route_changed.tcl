@@ -5,12 +5,14 @@
 # reads it, makes every other net special with its wires as special wires (fixed shapes that the router routes
 # around and never moves), routes the changed nets globally and in detail, and writes their wires as the database's
 # own wire codes. This session then writes those codes into the changed nets, so that no other wire of the database
-# is touched, and counts the router's violations, which must be none.
+# is touched, and counts the router's violations, which must be none. The router does not judge corner spacing
+# against special shapes, so its rule check then runs around the changed nets with every net regular
+# (route_check.tcl), and the nets of each marker are routed again.
 #
 # Known limit: the clock nets' non-default rule (double spacing) is not carried into the scratch session, so a new
 # wire may pass a clock wire at the kit's spacing. The kit's rules hold; the rule of the clock tree does not.
 
-proc route_changed_nets {names work} {
+proc route_changed_nets {names work {round 1}} {
   set block [ord::get_db_block]
   file mkdir $work
   set nets {}
@@ -44,6 +46,34 @@ proc route_changed_nets {names work} {
   }
   puts [join [lsearch -all -inline -not [split $result "\n"] "Warning:*"] "\n"]
   utl::info FLW 1118 "route_changed_nets: the routed database has the scratch session's shapes on every layer"
+
+  # The router's rule check around the changed nets, with every net regular (route_check.tcl). Each net of a
+  # marker that has a changed net, the held neighbour too, is routed again, at most three times.
+  exec env ROUTE_CHECK_DEF=$work/routed.def ROUTE_NETS=$work/changed_nets.txt ROUTE_CHECK_OUT=$work/check.txt \
+    $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+    [file join [file dirname $::route_changed_script] route_check.tcl] >@ stdout 2>@ stderr
+  set markers [split [string trim [read [set handle [open $work/check.txt]]]] "\n"]
+  close $handle
+  if {[llength $markers] == 0} {
+    utl::info FLW 1119 "route_changed_nets: no rule marker with a changed net"
+    return
+  }
+  set again {}
+  foreach marker $markers {
+    puts "  marker: $marker"
+    foreach name [lindex $marker 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set again $name 1 }
+    }
+  }
+  if {$round == 3} {
+    utl::warn FLW 1121 "route_changed_nets: [llength $markers] rule markers with a changed net are left after three\
+      rounds ($work/check.txt)"
+    return
+  }
+  utl::info FLW 1122 "route_changed_nets: [llength $markers] rule markers with a changed net; [dict size $again] nets\
+    routed again"
+  route_changed_nets [dict keys $again] ${work}_fix$round [expr {$round + 1}]
 }
 
 # The scratch session's results written into this database: its violations counted, its vias made, and its wires
