@@ -383,3 +383,9 @@ Known gaps
   buffers the drivers' longer ones.
 - The detailed router visits the whole die in every pass even when it routes only the changed nets: 8 to 10 minutes
   a pass at 4 threads on the top (runs/eco_routing_1.rst), against 40 minutes a pass with every net.
+- In the scratch session the router does not judge corner spacing against the held nets' special shapes (8 Corner
+  Spacing markers at sign-off after top route 8's route ECO, 114 after the change's trial on it). After each routing
+  ``flow/common/route_check.tcl`` runs the router's own check around the changed nets on the routed DEF with every
+  net regular, and the nets of each marker that has a changed net are routed again, at most three times; it found
+  the same 8 markers as the sign-off command on top route 8. Rerouted nets can meet new held neighbours, so the
+  loop may end with markers left, which it reports.

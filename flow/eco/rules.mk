@@ -68,7 +68,7 @@ $(ECO_WORK)/patch/edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb $(ECO_ROOT)/flow/eco/apply.tcl \
-  $(TOP_FLOW)/route.tcl $(wildcard $(ECO_ROOT)/flow/common/route_*)
+  $(ECO_ROOT)/flow/eco/session.tcl $(TOP_FLOW)/route.tcl $(wildcard $(ECO_ROOT)/flow/common/route_*)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
@@ -77,6 +77,16 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/spare_cells.txt $(ECO_RESULTS)/
+
+# ESTIMATE
+# The patch's timing on placement estimates before it is routed, a report only (flow/eco/estimate.tcl).
+.PHONY: eco-estimate
+eco-estimate: $(ECO_WORK)/patch/edits.tcl $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_EDITS=$(ECO_WORK)/patch/edits.tcl RUN_SCRIPT=$(ECO_ROOT)/flow/eco/estimate.tcl \
+	  RUN_LOG_NAME_STEM=6_0_estimate run
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
