@@ -9,7 +9,8 @@ bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`fla
 final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`handoff_4` the hand-off views, :doc:`ir_map_1`,
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
 and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout. :doc:`eco_function_1` records the eco variant's
-bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt.
+bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
+changed nets of an ECO.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -358,5 +359,40 @@ against the core.
      -
      - incremental, passed
      - 0 (router)
+     - 192 spare gates and 15 spare flops taken
+     -
+   * - :doc:`eco_routing_1`
+     - top
+     - test of routing only the changed nets, on the ECO trial's database (37 nets); not a flow run
+     - 3b4d7d3
+     - not timed
+     -
+     -
+     - 37 nets routed (FastRoute)
+     - 0 (router); EQUAL to the scratch session on every layer
+     -
+     -
+   * - :doc:`top_route_8`
+     - top
+     - route ECO in rounds on top route 7's detailed route (8c), fill, finish and whole sign-off run (FAIL: routing,
+       8 Corner Spacing markers; OPEN: ir, the 'tool:' row; development run)
+     - b9c2879 (route ECO of 6a548ad with the hold buffers' move)
+     - +10.2 (route ECO, extracted); slack passes at sign-off
+     - 0
+     - +5.9 (route ECO, FF); slack passes at sign-off
+     - not read
+     - 0 (router); routing 8 Corner Spacing markers at sign-off
+     - not counted (the route ECO added 81 cells)
+     -
+   * - :doc:`metal_eco_2`
+     - top
+     - the change on top route 8b: patch, changed-net routing, proof, hand-off views and readback, and the eco
+       variant's first whole sign-off run (FAIL: frozen, grid, electrical, slack, routing)
+     - 6a548ad (ECO stage), 990b60c (sign-off configuration)
+     - -542.2 (sign-off, SS)
+     - -4,299 (17 endpoints)
+     - not read
+     - 395 nets routed (FastRoute)
+     - 0 (router); routing 114 Corner Spacing markers at sign-off
      - 192 spare gates and 15 spare flops taken
      -

@@ -21,9 +21,11 @@ metal-only change. The change is specified in the interface specification, was r
 (E1 to E11 in `doc/design_review.rst`) and is an RTL and bench patch in `eco/` on the frozen RTL of release 1.1. Its
 bench, coverage and mutants pass on the patched RTL (eco_function_1). The spares, the ECO stage (`make eco`) and
 the eco variant of the top's sign-off configuration are in place and have run on development databases only
-(slice_route_10, top_route_7, metal_eco_1, listed under What is open). The one clean `make signoff` that builds
-the base with spares and the change, the release runs and the hand-off of release 1.2 have not run yet, so every
-figure below is still release 1.1's.
+(slice_route_10, top_route_7, top_route_8, metal_eco_1, metal_eco_2, listed under What is open). The change's first
+sign-off run (metal_eco_2, on a development top) passes `equiv`, `rtl`, `lvs` and the kept base layers, pins, pin
+order and outline of `frozen`, and misses setup by 542 ps and the slew limit on the change's spare gates, which is
+open. The one clean `make signoff` that builds the base with spares and the change, the release runs and the
+hand-off of release 1.2 have not run yet, so every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -126,9 +128,11 @@ What is closed:
   with the new cases, coverage is 100% of lines and branches, and mutants 28 of 30 and 20 of 20 in control logic,
   the two survivors being those of mutants_2. The model has one test a rule (`tests/model/test_pool_exhaustion.py`).
   The bench's races found the specification one cycle early on the broadcast free space, which was corrected.
-- The ECO stage on the routed development top (metal_eco_1): 192 spare gates and 15 spare flops, the wired netlist
-  proved equal to the synthesized patched RTL at all 3,297 points (the unpatched base fails the same comparison),
-  no cell added, moved or resized, and the changed nets routed with no violation.
+- The ECO stage on the routed development top (metal_eco_1, metal_eco_2): 192 spare gates and 15 spare flops, the
+  wired netlist proved equal to the synthesized patched RTL at all 3,297 points (the unpatched base fails the same
+  comparison), no cell added, moved or resized, and the changed nets routed alone in 17 minutes at 6 threads (the
+  whole-die route took 1 h 41 min). The change's sign-off run passes `equiv`, `rtl` and `lvs`, and `make handoff`
+  and `make handoff-readback` pass on its databases (metal_eco_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
@@ -143,13 +147,23 @@ What is open (each with its figure in `signoff/pending`):
 
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
-  from the change's databases and `make handoff-readback`. None of these has run. The development runs found three
-  faults that the base must not have: the spares' supply pins (fixed, be34b7f), a crash of the top's route ECO in
-  setup repair (fixed, eef3efd), and on top route 7 a setup miss of 8.5 ps on west inputs into slice 5 with two
-  overloaded hold buffers (open; top_route_7).
-- The change's own sign-off (`-D variant=eco` with `frozen`, `equiv` and `rtl`) and its timing and drop before and
-  after: only the trial on a development database has run, whose detailed route ended with no violation after
-  1 h 41 min (metal_eco_1).
+  from the change's databases and `make handoff-readback`. None of these has run from a clean checkout.
+- The change's timing (metal_eco_2, the first of the attempts on it): its first sign-off run, on a development top,
+  misses setup by 542 ps at SS on read data bit 24 (17 endpoints, `u_axi.irq` -490 ps) and the slew limit at 82
+  pins (worst 1.359 ns on a spare gate's input), since the patch rebuilds each changed register at its D pin after
+  the base's late enable and read decode, with x1 spare gates spread over several clusters. Taking spares from the
+  sinks back reads -336 ps on placement estimates (`make eco-estimate`) and is not enough. The record lists what is
+  left to try. The same run passes `equiv`, `rtl`, `lvs` and the kept items of `frozen`; its layer items failed
+  because the configuration listed the layers that the change must change, where the command compares the listed
+  layers (now the grid's V7, M8, V8 and M9).
+- Routing of changed nets (route ECO and the change): the scratch session's router does not judge corner spacing
+  against held nets, which left 8 Corner Spacing markers at sign-off on top route 8 and 114 on the change. The check
+  around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again, at
+  most three times; it has not run inside a whole route ECO or a sign-off run yet.
+- Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
+  supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
+  8.5 ps and two overloaded hold buffers (route ECO in rounds with the hold buffers moved to their loads; top route
+  8's sign-off passes slack and electrical, top_route_8).
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
   signoff 1.6d on release 1.1's top at the start of the work on release 1.2, with the same figures). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
