@@ -2,7 +2,8 @@
 # read from its DEF with every net regular. In the scratch session the held nets were special shapes, and the
 # router did not judge corner spacing against them: top route 8's route ECO left 5 Corner Spacing markers between
 # a changed net and a held one, which the sign-off command's routing check also found, and which this check finds.
-# Markers between two unchanged nets were there before the change and are not counted here.
+# Markers between two unchanged nets were there before the change and are not counted here, nor are markers of one
+# net alone.
 #
 # Inputs by environment: ROUTE_CHECK_DEF, ROUTE_NETS (the changed nets, one a line), ROUTE_CHECK_OUT (the markers
 # with a changed net, one a line: type, nets, box), and ORFS's TECH_LEF, SC_LEF and ADDITIONAL_LEFS.
@@ -79,10 +80,14 @@ foreach box $boxes {
     set names {}
     set hit 0
     foreach {- name} $nets {
-      lappend names $name
+      if {$name ni $names} { lappend names $name }
       if {[dict exists $changed $name]} { set hit 1 }
     }
-    if {!$hit} continue
+    # A marker of one net alone (a width or end-of-line marker on a patch) is left out: read from a DEF, this
+    # check draws such markers on nets that neither the sign-off command's routing check nor the kit's deck flags
+    # (the change's trial had them on its tie nets), while every marker between two nets that it drew on top route
+    # 8 was one of the sign-off command's.
+    if {!$hit || [llength $names] < 2} continue
     regexp {bbox = ([^\n]*)} $body -> where
     puts $out [list $type $names $where]
     incr count
