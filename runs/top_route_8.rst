@@ -67,5 +67,15 @@ judge corner spacing against special shapes. ``flow/common/route_check.tcl`` (21
 (216 changed nets, 17 boxes, 2 min 42 s) it found exactly these 8 markers, and each marker's nets are now routed
 again. That loop has not run in a whole route ECO yet.
 
-The drc item of this run and the remaining items were not read for this record beyond the lines above; see the run
-folder's report for them.
+The run's verdict and the rest of its failures:
+
+::
+
+   SIGNOFF FAIL mmu_top-base (not signed off): 26 passed; failed: routing, drc, record; open: ir
+   FAIL  drc   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (129.30, 247.22)
+               fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (133.15, 241.82), ...
+               fail rule/M4.W.3: 617 ... [open: tool: ...]   (157 of the die's 784 windows)
+
+The kit's deck flags the same corner markers (those in its sampled windows) as M2.S.6 and M3.S.6; M4.W.3 is the
+'tool:' row (613 on top route 6). ``record`` fails because a development run's figures differ from
+``runs/signoff.csv``, which holds release 1.1's. Mutants passed, with top route 6's two survivors.
