@@ -73,7 +73,12 @@ Sign-off of the change
                       17 of 3379 endpoints miss, by 4.299 ns in all
                       fail setup/func/TT: -0.096736 ns, spare_band_5_sdfhx1_0/QN to u_axi.irq
    FAIL  routing      fail rules/Corner_Spacing/M2: 9, M3: 100, M4: 5
+   FAIL  drc          fail rule/M2.S.6: 8, rule/M3.S.6: 97 (corner-to-corner spacing, in 157 of 784 windows)
+                      fail rule/M4.W.3: 657 [open: tool: ...]
    OPEN  ir           (the spares' supply pins; the 'tool:' row matches every ir item of the top)
+   PASS  bench, coverage, gatesim, mutants (top route 6's two survivors), crossings, power, macros, and the rest
+   SIGNOFF FAIL mmu_top-eco (not signed off): 23 passed; failed: frozen, grid, routing, drc, slack, electrical,
+   record; open: ir
 
 What each result means:
 
@@ -84,8 +89,11 @@ What each result means:
   (21b7541). The four kept items passed: no cell was added, moved or resized, and pins, pin order and outline are
   the base's.
 - ``grid`` and ``ir``: this base's spares have no supply connection (its placement predates be34b7f).
-- ``routing``: the scratch session's router does not judge corner spacing against the held special shapes. The
-  check of ``route_check.tcl`` and the reroute of each marker's nets came after this run (21b7541).
+- ``routing`` and ``drc``: the scratch session's router does not judge corner spacing against the held special
+  shapes, and the kit's deck flags the same corners (M2.S.6, M3.S.6). The check of ``route_check.tcl`` and the
+  reroute of each marker's nets came after this run (21b7541). M4.W.3 is the top's 'tool:' row, which matches every
+  M4.W.3 marker: 657 here against 617 in top route 8c's run. The 40 more were not read; if they lie on the change's
+  own M4 wires, they are real faults that the row hides, so the next run of the change must place them. ``record`` fails as for any development run.
 - ``electrical`` and ``slack``: the change is not timed. The read data bit 24 passes five x1 spare gates after the
   base's late read decode (``_10396_``, arrival 1.18 ns against 1.385 ns required), and the five sit in clusters
   1, 2, 4 and 5, joined by about 220 um of wire along the band, since the patch took each gate's nearest free spare
