@@ -92,8 +92,10 @@ What each result means:
 - ``routing`` and ``drc``: the scratch session's router does not judge corner spacing against the held special
   shapes, and the kit's deck flags the same corners (M2.S.6, M3.S.6). The check of ``route_check.tcl`` and the
   reroute of each marker's nets came after this run (21b7541). M4.W.3 is the top's 'tool:' row, which matches every
-  M4.W.3 marker: 657 here against 617 in top route 8c's run. The 40 more were not read; if they lie on the change's
-  own M4 wires, they are real faults that the row hides, so the next run of the change must place them. ``record`` fails as for any development run.
+  M4.W.3 marker: 657 here against 617 in top route 8c's run. The 45 markers found only here lie at x 130.0 to
+  132.2 um and y 2.4 to 9.4 um, in the slices' via-pad pattern over the lowest slice's register files, in a window
+  that top route 8c's run did not draw (the 5 found only there lie at y = 117.4 um in the same pattern); none lies
+  on the change's wires, which run in the band and the north strip. ``record`` fails as for any development run.
 - ``electrical`` and ``slack``: the change is not timed. The read data bit 24 passes five x1 spare gates after the
   base's late read decode (``_10396_``, arrival 1.18 ns against 1.385 ns required), and the five sit in clusters
   1, 2, 4 and 5, joined by about 220 um of wire along the band, since the patch took each gate's nearest free spare
