@@ -201,7 +201,8 @@ and `signoff` are needed, and the SMT solver z3 (Debian package `z3`) for the me
 | `make` | both levels to GDS: the slice, its views (one corner a session), the top, then the metal-only change on the routed top, at pinned thread counts (`SLICE_CORES` 14, `TOP_CORES` 10, `ECO_CORES` 4), since a flow run repeats exactly only at the same count |
 | `make signoff` | everything `make` builds, the whole `signoff` run at the slice, the base top and the change (`-D variant=eco`), all with `--record`, and every project script with its bad-input test on the base and again on the change (`TOP_VARIANT=eco`) |
 | `make eco-sources` | applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the RTL and bench in `build/eco/src`, with its design description for the eco variant |
-| `make eco` | the metal-only change on the routed base top: the patched RTL synthesized, the changed registers and their cones found and mapped onto spares (`flow/eco/patch.py`, report in `build/eco/patch`), the spares wired and the changed nets routed, the final views, and the final netlist proved equal to the patched synthesis (`eco-verify`, with `eco-verify-bad` failing on the base) |
+| `make eco` | the metal-only change on the routed base top: the patched RTL synthesized, the changed registers and their cones found and mapped onto spares (`flow/eco/patch.py`, report in `build/eco/patch`), the spares wired and the changed nets routed alone with the router's check around them (`flow/common/route_changed.tcl`), the final views, and the final netlist proved equal to the patched synthesis (`eco-verify`, with `eco-verify-bad` failing on the base) |
+| `make eco-estimate` | the patch's timing before it is routed: the spares connected on the base database and timed on placement estimates at SS in func (`flow/eco/estimate.tcl`), a report for judging ways of taking spares |
 | `make eco-picture` | the band of the changed top with the spares taken and the change's new nets |
 | `make base-rtl`, `make base-rtl-bad` | the base's RTL is that of release 1.1's commit; the bad input is a commit before the RTL freeze |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
