@@ -12,7 +12,7 @@
 # Known limit: the clock nets' non-default rule (double spacing) is not carried into the scratch session, so a new
 # wire may pass a clock wire at the kit's spacing. The kit's rules hold; the rule of the clock tree does not.
 
-proc route_changed_nets {names work {round 1}} {
+proc route_changed_nets {names work {round 1} {before -1}} {
   set block [ord::get_db_block]
   file mkdir $work
   set nets {}
@@ -48,7 +48,7 @@ proc route_changed_nets {names work {round 1}} {
   utl::info FLW 1118 "route_changed_nets: the routed database has the scratch session's shapes on every layer"
 
   # The router's rule check around the changed nets, with every net regular (route_check.tcl). Each net of a
-  # marker that has a changed net, the held neighbour too, is routed again, at most three times.
+  # marker that has a changed net, the held neighbour too, is routed again.
   exec env ROUTE_CHECK_DEF=$work/routed.def ROUTE_NETS=$work/changed_nets.txt ROUTE_CHECK_OUT=$work/check.txt \
     $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
     [file join [file dirname $::route_changed_script] route_check.tcl] >@ stdout 2>@ stderr
@@ -66,14 +66,16 @@ proc route_changed_nets {names work {round 1}} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set again $name 1 }
     }
   }
-  if {$round == 3} {
-    utl::warn FLW 1121 "route_changed_nets: [llength $markers] rule markers with a changed net are left after three\
-      rounds ($work/check.txt)"
+  # The loop stops after three rounds, or as soon as a round leaves no fewer markers than the one before: in the
+  # band, dense with the change's nets, the change's trial went from 113 to 112 markers in its first new round.
+  if {$round == 3 || ($before >= 0 && [llength $markers] >= $before)} {
+    utl::warn FLW 1121 "route_changed_nets: [llength $markers] rule markers with a changed net are left after\
+      $round rounds ($work/check.txt)"
     return
   }
   utl::info FLW 1122 "route_changed_nets: [llength $markers] rule markers with a changed net; [dict size $again] nets\
     routed again"
-  route_changed_nets [dict keys $again] ${work}_fix$round [expr {$round + 1}]
+  route_changed_nets [dict keys $again] ${work}_fix$round [expr {$round + 1}] [llength $markers]
 }
 
 # The scratch session's results written into this database: its violations counted, its vias made, and its wires
