@@ -7,10 +7,11 @@ set_propagated_clock [all_clocks]
 
 # ROUNDS
 # A round extracts the database, repairs it on the extracted wires, legalizes the new and resized cells and routes
-# the changed nets alone (route_changed.tcl), then extracts again. A second round runs when that extraction still
-# shows a slew, load, setup or hold miss: the repairs of a round judge their own new nets on estimates, and on top
-# route 7 two hold buffers drove 57 um of wire that their estimate had missed (0.73 ns of slew at sign-off). After
-# the second round the extraction only reports.
+# the changed nets alone (route_changed.tcl), then extracts again. Another round runs, up to three, while that
+# extraction still shows a slew, load, setup or hold miss: the repairs of a round judge their own new nets on
+# estimates, and on top route 7 two hold buffers drove 57 um of wire that their estimate had missed (0.73 ns of slew
+# at sign-off); on top route 8d a far-load buffer of round 2 saw 326 ps at its input (limit 320). After the third
+# round the extraction only reports.
 source [file dirname [info script]]/route.tcl
 source [file dirname [info script]]/../common/route_changed.tcl
 set ::route_changed_setup [file dirname [info script]]/route.tcl
@@ -222,8 +223,8 @@ while {[repair_round $round]} {
     unset_case_analysis $::test_ports
   }
   if {[violators] == 0 && $misses == 0} break
-  if {$round == 2} {
-    utl::warn FLW 1044 "round 2 left [violators] slew and capacitance violators and $misses timing misses;\
+  if {$round == 3} {
+    utl::warn FLW 1044 "round 3 left [violators] slew and capacitance violators and $misses timing misses;\
       sign-off judges them"
     break
   }
