@@ -386,6 +386,7 @@ Known gaps
 - In the scratch session the router does not judge corner spacing against the held nets' special shapes (8 Corner
   Spacing markers at sign-off after top route 8's route ECO, 114 after the change's trial on it). After each routing
   ``flow/common/route_check.tcl`` runs the router's own check around the changed nets on the routed DEF with every
-  net regular, and the nets of each marker that has a changed net are routed again, at most three times; it found
-  the same 8 markers as the sign-off command on top route 8. Rerouted nets can meet new held neighbours, so the
-  loop may end with markers left, which it reports.
+  net regular, and the nets of each marker that has a changed net are routed again, for up to three rounds and
+  only while the markers fall; it found the same 8 markers as the sign-off command on top route 8 and cleared them
+  (8, 2, 0). Rerouted nets meet new held neighbours: in the change's dense band it went from 113 to 112 markers,
+  and the loop then stops and reports them.

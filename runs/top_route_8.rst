@@ -65,7 +65,7 @@ that the route ECO routed, against a net that the scratch session held as a spec
 judge corner spacing against special shapes. ``flow/common/route_check.tcl`` (21b7541) runs the router's own check
 (``drt::check_drc``) around the changed nets on the routed DEF with every net regular; on this database's round 2
 (216 changed nets, 17 boxes, 2 min 42 s) it found exactly these 8 markers, and each marker's nets are now routed
-again. That loop has not run in a whole route ECO yet.
+again; in a whole route ECO (8d below) the loop cleared them.
 
 The run's verdict and the rest of its failures:
 
@@ -79,3 +79,34 @@ The run's verdict and the rest of its failures:
 The kit's deck flags the same corner markers (those in its sampled windows) as M2.S.6 and M3.S.6; M4.W.3 is the
 'tool:' row (613 on top route 6). ``record`` fails because a development run's figures differ from
 ``runs/signoff.csv``, which holds release 1.1's. Mutants passed, with top route 6's two survivors.
+
+8d: the router's check in the rounds
+------------------------------------
+
+The route ECO again from the same detailed route, with ``route_check.tcl`` after each routing (837c388's loop, at
+6 threads):
+
+::
+
+   round 1: 78 cells added, 213 nets routed again
+   [INFO FLW-1140] route check: 17 boxes around the changed nets, 8 markers with a changed net
+   [INFO FLW-1140] route check: 3 boxes around the changed nets, 2 markers with a changed net     (15 nets again)
+   [INFO FLW-1140] route check: 2 boxes around the changed nets, 0 markers with a changed net     (4 nets again)
+   round 2: 5 cells added, 14 nets routed again; check: 0 markers
+   [INFO FLW-1042] round 2, extracted, func, slow corner: setup 10.4 ps, hold 28.3 ps
+   [INFO FLW-1042] round 2, extracted, func, fast corner: setup 228.3 ps, hold 5.7 ps
+   [WARNING FLW-1044] round 2 left 1 slew and capacitance violators and 0 timing misses; sign-off judges them
+
+The first check's 8 markers are exactly the 8 of 8c's sign-off run. ``signoff run ... --only
+routing,electrical,slack`` on 8d after fill and finish:
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  slack        45 of 45 items passed        (setup_slack_ns=0.002158, hold_slack_ns=0.005708)
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst far_load_eco2_28060/A 0.3264 ns (at most 0.32)
+
+Routing is clean. The one slew pin is the input of a far-load buffer that round 2 made, which the flow's own
+extraction read the same (326 ps); the route ECO now has up to three rounds (7523689). Setup at sign-off is
++2.2 ps where the flow's extraction read +10.4 ps: the margin of 10 ps covered the difference here, with 2 ps left.
+

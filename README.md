@@ -158,8 +158,12 @@ What is open (each with its figure in `signoff/pending`):
   layers (now the grid's V7, M8, V8 and M9).
 - Routing of changed nets (route ECO and the change): the scratch session's router does not judge corner spacing
   against held nets, which left 8 Corner Spacing markers at sign-off on top route 8 and 114 on the change. The check
-  around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again, at
-  most three times; it has not run inside a whole route ECO or a sign-off run yet.
+  around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again. In a
+  whole route ECO it cleared them (8, 2, 0; sign-off's routing passes on top route 8d). In the change's dense band
+  it does not: 113 markers, then 112 after 184 nets were routed again, so the change's routing is open too.
+- Top route 8d's sign-off (routing, electrical and slack only) left one slew pin at 0.3264 ns (limit 0.32), the
+  input of a far-load buffer from the route ECO's second round; the route ECO now runs up to three rounds, which has
+  not run yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers (route ECO in rounds with the hold buffers moved to their loads; top route
