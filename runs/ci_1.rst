@@ -264,3 +264,11 @@ design and bench. A fresh clone, an empty HOME and the default NUM_CORES of 8, b
 route of 6 threads and a whole sign-off run of the top shared it. It passed in 23 min 26 s (1,406 s), 77 min of user
 time. Every part gave the verdicts of rehearsal 13, the eco variant's bench passed its 16 items, and the slice's
 flow check and its bad input passed on the placement with spares. Its time on an idle machine was not measured.
+
+Rehearsal 15
+------------
+
+At db77503, which adds ``tests/eco`` to the model tests and the ECO stage's changes (changed-net routing, route
+ECO rounds, the spare flops' clock) that CI does not run. A fresh clone, an empty HOME and NUM_CORES of 4, on a
+loaded machine: a route ECO and the change's routing at 6 threads each and a sign-off run's drc shared it (load
+about 20 on 15 cores). It passed in 26 min 16 s (1,576 s). Its time on an idle machine was not measured.

@@ -141,7 +141,8 @@ What is closed:
   parallel parts. With only the slice placed, the last landing's CI passed in 966 s, and a fresh clone at the
   release commit with an empty HOME passed in 936 s on an idle machine (ci_1, rehearsal 12). With the spares and
   the eco variant's design and bench as a fourth part, a fresh clone at 5136390 with an empty HOME passed in
-  1,406 s beside a detailed route and a sign-off run (rehearsal 14, not on an idle machine).
+  1,406 s beside a detailed route and a sign-off run (rehearsal 14, not on an idle machine), and at db77503, with
+  `tests/eco` added, in 1,576 s at 4 cores on a machine loaded to about 20 on 15 cores (rehearsal 15).
 
 What is open (each with its figure in `signoff/pending`):
 
