@@ -144,7 +144,7 @@ What is closed:
   1,406 s beside a detailed route and a sign-off run (rehearsal 14, not on an idle machine), and at db77503, with
   `tests/eco` added, in 1,576 s at 4 cores on a machine loaded to about 20 on 15 cores (rehearsal 15).
 
-What is open (each with its figure in `signoff/pending`):
+What is open (the sign-off items among them with their figures in `signoff/pending`):
 
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
