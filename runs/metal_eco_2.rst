@@ -124,3 +124,30 @@ and the spares are x1 gates. What is left to try, in order: rebuild such a regis
 the base's enable logic, so that one spare gate follows the late signal; take the spares from the sinks back with
 spare buffers on the long inputs; and give the band clusters stronger gates and more AOI21 and OAI21. This is the
 first of the attempts on the change's timing.
+
+The change again, with the router's check
+-----------------------------------------
+
+The ECO stage again on the same base with 21b7541 and 4b8b0df's filter (markers between two nets only), at
+6 threads on a loaded machine: the patch and its 395 nets as before, then the check around them and three rounds
+of routing each marker's nets again.
+
+::
+
+   [INFO FLW-1140] route check: 1 boxes around the changed nets, 113 markers with a changed net   (184 nets again)
+   [INFO FLW-1140] route check: 1 boxes around the changed nets, 112 markers with a changed net   (169 nets again)
+   [WARNING FLW-1121] route_changed_nets: 100 rule markers with a changed net are left after three rounds
+   eco: 3297 points proved equal, 0 differ, 0 registers unmatched
+
+``signoff run signoff/mmu_top.toml -D variant=eco -j 6 --only frozen,routing`` on it:
+
+::
+
+   PASS  frozen       8 of 8 items passed
+   OPEN  routing      fail rules/Corner_Spacing/M2: 23, M3: 81, M4: 1 [open: the pool exhaustion change's nets ...]
+
+``frozen`` passes with the grid's layers listed (V7, M8, V8, M9 unchanged) and the four kept items. The loop does not
+clear the band: 105 markers at sign-off against 114 without it. Each round routes the markers' nets in a scratch
+session where their neighbours are special shapes again, and the router makes new corners against them. The loop
+now stops as soon as a round leaves no fewer markers (837c388). The change's routing in the band stays open, with
+its timing; its nets need a router that sees the held wires as it sees its own, or fewer and shorter nets.
