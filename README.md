@@ -23,8 +23,8 @@ bench, coverage and mutants pass on the patched RTL (eco_function_1). The spares
 the eco variant of the top's sign-off configuration are in place and have run on development databases only
 (slice_route_10, top_route_7, top_route_8, metal_eco_1, metal_eco_2, listed under What is open). The change's first
 sign-off run (metal_eco_2, on a development top) passes `equiv`, `rtl`, `lvs` and the kept base layers, pins, pin
-order and outline of `frozen`, and misses setup by 542 ps and the slew limit on the change's spare gates, which is
-open. The one clean `make signoff` that builds the base with spares and the change, the release runs and the
+order and outline of `frozen` (all of `frozen` once its layers were corrected), and misses setup by 542 ps, the
+slew limit on the change's spare gates and the kit's corner spacing in the band, which are open. The one clean `make signoff` that builds the base with spares and the change, the release runs and the
 hand-off of release 1.2 have not run yet, so every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
@@ -156,12 +156,13 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   sinks back reads -336 ps on placement estimates (`make eco-estimate`) and is not enough. The record lists what is
   left to try. The same run passes `equiv`, `rtl`, `lvs` and the kept items of `frozen`; its layer items failed
   because the configuration listed the layers that the change must change, where the command compares the listed
-  layers (now the grid's V7, M8, V8 and M9).
+  layers; with the grid's V7, M8, V8 and M9 listed, `frozen` passes 8 of 8 on the change (metal_eco_2).
 - Routing of changed nets (route ECO and the change): the scratch session's router does not judge corner spacing
   against held nets, which left 8 Corner Spacing markers at sign-off on top route 8 and 114 on the change. The check
   around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again. In a
   whole route ECO it cleared them (8, 2, 0; sign-off's routing passes on top route 8d). In the change's dense band
-  it does not: 113 markers, then 112 after 184 nets were routed again, so the change's routing is open too.
+  it does not: 113, 112 and 100 markers in three rounds, and 105 at sign-off against 114, so the change's routing
+  is open too.
 - Top route 8d's sign-off (routing, electrical and slack only) left one slew pin at 0.3264 ns (limit 0.32), the
   input of a far-load buffer from the route ECO's second round; the route ECO now runs up to three rounds, which has
   not run yet.
