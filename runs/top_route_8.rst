@@ -110,3 +110,30 @@ Routing is clean. The one slew pin is the input of a far-load buffer that round 
 extraction read the same (326 ps); the route ECO now has up to three rounds (7523689). Setup at sign-off is
 +2.2 ps where the flow's extraction read +10.4 ps: the margin of 10 ps covered the difference here, with 2 ps left.
 
+8e: three rounds
+----------------
+
+The route ECO again from the same detailed route with 7523689 (up to three rounds), at 8 threads:
+
+::
+
+   round 1: 78 cells added, 213 nets routed again; route check: 8, 2, 0 markers
+   round 2: 5 cells added, 14 nets routed again; route check: 0 markers
+   [INFO FLW-1042] round 2, extracted, func, slow corner: setup 10.4 ps, hold 28.3 ps
+   round 3: 1 cells added, 2 nets routed again; route check: 1, 0 markers
+   [INFO FLW-1042] round 3, extracted, func, slow corner: setup 10.4 ps, hold 28.3 ps
+   [INFO FLW-1042] round 3, extracted, func, fast corner: setup 228.3 ps, hold 5.7 ps
+   (no slew or load miss left)
+
+About 44 minutes on a loaded machine. After fill and finish, ``signoff run ... -j 12 --only
+routing,electrical,slack``:
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed        (setup_slack_ns=0.002158, hold_slack_ns=0.005708)
+   PASS  routing      6 of 6 items passed
+
+The route ECO's faults of top route 7 and 8c are closed on this database: slack, slew and load, and routing. The
+rest of the sign-off run (drc among it) was not run on 8e; 8c's run passed everything else but its 'tool:' rows
+and ``record`` (and grid, lvs once its spares' supplies were connected).

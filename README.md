@@ -160,16 +160,14 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 - Routing of changed nets (route ECO and the change): the scratch session's router does not judge corner spacing
   against held nets, which left 8 Corner Spacing markers at sign-off on top route 8 and 114 on the change. The check
   around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again. In a
-  whole route ECO it cleared them (8, 2, 0; sign-off's routing passes on top route 8d). In the change's dense band
+  whole route ECO it cleared them (8, 2, 0; sign-off's routing passes on top routes 8d and 8e). In the change's dense band
   it does not: 113, 112 and 100 markers in three rounds, and 105 at sign-off against 114, so the change's routing
   is open too.
-- Top route 8d's sign-off (routing, electrical and slack only) left one slew pin at 0.3264 ns (limit 0.32), the
-  input of a far-load buffer from the route ECO's second round; the route ECO now runs up to three rounds, which has
-  not run yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
-  8.5 ps and two overloaded hold buffers (route ECO in rounds with the hold buffers moved to their loads; top route
-  8's sign-off passes slack and electrical, top_route_8).
+  8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
+  rounds with the hold buffers moved to their loads and the router's check; on top route 8e sign-off's routing,
+  electrical and slack pass, setup +2.2 ps and hold +5.7 ps, top_route_8).
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
   signoff 1.6d on release 1.1's top at the start of the work on release 1.2, with the same figures). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
