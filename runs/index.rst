@@ -374,14 +374,15 @@ against the core.
      -
    * - :doc:`top_route_8`
      - top
-     - route ECO in rounds on top route 7's detailed route (8c), fill, finish and whole sign-off run (FAIL: routing,
-       8 Corner Spacing markers; OPEN: ir, the 'tool:' row; development run)
-     - b9c2879 (route ECO of 6a548ad with the hold buffers' move)
-     - +10.2 (route ECO, extracted); slack passes at sign-off
+     - route ECO in rounds on top route 7's detailed route: 8c with whole sign-off run (FAIL: routing, 8 Corner
+       Spacing markers; OPEN: ir, the 'tool:' row), 8e with the router's check and three rounds (routing,
+       electrical and slack pass); development runs
+     - b9c2879 (8c), 7523689 (8e)
+     - +2.2 (sign-off, SS, 8e)
      - 0
-     - +5.9 (route ECO, FF); slack passes at sign-off
+     - +5.7 (sign-off, FF, 8e)
      - not read
-     - 0 (router); routing 8 Corner Spacing markers at sign-off
+     - 0 (router); routing passes on 8e, 8 Corner Spacing markers on 8c
      - not counted (the route ECO added 81 cells)
      -
    * - :doc:`metal_eco_2`
