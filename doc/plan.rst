@@ -1000,14 +1000,33 @@ scripted stage on the routed base database (``flow/eco``):
    twin, the changed point is built as its base net ORed with its new cone, with the kept net taken as 0, once the
    solver has proved that form equal to the new function. Read data and interrupt logic are then extended, not
    copied.
-4. The cells that are left are mapped by Yosys onto the spare gate types alone (NAND2, NOR2, inverter, AOI21, OAI21,
-   AOI22, OAI22, XOR2), and each gate and new flop takes the nearest free spare of its type to the mean place of what
-   it connects. The script writes which spares it took and which are left.
-5. The spares are connected on a copy of the routed base database, and every net whose pins changed is routed
+4. A changed point rebuilt at its D pin repeats the base's whole cone after its latest signal: the read data
+   registers' D follows the read enable, which arrives with 20 ps to spare at SS on placement estimates, and five
+   spare gates after it missed by 542 ps (metal ECO 2). So the change enters the base's own logic where it has
+   slack (``flow/eco/rewire.py``): one input pin of a base gate in the point's cone, at most six levels back, whose
+   net n is replaced by n | E, n & E, n & ~E or n | ~E, E being a net of the new cone. The base's setup slack and
+   arrival at every pin come from its routed database (``flow/eco/slack.tcl``, SS). A pin is tried only with 150 ps
+   of slack or more and only if its gate reaches no other observation point; simulation filters the forms, the
+   solver proves each one, and of the proved forms the one that keeps 150 ps after an estimated gate, and then lies
+   nearest E's inputs, is taken. Where E itself holds the late enable that the base gate already has, E is proved
+   again with that net held at a constant and taken so. A point with no such pin is built as its base net ORed with
+   the late net and a cone in which that net is held (base | (L & X)), where the solver proves it, and otherwise as
+   in step 3.
+5. The cells that are left are mapped by Yosys onto the spare gate types alone (NAND2, NOR2, inverter, AOI21, OAI21,
+   AOI22, OAI22, XOR2). The new flops take their spares first, nearest the mean place of their D cone and their
+   readers; then each gate settles at the mean place of what it connects and takes the nearest free spare of its
+   type, from the sinks back (the gates that drive a changed point or a flop first), so that the last gates before
+   the late endpoints are nearest them. The script writes which spares it took, which are left, and where each
+   point entered.
+6. The spares are connected on a copy of the routed base database, and every net whose pins changed is routed
    again, alone: every other net is held as special shapes in a scratch session, so that no other wire moves
-   (``flow/common/route_changed.tcl``), and the routed database is compared with that session on every layer. ORFS
-   then writes the final views. The final netlist is compared once more with the synthesized patched RTL, and
-   the change is signed off with ``[frozen]`` against the base: the same cells in the same places, the same pins,
-   pin order and outline, with changes on M1 to M7 and their vias alone.
+   (``flow/common/route_changed.tcl``), and the routed database is compared with that session on every layer. The
+   router's own check then runs around the changed nets with every net regular. The scratch router does not judge
+   the kit's corner spacing (0.02 um between convex corners, against a track spacing of 0.018 um) against the held
+   shapes, so a corner marker is mended by a patch that carries the changed net's line end one wire width past its
+   neighbour's, and the nets of any marker that is left are routed again. ORFS then writes the final views. The
+   final netlist is compared once more with the synthesized patched RTL, and the change is signed off with
+   ``[frozen]`` against the base: the same cells in the same places, the same pins, pin order and outline, with
+   changes on M1 to M7 and their vias alone.
 
 Hold misses on the changed nets are fixed with spare buffers and delay cells on the same database.

@@ -7,7 +7,7 @@
 # own wire codes. This session then writes those codes into the changed nets, so that no other wire of the database
 # is touched, and counts the router's violations, which must be none. The router does not judge corner spacing
 # against special shapes, so its rule check then runs around the changed nets with every net regular
-# (route_check.tcl), and the nets of each marker are routed again.
+# (route_check.tcl): corner markers are patched (patch_corners), and the nets of each marker left are routed again.
 #
 # Known limit: the clock nets' non-default rule (double spacing) is not carried into the scratch session, so a new
 # wire may pass a clock wire at the kit's spacing. The kit's rules hold; the rule of the clock tree does not.
@@ -47,13 +47,18 @@ proc route_changed_nets {names work {round 1} {before -1}} {
   puts [join [lsearch -all -inline -not [split $result "\n"] "Warning:*"] "\n"]
   utl::info FLW 1118 "route_changed_nets: the routed database has the scratch session's shapes on every layer"
 
-  # The router's rule check around the changed nets, with every net regular (route_check.tcl). Each net of a
-  # marker that has a changed net, the held neighbour too, is routed again.
-  exec env ROUTE_CHECK_DEF=$work/routed.def ROUTE_NETS=$work/changed_nets.txt ROUTE_CHECK_OUT=$work/check.txt \
-    $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
-    [file join [file dirname $::route_changed_script] route_check.tcl] >@ stdout 2>@ stderr
-  set markers [split [string trim [read [set handle [open $work/check.txt]]]] "\n"]
-  close $handle
+  # The router's rule check around the changed nets, with every net regular (route_check.tcl). Corner spacing
+  # markers are mended by lengthening the changed net's line end past its neighbour's (patch_corners), and the check
+  # runs again. Each net of a marker that is left, the held neighbour too, is routed again.
+  set markers [route_check_markers $work check]
+  for {set pass 1} {$::route_changed_patch_corners && $pass <= 3} {incr pass} {
+    set patched [patch_corners $markers $names]
+    if {$patched == 0} break
+    write_def $work/routed.def
+    set markers [route_check_markers $work check_patched_$pass]
+    utl::info FLW 1124 "route_changed_nets: $patched corner spacing markers patched (pass $pass), [llength $markers]\
+      markers with a changed net after it"
+  }
   if {[llength $markers] == 0} {
     utl::info FLW 1119 "route_changed_nets: no rule marker with a changed net"
     return
@@ -76,6 +81,111 @@ proc route_changed_nets {names work {round 1} {before -1}} {
   utl::info FLW 1122 "route_changed_nets: [llength $markers] rule markers with a changed net; [dict size $again] nets\
     routed again"
   route_changed_nets [dict keys $again] ${work}_fix$round [expr {$round + 1}] [llength $markers]
+}
+
+proc route_check_markers {work name} {
+  exec env ROUTE_CHECK_DEF=$work/routed.def ROUTE_NETS=$work/changed_nets.txt ROUTE_CHECK_OUT=$work/$name.txt \
+    $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+    [file join [file dirname $::route_changed_script] route_check.tcl] >@ stdout 2>@ stderr
+  set markers [split [string trim [read [set handle [open $work/$name.txt]]]] "\n"]
+  close $handle
+  return $markers
+}
+
+# CORNER SPACING
+# The kit's corner rule (0.02 um between convex corners on M2 to M7) binds line ends on neighbouring tracks whose ends
+# nearly meet along the track: with no overlap along the track, the corners stand 0.018 um apart across it. The
+# scratch session's router does not judge that against the held nets' special shapes. A marker's changed net gets a
+# patch that carries its line end past the neighbour's by one wire width, so that the two wires run side by side
+# at the track spacing instead. A patch is a path of one point with a rectangle, as the router writes its own.
+proc patch_corners {markers names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  foreach name $names { dict set changed $name 1 }
+  set patched 0
+  foreach marker $markers {
+    lassign $marker type nets where
+    if {$type ne "Corner Spacing"} continue
+    if {![regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $where -> x1 y1 x2 y2 layer_name]} {
+      utl::error FLW 1125 "patch_corners: unread marker box $where"
+    }
+    foreach value {x1 y1 x2 y2} { set $value [expr {round([set $value] * $dbu)}] }
+    set layer [$tech findLayer $layer_name]
+    set width [$layer getWidth]
+    # The rule's spacing, and how far from the marker a line end may lie (a via's pad ends its line).
+    set spacing [expr {round(0.02 * $dbu)}]
+    set reach $spacing
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set done 0
+    foreach name $nets {
+      if {$done || ![dict exists $changed $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      set rect {}
+      foreach box [net_layer_boxes $net $layer] {
+        lassign $box a1 b1 a2 b2
+        if {$vertical} {
+          # Beside the marker across the track, with a line end near it along the track.
+          if {$a2 != $x1 && $a1 != $x2} continue
+          if {$b2 >= $y1 - $reach && $b2 <= $y2 + $reach} {
+            set rect [list $a1 [expr {$b2 - $width}] $a2 [expr {max($b2, $y2) + $spacing + $width}]]
+          } elseif {$b1 >= $y1 - $reach && $b1 <= $y2 + $reach} {
+            set rect [list $a1 [expr {min($b1, $y1) - $spacing - $width}] $a2 [expr {$b1 + $width}]]
+          }
+        } else {
+          if {$b2 != $y1 && $b1 != $y2} continue
+          if {$a2 >= $x1 - $reach && $a2 <= $x2 + $reach} {
+            set rect [list [expr {$a2 - $width}] $b1 [expr {max($a2, $x2) + $spacing + $width}] $b2]
+          } elseif {$a1 >= $x1 - $reach && $a1 <= $x2 + $reach} {
+            set rect [list [expr {min($a1, $x1) - $spacing - $width}] $b1 [expr {$a1 + $width}] $b2]
+          }
+        }
+        if {$rect ne ""} break
+      }
+      if {$rect eq ""} continue
+      lassign $rect r1 s1 r2 s2
+      set cx [expr {($r1 + $r2) / 2}]
+      set cy [expr {($s1 + $s2) / 2}]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $cx $cy
+      $encoder addRect [expr {$r1 - $cx}] [expr {$s1 - $cy}] [expr {$r2 - $cx}] [expr {$s2 - $cy}]
+      $encoder end
+      incr patched
+      set done 1
+    }
+  }
+  return $patched
+}
+
+# The boxes of a net's wire on one layer: its segments and its vias' pads there.
+proc net_layer_boxes {net layer} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [$pshape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set point [$pshape cget -point]
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          lappend boxes [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      } elseif {[$shape getTechLayer] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
 }
 
 # The scratch session's results written into this database: its violations counted, its vias made, and its wires
@@ -141,3 +251,6 @@ proc import_routed_wires {work nets} {
 }
 
 set ::route_changed_script [info script]
+# Corner patches are the metal-only change's (flow/eco/apply.tcl sets this); the top's own route ECO routes each
+# marker's nets again.
+if {![info exists ::route_changed_patch_corners]} { set ::route_changed_patch_corners 0 }

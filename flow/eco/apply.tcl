@@ -13,6 +13,7 @@ set cells_before [cell_state $block]
 
 source [file dirname [info script]]/../common/route_changed.tcl
 set ::route_changed_setup [file dirname [info script]]/../mmu_top/route.tcl
+set ::route_changed_patch_corners 1
 source $::env(ECO_EDITS)
 global_connect
 

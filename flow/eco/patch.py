@@ -7,6 +7,7 @@ from pathlib import Path
 
 from netlist import bit_names, netlist_json, odb_name, read_liberty_functions, register_key
 from prove import Prover
+import rewire
 from simulate import Netlist, random_values
 
 # SPARE TYPES
@@ -28,6 +29,11 @@ SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 # Random vectors find the candidates, and the solver proves each one, since a rare signal (one address decoded)
 # can take the same value as another on every vector. At most this many base nets are tried for one new net.
 WIDTH = 1 << 12
+# Estimates for choosing where a change enters (ps at SS): a spare gate with its wire in a cluster, and a spare
+# flop's clock-to-output after the tree.
+GATE_PS = 60.0
+FLOP_PS = 700.0
+MARGIN_PS = 150.0
 CANDIDATES = 4
 ROUNDS = 30
 
@@ -65,6 +71,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--slack", help="setup slack at the base's pins (flow/eco/slack.tcl); with it, a changed "
+                        "point may enter at a base gate's input (rewire.py)")
     parser.add_argument("--verify", help="registers held by spares (the patch report); only compare, and fail on a "
                         "difference")
     arguments = parser.parse_args()
@@ -274,6 +282,252 @@ def main():
     else:
         sys.exit("eco: base nets still unproved after the last round")
 
+    places = read_def_places(arguments.base_def)
+
+    def net_place(bit):
+        driver = base.drivers.get(bit)
+        if driver is not None and driver[0] in places:
+            return places[driver[0]]
+        for load in base.loads.get(bit, []):
+            if load[0] in places:
+                return places[load[0]]
+        name = base_names.get(bit, "")
+        return places.get("port:" + name, None)
+
+    # REWIRING
+    # A changed point enters at one input pin of a base gate in its cone where the solver proves that form equal
+    # (rewire.py); the point's own cone is then left out of the patch.
+    rewired = {}
+    arrival = {}
+    if arguments.slack:
+        slack = {}
+        for line in Path(arguments.slack).read_text().splitlines():
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            slack[(fields[0].replace("\\", ""), fields[1])] = float(fields[2])
+            name = fields[0].replace("\\", "")
+            if name in base.cells and fields[1] in base.cells[name]["connections"]:
+                bit = base.cells[name]["connections"][fields[1]][0]
+                arrival[bit] = max(arrival.get(bit, 0.0), float(fields[3]))
+        def held_signal(held):
+            """The new netlist's values with the bits in held at constants."""
+            cells = set()
+            for bit in held:
+                for load, _, _ in new.loads.get(bit, []):
+                    if rewire.combinational(new, load):
+                        reached, _ = rewire.fanout_cells(new, load, limit=100000)
+                        cells |= reached
+            signal = dict(new_signal)
+            signal.update(rewire.evaluate_over(new, new_signal, rewire.order(new, cells), mask, bit_values=held))
+            return signal
+
+        view_signal = held_signal({bit: 0 for bit in forced})
+        observed_bits = rewire.point_bits(base_points)
+        view = tag if forced else "new"
+
+        def patch_bits(bit, seen):
+            if isinstance(bit, str) or bit in seen:
+                return
+            seen.add(bit)
+            if resolved.get(bit, ("",))[0] != "patch":
+                return
+            cell = new.cells[new.drivers[bit][0]]
+            for pin in new.library[cell["type"]]["inputs"]:
+                patch_bits(cell["connections"][pin][0], seen)
+
+        arrival_at = {}
+        for line in Path(arguments.slack).read_text().splitlines():
+            if not line.startswith("#") and line.strip():
+                fields = line.split()
+                arrival_at[(fields[0].replace("\\", ""), fields[1])] = float(fields[3])
+
+        def pin_required(item):
+            return arrival_at.get((item[2], item[3]), 0.0) + item[0]
+
+        e_cache = {}
+
+        def e_arrival(bit, held=None):
+            """Estimated arrival of a new net of the patch (ps), with the bits in held at constants."""
+            if isinstance(bit, str) or bit in (held or {}):
+                return 0.0
+            if (bit, id(held)) in e_cache:
+                return e_cache[(bit, id(held))]
+            item = resolved.get(bit)
+            if item is None or item[0] == "constant":
+                value = 0.0
+            elif item[0] == "base":
+                value = arrival.get(item[1][0], 0.0)
+            elif item[0] == "flop":
+                value = FLOP_PS
+            else:
+                cell = new.cells[new.drivers[bit][0]]
+                value = GATE_PS + max([e_arrival(cell["connections"][pin][0], held)
+                                       for pin in new.library[cell["type"]]["inputs"]] or [0.0])
+            e_cache[(bit, id(held))] = value
+            return value
+
+        def e_distance(item):
+            """Distance (database units) from the pin's cell to the mean place of E's base nets."""
+            seen = set()
+            patch_bits(item[7][0], seen)
+            # A new flop's place is not chosen yet: it stands at its D cone's base nets.
+            for bit in list(seen):
+                if resolved.get(bit, ("",))[0] == "flop":
+                    d_bit = new.cells[new_flops[resolved[bit][1]]["cell"]]["connections"]["D"][0]
+                    patch_bits(d_bit, seen)
+            leaf_places = [net_place(resolved[bit][1][0]) for bit in seen if resolved.get(bit, ("",))[0] == "base"]
+            leaf_places = [place for place in leaf_places if place]
+            cell_place = places.get(item[2])
+            if not leaf_places or not cell_place:
+                return 0
+            x = sum(place[0] for place in leaf_places) / len(leaf_places)
+            y = sum(place[1] for place in leaf_places) / len(leaf_places)
+            return abs(cell_place[0] - x) + abs(cell_place[1] - y)
+
+        def late_holds(key, count):
+            """For the latest base nets of a point's cone: (net, value, held), held giving the new bits to hold at
+            constants: the kept nets at 0, and every leaf equal to the net or its complement on all vectors."""
+            leaves = base_leaves(new_points[key], {})
+            result = []
+            for late_bit in sorted(leaves, key=lambda bit: -arrival.get(bit, 0.0))[:count]:
+                for value in (1, 0):
+                    result.append((late_bit, value, hold(leaves, late_bit, value, {bit: 0 for bit in kept})))
+            return result
+
+        def base_leaves(bit, skip):
+            """The base nets of a new net's patch cone, each with the new bits that stand for it (and whether
+            inverted), leaving out the bits in skip."""
+            seen = set()
+            patch_bits(bit, seen)
+            leaves = {}
+            for other in seen:
+                entry = resolved.get(other)
+                if entry and entry[0] == "base" and other not in skip:
+                    leaves.setdefault(entry[1][0], []).append((other, entry[2]))
+            return leaves
+
+        def hold(leaves, late_bit, value, held):
+            """held with the late net at value: every leaf equal to it or its complement on all vectors with it."""
+            held = dict(held)
+            for other, items in leaves.items():
+                if base_signal[other] == base_signal[late_bit]:
+                    flip = 0
+                elif base_signal[other] == ~base_signal[late_bit] & mask:
+                    flip = 1
+                else:
+                    continue
+                for bit, inverted in items:
+                    held[bit] = value ^ flip ^ (1 if inverted else 0)
+            return held
+
+        def refine(key, item):
+            """The taken form again with E's own latest base nets held, one at a time, where the solver proves it:
+            a late enable inside E is often one that the base gate already has."""
+            e_bit, option = item[7]
+            base_held = e_views[option][1] or {bit: 0 for bit in forced}
+            leaves = base_leaves(e_bit, base_held)
+            late = [bit for bit in sorted(leaves, key=lambda bit: -arrival.get(bit, 0.0))[:2]
+                    if arrival.get(bit, 0.0) > pin_required(item) - 3 * GATE_PS]
+            trials = []
+            for late_bit in late:
+                for value in (1, 0):
+                    held = hold(leaves, late_bit, value, base_held)
+                    view_tag = f"refine_{len(e_views)}"
+                    prover.add_view(view_tag, "new", held)
+                    e_views.append((view_tag, held))
+                    trials.append(item[:7] + ((e_bit, len(e_views) - 1),) + item[8:] + ((late_bit, value),))
+            if not trials:
+                return item
+            queries = []
+            for index, trial in enumerate(trials):
+                view_tag = f"refined_{key[1]}_{index}"
+                _, affected = rewire.fanout_cells(base, trial[2])
+                prover.add_rewire_view(view_tag, "base", trial[2], trial[3],
+                                       (trial[5], ("base", trial[4], False),
+                                        (e_views[trial[7][1]][0], trial[7][0], trial[6])), affected)
+                queries.append((("new", new_points[key], False), (view_tag, base_points[key], False)))
+            answers = prover.prove(queries, f"refine_{key[1]}")
+            better = [trial for trial, answer in zip(trials, answers) if answer is True]
+            if not better:
+                return item
+            late_bit, value = better[0][9]
+            print(f"eco: {' '.join(map(str, key))}: E proved with {base_names.get(late_bit, late_bit)} "
+                  f"(arrival {arrival.get(late_bit, 0.0):.0f} ps) held at {value}", flush=True)
+            return better[0][:9]
+
+        # E is taken from the new cone as it is (kept nets at 0), or with the cone's latest base net held at
+        # either value, which is enough where the base gate is already enabled by that net.
+        e_views = [(view, None)]
+
+        for key in sorted(changed, key=str):
+            seen = set()
+            patch_bits(new_points[key], seen)
+            e_bits = sorted(bit for bit in seen if resolved.get(bit, ("",))[0] == "patch" and bit != new_points[key])
+            options = [((bit, 0), view_signal[bit]) for bit in e_bits]
+            for late_bit, value, held in late_holds(key, 1):
+                view_tag = f"held_{len(e_views)}"
+                prover.add_view(view_tag, "new", held)
+                e_views.append((view_tag, held))
+                signal = held_signal(held)
+                options += [((bit, len(e_views) - 1), signal[bit]) for bit in e_bits if bit not in held]
+            found = rewire.candidates_for(key, base, base_points, new_points, base_signal, new_signal, options, slack,
+                                          mask, observed_bits, spare_cells)[:rewire.PROOFS]
+            if not found:
+                print(f"eco: {' '.join(map(str, key))}: no base pin can take the change", flush=True)
+                continue
+            queries = []
+            for index, (_, _, name, pin, bit, operator, inverted, e_bit, cells) in enumerate(found):
+                view_tag = f"rewire_{len(rewired)}_{index}"
+                _, affected = rewire.fanout_cells(base, name)
+                prover.add_rewire_view(view_tag, "base", name, pin,
+                                       (operator, ("base", bit, False), (e_views[e_bit[1]][0], e_bit[0], inverted)),
+                                       affected)
+                queries.append((("new", new_points[key], False), (view_tag, base_points[key], False)))
+            answers = prover.prove(queries, f"rewire_{len(rewired)}")
+            proved = [item for item, answer in zip(found, answers) if answer is True]
+            # Of the proved forms, the one whose pin keeps the most slack once the replacement's gate is added
+            # after the later of its net and E. E's arrival is estimated from its cone's base nets and new flops,
+            # with a gate delay for each level.
+            # Forms that keep MARGIN_PS or more are alike in that; of those, the one whose pin lies nearest to E's
+            # base nets is taken, which keeps the new wire short.
+            proved.sort(key=lambda item: (-min(MARGIN_PS, item[0], pin_required(item) - GATE_PS
+                                               - e_arrival(item[7][0], e_views[item[7][1]][1])),
+                                          e_distance(item), item[1]))
+            print(f"eco: {' '.join(map(str, key))}: {len(found)} pins and forms tried, {len(proved)} proved"
+                  + (f"; taken {proved[0][2]}/{proved[0][3]} ({proved[0][5]}{' not' if proved[0][6] else ''}, "
+                     f"{proved[0][0]:.1f} ps of slack)" if proved else ""), flush=True)
+            if proved:
+                rewired[key] = refine(key, proved[0])
+
+    # COFACTORED POINTS
+    # A point rebuilt at its D pin repeats the base's late enable deep in its cone. Where the solver proves it,
+    # the point is instead base | (L & X), L being the latest base net of the cone (or its complement) and X the
+    # new cone with L held and the kept nets at 0, so that only two gates follow the late net and the base's own D.
+    cofactored = {}
+    if arguments.slack:
+        for key in sorted(changed, key=str):
+            if key in rewired:
+                continue
+            queries = []
+            forms = []
+            for late_bit, value, held in late_holds(key, 3):
+                view_tag = f"cofactor_{len(forms)}_{key[1]}"
+                prover.add_view(view_tag, "new", held)
+                queries.append((("new", new_points[key], False),
+                                ("or", ("base", base_points[key], False),
+                                 ("and", ("base", late_bit, value == 0), (view_tag, new_points[key], False)))))
+                forms.append((late_bit, value, held))
+            if not queries:
+                continue
+            answers = prover.prove(queries, f"cofactor_{len(cofactored)}")
+            proved = [form for form, answer in zip(forms, answers) if answer is True]
+            print(f"eco: {' '.join(map(str, key))}: {len(forms)} cofactor forms tried, {len(proved)} proved"
+                  + (f"; taken {base_names.get(proved[0][0], proved[0][0])} = {proved[0][1]} "
+                     f"(arrival {arrival.get(proved[0][0], 0.0):.0f} ps)" if proved else ""), flush=True)
+            if proved:
+                cofactored[key] = proved[0]
+
     # PATCH MODULE
     # The cones as assignments, with base nets and new flops' outputs as inputs and the changed points and new
     # flops' D as outputs, mapped by Yosys onto the spare gate types alone.
@@ -312,11 +566,48 @@ def main():
                 continue
             lines.append(f"  wire n{bit};")
             lines.append(f"  assign n{bit} = {verilog_expression(function, pins)};")
+    def emit_copy(bit, prefix, held, emitted):
+        """The new cone of a bit again, with the bits in held at constants, as assignments; its wire's name."""
+        if isinstance(bit, str):
+            return wire(("constant", 1 if bit == "1" else 0))
+        if bit in held:
+            return wire(("constant", held[bit]))
+        item = resolved.get(bit)
+        if item is None:
+            sys.exit(f"eco: new net {bit} in a cofactored cone was never resolved")
+        if item[0] != "patch":
+            return wire(item)
+        name = f"{prefix}n{bit}"
+        if bit not in emitted:
+            emitted.add(bit)
+            cell = new.cells[new.drivers[bit][0]]
+            kind = new.library[cell["type"]]
+            pins = {pin: "(" + emit_copy(cell["connections"][pin][0], prefix, held, emitted) + ")"
+                    for pin in kind["inputs"]}
+            pin = new.drivers[bit][1]
+            lines.append(f"  wire {name};")
+            lines.append(f"  assign {name} = {verilog_expression(kind['outputs'][pin], pins)};")
+        return name
+
     outputs = {}
     for index, (key, item) in enumerate(sorted(targets.items(), key=lambda entry: str(entry[0]))):
         name = f"point_{index}"
-        outputs[name] = key
         ports.append(f"output {name}")
+        if key in rewired:
+            _, _, cell_name, pin, bit, operator, inverted, e_bit, _ = rewired[key]
+            outputs[name] = ("pin", cell_name, pin)
+            held = e_views[e_bit[1]][1]
+            e_wire = emit_copy(e_bit[0], f"e{index}_", held, set()) if held else wire(resolved[e_bit[0]])
+            lines.append(f"  assign {name} = {wire(('base', [bit], False))} {'|' if operator == 'or' else '&'} "
+                         f"{'~' if inverted else ''}({e_wire});")
+            continue
+        outputs[name] = key
+        if key in cofactored:
+            late_bit, value, held = cofactored[key]
+            copy = emit_copy(new_points[key], f"c{index}_", held, set())
+            lines.append(f"  assign {name} = {wire(('base', [base_points[key]], False))} | "
+                         f"({wire(('base', [late_bit], value == 0))} & ({copy}));")
+            continue
         if key in rectified:
             lines.append(f"  assign {name} = {wire(('base', [base_points[key]], False))} | {wire(item)};")
         else:
@@ -340,7 +631,6 @@ def main():
           f"{len(patch_cells)} cells copied, mapped to {kinds}", flush=True)
 
     # SPARES
-    places = read_def_places(arguments.base_def)
     spares = {}
     for name, cell in base.cells.items():
         if not name.startswith("spare_") or "_tie_" in name:
@@ -362,17 +652,9 @@ def main():
     def base_net(bit):
         return base_names[bit]
 
-    def net_place(bit):
-        driver = base.drivers.get(bit)
-        if driver is not None and driver[0] in places:
-            return places[driver[0]]
-        for load in base.loads.get(bit, []):
-            if load[0] in places:
-                return places[load[0]]
-        name = base_names.get(bit, "")
-        return places.get("port:" + name, None)
-
     def sink_place(key):
+        if key[0] == "pin":
+            return places.get(key[1])
         if key[0] == "register":
             return places.get(base.registers[key[1]])
         if key[0] == "port":
@@ -409,7 +691,12 @@ def main():
             return net_place(inputs[port])
         if port.startswith("point_"):
             return sink_place(outputs[port])
+        if port.startswith(("flop_d_", "flop_qn_")):
+            key = flop_order[int(port.split("_")[-1])]
+            return places.get(flop_taken[key]) if key in flop_taken else None
         return None
+
+    flop_taken = {}
 
     position = {}
     for name, gate in gates.items():
@@ -420,7 +707,11 @@ def main():
     centre = (sum(x for x, _ in centre) / len(centre), sum(y for _, y in centre) / len(centre)) if centre else (0, 0)
     for name in position:
         position[name] = position[name] or centre
-    for _ in range(20):
+    def settle():
+        for _ in range(20):
+            settle_once()
+
+    def settle_once():
         for name, gate in gates.items():
             neighbours = []
             for _, bit in gate["inputs"]:
@@ -432,6 +723,7 @@ def main():
                 position[name] = (sum(x for x, _ in neighbours) / len(neighbours),
                                   sum(y for _, y in neighbours) / len(neighbours))
 
+    settle()
     taken = {}
 
     def take(master, place, clock=None):
@@ -445,8 +737,8 @@ def main():
         spares[master].remove(best)
         return best
 
-    for name in sorted(gates, key=lambda item: (position[item][0], position[item][1])):
-        taken[name] = take(gates[name]["master"], position[name])
+    # The new flops take their spares first, at the mean of their D cone and their readers; the gates then settle
+    # again with the flops in place.
     flop_spares = {}
     for index, key in enumerate(flop_order):
         port = f"flop_d_{index}"
@@ -461,6 +753,27 @@ def main():
         if clock is None:
             sys.exit(f"eco: the clock of new register {key} is not traced to a port")
         flop_spares[key] = take(SPARE_FLOP, place, clock)
+        flop_taken[key] = flop_spares[key]
+    settle()
+
+    # Gates take their spares from the sinks back: a gate that drives a changed point or a new flop first, then
+    # the gates one level before them, and so on, so that the last gates of each cone get the spares nearest to
+    # what they drive, and the cones' inputs, which are early, run the longer wires.
+    depth = {}
+    frontier = [name for name, gate in gates.items() if port_bits.get(gate["output"], "").startswith(("point_", "flop_d_"))]
+    for name in frontier:
+        depth[name] = 0
+    while frontier:
+        following = []
+        for name in frontier:
+            for _, bit in gates[name]["inputs"]:
+                other = driver_of.get(bit)
+                if other is not None and other not in depth:
+                    depth[other] = depth[name] + 1
+                    following.append(other)
+        frontier = following
+    for name in sorted(gates, key=lambda item: (depth.get(item, len(gates)), position[item][0], position[item][1])):
+        taken[name] = take(gates[name]["master"], position[name])
 
     # EDITS
     # A Tcl file of connections for the routed base database.
@@ -496,7 +809,9 @@ def main():
             continue
         bit = mapped["ports"][port]["bits"][0]
         net = net_for(bit)[1] or ""
-        if key[0] == "register":
+        if key[0] == "pin":
+            edits.append(f"eco_connect {{{odb_name(key[1])}}} {key[2]} {{{net}}}")
+        elif key[0] == "register":
             edits.append(f"eco_connect {{{odb_name(base.registers[key[1]])}}} D {{{net}}}")
         elif key[0] == "clock_gate":
             edits.append(f"eco_connect {{{odb_name(key[1])}}} ENA {{{net}}}")
@@ -514,6 +829,12 @@ def main():
         master = base.cells[spare]["type"]
         used[master] = used.get(master, 0) + 1
     report = ["# changed points"] + [" ".join(map(str, key)) for key in changed]
+    report += ["# changed points entering at a base gate's pin: point, pin, form"]
+    report += [f"{' '.join(map(str, key))} {item[2]}/{item[3]} {item[5]}{' not' if item[6] else ''}"
+               for key, item in sorted(rewired.items(), key=lambda entry: str(entry[0]))]
+    report += ["# changed points rebuilt as base | (late net & cone): point, late net, its value"]
+    report += [f"{' '.join(map(str, key))} {base_names.get(item[0], item[0])} {item[1]}"
+               for key, item in sorted(cofactored.items(), key=lambda entry: str(entry[0]))]
     report += ["# new registers and the spare flops that hold them"]
     report += [f"{key} {flop_spares[key]}" for key in flop_order]
     report += ["# removed registers (left in place, unread)"] + [" ".join(map(str, key)) for key in removed]

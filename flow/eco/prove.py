@@ -40,6 +40,7 @@ class Prover:
         self.free = {}
         self.defined = set()
         self.forced = {}
+        self.rewires = {}
         self.register_keys = {}
         self.port_bits = {}
         for netlist in netlists.values():
@@ -52,6 +53,20 @@ class Prover:
         """Another view of netlist tag 'of', with the bits of forced (bit -> 0 or 1) held constant."""
         self.netlists[tag] = self.netlists[of]
         self.forced[tag] = forced
+
+    def add_rewire_view(self, tag, of, cell, pin, replacement, affected):
+        """Another view of netlist tag 'of', in which one input pin of a cell is driven by replacement (an item as
+        prove() takes them) instead of its net. Only the bits in affected (those that the cell reaches) differ from
+        'of'; every other bit is the same term as there."""
+        self.netlists[tag] = self.netlists[of]
+        self.rewires[tag] = (of, cell, pin, replacement, set(affected))
+
+    def expression(self, item):
+        if item[0] in ("or", "and"):
+            return f"({item[0]} {self.expression(item[1])} {self.expression(item[2])})"
+        tag, bit, inverted = item
+        term = self.term(tag, bit)
+        return f"(not {term})" if inverted else term
 
     def symbol(self, key):
         if key not in self.names:
@@ -69,6 +84,8 @@ class Prover:
         netlist = self.netlists[tag]
         if isinstance(bit, str):
             return "true" if bit == "1" else "false"
+        if tag in self.rewires and bit not in self.rewires[tag][4]:
+            return self.term(self.rewires[tag][0], bit)
         if bit in self.forced.get(tag, {}):
             return "true" if self.forced[tag][bit] else "false"
         if (id(netlist), bit) in self.port_bits:
@@ -110,13 +127,18 @@ class Prover:
             cell = netlist.cells[cell_name]
             library = netlist.library[cell["type"]]
             inputs = [cell["connections"][name][0] for name in library["inputs"]]
+            rewire = self.rewires.get(tag)
+            rewired_pin = rewire[2] if rewire and rewire[1] == cell_name else None
             if not expanded:
                 stack.append((current, True))
-                for other in inputs:
-                    if (tag, other) not in self.defined:
+                for name, other in zip(library["inputs"], inputs):
+                    if name != rewired_pin and (tag, other) not in self.defined:
                         stack.append((other, False))
                 continue
-            pins = {name: self.symbol((tag, other)) for name, other in zip(library["inputs"], inputs)}
+            pins = {name: self.symbol((tag, other)) for name, other in zip(library["inputs"], inputs)
+                    if name != rewired_pin}
+            if rewired_pin:
+                pins[rewired_pin] = self.expression(rewire[3])
             body = smt_of_function(library["outputs"][pin], pins)
             self.definitions.append(f"(define-fun {self.symbol(key)} () Bool {body})")
             self.defined.add(key)
@@ -125,16 +147,9 @@ class Prover:
     def prove(self, queries, name):
         """queries: ((tag, bit, inverted), (tag, bit, inverted)) pairs. Returns True (equal), False (differ) or
         None (undecided) for each."""
-        def expression(item):
-            if item[0] == "or":
-                return f"(or {expression(item[1])} {expression(item[2])})"
-            tag, bit, inverted = item
-            term = self.term(tag, bit)
-            return f"(not {term})" if inverted else term
-
         checks = []
         for left, right in queries:
-            terms = [expression(left), expression(right)]
+            terms = [self.expression(left), self.expression(right)]
             checks.append(f"(push 1)\n(assert (not (= {terms[0]} {terms[1]})))\n(check-sat)\n(pop 1)")
         lines = [f"(set-option :timeout {self.timeout_ms})"]
         lines += [f"(declare-const {name} Bool)" for name in self.free]

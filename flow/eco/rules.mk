@@ -57,10 +57,18 @@ ECO_SCRIPTS := $(wildcard $(ECO_ROOT)/flow/eco/*.py)
 
 eco-patch: $(ECO_WORK)/patch/edits.tcl
 
-$(ECO_WORK)/patch/edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def $(ECO_SCRIPTS)
+# The base's setup slack and arrival at each logic pin (SS, its own parasitics), by which the patch chooses the base
+# pins where a change enters and holds late nets out of its cones.
+$(ECO_WORK)/base_slack.txt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ECO_ROOT)/flow/eco/slack.tcl
+	mkdir -p $(dir $@)
+	$(TOP_ORFS) ECO_SLACK=$@.tmp RUN_SCRIPT=$(ECO_ROOT)/flow/eco/slack.tcl RUN_LOG_NAME_STEM=6_eco_slack run
+	mv $@.tmp $@
+
+$(ECO_WORK)/patch/edits.tcl: $(ECO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def \
+  $(ECO_WORK)/base_slack.txt $(ECO_SCRIPTS)
 	python3 $(ECO_ROOT)/flow/eco/patch.py --base $(TOP_RESULTS)/6_final.v --base-def $(TOP_RESULTS)/6_final.def \
 	  --new $(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) --block $(TOP_SLICE_VIEWS)/mmu_slice_ss.lib \
-	  --work $(ECO_WORK)/patch
+	  --slack $(ECO_WORK)/base_slack.txt --work $(ECO_WORK)/patch
 
 # CONNECTION AND ROUTING
 # The spares are connected on a copy of the routed base database and the changed nets routed. ORFS then writes

@@ -5,20 +5,10 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow" / "eco"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from cells import cell  # noqa: E402
 from simulate import Netlist  # noqa: E402
-
-
-def cell(kind, inputs, outputs):
-    connections = {}
-    directions = {}
-    for pin, bit in inputs.items():
-        connections[pin] = [bit]
-        directions[pin] = "input"
-    for pin, bit in outputs.items():
-        connections[pin] = [bit]
-        directions[pin] = "output"
-    return {"type": kind, "connections": connections, "port_directions": directions}
 
 
 def module():
