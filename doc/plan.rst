@@ -1012,12 +1012,16 @@ scripted stage on the routed base database (``flow/eco``):
    again with that net held at a constant and taken so. A point with no such pin is built as its base net ORed with
    the late net and a cone in which that net is held (base | (L & X)), where the solver proves it, and otherwise as
    in step 3.
-5. The cells that are left are mapped by Yosys onto the spare gate types alone (NAND2, NOR2, inverter, AOI21, OAI21,
-   AOI22, OAI22, XOR2). The new flops take their spares first, nearest the mean place of their D cone and their
-   readers; then each gate settles at the mean place of what it connects and takes the nearest free spare of its
-   type, from the sinks back (the gates that drive a changed point or a flop first), so that the last gates before
-   the late endpoints are nearest them. The script writes which spares it took, which are left, and where each
-   point entered.
+5. A new flop's D cone that reads a late base net (the write decode, 900 ps or later at SS) is split on it,
+   D = L ? X1 : X0, where the solver proves it. The cells that are left are mapped by Yosys onto the spare gate
+   types alone (NAND2, NOR2, inverter, AOI21, OAI21, AOI22, OAI22, XOR2). The new flops take their spares first,
+   nearest the mean place of their D cone and their readers; then each gate settles at the mean place of what it
+   connects and takes the nearest free spare of its type, from the sinks back (the gates that drive a changed point
+   or a flop first), aiming at the spares its readers took, counted three times, and its inputs, so that a cone
+   follows its sink into one cluster. A net whose readers lie more than 20 um from its driver is driven on through
+   a spare BUFx2 near the driver; a base net that the patch loads with three pins or more gives them all to one
+   buffer, so that its own loads keep their slew. The script writes which spares it took, which are left, and where
+   each point entered.
 6. The spares are connected on a copy of the routed base database, and every net whose pins changed is routed
    again, alone: every other net is held as special shapes in a scratch session, so that no other wire moves
    (``flow/common/route_changed.tcl``), and the routed database is compared with that session on every layer. The

@@ -34,6 +34,14 @@ WIDTH = 1 << 12
 GATE_PS = 60.0
 FLOP_PS = 700.0
 MARGIN_PS = 150.0
+# A new flop's D cone is split on a base net that arrives this late or later (ps at SS).
+SPLIT_PS = 900.0
+# A patch net's readers farther than this from its driver (x plus y) go through a spare buffer taken within this
+# distance of the driver.
+BUFFER = "BUFx2_ASAP7_75t_R"
+BUFFER_REACH_UM = 20.0
+BUFFER_BITS = 1 << 40
+BUFFER_TAPS = 3
 CANDIDATES = 4
 ROUNDS = 30
 
@@ -388,7 +396,10 @@ def main():
         def late_holds(key, count):
             """For the latest base nets of a point's cone: (net, value, held), held giving the new bits to hold at
             constants: the kept nets at 0, and every leaf equal to the net or its complement on all vectors."""
-            leaves = base_leaves(new_points[key], {})
+            return late_holds_of(new_points[key], count)
+
+        def late_holds_of(root, count):
+            leaves = base_leaves(root, {})
             result = []
             for late_bit in sorted(leaves, key=lambda bit: -arrival.get(bit, 0.0))[:count]:
                 for value in (1, 0):
@@ -528,6 +539,37 @@ def main():
             if proved:
                 cofactored[key] = proved[0]
 
+    # SPLIT FLOP INPUTS
+    # A new flop's D cone that reads a late base net (a write decode) is split on it, D = L ? X1 : X0, with X1 and X0
+    # the cone with L held, so that the mux's two gates alone follow L. The solver proves the split, since the nets
+    # held with L are its equals and complements on the vectors.
+    split_flops = {}
+    if arguments.slack:
+        queries = []
+        forms = []
+        for key in sorted(new_flops):
+            d_bit = new.cells[new_flops[key]["cell"]]["connections"]["D"][0]
+            if isinstance(d_bit, str) or resolved.get(d_bit, ("",))[0] != "patch":
+                continue
+            holds = late_holds_of(d_bit, 1)
+            if not holds or arrival.get(holds[0][0], 0.0) < SPLIT_PS:
+                continue
+            late_bit = holds[0][0]
+            views = {}
+            for _, value, held in holds:
+                views[value] = (f"split_{key}_{value}", held)
+                prover.add_view(views[value][0], "new", held)
+            queries.append((("new", d_bit, False),
+                            ("or", ("and", ("base", late_bit, False), (views[1][0], d_bit, False)),
+                             ("and", ("base", late_bit, True), (views[0][0], d_bit, False)))))
+            forms.append((key, late_bit, views[1][1], views[0][1]))
+        answers = prover.prove(queries, "split_flops") if queries else []
+        for (key, late_bit, one, zero), answer in zip(forms, answers):
+            if answer is True:
+                split_flops[key] = (late_bit, one, zero)
+        print(f"eco: {len(split_flops)} of {len(forms)} new flops with a late net in their D cone split on it",
+              flush=True)
+
     # PATCH MODULE
     # The cones as assignments, with base nets and new flops' outputs as inputs and the changed points and new
     # flops' D as outputs, mapped by Yosys onto the spare gate types alone.
@@ -616,6 +658,13 @@ def main():
         name = f"flop_d_{index}"
         outputs[name] = ("flop_d", key)
         ports.append(f"output {name}")
+        if key in split_flops:
+            late_bit, one, zero = split_flops[key]
+            d_bit = new.cells[new_flops[key]["cell"]]["connections"]["D"][0]
+            late = wire(("base", [late_bit], False))
+            lines.append(f"  assign {name} = ({late} & ({emit_copy(d_bit, f'f{index}a_', one, set())})) | "
+                         f"(~{late} & ({emit_copy(d_bit, f'f{index}b_', zero, set())}));")
+            continue
         lines.append(f"  assign {name} = {wire(new_flops[key]['d'])};")
     (work / "patch.v").write_text("module eco_patch (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(lines)
                                   + "\nendmodule\n")
@@ -772,8 +821,80 @@ def main():
                     depth[other] = depth[name] + 1
                     following.append(other)
         frontier = following
+    # A gate's target is the mean of what it drives, counted three times, and what drives it: the spares already
+    # taken by its readers, the point or flop it drives, and its inputs' places, so that a cone's gates follow
+    # their sinks into one cluster instead of settling between clusters.
+    def target(name):
+        gate = gates[name]
+        sinks = [places[taken[other]] for other in readers.get(gate["output"], []) if other in taken]
+        sinks += [place for place in [fixed_place(gate["output"])] if place]
+        sources = [fixed_place(bit) or (position[driver_of[bit]] if bit in driver_of else None)
+                   for _, bit in gate["inputs"]]
+        weighted = [place for place in sinks for _ in range(3)] + [place for place in sources if place]
+        if not weighted:
+            return position[name]
+        return (sum(x for x, _ in weighted) / len(weighted), sum(y for _, y in weighted) / len(weighted))
+
     for name in sorted(gates, key=lambda item: (depth.get(item, len(gates)), position[item][0], position[item][1])):
-        taken[name] = take(gates[name]["master"], position[name])
+        taken[name] = take(gates[name]["master"], target(name))
+
+    # BUFFERS ON LONG NETS
+    # A net of the patch whose readers lie far from its driver (a base net that the patch taps, a spare flop's
+    # output, or a net between spare gates) is driven on through a spare BUFx2 taken near the driver, and its far
+    # readers move to the buffer's output. The base's driver then sees a short wire, and an x1 spare no long one.
+    # A base net that the patch loads with three pins or more gives them all to the buffer, taken near its readers
+    # where no spare buffer is near its driver.
+    def driver_place(bit):
+        port = port_bits.get(bit)
+        if port is not None and port.startswith("base_"):
+            return net_place(inputs[port])
+        if port is not None and port.startswith("flop_qn_"):
+            return places[flop_spares[flop_order[int(port.split("_")[-1])]]]
+        if bit in driver_of:
+            return places[taken[driver_of[bit]]]
+        return None
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    buffered = 0
+    reach = BUFFER_REACH_UM * 1000
+    def urgency(bit):
+        """Base nets with many new loads first, then the nets whose farthest reader is farthest."""
+        source = driver_place(bit)
+        span = max([distance(places[taken[name]], source) for name in readers[bit]] or [0]) if source else 0
+        taps = port_bits.get(bit, "").startswith("base_") and len(readers[bit]) >= BUFFER_TAPS
+        return (not taps, -span, str(bit))
+
+    for bit in sorted((bit for bit in readers if not isinstance(bit, str)), key=urgency):
+        source = driver_place(bit)
+        if source is None:
+            continue
+        far = [name for name in readers[bit] if distance(places[taken[name]], source) > reach]
+        # A base net that the patch loads with BUFFER_TAPS pins or more gives them all to one buffer, so that its
+        # own loads keep their slew (two of the base's buffers on the reset net went 10 ps over the limit with five
+        # spare pins added near its driver).
+        if port_bits.get(bit, "").startswith("base_") and len(readers[bit]) >= BUFFER_TAPS:
+            far = list(readers[bit])
+        free = [spare for spare in spares.get(BUFFER, []) if distance(places[spare], source) <= reach]
+        if far and not free and len(far) >= BUFFER_TAPS:
+            # With no spare buffer near the driver, one near the readers still takes their pins off its net.
+            centre = (sum(places[taken[name]][0] for name in far) / len(far),
+                      sum(places[taken[name]][1] for name in far) / len(far))
+            source = centre
+            free = [spare for spare in spares.get(BUFFER, []) if distance(places[spare], centre) <= reach]
+        if not far or not free:
+            continue
+        spare = min(free, key=lambda other: distance(places[other], source))
+        spares[BUFFER].remove(spare)
+        name = f"buffer_{buffered}"
+        new_bit = BUFFER_BITS + buffered
+        gates[name] = {"master": BUFFER, "inputs": [("A", bit)], "output_pin": "Y", "output": new_bit}
+        taken[name] = spare
+        for reader in far:
+            gates[reader]["inputs"] = [(pin, new_bit if other == bit else other) for pin, other in gates[reader]["inputs"]]
+        buffered += 1
+    print(f"eco: {buffered} long nets driven through spare buffers", flush=True)
 
     # EDITS
     # A Tcl file of connections for the routed base database.
