@@ -10,7 +10,7 @@ final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`h
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
 and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout. :doc:`eco_function_1` records the eco variant's
 bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
-changed nets of an ECO.
+changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -396,4 +396,17 @@ against the core.
      - 395 nets routed (FastRoute)
      - 0 (router); routing 114 Corner Spacing markers at sign-off
      - 192 spare gates and 15 spare flops taken
+     -
+   * - :doc:`metal_eco_3`
+     - top
+     - the change on top route 8e with the points entering the base's logic at pins with slack, flops split on
+       the write decode, buffers on long nets, corner markers patched; sign-off checks of the change (slack,
+       electrical, routing, frozen, equiv, rtl pass)
+     - 8ae3092 (ECO stage)
+     - +1.9 (sign-off, SS; base paths)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 377 nets routed (FastRoute)
+     - 0 (router); routing clean at sign-off
+     - 191 spare gates (20 BUFx2) and 15 spare flops taken
      -
