@@ -20,12 +20,13 @@ the top's spares a pool exhaustion interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bits
 metal-only change. The change is specified in the interface specification, was reviewed before the RTL was touched
 (E1 to E11 in `doc/design_review.rst`) and is an RTL and bench patch in `eco/` on the frozen RTL of release 1.1. Its
 bench, coverage and mutants pass on the patched RTL (eco_function_1). The spares, the ECO stage (`make eco`) and
-the eco variant of the top's sign-off configuration are in place and have run on development databases only
-(slice_route_10, top_route_7, top_route_8, metal_eco_1, metal_eco_2, listed under What is open). The change's first
-sign-off run (metal_eco_2, on a development top) passes `equiv`, `rtl`, `lvs` and the kept base layers, pins, pin
-order and outline of `frozen` (all of `frozen` once its layers were corrected), and misses setup by 542 ps, the
-slew limit on the change's spare gates and the kit's corner spacing in the band, which are open. The one clean `make signoff` that builds the base with spares and the change, the release runs and the
-hand-off of release 1.2 have not run yet, so every figure below is still release 1.1's.
+the eco variant of the top's sign-off configuration have run on development databases only (slice_route_10,
+top_route_7, top_route_8, metal_eco_1 to metal_eco_3). On top route 8e's development base the change now passes
+`slack` (setup +1.9 ps at SS on the base's own paths, hold +5.5 ps), `electrical`, `routing`, `frozen`, `equiv` and
+`rtl` (metal_eco_3): each changed point enters the base's own logic at a pin with slack, proved by the solver, and
+the router's corner markers are patched. `drc`, `lvs`, `grid`, `ir` and the scripts have not run on that change.
+The one clean `make signoff` that builds the base with spares and the change is running; until its release runs
+and hand-off are made, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -128,11 +129,12 @@ What is closed:
   with the new cases, coverage is 100% of lines and branches, and mutants 28 of 30 and 20 of 20 in control logic,
   the two survivors being those of mutants_2. The model has one test a rule (`tests/model/test_pool_exhaustion.py`).
   The bench's races found the specification one cycle early on the broadcast free space, which was corrected.
-- The ECO stage on the routed development top (metal_eco_1, metal_eco_2): 192 spare gates and 15 spare flops, the
-  wired netlist proved equal to the synthesized patched RTL at all 3,297 points (the unpatched base fails the same
-  comparison), no cell added, moved or resized, and the changed nets routed alone in 17 minutes at 6 threads (the
-  whole-die route took 1 h 41 min). The change's sign-off run passes `equiv`, `rtl` and `lvs`, and `make handoff`
-  and `make handoff-readback` pass on its databases (metal_eco_2).
+- The ECO stage on the routed development top (metal_eco_1 to metal_eco_3): the wired netlist proved equal to the
+  synthesized patched RTL at all 3,297 points (the unpatched base fails the same comparison), no cell added, moved
+  or resized, and the changed nets routed alone (377 nets in 21 minutes at 4 threads). On top route 8e the change
+  passes `slack`, `electrical`, `routing`, `frozen` (8 of 8), `equiv` and `rtl` (metal_eco_3, 8ae3092), with 191
+  spare gates (20 of them BUFx2) and 15 spare flops; on top route 8b it passed `lvs`, and `make handoff` and
+  `make handoff-readback` passed on its databases (metal_eco_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
   on the final pair, and every project script fails on its bad inputs (netlist_checks_3, flat_timing_4,
   ir_map_3).
@@ -149,20 +151,9 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
   from the change's databases and `make handoff-readback`. None of these has run from a clean checkout.
-- The change's timing (metal_eco_2, the first of the attempts on it): its first sign-off run, on a development top,
-  misses setup by 542 ps at SS on read data bit 24 (17 endpoints, `u_axi.irq` -490 ps) and the slew limit at 82
-  pins (worst 1.359 ns on a spare gate's input), since the patch rebuilds each changed register at its D pin after
-  the base's late enable and read decode, with x1 spare gates spread over several clusters. Taking spares from the
-  sinks back reads -336 ps on placement estimates (`make eco-estimate`) and is not enough. The record lists what is
-  left to try. The same run passes `equiv`, `rtl`, `lvs` and the kept items of `frozen`; its layer items failed
-  because the configuration listed the layers that the change must change, where the command compares the listed
-  layers; with the grid's V7, M8, V8 and M9 listed, `frozen` passes 8 of 8 on the change (metal_eco_2).
-- Routing of changed nets (route ECO and the change): the scratch session's router does not judge corner spacing
-  against held nets, which left 8 Corner Spacing markers at sign-off on top route 8 and 114 on the change. The check
-  around the changed nets (`flow/common/route_check.tcl`) finds the same markers and routes their nets again. In a
-  whole route ECO it cleared them (8, 2, 0; sign-off's routing passes on top routes 8d and 8e). In the change's dense band
-  it does not: 113, 112 and 100 markers in three rounds, and 105 at sign-off against 114, so the change's routing
-  is open too.
+- The change's `drc` corner rules (M2.S.6 and M3.S.6, pending rows from metal_eco_2, when the change's routing
+  left 105 corner markers): the router's check now finds none with a changed net after the patches (metal_eco_3),
+  and the kit's deck has not been run on that change yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
