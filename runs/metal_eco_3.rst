@@ -111,6 +111,18 @@ AOI22, 32 XOR2, 52 HB2xp67 and 29 flops, tapped 137 base nets and changed 377 ne
 (HPWL of the edits). The routing of the changed nets took 21 min at 4 threads on a loaded machine, and the stage
 about 45 minutes.
 
-What was not run here: ``drc`` (its corner rules M2.S.6 and M3.S.6 are pending rows of the change from
-metal_eco_2), ``lvs``, ``grid`` (fails on this base's spares alone), ``ir`` and the project's scripts on the
-change. These run in the change's sign-off from the clean ``make signoff``.
+``signoff run signoff/mmu_top.toml -D variant=eco --only drc`` on the same change (33 minutes, 157 of the die's 784
+windows drawn):
+
+::
+
+   FAIL  drc   3 of 6 items passed
+         fail pending/rule/M2.S.6: nothing fails under the pending row: remove the row
+         fail pending/rule/M3.S.6: nothing fails under the pending row: remove the row
+         fail rule/M4.W.3: 612 [open: tool: ...] (the top's 'tool:' row, on the slices' via pads)
+
+The kit's corner rules pass on the patched wires, so the change's two drc rows go too, and the change has no
+pending row of its own left.
+
+What was not run here: ``lvs``, ``grid`` (fails on this base's spares alone), ``ir`` and the project's scripts on
+the change. These run in the change's sign-off from the clean ``make signoff``.

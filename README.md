@@ -23,8 +23,9 @@ bench, coverage and mutants pass on the patched RTL (eco_function_1). The spares
 the eco variant of the top's sign-off configuration have run on development databases only (slice_route_10,
 top_route_7, top_route_8, metal_eco_1 to metal_eco_3). On top route 8e's development base the change now passes
 `slack` (setup +1.9 ps at SS on the base's own paths, hold +5.5 ps), `electrical`, `routing`, `frozen`, `equiv` and
-`rtl` (metal_eco_3): each changed point enters the base's own logic at a pin with slack, proved by the solver, and
-the router's corner markers are patched. `drc`, `lvs`, `grid`, `ir` and the scripts have not run on that change.
+`rtl`, and `drc` but for the top's 'tool:' row (metal_eco_3): each changed point enters the base's own logic at a
+pin with slack, proved by the solver, and the router's corner markers are patched. `lvs`, `grid`, `ir` and the
+scripts have not run on that change.
 The one clean `make signoff` that builds the base with spares and the change is running; until its release runs
 and hand-off are made, every figure below is still release 1.1's.
 
@@ -132,7 +133,8 @@ What is closed:
 - The ECO stage on the routed development top (metal_eco_1 to metal_eco_3): the wired netlist proved equal to the
   synthesized patched RTL at all 3,297 points (the unpatched base fails the same comparison), no cell added, moved
   or resized, and the changed nets routed alone (377 nets in 21 minutes at 4 threads). On top route 8e the change
-  passes `slack`, `electrical`, `routing`, `frozen` (8 of 8), `equiv` and `rtl` (metal_eco_3, 8ae3092), with 191
+  passes `slack`, `electrical`, `routing`, `frozen` (8 of 8), `equiv`, `rtl` and `drc` but for the top's 'tool:'
+  row (metal_eco_3, 8ae3092), with 191
   spare gates (20 of them BUFx2) and 15 spare flops; on top route 8b it passed `lvs`, and `make handoff` and
   `make handoff-readback` passed on its databases (metal_eco_2).
 - `make scan-flush`, `make bist-netlist`, `make routed-targets`, `make nested-macros` and `make four-state` pass
@@ -151,9 +153,6 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
   from the change's databases and `make handoff-readback`. None of these has run from a clean checkout.
-- The change's `drc` corner rules (M2.S.6 and M3.S.6, pending rows from metal_eco_2, when the change's routing
-  left 105 corner markers): the router's check now finds none with a changed net after the patches (metal_eco_3),
-  and the kit's deck has not been run on that change yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
