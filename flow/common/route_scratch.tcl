@@ -145,7 +145,12 @@ foreach entry [def_net_entries $::env(ROUTE_SCRATCH_DEF)] {
       set close [lsearch -exact -start $i $tokens ")"]
       lappend codes [list rect {*}[lrange $tokens [expr {$i + 2}] [expr {$close - 1}]]]
       set i [expr {$close + 1}]
-    } elseif {$token in {VIRTUAL MASK TAPER TAPERRULE STYLE}} {
+    } elseif {$token eq "TAPER"} {
+      # A segment of a net with a non-default rule (a clock net) at the default width. The encoder writes the
+      # default width unless given the rule, which it is not given here, so the path is read as it stands; the
+      # comparison with this session's shapes (route_compare.py) judges the widths.
+      incr i
+    } elseif {$token in {VIRTUAL MASK TAPERRULE STYLE}} {
       utl::error FLW 1128 "route scratch: $name: $token in its routing is not read"
     } else {
       if {[$tech findVia $token] ne "NULL"} { lappend codes [list tech_via $token] } \
