@@ -8,7 +8,8 @@ bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`fla
 :doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
 final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`handoff_4` the hand-off views, :doc:`ir_map_1`,
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
-and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout. :doc:`eco_function_1` records the eco variant's
+and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout, :doc:`signoff_make_2` the first attempt at
+release 1.2's. :doc:`eco_function_1` records the eco variant's
 bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
 changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases.
 

@@ -1,0 +1,80 @@
+Make signoff 2: release 1.2 from a clean checkout, first attempt
+================================================================
+
+``make signoff`` in a fresh clone of commit 9ad0e0e with an empty build folder, started at 18:42 on the machine's
+15 cores (slice at 14 threads, top at 10), beside the development work of :doc:`metal_eco_3` in another folder.
+It stopped in the top's route ECO; the slice is built and signed off.
+
+The clone was moved forward four times while it ran, each time before any stage that reads the changed files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - commit
+     - what changed
+     - running then
+   * - 20:30
+     - 0cece62
+     - ``flow/eco``, ``flow/common/route_changed.tcl`` (corner patches, off outside the change's stage), tests,
+       the plan
+     - the slice's detailed route; the top's flow had not started
+   * - 22:05
+     - 8ae3092
+     - ``flow/eco/patch.py``, the plan
+     - the top's detailed route
+   * - 22:44 to 23:17
+     - cb40f54, 4a1e008, ab0c627
+     - records, README, ``signoff/pending`` (the change's rows removed)
+     - the top's route ECO
+
+No file that the slice's stages, the views or the top's stages up to its route ECO read differs between 9ad0e0e and
+ab0c627.
+
+Slice
+-----
+
+Synthesis at 18:42, GDS at 21:10 (2 h 28 min at 14 threads on a loaded machine), views at 21:11. Detailed
+routing: 14168, 3526, 2631, 234, 45, 6, 0 violations.
+
+::
+
+   signoff run signoff/mmu_slice.toml --record
+   SIGNOFF PASS mmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +5.3 ps at SS, hold +6.5 ps at FF, utilization 54.2% (cell area 3,592.1 um2 with the spares and macros
+against the core of 7,631.3 um2), static drop 0.343%, 43.45 mW, drc clean, mutants 29 of 30 and 20 of 20 in control
+logic. ``make four-state`` passed, with its bad input failing.
+
+Top
+---
+
+Synthesis at 21:12 and the detailed route before the ECO at 22:22. The route ECO's first round routed its changed
+nets and left two Corner Spacing markers after three rounds of the router's check; its second round added 29
+cells, routed 133 nets, found 14 markers and stopped while routing their 25 nets again:
+
+::
+
+   [ERROR FLW-1128] route scratch: net4644: TAPER in its routing is not read
+
+``net4644`` is the clock net from a slew repair buffer to the register tree's root, with the tree's non-default rule.
+A marker on it put it among the nets to route again, and the scratch router wrote TAPER segments near its pins,
+which the wire-code reader did not accept. ``make`` then ran the remaining targets with ``-k``: the top's
+sign-off, the change and every script on the top failed for want of the top's database, and ``make signoff`` ended
+with status 1 at 23:33.
+
+The reader now takes a TAPER segment as the path it is (260e82f): on ASAP7 the rule's widths are the layers' own
+and only its spacing is double, and the comparison with the scratch session's shapes judges every width. The
+clone was moved to 260e82f at 23:34 and the top's flow started again from its route ECO with
+``make signoff-top-flow``, the step of ``make signoff`` that had failed.
+
+``signoff run signoff/mmu_slice.toml --release --out build/release/mmu_slice`` in the clone at ab0c627, on the same
+slice databases and the ``runs/signoff.csv`` that the slice's recorded run wrote there:
+
+::
+
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not done in this attempt: the top's sign-off, the change, the project's scripts on the top, the top's release run,
+the hand-off. Release 1.2 needs one ``make signoff`` from a clean checkout that completes.

@@ -26,8 +26,11 @@ top_route_7, top_route_8, metal_eco_1 to metal_eco_3). On top route 8e's develop
 `rtl`, and `drc` but for the top's 'tool:' row (metal_eco_3): each changed point enters the base's own logic at a
 pin with slack, proved by the solver, and the router's corner markers are patched. `lvs`, `grid`, `ir` and the
 scripts have not run on that change.
-The one clean `make signoff` that builds the base with spares and the change is running; until its release runs
-and hand-off are made, every figure below is still release 1.1's.
+The first clean `make signoff` of release 1.2 (signoff_make_2, from 9ad0e0e) built the slice with its spares,
+whose whole run and `--release` run say SIGNOFF PASS (setup +5.3 ps, hold +6.5 ps, 54.2% utilization), and stopped
+in the top's route ECO on a clock net's TAPER segments, which the changed-net router's reader refused; that is
+fixed (260e82f) and the top's flow is running again from its route ECO in the same clone. Until a `make signoff`
+completes with its release runs and hand-off, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -152,7 +155,8 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
-  from the change's databases and `make handoff-readback`. None of these has run from a clean checkout.
+  from the change's databases and `make handoff-readback`. The first attempt (signoff_make_2) completed the slice,
+  its sign-off and its release run, and stopped in the top's route ECO (fixed in 260e82f).
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
