@@ -389,4 +389,8 @@ Known gaps
   net regular, and the nets of each marker that has a changed net are routed again, for up to three rounds and
   only while the markers fall; it found the same 8 markers as the sign-off command on top route 8 and cleared them
   (8, 2, 0). Rerouted nets meet new held neighbours: in the change's dense band it went from 113 to 112 markers,
-  and the loop then stops and reports them.
+  and the first clean ``make signoff`` of release 1.2 left 2 and then 11 after three rounds in the route ECO's first
+  two rounds. So a Corner Spacing marker is now patched first (``patch_corners`` in ``route_changed.tcl``): the
+  changed net's line end is carried one wire width past its neighbour's, so that the two run side by side at the
+  track spacing, and only the nets of markers that are left are routed again. On the change of metal ECO 3 the
+  patches took 82 markers to 13 and, after one more routing, to 0, and the kit's deck passed M2.S.6 and M3.S.6.

@@ -76,5 +76,13 @@ slice databases and the ``runs/signoff.csv`` that the slice's recorded run wrote
    PASS  record       15 of 15 items passed
    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
+their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
+patches of the change's stage were then tried by hand on the second round's routed DEF and markers
+(``patch_corners`` with the check session, as ``route_changed.tcl`` runs them): 11 patched, and 4 markers left, all
+end-of-line spacing between one patched net and its neighbour on the same track, which the loop then routes again.
+The top's route ECO now patches corner markers too (the commit after this record's first version); the clone keeps
+260e82f, so this attempt's top has the route ECO without patches.
+
 Not done in this attempt: the top's sign-off, the change, the project's scripts on the top, the top's release run,
 the hand-off. Release 1.2 needs one ``make signoff`` from a clean checkout that completes.

@@ -251,6 +251,5 @@ proc import_routed_wires {work nets} {
 }
 
 set ::route_changed_script [info script]
-# Corner patches are the metal-only change's (flow/eco/apply.tcl sets this); the top's own route ECO routes each
-# marker's nets again.
+# Corner patches are on where the caller sets this (the top's route ECO and the metal-only change both do).
 if {![info exists ::route_changed_patch_corners]} { set ::route_changed_patch_corners 0 }

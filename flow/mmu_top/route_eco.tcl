@@ -15,6 +15,9 @@ set_propagated_clock [all_clocks]
 source [file dirname [info script]]/route.tcl
 source [file dirname [info script]]/../common/route_changed.tcl
 set ::route_changed_setup [file dirname [info script]]/route.tcl
+# Corner markers are patched before their nets are routed again: the clean make signoff's route ECO left 2, 11 and
+# more markers after three rounds of routing them again (runs/signoff_make_2.rst).
+set ::route_changed_patch_corners 1
 set block [ord::get_db_block]
 set test_ports [get_ports {scan_enable test_mode}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
