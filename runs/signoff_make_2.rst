@@ -76,6 +76,16 @@ slice databases and the ``runs/signoff.csv`` that the slice's recorded run wrote
    PASS  record       15 of 15 items passed
    SIGNOFF PASS mmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top's detailed route is much worse here than on the development tops. The route ECO's first extraction reads
+-345.7 ps of setup at SS (top route 8e: -27.5 ps), with far-load slew of 641 ps at a band station's input. After
+its first round (22 cells, 51 nets routed again) the extraction read -462.3 ps, and ``sta`` on that round's
+database and SPEF shows the path: slice 0's ``pool_delta[8]`` through the band stations n3, n1 and n0 of its leg,
+with 228 ps and 193 ps of wire delay on two leg segments after a far-load buffer of that round
+(``far_load_eco1_07484``, BUFx8, 33.7 fF) and to the next station, then the pool adder, to
+``u_pools.g_pool[1].north_part[9]``; TNS -7,947 ps. The legs are the band's repeater stations, which the flow
+places and locks before global placement; what makes their wires so slow in this build (their layers, their
+detours, or the far-load buffers' places) has not been read yet.
+
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
 patches of the change's stage were then tried by hand on the second round's routed DEF and markers

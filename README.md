@@ -28,9 +28,12 @@ pin with slack, proved by the solver, and the router's corner markers are patche
 scripts have not run on that change.
 The first clean `make signoff` of release 1.2 (signoff_make_2, from 9ad0e0e) built the slice with its spares,
 whose whole run and `--release` run say SIGNOFF PASS (setup +5.3 ps, hold +6.5 ps, 54.2% utilization), and stopped
-in the top's route ECO on a clock net's TAPER segments, which the changed-net router's reader refused; that is
-fixed (260e82f) and the top's flow is running again from its route ECO in the same clone. Until a `make signoff`
-completes with its release runs and hand-off, every figure below is still release 1.1's.
+in the top's route ECO on a clock net's TAPER segments, which the changed-net router's reader refused (fixed in
+260e82f). Run again from its route ECO, the clean top shows what the development tops did not: its detailed route
+reads -345.7 ps of setup at SS before the ECO (top route 8e: -27.5 ps), on the band's repeater legs from the slices
+to the pool logic, and the route ECO's corner markers outlast its reroutes (the route ECO now patches them,
+8531a17, not yet run whole). Until a `make signoff` completes with its release runs and hand-off, every figure
+below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
@@ -157,6 +160,10 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
   from the change's databases and `make handoff-readback`. The first attempt (signoff_make_2) completed the slice,
   its sign-off and its release run, and stopped in the top's route ECO (fixed in 260e82f).
+- The clean top's band legs (signoff_make_2): -345.7 ps at SS on extracted wires before the route ECO and -462.3
+  ps after its first round, with 193 to 228 ps of wire delay on single leg segments from slice 0's `pool_delta`
+  outputs through the band stations; the development tops on release 1.1's slice did not show it (top route 8e,
+  -27.5 ps). Cause not read yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
