@@ -83,8 +83,12 @@ database and SPEF shows the path: slice 0's ``pool_delta[8]`` through the band s
 with 228 ps and 193 ps of wire delay on two leg segments after a far-load buffer of that round
 (``far_load_eco1_07484``, BUFx8, 33.7 fF) and to the next station, then the pool adder, to
 ``u_pools.g_pool[1].north_part[9]``; TNS -7,947 ps. The legs are the band's repeater stations, which the flow
-places and locks before global placement; what makes their wires so slow in this build (their layers, their
-detours, or the far-load buffers' places) has not been read yet.
+places and locks before global placement. Their layers differ: in this build's routed database before the ECO
+the leg from station n3 to n1 of ``pool_delta[8]`` runs 115.3 um on M3 and 137.1 um on M2, and the leg from n1 to
+n0 57.6 um on M3 and 136.2 um on M2, where top route 8e runs the same legs on M7 (114.5 um and 57.6 um). Global
+route already saw them slow: its far-load repair met 15 legs at 406 to 520 ps of slew (``FLW-1062``). Whether CUGR
+or the incremental FastRoute after repair put them on the low layers (FastRoute counts M7 over the slices as
+blocked, as ``global_route.tcl`` says) has not been read yet.
 
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The

@@ -163,7 +163,9 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 - The clean top's band legs (signoff_make_2): -345.7 ps at SS on extracted wires before the route ECO and -462.3
   ps after its first round, with 193 to 228 ps of wire delay on single leg segments from slice 0's `pool_delta`
   outputs through the band stations; the development tops on release 1.1's slice did not show it (top route 8e,
-  -27.5 ps). Cause not read yet.
+  -27.5 ps). Those legs run on M2 and M3 there (115 um of M3 and 137 um of M2 for one leg that top route 8e runs
+  on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; which router
+  put them low is not read yet.
 - Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
   supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
   8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
