@@ -86,9 +86,13 @@ with 228 ps and 193 ps of wire delay on two leg segments after a far-load buffer
 places and locks before global placement. Their layers differ: in this build's routed database before the ECO
 the leg from station n3 to n1 of ``pool_delta[8]`` runs 115.3 um on M3 and 137.1 um on M2, and the leg from n1 to
 n0 57.6 um on M3 and 136.2 um on M2, where top route 8e runs the same legs on M7 (114.5 um and 57.6 um). Global
-route already saw them slow: its far-load repair met 15 legs at 406 to 520 ps of slew (``FLW-1062``). Whether CUGR
-or the incremental FastRoute after repair put them on the low layers (FastRoute counts M7 over the slices as
-blocked, as ``global_route.tcl`` says) has not been read yet.
+route already saw them slow: its far-load repair met 15 legs at 406 to 520 ps of slew (``FLW-1062``). The guides of the n3 to n1 leg in this build's
+``route.guide`` lie on M1 to M3 only (top route 8e's reach M7). Read from the scripts, not yet from a run: the
+far-load repair (``repair_load_slew`` in ``route.tcl``) deliberately adds a station on a slow leg, and the
+incremental global route that follows in ``global_route.tcl`` is FastRoute's, which counts M7 over the slices as
+blocked; so a leg that the repair splits after CUGR would be routed again on the low layers. Which of the two
+routers put these legs low, and why the legs were slow at CUGR in this build and not in top route 8e, is the next
+thing to read.
 
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
