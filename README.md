@@ -26,6 +26,7 @@ top_route_7, top_route_8, metal_eco_1 to metal_eco_3). On top route 8e's develop
 `rtl`, and `drc` but for the top's 'tool:' row (metal_eco_3): each changed point enters the base's own logic at a
 pin with slack, proved by the solver, and the router's corner markers are patched. `lvs`, `grid`, `ir` and the
 scripts have not run on that change.
+
 The first clean `make signoff` of release 1.2 (signoff_make_2, from 9ad0e0e) built the slice with its spares,
 whose whole run and `--release` run say SIGNOFF PASS (setup +5.3 ps, hold +6.5 ps, 54.2% utilization), and stopped
 in the top's route ECO on a clock net's TAPER segments, which the changed-net router's reader refused (fixed in
