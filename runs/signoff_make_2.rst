@@ -92,7 +92,11 @@ far-load repair (``repair_load_slew`` in ``route.tcl``) deliberately adds a stat
 incremental global route that follows in ``global_route.tcl`` is FastRoute's, which counts M7 over the slices as
 blocked; so a leg that the repair splits after CUGR would be routed again on the low layers. Which of the two
 routers put these legs low, and why the legs were slow at CUGR in this build and not in top route 8e, is the next
-thing to read.
+thing to read. Over all 1,876 legs (the highest layer of each leg's guides), 1,196 reach M7 here against 1,217 in
+top route 8e, and 23 legs that reach M7 there stay on M3 to M6 here, most of them slice 0's ``pool_delta`` legs
+between stations n3, n1 and n0. The two builds' slice abstracts have the same pins; their obstructions differ only
+in height (54.014 um here, 54.059 um there). A leg that must reach M7 is left to the global router's judgement
+today; fixing the legs' layers ahead of global routing is the likely remedy.
 
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
