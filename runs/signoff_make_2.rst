@@ -106,5 +106,26 @@ end-of-line spacing between one patched net and its neighbour on the same track,
 The top's route ECO now patches corner markers too (the commit after this record's first version); the clone keeps
 260e82f, so this attempt's top has the route ECO without patches.
 
+The rerun finished the top's flow at 00:56 (route ECO round 3 added 180 cells and routed 430 nets; its last
+extraction read -428.9 ps of setup at SS and -14.4 ps of hold at FF, 11 markers left). The top's checks were then
+run by hand on it (``signoff run signoff/mmu_top.toml --only slack,electrical,routing,grid,ir,drc,lvs,clocks
+--out build/signoff_top_diag``), not as ``make signoff``'s recorded run:
+
+::
+
+   FAIL  slack       setup/func/SS -428.9 ps, u_slice_0/pool_delta[2] to u_pools.g_pool[0].north_part[8], 60 of
+                     3364 endpoints (TNS -9.49 ns); TT -146.8 ps; hold/FF -14.4 ps (29 endpoints);
+                     output_hold/FF -7.6 ps (131 of 741 outputs)
+   FAIL  electrical  slew/SS: 29 pins over, worst hold7566/A 0.560 ns (at most 0.32)
+   FAIL  clocks      clock slew at TT 95.2 ps on u_bridge.access_wdata[14]'s CLK (at most 60)
+   FAIL  routing     Corner Spacing M2 3, M3 19; Metal Spacing M5 1 (band_leg_n0_pool_free_5 against u_slice_2)
+   FAIL  drc         M2.S.6 3 and M3.S.6 14 (the routing check's corners); M4.W.3 466 (the 'tool:' row, tried
+                     again: the same slice via pads over the nested register files)
+   PASS  grid, lvs
+   OPEN  ir          drop/VDD 2.7041%, drop/VSS 2.8869% (the 'tool:' row, tried again: the same figures as top
+                     route 6)
+
+This base is not a base to build the change on; the change's stage was not run on it.
+
 Not done in this attempt: the top's sign-off, the change, the project's scripts on the top, the top's release run,
 the hand-off. Release 1.2 needs one ``make signoff`` from a clean checkout that completes.

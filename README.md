@@ -33,8 +33,10 @@ in the top's route ECO on a clock net's TAPER segments, which the changed-net ro
 260e82f). Run again from its route ECO, the clean top shows what the development tops did not: its detailed route
 reads -345.7 ps of setup at SS before the ECO (top route 8e: -27.5 ps), on the band's repeater legs from the slices
 to the pool logic, and the route ECO's corner markers outlast its reroutes (the route ECO now patches them,
-8531a17, not yet run whole). Until a `make signoff` completes with its release runs and hand-off, every figure
-below is still release 1.1's.
+8531a17, not yet run whole). Its final database fails slack (-428.9 ps at SS, hold -14.4 ps), electrical, clocks,
+routing and drc's corner rules, passes grid and lvs, and the two 'tool:' rows, tried again, read as before
+(signoff_make_2); the change was not built on it. Until a `make signoff` completes with its release runs and
+hand-off, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
