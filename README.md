@@ -167,22 +167,27 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   ps after its first round, with 193 to 228 ps of wire delay on single leg segments from slice 0's `pool_delta`
   outputs through the band stations; the development tops on release 1.1's slice did not show it (top route 8e,
   -27.5 ps). Those legs run on M2 and M3 there (115 um of M3 and 137 um of M2 for one leg that top route 8e runs
-  on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; which router
-  put them low is not read yet.
-- Development faults that the base must not have, all fixed in the flow and none yet in a clean run: the spares'
-  supply pins (be34b7f), a crash of the top's route ECO in setup repair (eef3efd), top route 7's setup miss of
-  8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing (route ECO in up to three
-  rounds with the hold buffers moved to their loads and the router's check; on top route 8e sign-off's routing,
-  electrical and slack pass, setup +2.2 ps and hold +5.7 ps, top_route_8).
+  on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; 23 legs
+  whose guides reach M7 in top route 8e stay on M3 to M6 there. Which router put them low is not read yet; the
+  legs' layers are left to the global router today. The clean top's final database (signoff_make_2) also misses
+  hold by 14.4 ps, output hold by 7.6 ps, the slew limit on 29 hold-buffer pins and the clock slew limit at one
+  pin, all after a route ECO that added 231 cells against the slow legs.
+- Development faults that the base must not have, fixed in the flow: the spares' supply pins (be34b7f; `grid`
+  passes on the clean top, signoff_make_2), a crash of the top's route ECO in setup repair (eef3efd), top route 7's
+  setup miss of 8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing. On the clean
+  top the route ECO's reroutes left 22 corner markers at sign-off (M2.S.6 3 and M3.S.6 14 in the kit's deck); the
+  route ECO now patches them first, as the change's stage does (8531a17), which has not run in a whole route ECO.
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
-  signoff 1.6d on release 1.1's top at the start of the work on release 1.2, with the same figures). The command adds
+  signoff 1.6d on release 1.1's top at the start of the work on release 1.2, and on the clean top of
+  signoff_make_2, 2.70% and 2.89%, each time with the same reason). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
   one of the 40 macros counts at 6.84 mW, 234 mW of the block's 351.4 mW, where the specification counts each at
   1.0 mW for IR analysis; it has no way to count a macro at a set power. At the specification's count the same
   drop is 0.90% and 0.96%. `make ir-map` stands in: it counts each macro at 1.0 mW, and reads the top's grid at
   1.191% and 1.327% against 2.375% at 1.25 times (ir_map_3; plan, Power basis of the figures above).
 - Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (613 markers on
-  the 157 windows drawn in top route 6, and again 613 in the same new judgement), which the command checks at the top without the register files' pins that
+  the 157 windows drawn in top route 6, and again 613 in the same new judgement; 466 on the clean top of
+  signoff_make_2), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
