@@ -96,7 +96,15 @@ thing to read. Over all 1,876 legs (the highest layer of each leg's guides), 1,1
 top route 8e, and 23 legs that reach M7 there stay on M3 to M6 here, most of them slice 0's ``pool_delta`` legs
 between stations n3, n1 and n0. The two builds' slice abstracts have the same pins; their obstructions differ only
 in height (54.014 um here, 54.059 um there). A leg that must reach M7 is left to the global router's judgement
-today; fixing the legs' layers ahead of global routing is the likely remedy.
+today.
+
+Which router: CUGR alone, run by hand on this build's tree database with the top's routing setup
+(``global_route -use_cugr`` after ``route.tcl``, 5 s), gives 1,219 legs reaching M7, the slow leg of
+``pool_delta[8]`` among them on M7, and no leg that is low there while top route 8e has it on M7 but 3; the
+final guides, after repair, detailed placement and the incremental FastRoute of ``global_route.tcl``, have the 23
+low legs. So the incremental reroute after repair puts them low (FastRoute counts M7 over the slices as blocked).
+A second full CUGR route in place of the incremental one, tried once, stopped with GRT-0076 (a clock-delay net
+with no route guides). Keeping the legs' CUGR routes through the repair is the next step.
 
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
