@@ -106,6 +106,12 @@ low legs. So the incremental reroute after repair puts them low (FastRoute count
 A second full CUGR route in place of the incremental one, tried once, stopped with GRT-0076 (a clock-delay net
 with no route guides). Keeping the legs' CUGR routes through the repair is the next step.
 
+What makes those legs change: the band stations are PLACED, not locked, in the tree database, and the
+``detailed_placement`` after repair in ``global_route.tcl`` moves some of them (``band_station_n1_s0_pool_delta_8``
+from x 85.050 to 85.698 um, ``band_station_n1_s0_pool_delta_12`` from 86.994 to 87.642 um; the n3 and n0 stations
+of the same legs and the ``access_done`` stations stay), so their legs are routed again by the incremental
+FastRoute. Read from the two databases; a station held in place around that legalization has not been tried.
+
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The
 patches of the change's stage were then tried by hand on the second round's routed DEF and markers

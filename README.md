@@ -168,8 +168,9 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   outputs through the band stations; the development tops on release 1.1's slice did not show it (top route 8e,
   -27.5 ps). Those legs run on M2 and M3 there (115 um of M3 and 137 um of M2 for one leg that top route 8e runs
   on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; 23 legs
-  whose guides reach M7 in top route 8e stay on M3 to M6 there. CUGR alone puts those legs on M7; the incremental FastRoute
-  after repair in `global_route.tcl` puts them low, and keeping the legs' CUGR routes is the next step. The clean top's final database (signoff_make_2) also misses
+  whose guides reach M7 in top route 8e stay on M3 to M6 there. CUGR alone puts those legs on M7; the legalization after repair in
+  `global_route.tcl` moves some band stations by 0.65 um (they are not locked there), and the incremental FastRoute
+  then routes their legs again on low layers. Holding the stations in place there is the next step. The clean top's final database (signoff_make_2) also misses
   hold by 14.4 ps, output hold by 7.6 ps, the slew limit on 29 hold-buffer pins and the clock slew limit at one
   pin, all after a route ECO that added 231 cells against the slow legs.
 - Development faults that the base must not have, fixed in the flow: the spares' supply pins (be34b7f; `grid`
