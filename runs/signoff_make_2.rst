@@ -110,7 +110,14 @@ What makes those legs change: the band stations are PLACED, not locked, in the t
 ``detailed_placement`` after repair in ``global_route.tcl`` moves some of them (``band_station_n1_s0_pool_delta_8``
 from x 85.050 to 85.698 um, ``band_station_n1_s0_pool_delta_12`` from 86.994 to 87.642 um; the n3 and n0 stations
 of the same legs and the ``access_done`` stations stay), so their legs are routed again by the incremental
-FastRoute. Read from the two databases; a station held in place around that legalization has not been tried.
+FastRoute. Read from the two databases.
+
+With the stations held (LOCKED) through that legalization, ``global_route.tcl`` run by hand on this build's tree
+database (its results written outside the build): 1,876 stations held, 1,216 legs reach M7 (1,196 without, 1,217 in
+top route 8e), the same three legs below M7 as CUGR alone, and the global-route estimate of setup at SS -253.8 ps
+with TNS -1,696 ps, against -376.2 ps and -6,287 ps in this build's own global route. The flow now holds them
+(the commit after this paragraph); the detailed route and the route ECO have not run with it, and -253.8 ps at
+global route is not yet explained.
 
 The route ECO again from 260e82f: its first round left 2 Corner Spacing markers after three rounds of routing
 their nets again (5, 2, 2), its second 11 (14, 12, 11), and its third added 180 cells and routed 430 nets. The

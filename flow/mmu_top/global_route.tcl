@@ -17,9 +17,21 @@ estimate_parasitics -global_routing
 # stops the run (GRT-0232).
 repair_design_helper
 repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_grt
+# The band stations stay where they are: legalization here moved unlocked stations by 0.65 um on the clean build of
+# release 1.2 (runs/signoff_make_2.rst), and the incremental FastRoute, which counts M7 over the slices as blocked,
+# then routed their legs again on M2 and M3 (115 um of M3 and 137 um of M2 for a leg that CUGR had on M7).
+set held_stations {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match band_station_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_stations $inst
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+foreach inst $held_stations { $inst setPlacementStatus PLACED }
+utl::info FLW 1066 "[llength $held_stations] band stations held in place through the legalization after repair"
 estimate_parasitics -global_routing
 
 # REPORT

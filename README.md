@@ -170,7 +170,9 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; 23 legs
   whose guides reach M7 in top route 8e stay on M3 to M6 there. CUGR alone puts those legs on M7; the legalization after repair in
   `global_route.tcl` moves some band stations by 0.65 um (they are not locked there), and the incremental FastRoute
-  then routes their legs again on low layers. Holding the stations in place there is the next step. The clean top's final database (signoff_make_2) also misses
+  then routes their legs again on low layers. Held in place there (now in the flow), the stations keep
+  1,216 legs on M7 and the global-route estimate goes from -376.2 to -253.8 ps (TNS -6,287 to -1,696 ps); not yet
+  routed in detail. The clean top's final database (signoff_make_2) also misses
   hold by 14.4 ps, output hold by 7.6 ps, the slew limit on 29 hold-buffer pins and the clock slew limit at one
   pin, all after a route ECO that added 231 cells against the slow legs.
 - Development faults that the base must not have, fixed in the flow: the spares' supply pins (be34b7f; `grid`
