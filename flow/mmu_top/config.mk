@@ -93,10 +93,11 @@ export SETUP_SLACK_MARGIN = 10
 # fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
 export DETAILED_ROUTE_END_ITERATION = 12
 export ECO_HOLD_MARGIN = 5
-# Setup margin of the route ECO, in ps, and the distance in um beyond which a new hold buffer is moved to its loads
-# (route_eco.tcl).
+# Setup margin of the route ECO, in ps, the distance in um beyond which a new hold buffer is moved to its loads, and
+# the distance in um from a branch net's driver beyond which a register on that net moves to a leaf (route_eco.tcl).
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_BUFFER_REACH = 10
+export ECO_CLOCK_SINK_REACH = 40
 # Far-load slew repair (route.tcl) after global route and in the ECO: sign-off's slew limit in ps, the margin below
 # it in percent, and the buffer.
 export FAR_LOAD_SLEW_LIMIT = 320

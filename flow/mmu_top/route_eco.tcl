@@ -131,6 +131,61 @@ proc place_hold_buffers {block cells_before} {
   utl::info FLW 1046 "$moved hold buffers moved to their loads"
 }
 
+# REGISTERS ON A BRANCH OF THE TREE
+# The tree builder can hang a register on a branch net of the register tree instead of a leaf: on the clean build of
+# release 1.2 u_bridge.access_wdata[14] sat on clkbuf_3_3__f_clk_regs's net, 81 um from its driver, on a net that
+# spans 177 um to eight leaf buffers, and read 95.6 ps of clock slew at TT at sign-off (at most 60). Each register on
+# a branch net of either tree further than ECO_CLOCK_SINK_REACH um from the branch's driver moves to the leaf net
+# whose driver is nearest to it, before the first extraction: both nets are routed again at once, since a net whose
+# pins change under extracted parasitics stops the estimator (EST-0104), and the rounds then start from the
+# extraction of that database. Returns the nets that changed.
+proc move_branch_registers {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_leaf_[0-9]+_(clk_regs|axi_clk)$} $name -> tree]} {
+      dict lappend leaves $tree $inst
+    } elseif {[regexp {^clkbuf_[0-9][0-9_f]*_(clk_regs|axi_clk)$} $name -> tree]} {
+      lappend branches [list $inst $tree]
+    }
+  }
+  set moved 0
+  set changed {}
+  foreach branch $branches {
+    lassign $branch driver tree
+    if {![dict exists $leaves $tree]} continue
+    set net [[$driver findITerm Y] getNet]
+    lassign [[$driver findITerm Y] getAvgXY] - dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isClocked] || [string match clkbuf_* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance <= $reach_um} continue
+      set best ""
+      set best_distance 0
+      foreach leaf [dict get $leaves $tree] {
+        lassign [[$leaf findITerm Y] getAvgXY] - lx ly
+        set d [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+        if {$best eq "" || $d < $best_distance} {
+          set best $leaf
+          set best_distance $d
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend changed [$net getName] [$leaf_net getName]
+      utl::info FLW 1047 [format "%s/%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] $distance [$leaf_net getName] $best_distance]
+      incr moved
+    }
+  }
+  utl::info FLW 1048 "$moved registers moved from branch nets of the trees to leaf nets"
+  return [lsort -unique $changed]
+}
+
 proc violators {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -211,7 +266,16 @@ proc repair_round {round} {
   return 1
 }
 
-extract_round $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set moved_nets [move_branch_registers $block $::env(ECO_CLOCK_SINK_REACH)]
+if {[llength $moved_nets]} {
+  global_connect
+  route_changed_nets $moved_nets $::env(RESULTS_DIR)/route_eco_0
+  if {![design_is_routed]} { utl::error FLW 1049 "nets are left unrouted after the registers moved" }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_round_0.odb
+  extract_round $::env(RESULTS_DIR)/5_2_route_round_0.odb
+} else {
+  extract_round $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+}
 report_modes extracted
 set round 1
 while {[repair_round $round]} {
