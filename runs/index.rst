@@ -11,7 +11,8 @@ final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`h
 and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout, :doc:`signoff_make_2` the first attempt at
 release 1.2's. :doc:`eco_function_1` records the eco variant's
 bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
-changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases.
+changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases, and :doc:`top_route_9` the clean
+build's top carried on from its tree with the fixes that its first attempt needed.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -410,4 +411,17 @@ against the core.
      - 377 nets routed (FastRoute)
      - 0 (router); routing clean at sign-off
      - 191 spare gates (20 BUFx2) and 15 spare flops taken
+     -
+   * - :doc:`top_route_9`
+     - top
+     - the clean build's top from its tree: straight legs on M7 at global route (9a), the branch register moved in
+       the route ECO (9b); sign-off checks slack, electrical, routing and clocks pass on 9b; the change on 9a fails
+       slack and electrical; development runs
+     - 55e6d1e (9a), 6a7a726 (9b)
+     - +14.8 (sign-off, SS, 9b)
+     - 0
+     - +6.4 (sign-off, FF, 9b)
+     - 17 legs guided on M7; all 17 routed on M7
+     - 0 (router); routing passes
+     - not counted (the route ECO added 21 cells)
      -

@@ -27,16 +27,21 @@ top_route_7, top_route_8, metal_eco_1 to metal_eco_3). On top route 8e's develop
 pin with slack, proved by the solver, and the router's corner markers are patched. `lvs`, `grid`, `ir` and the
 scripts have not run on that change.
 
-The first clean `make signoff` of release 1.2 (signoff_make_2, from 9ad0e0e) built the slice with its spares,
-whose whole run and `--release` run say SIGNOFF PASS (setup +5.3 ps, hold +6.5 ps, 54.2% utilization), and stopped
-in the top's route ECO on a clock net's TAPER segments, which the changed-net router's reader refused (fixed in
-260e82f). Run again from its route ECO, the clean top shows what the development tops did not: its detailed route
-reads -345.7 ps of setup at SS before the ECO (top route 8e: -27.5 ps), on the band's repeater legs from the slices
-to the pool logic, and the route ECO's corner markers outlast its reroutes (the route ECO now patches them,
-8531a17, not yet run whole). Its final database fails slack (-428.9 ps at SS, hold -14.4 ps), electrical, clocks,
-routing and drc's corner rules, passes grid and lvs, and the two 'tool:' rows, tried again, read as before
-(signoff_make_2); the change was not built on it. Until a `make signoff` completes with its release runs and
-hand-off, every figure below is still release 1.1's.
+The first clean `make signoff` of release 1.2 (signoff_make_2, from 9ad0e0e) signed the slice with its spares off
+(SIGNOFF PASS, setup +5.3 ps, hold +6.5 ps, 54.2% utilization) and left the top failing: -428.9 ps of setup on
+the band's repeater legs, hold, clock slew on one register and the router's corner markers. Carried on by hand
+from that build's tree database (top_route_9), the causes were found and fixed: 17 band legs that CUGR had sent
+round a slice through a column on M3 and M4 now get M7 guides of their own (55e6d1e), and a register that the tree
+builder hung on a branch net of the register tree 81 um from its driver moves to the nearest leaf in the route ECO
+(6a7a726). On that top the sign-off checks slack (setup +14.8 ps at SS, hold +6.4 ps at FF), electrical, routing and
+clocks pass (grid and lvs passed before the register moved). The change built on that top fails `slack` (-179.1 ps
+at SS on the D cones of the new interrupt flops) and `electrical` (12 slew pins), while `frozen`, `equiv`, `rtl` and
+`routing` pass: the patch spreads one flop's cone over three band clusters and loads base nets with long wires; the
+same patch met timing on top route 8e's base (metal_eco_3). The second clean `make signoff` (signoff_make_3, from
+a61ae35, moved to 55e6d1e and 6a7a726 before the stages that read them) is running at this commit: its slice is
+signed off again with the same figures, and its release run says SIGNOFF PASS (29 checks); its top started from
+the same tree. Until a `make signoff` completes
+with its release runs and hand-off, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
 The top is not: its whole run on top route 6 says SIGNOFF OPEN with 27 checks passing and none failing, and two
