@@ -38,9 +38,11 @@ clocks pass (grid and lvs passed before the register moved). The change built on
 at SS on the D cones of the new interrupt flops) and `electrical` (12 slew pins), while `frozen`, `equiv`, `rtl` and
 `routing` pass: the patch spreads one flop's cone over three band clusters and loads base nets with long wires; the
 same patch met timing on top route 8e's base (metal_eco_3). The second clean `make signoff` (signoff_make_3, from
-a61ae35, moved to 55e6d1e and 6a7a726 before the stages that read them) is running at this commit: its slice is
-signed off again with the same figures, and its release run says SIGNOFF PASS (29 checks); its top started from
-the same tree. Until a `make signoff` completes
+a61ae35, moved to 55e6d1e and 6a7a726 before the stages that read them) built the base that release 1.2 asks for:
+the slice says SIGNOFF PASS again with the same figures (and its release run SIGNOFF PASS, 29 checks), and the top
+says SIGNOFF OPEN with 27 checks passing and open only on its two 'tool:' rows (setup +14.8 ps at SS, hold +6.4 ps
+at FF; ir 2.70% and 2.89% and drc M4.W.3 466, both rows tried again and read as before). Its top is byte for byte
+top route 9b. The change, its sign-off and the scripts were still running at this commit. Until a `make signoff` completes
 with its release runs and hand-off, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
