@@ -47,11 +47,12 @@ foreach net [$block getNets] {
 puts "routing of '$cut' removed"
 
 # SLVT ABOVE THE LIMIT
-# Every other LVT or RVT logic cell is swapped for its SLVT twin, which has the same footprint.
+# Every other LVT or RVT logic cell is swapped for its SLVT twin, which has the same footprint. Spare cells are
+# dont_touch, which refuses the swap (ODB-0368), so they keep their flavor.
 set swapped 0
 set turn 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem vt]} continue
   if {[incr turn] % 2} continue
