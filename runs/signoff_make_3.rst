@@ -67,7 +67,59 @@ The base is what release 1.2 asks of it: the slice SIGNOFF PASS, the top open on
 were tried again on this database and read as before: ir 2.7041% and 2.8859% (top route 6: 2.70% and 2.88%), and
 M4.W.3 466 markers at the slices' via pads over the nested register files.
 
-The change's stage, its sign-off and the scripts on both databases were still running when this version of the
+Project scripts on the base
+---------------------------
+
+Each with its bad-input test, run by ``make signoff`` beside the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result on the base
+     - bad inputs
+   * - four-state
+     - FOUR-STATE PASS
+     - fail as expected
+   * - scan-flush
+     - SCAN FLUSH PASS, 99 chains, 26,828 flops
+     - fail as expected
+   * - bist-netlist
+     - BIST NETLIST PASS (clean and stuck runs)
+     - fail as expected
+   * - flat-timing
+     - FLAT TIMING PASS; func at SS setup +5.3 ps, hold at FF +5.8 ps in every mode
+     - fail as expected
+   * - routed-targets
+     - ROUTED TARGETS PASS; slice utilization 54.22%, SLVT 18.7% (slice) and 6.1% (top) by count
+     - **failed**: the bad copy's SLVT swap stopped on the first spare cell (ODB-0368, dont_touch). Fixed in
+       ef3857e; on this build's databases the bad copies then fail with every listed line. The clone was moved to
+       ef3857e at 07:37, before the same script ran on the change.
+   * - nested-macros
+     - NESTED MACROS PASS
+     - fail as expected
+   * - ir-map
+     - **IR MAP FAIL**: VDD 3.617% in the top's own cells (limit 3%; top share 2.375% at 1.25 times), worst at
+       ``band_station_s2_s6_pool_delta_20`` (90.67, 113.67 um) in the gap between slices 5 and 6; east column
+       1.720%; VSS 1.696% passes; slice shares 0.361% and 0.365% pass
+     - fail as expected
+
+.. image:: signoff_make_3_ir_top_vdd.png
+
+The IR map of the top's VDD grid at 1.25 times the workload, each register file at 1.0 mW (``make ir-map``): the
+line in the gap between slices 5 and 6.
+
+Every cell in that gap reads 15 to 25 mV of drop, so the drop lies in the gap's whole path to the straps rather than
+along its rails. Read from the two databases (release 1.1's top route 6 build and this one): the gap's VDD M6 strap
+lay at y 114.36 to 114.65 um inside the gap (112.728 to 115.788 um) in release 1.1, and lies at 115.90 to 116.18 um
+here, over slice 5's edge, at the grid's regular 6 um pitch; the gap's M5 straps and M7 joints run to it there.
+The slices stand where they stood. The slice's abstract with spares has obstructions 45 nm lower than release
+1.1's (54.014 um against 54.059 um, :doc:`signoff_make_2`), a difference that the grid generator reads; that it
+moves the strap was not shown. Whether the drop is the grid's own or the IR map's
+model of the slice's current at a strap that now meets the slice's pins was not yet read. ``signoff``'s own ir
+check on the same database puts its worst at slice 7's pins, as before.
+
+The change's stage and its sign-off, and the scripts on the change, were still running when this version of the
 record was committed.
 
 Slice release run

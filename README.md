@@ -42,7 +42,12 @@ a61ae35, moved to 55e6d1e and 6a7a726 before the stages that read them) built th
 the slice says SIGNOFF PASS again with the same figures (and its release run SIGNOFF PASS, 29 checks), and the top
 says SIGNOFF OPEN with 27 checks passing and open only on its two 'tool:' rows (setup +14.8 ps at SS, hold +6.4 ps
 at FF; ir 2.70% and 2.89% and drc M4.W.3 466, both rows tried again and read as before). Its top is byte for byte
-top route 9b. The change, its sign-off and the scripts were still running at this commit. Until a `make signoff` completes
+top route 9b. On that base the change's sign-off, still running at this commit, passes `frozen`, `equiv`, `rtl`,
+`clocks` and `grid` and fails `slack` (-139.8 ps at SS, 11 endpoints, on the new interrupt flops' D cones) and
+`electrical` (10 slew pins on the patch's long nets). The project scripts pass on the base but for two: `make
+ir-map` fails (VDD 3.617% in the gap between slices 5 and 6, whose VDD M6 strap now lies over slice 5's edge instead
+of inside the gap; cause of the move and of the drop not yet read), and the routed-targets bad-input test stopped
+on a dont_touch spare cell (fixed in ef3857e). So release 1.2 is not made. Until a `make signoff` completes
 with its release runs and hand-off, every figure below is still release 1.1's.
 
 The slice is signed off: its whole `signoff` run says SIGNOFF PASS with all 28 applicable checks (slice route 9).
