@@ -191,14 +191,23 @@ if {!$channel_stacks} { utl::error FLW 1035 "no stack joins the band's or the ch
 # VSS in the odd ones. A piece crosses no strap of the other net, so it meets only pieces of its own net. It takes
 # its column's width, so that over the strap its V7 array is the slice stack's own: a 0.288 um joint over the
 # 0.544 um centre stacks put two cut arrays 30 nm apart and bent the M7 (V7.S.1-2-3 and M7.AUX.3, top route 2).
+#
+# A slice's outline is counted 0.5 um in from each edge, where the slice keeps no shape that a strap meets: with the
+# slice's abstract of release 1.2, pdngen left the VDD M6 strap of the gap between slices 5 and 6 at 115.90 um, 0.11
+# um inside slice 5's outline, where release 1.1 had it at 114.36 um inside the gap. Counted by the outline, that
+# strap was no gap strap and got no joint, so the gap's cells hung on their rails from the columns (VDD 3.6% in the
+# IR map, runs/signoff_make_3.rst).
 set gap_joints 0
 proc channel_height {slices y0 y1} {
+  set inset [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set below [[[ord::get_db_block] getDieArea] yMin]
   set above [[[ord::get_db_block] getDieArea] yMax]
   foreach inst $slices {
     set box [$inst getBBox]
-    if {[$box yMax] <= $y1 && [$box yMax] > $below} { set below [$box yMax] }
-    if {[$box yMin] >= $y0 && [$box yMin] < $above} { set above [$box yMin] }
+    set top [expr {[$box yMax] - $inset}]
+    set bottom [expr {[$box yMin] + $inset}]
+    if {$top <= $y1 && $top > $below} { set below $top }
+    if {$bottom >= $y0 && $bottom < $above} { set above $bottom }
   }
   return [expr {$above - $below}]
 }
