@@ -115,9 +115,17 @@ lay at y 114.36 to 114.65 um inside the gap (112.728 to 115.788 um) in release 1
 here, over slice 5's edge, at the grid's regular 6 um pitch; the gap's M5 straps and M7 joints run to it there.
 The slices stand where they stood. The slice's abstract with spares has obstructions 45 nm lower than release
 1.1's (54.014 um against 54.059 um, :doc:`signoff_make_2`), a difference that the grid generator reads; that it
-moves the strap was not shown. Whether the drop is the grid's own or the IR map's
-model of the slice's current at a strap that now meets the slice's pins was not yet read. ``signoff``'s own ir
-check on the same database puts its worst at slice 7's pins, as before.
+moves the strap was not shown. ``signoff``'s own ir check on the same database puts its worst at slice 7's pins, as before.
+
+Cause, read afterwards from the grid: the strap at 115.90 um has no V6 joint to M7, and so no path up to M8 but
+through the rails to the columns. ``stacks.tcl`` joins each gap's M6 strap to the nearest M8 strap of its net only
+when the strap lies in a channel under 10 um tall, measured between the slices' outlines; this strap lies 0.11 um
+inside slice 5's outline, so the channel read as 60.7 um and the strap got none of its 13 joints (150 gap joints in
+this build, 163 in release 1.1). 807f75f measures the channel 0.5 um inside each outline. Its gap-joint code run on
+this build's final database (joints added after routing, for the map only; ``drc`` not run on that copy) gives 163
+joints, and the IR map's top solve on that copy, with the same power, reads VDD 8.36 mV (1.19%) at worst, the
+figure of release 1.1 (ir_map_3: 1.191%). The PDN stage with 807f75f on this build's tapcell database also gives
+163 joints. The top has not been rebuilt with it.
 
 The change's stage and its sign-off, and the scripts on the change, were still running when this version of the
 record was committed.

@@ -45,8 +45,9 @@ at FF; ir 2.70% and 2.89% and drc M4.W.3 466, both rows tried again and read as 
 top route 9b. On that base the change's sign-off, still running at this commit, passes `frozen`, `equiv`, `rtl`,
 `clocks` and `grid` and fails `slack` (-139.8 ps at SS, 11 endpoints, on the new interrupt flops' D cones) and
 `electrical` (10 slew pins on the patch's long nets). The project scripts pass on the base but for two: `make
-ir-map` fails (VDD 3.617% in the gap between slices 5 and 6, whose VDD M6 strap now lies over slice 5's edge instead
-of inside the gap; cause of the move and of the drop not yet read), and the routed-targets bad-input test stopped
+ir-map` fails (VDD 3.617% in the gap between slices 5 and 6: that gap's VDD M6 strap now lies 0.11 um inside slice
+5's outline, and the grid script gave it no joint to M8; fixed in 807f75f, which on a copy of this database brings
+the map back to 1.19%, but the top has not been rebuilt with it), and the routed-targets bad-input test stopped
 on a dont_touch spare cell (fixed in ef3857e). So release 1.2 is not made. Until a `make signoff` completes
 with its release runs and hand-off, every figure below is still release 1.1's.
 
