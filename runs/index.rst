@@ -8,7 +8,7 @@ bridge, and :doc:`coverage_1` the first coverage run, which joined CI. :doc:`fla
 :doc:`netlist_checks_2` and :doc:`netlist_checks_3` the routed targets, scan flush, BIST and other project checks on the
 final netlists, :doc:`handoff_1`, :doc:`handoff_2`, :doc:`handoff_3` and :doc:`handoff_4` the hand-off views, :doc:`ir_map_1`,
 :doc:`ir_map_2` and :doc:`ir_map_3` the IR map at 1.25 times the workload's power, :doc:`release_1` release 1.0
-and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout, :doc:`signoff_make_2` the first attempt at
+and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make_1` the first ``make signoff`` from a clean checkout, :doc:`signoff_make_2` and :doc:`signoff_make_3` the first and second attempts at
 release 1.2's. :doc:`eco_function_1` records the eco variant's
 bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
 changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases, and :doc:`top_route_9` the clean
@@ -424,4 +424,39 @@ against the core.
      - 17 legs guided on M7; all 17 routed on M7
      - 0 (router); routing passes
      - not counted (the route ECO added 21 cells)
+     -
+   * - :doc:`signoff_make_3`
+     - slice
+     - GDS, whole sign-off run SIGNOFF PASS and release run SIGNOFF PASS (``make signoff`` from a clean checkout)
+     - a61ae35 (moved to 55e6d1e, 6a7a726, ef3857e)
+     - +5.3 (sign-off, SS)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router)
+     - 25,829 (routed targets)
+     - 3,592.1 (cell area), 54.22%
+   * - :doc:`signoff_make_3`
+     - top
+     - GDS and whole sign-off run (OPEN: ir, drc, both 'tool:' rows); the change's run FAILs slack and electrical;
+       ``make ir-map`` fails (gap joints, fixed after)
+     - a61ae35 (moved to 55e6d1e, 6a7a726, ef3857e)
+     - +14.8 (sign-off, SS); change -139.8
+     - 0; change -534.4 (11 endpoints)
+     - +6.4 (sign-off, FF)
+     - 17 legs guided on M7
+     - 0 (router); drc M4.W.3 466 ('tool:' row)
+     - 13,481 (routed targets)
+     - 1,645.5 (cell area)
+   * - :doc:`metal_eco_4`
+     - top
+     - the change on the clean base and two trials of the patch's mapping (NAND and NOR only; cofactors kept);
+       development runs, not committed
+     - 6a7a726 and trials
+     - -86.1 (best trial, sign-off, SS)
+     - 6 endpoints
+     - +6.1 (sign-off, FF)
+     - 392 to 496 nets routed (FastRoute)
+     - not read
+     - 198 to 292 spare gates and 15 spare flops taken
      -

@@ -115,7 +115,8 @@ lay at y 114.36 to 114.65 um inside the gap (112.728 to 115.788 um) in release 1
 here, over slice 5's edge, at the grid's regular 6 um pitch; the gap's M5 straps and M7 joints run to it there.
 The slices stand where they stood. The slice's abstract with spares has obstructions 45 nm lower than release
 1.1's (54.014 um against 54.059 um, :doc:`signoff_make_2`), a difference that the grid generator reads; that it
-moves the strap was not shown. ``signoff``'s own ir check on the same database puts its worst at slice 7's pins, as before.
+moves the strap was not shown. ``signoff``'s own ir check on the same database puts its worst at slice 7's
+pins, as before.
 
 Cause, read afterwards from the grid: the strap at 115.90 um has no V6 joint to M7, and so no path up to M8 but
 through the rails to the columns. ``stacks.tcl`` joins each gap's M6 strap to the nearest M8 strap of its net only
@@ -127,8 +128,61 @@ joints, and the IR map's top solve on that copy, with the same power, reads VDD 
 figure of release 1.1 (ir_map_3: 1.191%). The PDN stage with 807f75f on this build's tapcell database also gives
 163 joints. The top has not been rebuilt with it.
 
-The change's stage and its sign-off, and the scripts on the change, were still running when this version of the
-record was committed.
+The change
+----------
+
+``make eco`` (6 threads) on the base: the patch took 198 spare gates and 15 spare flops and 143 base nets, and
+routed 392 nets; eco-verify proved 3,297 points equal, and its bad input (the base netlist) differed in 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare type
+     - used
+     - left of
+   * - SDFHx1 (flops)
+     - 15
+     - 29 of 44
+   * - NAND2x1
+     - 79
+     - 137 of 216
+   * - NOR2x1
+     - 52
+     - 116 of 168
+   * - AOI21x1
+     - 18
+     - 26 of 44
+   * - OAI21x1
+     - 8
+     - 36 of 44
+   * - OAI22x1
+     - 4
+     - 20 of 24
+   * - INVx1
+     - 16
+     - 104 of 120
+   * - BUFx2
+     - 21
+     - 43 of 64
+   * - AOI22x1, XOR2x2, HB2xp67
+     - 0
+     - 24, 32 and 52
+
+::
+
+   signoff run signoff/mmu_top.toml -D variant=eco --record
+   FAIL  electrical   slew/func/SS: 10 pins over; worst spare_band_2_aoi21x1_5/A1 475.7 ps,
+                      far_load_eco1_07476/A 449.8 ps
+   FAIL  slack        setup/func/SS: -139.76 ps, u_bridge.access_offset[2]$_SDFFE_PN0P_/QN to spare_band_4_sdfhx1_3/D;
+                      11 of 3379 endpoints miss, by 534.4 ps in all
+   OPEN  ir, drc      the two 'tool:' rows (drc M4.W.3 466)
+   figures: ... synth_cells=6410 ... power_mw=351.78 ... setup_slack_ns=-0.13976 hold_slack_ns=0.006346
+   SIGNOFF FAIL mmu_top-eco (not signed off): 26 passed; failed: slack, electrical; open: ir, drc
+
+``frozen`` (8 of 8), ``equiv``, ``rtl``, ``routing``, ``lvs``, ``clocks`` and ``grid`` pass. The misses are those of
+:doc:`top_route_9`'s trial on 9a: the new interrupt flops' D cones leave the base's late write decode through
+spare gates spread over three band clusters, and the patch's long nets and the base nets that it loads break the
+slew limit.
 
 Slice release run
 -----------------

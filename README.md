@@ -174,36 +174,31 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 
 - Release 1.2 as a whole: one `make signoff` from a clean checkout that builds the base with spares (slice and
   top), the change on its routed top, every sign-off run and script on both, then the release runs, `make handoff`
-  from the change's databases and `make handoff-readback`. The first attempt (signoff_make_2) completed the slice,
-  its sign-off and its release run, and stopped in the top's route ECO (fixed in 260e82f).
-- The clean top's band legs (signoff_make_2): -345.7 ps at SS on extracted wires before the route ECO and -462.3
-  ps after its first round, with 193 to 228 ps of wire delay on single leg segments from slice 0's `pool_delta`
-  outputs through the band stations; the development tops on release 1.1's slice did not show it (top route 8e,
-  -27.5 ps). Those legs run on M2 and M3 there (115 um of M3 and 137 um of M2 for one leg that top route 8e runs
-  on 114.5 um of M7), and global route's far-load repair already met 15 legs at 406 to 520 ps of slew; 23 legs
-  whose guides reach M7 in top route 8e stay on M3 to M6 there. CUGR alone puts those legs on M7; the legalization after repair in
-  `global_route.tcl` moves some band stations by 0.65 um (they are not locked there), and the incremental FastRoute
-  then routes their legs again on low layers. Held in place there (now in the flow), the stations keep
-  1,216 legs on M7 and the global-route estimate goes from -376.2 to -253.8 ps (TNS -6,287 to -1,696 ps); not yet
-  routed in detail. The clean top's final database (signoff_make_2) also misses
-  hold by 14.4 ps, output hold by 7.6 ps, the slew limit on 29 hold-buffer pins and the clock slew limit at one
-  pin, all after a route ECO that added 231 cells against the slow legs.
-- Development faults that the base must not have, fixed in the flow: the spares' supply pins (be34b7f; `grid`
-  passes on the clean top, signoff_make_2), a crash of the top's route ECO in setup repair (eef3efd), top route 7's
-  setup miss of 8.5 ps and two overloaded hold buffers, and the corner markers of changed-net routing. On the clean
-  top the route ECO's reroutes left 22 corner markers at sign-off (M2.S.6 3 and M3.S.6 14 in the kit's deck); the
-  route ECO now patches them first, as the change's stage does (8531a17), which has not run in a whole route ECO.
+  from the change's databases and `make handoff-readback`. The second attempt (signoff_make_3) built the base as
+  asked (slice SIGNOFF PASS and its release run PASS; top SIGNOFF OPEN on its two 'tool:' rows only) and ran every
+  step; it fails on the change's timing, the IR map and one bad-input test, below.
+- The change's timing on the clean base (signoff_make_3): setup -139.8 ps at SS on 11 endpoints, the D cones of the
+  new interrupt flops, and 10 slew pins on the patch's long nets and on base nets it loads; `frozen`, `equiv`,
+  `rtl`, `routing`, `lvs`, `clocks` and `grid` pass. The patch met timing on top route 8e's base (metal_eco_3) and
+  does not on this one: one flop's cone runs through spare gates in three band clusters, after the base's late
+  write decode. Two trials of the patch's mapping (metal_eco_4: NAND and NOR only, -86.1 ps and 5 slew pins; the
+  split cofactors kept, -132.4 ps) did not close it and are not committed.
+- `make ir-map` on the clean base: VDD 3.617% in the gap between slices 5 and 6 (limit 3%, the top's share 2.375%),
+  where the gap's VDD M6 strap got no joint to M8. Fixed in the grid script (807f75f): on a copy of the database
+  with the joints the map reads 1.19%; the top has not been rebuilt with it.
+- The routed-targets bad copy stopped on a dont_touch spare in signoff_make_3 (fixed in ef3857e, and its bad inputs
+  fail as listed on that build's databases); `make routed-targets` itself passed.
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9% (judged again with
-  signoff 1.6d on release 1.1's top at the start of the work on release 1.2, and on the clean top of
-  signoff_make_2, 2.70% and 2.89%, each time with the same reason). The command adds
+  signoff 1.6d on release 1.1's top at the start of the work on release 1.2, and on the clean tops of
+  signoff_make_2 and signoff_make_3, 2.70% and 2.89%, each time with the same reason). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power (5.84 mW on the workload), so every
   one of the 40 macros counts at 6.84 mW, 234 mW of the block's 351.4 mW, where the specification counts each at
   1.0 mW for IR analysis; it has no way to count a macro at a set power. At the specification's count the same
   drop is 0.90% and 0.96%. `make ir-map` stands in: it counts each macro at 1.0 mW, and reads the top's grid at
   1.191% and 1.327% against 2.375% at 1.25 times (ir_map_3; plan, Power basis of the figures above).
 - Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (613 markers on
-  the 157 windows drawn in top route 6, and again 613 in the same new judgement; 466 on the clean top of
-  signoff_make_2), which the command checks at the top without the register files' pins that
+  the 157 windows drawn in top route 6, and again 613 in the same new judgement; 466 on the clean tops of
+  signoff_make_2 and signoff_make_3), which the command checks at the top without the register files' pins that
   it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules over the whole top with
   those pins drawn and finds no marker on top route 6's GDS.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
