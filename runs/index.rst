@@ -453,7 +453,7 @@ against the core.
      - the change on the clean base and two trials of the patch's mapping (NAND and NOR only; cofactors kept);
        development runs, not committed
      - 6a7a726 and trials
-     - -86.1 (best trial, sign-off, SS)
+     - -86.1 (best trial, sign-off, SS); -502.8 (both changes)
      - 6 endpoints
      - +6.1 (sign-off, FF)
      - 392 to 496 nets routed (FastRoute)

@@ -47,10 +47,12 @@ Results
      - 9b
      - ``abc -g NAND,NOR`` and the cofactors kept
      - 292, 15
-     - LAST_TRIAL
-     - LAST_TRIAL
+     - -502.8, 38
+     - 59
 
-Hold passes in every run read (+6.1 to +11.5 ps at FF).
+Hold passes in every run read (+6.1 to +11.5 ps at FF). In (c) the worst path ends at
+``u_bridge.response_rdata[25]`` and the worst slew pin is ``spare_band_1_nand2x1_4/A`` at 615.3 ps: with 121 of the
+168 NOR2 taken, the cones reach clusters far from their flops.
 
 What the paths show
 -------------------

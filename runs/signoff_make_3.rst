@@ -179,7 +179,15 @@ routed 392 nets; eco-verify proved 3,297 points equal, and its bad input (the ba
    figures: ... synth_cells=6410 ... power_mw=351.78 ... setup_slack_ns=-0.13976 hold_slack_ns=0.006346
    SIGNOFF FAIL mmu_top-eco (not signed off): 26 passed; failed: slack, electrical; open: ir, drc
 
-``frozen`` (8 of 8), ``equiv``, ``rtl``, ``routing``, ``lvs``, ``clocks`` and ``grid`` pass. The misses are those of
+``frozen`` (8 of 8), ``equiv``, ``rtl``, ``routing``, ``lvs``, ``clocks`` and ``grid`` pass.
+
+The scripts on the change (``TOP_VARIANT=eco``, from ef3857e): scan flush, BIST on the netlists, routed targets
+(and now its bad copies) and nested macros pass; flat timing fails (func and mbist at SS: -139.8 ps, 11 endpoints,
+TNS -534.4 ps, the change's own paths); the IR map fails as on the base (VDD 3.618%, the same gap). Every bad
+input failed as listed.
+
+``make signoff`` ended at 08:50 with status 1, after 6 h 51 min: the steps that failed are the routed-targets bad
+copy on the base, the IR map on both databases, the change's sign-off run and flat timing on the change. The misses are those of
 :doc:`top_route_9`'s trial on 9a: the new interrupt flops' D cones leave the base's late write decode through
 spare gates spread over three band clusters, and the patch's long nets and the base nets that it loads break the
 slew limit.

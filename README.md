@@ -182,7 +182,7 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
   `rtl`, `routing`, `lvs`, `clocks` and `grid` pass. The patch met timing on top route 8e's base (metal_eco_3) and
   does not on this one: one flop's cone runs through spare gates in three band clusters, after the base's late
   write decode. Two trials of the patch's mapping (metal_eco_4: NAND and NOR only, -86.1 ps and 5 slew pins; the
-  split cofactors kept, -132.4 ps) did not close it and are not committed.
+  split cofactors kept, -132.4 ps; both, -502.8 ps) did not close it and are not committed.
 - `make ir-map` on the clean base: VDD 3.617% in the gap between slices 5 and 6 (limit 3%, the top's share 2.375%),
   where the gap's VDD M6 strap got no joint to M8. Fixed in the grid script (807f75f): on a copy of the database
   with the joints the map reads 1.19%; the top has not been rebuilt with it.
