@@ -590,7 +590,10 @@ cells and metal-only changes) gives the types and the reach.
 
 Release 1.2's change takes spares of the band. Its trial on a development top took 192 gates and 15 flops, and left
 29 of the 44 spare flops and, in the band, 8 AOI21 of 36 and well over half of every other type (metal ECO 1 in
-``runs/``). The release's own figures will replace these.
+``runs/``). On the base of the second clean build of release 1.2 it took 198 gates (79 NAND2, 52 NOR2, 18 AOI21, 8
+OAI21, 4 OAI22, 16 INV, 21 BUFx2) and 15 flops, and left 29 flops, 137 NAND2, 116 NOR2, 26 AOI21, 36 OAI21, 20
+OAI22, 104 INV, 43 BUFx2 and every AOI22, XOR2 and HB2 of the die (make signoff 3 in ``runs/``); that change does
+not meet timing yet, so the release's own figures will replace these.
 
 Hand-off views
 --------------
