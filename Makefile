@@ -109,20 +109,15 @@ build/count/groups_%.txt: $(SLICE_SOURCES)
 # the top's function checks with mutants (whose draw spans every module); and the slice, the main partition, placed
 # with its flow and target checks and its early sign-off run, beside the top synthesized on the placed slice's views
 # with the early run on its netlist. Each step stops make on failure.
-.PHONY: ci-function ci-slice-function ci-eco-function ci-flow ci-slice-checks ci-top-flow
+.PHONY: ci-function ci-slice-function ci-flow ci-slice-checks ci-top-flow
 ci:
-	$(MAKE) -j4 ci-function ci-slice-function ci-eco-function ci-flow
+	$(MAKE) -j4 ci-function ci-slice-function ci-flow
 
 ci-function:
 	signoff run signoff/mmu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
-# The metal-only change's RTL and bench, applied to a copy.
-ci-eco-function:
-	$(MAKE) -j1 base-rtl base-rtl-bad eco-sources
-	signoff run signoff/mmu_top.toml -D variant=eco --only lock,design,bench --out build/ci/eco_function
-
 ci-slice-function:
-	python3 -m pytest -q tests/model tests/eco
+	python3 -m pytest -q tests/model
 	$(MAKE) -j1 four-state four-state-bad
 	signoff run signoff/mmu_slice.toml --only lock,design,bench,coverage --out build/ci/slice_function
 
@@ -161,7 +156,7 @@ ci-top-flow:
 -include flow/mmu_top/rules.mk
 
 # FLOW AND TARGET CHECKS
-# The scripts judge the base top or, with TOP_VARIANT=eco, the metal-only change on it, each into its own folders.
+# The scripts judge the top's base flow variant.
 TOP_VARIANT ?= base
 CHECK_TOP_RESULTS = $(TOP_WORK)/results/asap7/mmu_top/$(TOP_VARIANT)
 CHECK_SUFFIX = $(if $(filter base,$(TOP_VARIANT)),,_$(TOP_VARIANT))
@@ -178,15 +173,11 @@ CHECK_SUFFIX = $(if $(filter base,$(TOP_VARIANT)),,_$(TOP_VARIANT))
 # HAND-OFF VIEWS
 -include flow/handoff/rules.mk
 
-# METAL-ONLY CHANGE
--include flow/eco/rules.mk
-
 # BUILD
 # The thread counts of the two levels' flows are pinned, because a run repeats exactly only at the same count.
-# The slice runs alone on the machine, the top beside the slice's sign-off run, the change beside the top's.
+# The slice runs alone on the machine, the top beside the slice's sign-off run.
 SLICE_CORES ?= 14
 TOP_CORES ?= 10
-ECO_CORES ?= 6
 
 # The slice to GDS, its views one corner a session, then the top to GDS. Each step is its own make, because the
 # views' rules name the slice's final database, which only the first step makes. The flow's own make runs at -j1,
@@ -195,36 +186,25 @@ all:
 	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j4 views
 	$(MAKE) -j1 top-gds NUM_CORES=$(TOP_CORES)
-	$(MAKE) -j1 eco NUM_CORES=$(ECO_CORES)
 
 # SIGN-OFF
-# Both levels from the committed files to GDS, the metal-only change on the routed top, the sign-off command at
-# each level and on the change, and the project's own scripts with their bad-input tests. The slice's sign-off and
-# the four-state check run beside the top's flow (the top's levels check reads the slice's verdict, which is long
-# done when the top's run starts). The base top's sign-off and the scripts on the base then run beside the change,
-# whose sign-off starts as soon as its database is made; the scripts on the change come last. Every step runs, and
-# make fails at the end if any step failed.
+# Both levels from the committed files to GDS, the sign-off command at each level, and the project's own scripts
+# with their bad-input tests. The slice's sign-off and the four-state check run beside the top's flow (the top's
+# levels check reads the slice's verdict, which is long done when the top's run starts). The top's sign-off then
+# runs beside the scripts. Every step runs, and make fails at the end if any step failed.
 SIGNOFF_SCRIPTS := scan-flush bist-netlist routed-targets flat-timing ir-map nested-macros
 SIGNOFF_SETTINGS := FLAT_JOBS=3 IR_MAP_THREADS=4
 
 SIGNOFF_SCRIPT_TARGETS := $(addprefix signoff-script-,four-state $(SIGNOFF_SCRIPTS))
 
-.PHONY: signoff-slice signoff-top signoff-top-flow signoff-eco-flow signoff-top-eco signoff-eco $(SIGNOFF_SCRIPT_TARGETS)
+.PHONY: signoff-slice signoff-top signoff-top-flow $(SIGNOFF_SCRIPT_TARGETS)
 signoff:
-	$(MAKE) -j1 base-rtl base-rtl-bad
 	$(MAKE) -j1 slice-gds NUM_CORES=$(SLICE_CORES)
 	$(MAKE) -j4 views
 	status=0; \
 	$(MAKE) -k -j3 signoff-slice signoff-script-four-state signoff-top-flow || status=1; \
-	$(MAKE) -k -j8 signoff-top signoff-eco $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) $(SIGNOFF_SETTINGS) \
-	  || status=1; \
-	$(MAKE) -k -j6 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) TOP_VARIANT=eco $(SIGNOFF_SETTINGS) || status=1; \
+	$(MAKE) -k -j8 signoff-top $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)) $(SIGNOFF_SETTINGS) || status=1; \
 	exit $$status
-
-# The change, then its sign-off.
-signoff-eco:
-	$(MAKE) -j1 signoff-eco-flow
-	$(MAKE) -j1 signoff-top-eco
 
 signoff-slice:
 	signoff run signoff/mmu_slice.toml --record
@@ -234,12 +214,6 @@ signoff-top:
 
 signoff-top-flow:
 	$(MAKE) -j1 top-gds NUM_CORES=$(TOP_CORES)
-
-signoff-eco-flow:
-	$(MAKE) -j1 eco NUM_CORES=$(ECO_CORES)
-
-signoff-top-eco:
-	signoff run signoff/mmu_top.toml -D variant=eco --record
 
 # A script, then its bad inputs; the second runs even when the first fails. The rule is a static pattern rule,
 # because make never applies an implicit rule to a phony target and would then do nothing for it.

@@ -78,6 +78,7 @@ module mmu_top
   logic [POOL_IDS-1:0][COUNT_W-1:0] pool_size;
   logic [POOL_IDS-1:0][POOL_USE_W-1:0] pool_use;
   logic [POOL_IDS-1:0][COUNT_W-1:0] pool_free;
+  logic [POOL_IDS-1:0] pool_exhausted;
 
   pool_accounting u_pools (
     .clk(clk),
@@ -85,7 +86,8 @@ module mmu_top
     .pool_delta(pool_delta),
     .pool_size(pool_size),
     .pool_use(pool_use),
-    .pool_free(pool_free)
+    .pool_free(pool_free),
+    .pool_exhausted(pool_exhausted)
   );
 
   // AXI SLAVE
@@ -137,7 +139,7 @@ module mmu_top
   logic global_valid;
   logic global_write;
   logic [12:0] global_offset;
-  logic [23:0] global_wdata;
+  logic [28:0] global_wdata;
   logic global_hit;
   logic global_test_access;
   logic [31:0] global_rdata;
@@ -206,6 +208,7 @@ module mmu_top
     .bist_refused(bist_refused),
     .pool_size(pool_size),
     .pool_use(pool_use),
+    .pool_exhausted(pool_exhausted),
     .slice_ready(slice_ready),
     .bist_running(bist_running),
     .bist_done(bist_done),

@@ -7,7 +7,8 @@ module pool_accounting
   input  logic [SLICES-1:0][POOL_IDS-1:0][DELTA_W-1:0] pool_delta,   // signed, per slice and pool
   input  logic [POOL_IDS-1:0][COUNT_W-1:0] pool_size,
   output logic [POOL_IDS-1:0][POOL_USE_W-1:0] pool_use,
-  output logic [POOL_IDS-1:0][COUNT_W-1:0] pool_free
+  output logic [POOL_IDS-1:0][COUNT_W-1:0] pool_free,
+  output logic [POOL_IDS-1:0] pool_exhausted     // free space became zero
 );
 
   localparam int HALVES = 2;                    // slices 0 to 3 above the band, 4 to 7 below
@@ -113,6 +114,24 @@ module pool_accounting
         pool_free[p] <= {top_selected[COUNT_W-2*SEGMENT_W-1:0], middle_selected[SEGMENT_W-1:0], low_difference[SEGMENT_W-1:0]};
       end
     end
+
+    // EXHAUSTION
+    // The flag of the last cycle resets to one, as if the pool had been empty
+    // before reset, so a pool whose size stays zero never reports.
+    logic free_zero;
+    logic free_zero_q;
+
+    assign free_zero = (pool_free[p] == '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_zero_q <= 1'b1;
+      end else begin
+        free_zero_q <= free_zero;
+      end
+    end
+
+    assign pool_exhausted[p] = free_zero & ~free_zero_q;
 
   end
 

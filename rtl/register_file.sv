@@ -9,7 +9,7 @@ module register_file
   input  logic access_valid,
   input  logic access_write,
   input  logic [12:0] access_offset,            // byte address bits 14:2
-  input  logic [23:0] access_wdata,            // no global register has writable bits above 23
+  input  logic [28:0] access_wdata,            // no global register has writable bits above 28
   output logic access_hit,
   output logic test_access_write,
   output logic [31:0] access_rdata,
@@ -22,6 +22,7 @@ module register_file
   // POOLS
   output logic [POOL_IDS-1:0][COUNT_W-1:0] pool_size,
   input  logic [POOL_IDS-1:0][POOL_USE_W-1:0] pool_use,
+  input  logic [POOL_IDS-1:0] pool_exhausted,
 
   // SLICE STATUS
   input  logic [SLICES-1:0] slice_ready,
@@ -45,7 +46,9 @@ module register_file
   localparam logic [14:0] SLICE_READY_OFFSET = 15'h0074;
 
   localparam logic [31:0] ID_VALUE = {28'h4D55010, 4'(GROUPS_PER_PORT)};
-  localparam int IRQ_W = 3 * SLICES;
+  localparam logic [31:0] ID_REVISION = 32'h10;
+  localparam int SLICE_IRQ_W = 3 * SLICES;
+  localparam int IRQ_W = SLICE_IRQ_W + POOL_IDS;
 
   logic [14:0] address;
   logic write_strobe;
@@ -80,7 +83,7 @@ module register_file
   logic [IRQ_W-1:0] irq_enable;
 
   assign bist_end = (bist_done & ~bist_done_q) | (bist_running_q & ~bist_running);
-  assign irq_set = {storm_event, bist_end, error_event};
+  assign irq_set = {pool_exhausted, storm_event, bist_end, error_event};
   assign irq_clear = (write_strobe && address == IRQ_STATUS_OFFSET) ? access_wdata[IRQ_W-1:0] : '0;
 
   always_ff @(posedge clk) begin
@@ -99,7 +102,13 @@ module register_file
     end
   end
 
-  assign interrupt = |(irq_status & irq_enable);
+  // The slice bits and the pool bits are ORed as two terms, and the slice term
+  // is kept as a net of its own. It is the whole interrupt of the base layout,
+  // so a metal-only change adds the pool term to it instead of rebuilding it.
+  (* keep *) logic slice_interrupt;
+
+  assign slice_interrupt = |(irq_status[SLICE_IRQ_W-1:0] & irq_enable[SLICE_IRQ_W-1:0]);
+  assign interrupt = slice_interrupt | (|(irq_status[IRQ_W-1:SLICE_IRQ_W] & irq_enable[IRQ_W-1:SLICE_IRQ_W]));
 
   // TEST ACCESS
   logic [SLICES-1:0] refused;
@@ -113,27 +122,47 @@ module register_file
   end
 
   // READ
+  // The read data of the base layout is kept as a net of its own and the
+  // revision and pool bits are ORed onto it, for the same reason.
+  (* keep *) logic [31:0] base_rdata;
+  logic [31:0] added_rdata;
+
   always_comb begin
     access_hit = 1'b1;
-    access_rdata = '0;
+    base_rdata = '0;
     case (address)
-      ID_OFFSET: access_rdata = ID_VALUE;
-      POOL_SIZE_OFFSET: access_rdata[COUNT_W-1:0] = pool_size[0];
-      POOL_SIZE_OFFSET + 15'h4: access_rdata[COUNT_W-1:0] = pool_size[1];
-      POOL_SIZE_OFFSET + 15'h8: access_rdata[COUNT_W-1:0] = pool_size[2];
-      POOL_SIZE_OFFSET + 15'hC: access_rdata[COUNT_W-1:0] = pool_size[3];
-      HEADROOM_POOL_SIZE_OFFSET: access_rdata[COUNT_W-1:0] = pool_size[HEADROOM_POOL];
-      POOL_USE_OFFSET: access_rdata[POOL_USE_W-1:0] = pool_use[0];
-      POOL_USE_OFFSET + 15'h4: access_rdata[POOL_USE_W-1:0] = pool_use[1];
-      POOL_USE_OFFSET + 15'h8: access_rdata[POOL_USE_W-1:0] = pool_use[2];
-      POOL_USE_OFFSET + 15'hC: access_rdata[POOL_USE_W-1:0] = pool_use[3];
-      HEADROOM_POOL_USE_OFFSET: access_rdata[POOL_USE_W-1:0] = pool_use[HEADROOM_POOL];
-      IRQ_STATUS_OFFSET: access_rdata[IRQ_W-1:0] = irq_status;
-      IRQ_ENABLE_OFFSET: access_rdata[IRQ_W-1:0] = irq_enable;
-      TEST_ACCESS_OFFSET: access_rdata = {refused, bist_fail, bist_done, bist_running};
-      SLICE_READY_OFFSET: access_rdata[SLICES-1:0] = slice_ready;
+      ID_OFFSET: base_rdata = ID_VALUE;
+      POOL_SIZE_OFFSET: base_rdata[COUNT_W-1:0] = pool_size[0];
+      POOL_SIZE_OFFSET + 15'h4: base_rdata[COUNT_W-1:0] = pool_size[1];
+      POOL_SIZE_OFFSET + 15'h8: base_rdata[COUNT_W-1:0] = pool_size[2];
+      POOL_SIZE_OFFSET + 15'hC: base_rdata[COUNT_W-1:0] = pool_size[3];
+      HEADROOM_POOL_SIZE_OFFSET: base_rdata[COUNT_W-1:0] = pool_size[HEADROOM_POOL];
+      POOL_USE_OFFSET: base_rdata[POOL_USE_W-1:0] = pool_use[0];
+      POOL_USE_OFFSET + 15'h4: base_rdata[POOL_USE_W-1:0] = pool_use[1];
+      POOL_USE_OFFSET + 15'h8: base_rdata[POOL_USE_W-1:0] = pool_use[2];
+      POOL_USE_OFFSET + 15'hC: base_rdata[POOL_USE_W-1:0] = pool_use[3];
+      HEADROOM_POOL_USE_OFFSET: base_rdata[POOL_USE_W-1:0] = pool_use[HEADROOM_POOL];
+      IRQ_STATUS_OFFSET: base_rdata[SLICE_IRQ_W-1:0] = irq_status[SLICE_IRQ_W-1:0];
+      IRQ_ENABLE_OFFSET: base_rdata[SLICE_IRQ_W-1:0] = irq_enable[SLICE_IRQ_W-1:0];
+      TEST_ACCESS_OFFSET: base_rdata = {refused, bist_fail, bist_done, bist_running};
+      SLICE_READY_OFFSET: base_rdata[SLICES-1:0] = slice_ready;
       default: access_hit = 1'b0;
     endcase
   end
+
+  always_comb begin
+    added_rdata = '0;
+    if (address == ID_OFFSET) begin
+      added_rdata = ID_REVISION;
+    end
+    if (address == IRQ_STATUS_OFFSET) begin
+      added_rdata[IRQ_W-1:SLICE_IRQ_W] = irq_status[IRQ_W-1:SLICE_IRQ_W];
+    end
+    if (address == IRQ_ENABLE_OFFSET) begin
+      added_rdata[IRQ_W-1:SLICE_IRQ_W] = irq_enable[IRQ_W-1:SLICE_IRQ_W];
+    end
+  end
+
+  assign access_rdata = base_rdata | added_rdata;
 
 endmodule

@@ -22,7 +22,7 @@ module slice_bridge
   output logic global_valid,
   output logic global_write,
   output logic [12:0] global_offset,
-  output logic [23:0] global_wdata,
+  output logic [28:0] global_wdata,
   input  logic global_hit,
   input  logic global_test_access,
   input  logic [31:0] global_rdata,
@@ -106,7 +106,7 @@ module slice_bridge
   assign global_valid = (state == DECODE) & ~target_slice;
   assign global_write = access_write;
   assign global_offset = {slice_index, access_offset};
-  assign global_wdata = access_wdata[23:0];
+  assign global_wdata = access_wdata[28:0];
 
   // BIST START RESPONSES
   for (genvar s = 0; s < SLICES; s++) begin : g_bist

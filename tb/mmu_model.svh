@@ -68,6 +68,7 @@ int loop_priorities;
 int loop_slots;
 int loop_pools;
 int loop_slice_ports;
+int loop_irq_bits;
 
 // TRACE (+trace_slice=N prints the events and outputs of one slice, +trace_axi the accesses)
 int trace_slice;
@@ -182,10 +183,14 @@ bit bist_refused_unknown [SLICES];          // a start through BIST_START leaves
 int bist_runs;
 
 // INTERRUPTS
-logic [23:0] irq_status;
-logic [23:0] irq_unknown;
-logic [23:0] irq_enable;
-int irq_last_set [24];
+localparam int IRQ_POOL = 24;               // exhaustion bit of pool 0, the headroom pool at 28
+logic [28:0] irq_status;
+logic [28:0] irq_unknown;
+logic [28:0] irq_enable;
+int irq_last_set [29];
+int pool_size_written [5];                  // response cycle of the last size write
+int exhaustion_sets;
+bit exhaustion_open [5];                    // a directed case judges the pool's bit itself
 
 // WATCHDOG CHECKER
 bit queue_level [QUEUES];
@@ -354,8 +359,8 @@ function automatic void irq_set_maybe(input int bit_index);
 endfunction
 
 // Called with the cycle of a W1C write's response.
-function automatic void irq_clear(input logic [23:0] mask, input int response_cycle);
-  for (int index = 0; index < 3 * loop_slots; index++)
+function automatic void irq_clear(input logic [28:0] mask, input int response_cycle);
+  for (int index = 0; index < loop_irq_bits; index++)
     if (mask[index]) begin
       if (irq_last_set[index] > response_cycle - 40) begin
         irq_unknown[index] = 1'b1;
@@ -364,6 +369,33 @@ function automatic void irq_clear(input logic [23:0] mask, input int response_cy
         irq_unknown[index] = 1'b0;
       end
     end
+endfunction
+
+// A read samples the status at a point that the register path leaves open, and a size write lands before its
+// response, so an exhaustion bit is not judged for 16 cycles after the model sets it or its pool size is written.
+function automatic logic [28:0] exhaustion_recent();
+  logic [28:0] mask;
+  mask = '0;
+  for (int pool = 0; pool < loop_pools; pool++)
+    if (cycle - irq_last_set[IRQ_POOL + pool] < 16 || cycle - pool_size_written[pool] < 16)
+      mask[IRQ_POOL + pool] = 1'b1;
+  return mask;
+endfunction
+
+// Free space of this cycle's events against that of the cycle before. A core reset leaves the previous value at
+// zero, so a pool still at size 0 never sets its bit.
+function automatic void exhaustion_step();
+  for (int pool = 0; pool < loop_pools; pool++) begin
+    if (free_previous[pool] != 0 && free_view[pool] == 0) begin
+      exhaustion_sets++;
+      if (exhaustion_open[pool])
+        irq_set_maybe(IRQ_POOL + pool);
+      else
+        irq_set(IRQ_POOL + pool);
+    end
+    if (exhaustion_open[pool])
+      irq_unknown[IRQ_POOL + pool] = 1'b1;
+  end
 endfunction
 
 // RESET OF THE MODEL
@@ -399,6 +431,8 @@ function automatic void model_reset_datapath();
     pool_use[pool] = 0;
     free_view[pool] = 0;
     free_previous[pool] = 0;
+    pool_size_written[pool] = -NEVER;
+    exhaustion_open[pool] = 1'b0;
     for (int slot = 0; slot < loop_slots; slot++)
       use_history[slot][pool] = 0;
   end
@@ -416,7 +450,7 @@ function automatic void model_reset_datapath();
   irq_status = '0;
   irq_unknown = '0;
   irq_enable = '0;
-  for (int index = 0; index < 3 * loop_slots; index++)
+  for (int index = 0; index < loop_irq_bits; index++)
     irq_last_set[index] = -NEVER;
 endfunction
 
@@ -431,6 +465,8 @@ function automatic void model_init();
   loop_slots = 8;
   loop_pools = 5;
   loop_slice_ports = 4;
+  loop_irq_bits = 29;
+  exhaustion_sets = 0;
   error_count = 0;
   check_count = 0;
   core_reset_cycle = NEVER;
@@ -814,6 +850,8 @@ task automatic model_step();
     free = pool_size[pool] - use_history[cycle % 8][pool];
     free_view[pool] = free < 0 ? 0 : free;
   end
+  if (!core_window || cycle > core_release_cycle)
+    exhaustion_step();
 
   // DECISIONS OF THIS CYCLE
   for (int slice = 0; slice < loop_slices; slice++) begin

@@ -406,6 +406,7 @@ module mmu_top_tb;
   typedef struct packed {
     int start_cycle;
     int end_cycle;
+    int handshake_cycle;                    // axi_clk edge that completes a write's address and data
     bit dropped;
     bit reset_low_always;
     bit reset_low_seen;
@@ -441,6 +442,7 @@ module mmu_top_tb;
       axi_edge();
     axi_write_busy = 1'b1;
     watch.start_cycle = cycle;
+    watch.handshake_cycle = NEVER;
     watch.dropped = 1'b0;
     response = 2'bxx;
     s_axi_awaddr = address;
@@ -480,6 +482,8 @@ module mmu_top_tb;
         break;
       end
       axi_edge();
+      if ((address_now || data_now) && (address_done || address_now) && (data_done || data_now))
+        watch.handshake_cycle = cycle;
       if (address_now) begin
         s_axi_awvalid = 1'b0;
         address_done = 1'b1;
@@ -641,7 +645,7 @@ module mmu_top_tb;
     value = '0;
     known = '1;
     case (kind)
-      R_ID: value = {28'h4d55010, 4'(GPP)};
+      R_ID: value = {28'h4d55011, 4'(GPP)};
       R_POOL_SIZE: value = 32'(pool_size[index]);
       R_POOL_USE: begin
         value = 32'(pool_use[index]);
@@ -649,8 +653,8 @@ module mmu_top_tb;
           known = '0;
       end
       R_IRQ_STATUS: begin
-        value = {8'h00, irq_status};
-        known = {8'hff, ~irq_unknown};
+        value = {3'b000, irq_status};
+        known = {3'b111, ~(irq_unknown | exhaustion_recent())};
         // BIST done and storm bits follow outputs with no stated latency
         for (int other = 0; other < loop_slices; other++)
           if (bist_state[other] != 0)
@@ -659,7 +663,7 @@ module mmu_top_tb;
           if (cycle - last_storm_change[other] < 16)
             known[16 + other] = 1'b0;
       end
-      R_IRQ_ENABLE: value = {8'h00, irq_enable};
+      R_IRQ_ENABLE: value = {3'b000, irq_enable};
       R_TEST_ACCESS: begin
         for (int other = 0; other < loop_slices; other++) begin
           value[other] = bist_state[other] == 2;
@@ -817,9 +821,14 @@ module mmu_top_tb;
 
   function automatic void apply_write(input int kind, input int slice, input int index, input logic [31:0] data);
     case (kind)
-      R_POOL_SIZE: pool_size[index] = int'(data[19:0]);
-      R_IRQ_STATUS: irq_clear(data[23:0], cycle);
-      R_IRQ_ENABLE: irq_enable = data[23:0];
+      R_POOL_SIZE: begin
+        pool_size[index] = int'(data[19:0]);
+        pool_size_written[index] = cycle;
+        if (!all_quiet())
+          irq_set_maybe(IRQ_POOL + index);
+      end
+      R_IRQ_STATUS: irq_clear(data[28:0], cycle);
+      R_IRQ_ENABLE: irq_enable = data[28:0];
       R_TEST_ACCESS: begin
         for (int other = 0; other < loop_slices; other++)
           if (data[other])
@@ -1072,6 +1081,7 @@ module mmu_top_tb;
       random_state = 1;
     cycle_limit = 200000;
     crossing_pool = -1;
+    irq_low_from = NEVER;
     wait (model_ready);
     traffic_defaults();
     measure_on = 1'b0;

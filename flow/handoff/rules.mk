@@ -3,7 +3,7 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 HANDOFF_FLOW := $(HANDOFF_ROOT)/flow/handoff
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_SLICE_FINAL ?= $(HANDOFF_ROOT)/build/mmu_slice/results/asap7/mmu_slice/base/6_final
-HANDOFF_TOP_FINAL ?= $(HANDOFF_ROOT)/build/mmu_top/results/asap7/mmu_top/eco/6_final
+HANDOFF_TOP_FINAL ?= $(HANDOFF_ROOT)/build/mmu_top/results/asap7/mmu_top/base/6_final
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
