@@ -49,6 +49,8 @@ module axi_lite_slave
   logic start_write;
   logic start_read;
   logic strobe_error;
+  logic write_transfer;                 // both valids and both readies high
+  logic read_transfer;
 
   assign s_axi_awready = write_accept;
   assign s_axi_wready = write_accept;
@@ -62,9 +64,13 @@ module axi_lite_slave
 
   // REQUEST
   // A partial write and every transfer met while the core side is in reset are
-  // answered here and never reach the bridge.
+  // answered here and never reach the bridge. A ready whose valid was dropped
+  // is no transfer: a master drops its valids when axi_rst_n asserts, one or
+  // two edges before the synchronized reset clears the readies here.
+  assign write_transfer = write_accept & s_axi_awvalid & s_axi_wvalid;
+  assign read_transfer = read_accept & s_axi_arvalid;
   assign strobe_error = (s_axi_wstrb != 4'b1111);
-  assign request_valid = core_rst_n & (read_accept | (write_accept & ~strobe_error));
+  assign request_valid = core_rst_n & (read_transfer | (write_transfer & ~strobe_error));
   assign request_write = write_accept;
   assign request_address = write_accept ? s_axi_awaddr : s_axi_araddr;
   assign request_wdata = s_axi_wdata;
@@ -94,11 +100,11 @@ module axi_lite_slave
       if (request_valid) begin
         waiting <= 1'b1;
       end
-      if (write_accept && !request_valid) begin
+      if (write_transfer && !request_valid) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= RESPONSE_SLVERR;
       end
-      if (read_accept && !request_valid) begin
+      if (read_transfer && !request_valid) begin
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= RESPONSE_SLVERR;
         s_axi_rdata <= '0;
