@@ -114,9 +114,10 @@ names the testbench run, model test or flow run that covers it. Model tests are 
      - Admission to min never looks at free space. With a pool already full, 224 groups with 100 cells of min guarantee
        each still admit 22,400 cells, far beyond the stale-view reserve.
      - high
-     - The pool sizing rule keeps the sum of all min guarantees free in the buffer besides the pools and the reserve.
+     - The pool sizing rule keeps free, besides the pools and the reserve, every nonzero min guarantee plus 189 cells,
+       since a min-class decision sees the stale ``S`` of the visibility rule and can admit three unseen events.
      - ``mmu_top_tb +test=admission``; ``test_min_guarantee_admits_past_full_pool``,
-       ``test_random_incast_stays_within_sizing_rule``
+       ``test_min_class_passes_guarantee_by_unseen_events``, ``test_random_incast_stays_within_sizing_rule``
    * - R13
      - The zero-counter check misses events still in the pipeline. An enqueue to an empty group is in S2 or S3 when a
        pool-id commit finds the counters at zero. The enqueue charges the old pool and its credit later the new one.

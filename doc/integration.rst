@@ -364,10 +364,12 @@ Resets
   inside the block. Each may be used alone.
 - Every slice is ready at most 40 cycles after ``rst_n`` is released. Until then, and while a slice runs BIST, the
   slice discards its events and holds XOFF on all its ports. ``SLICE_READY`` and the ``slice_ready`` pins show it.
+  The change into XOFF is sent with ``pause_valid``, and refreshed every ``PAUSE_REFRESH`` cycles while a reset lasts.
+  At power-up ``pause_valid`` is undefined until ``slice_ready`` first rises.
 - A core reset alone clears all counters, so it should be used with a drained buffer. Credits for cells admitted
   before it set the error interrupt and are otherwise ignored.
 - An AXI reset alone changes no setting and nothing in the datapath. A transfer in flight is dropped, and a write
-  that had already reached the core side completes there.
+  whose handshake had completed completes on the core side.
 
 Port budgets
 ------------
@@ -478,8 +480,8 @@ Programming order
 
 While traffic runs, thresholds, ``alpha`` and ``xon_offset`` may be changed at any time. A group's pool and lossless
 bit and a port's priority map may change only when the groups involved are empty and idle, and any other such write
-is refused with SLVERR and changes nothing. After a BIST run the slice holds the default configuration, so steps 3
-to 5 must be repeated for it.
+is refused with SLVERR and changes nothing. After a BIST run the slice holds the default configuration words,
+so step 4 must be repeated for it.
 
 Pool sizing rule
 ----------------
@@ -496,10 +498,10 @@ this much of the physical buffer free beyond the sizes that it programs:
    * - stale-view reserve, for each of the five pools (four service pools and the headroom pool)
      - 8,064, so 40,320 in all
    * - min guarantees
-     - the sum of ``min_guarantee`` over all groups of all slices
+     - for every group of every slice whose ``min_guarantee`` is not 0, its ``min_guarantee`` plus 189 cells
 
-The sum of ``POOL_SIZE[0..3]``, ``HEADROOM_POOL_SIZE``, 40,320 and the min guarantees must not exceed the buffer. For
-example, 256 groups with a min guarantee of 100 cells need 25,600 cells besides the reserve. The headroom limit of
+The sum of ``POOL_SIZE[0..3]``, ``HEADROOM_POOL_SIZE``, 40,320 and the min guarantee term must not exceed the buffer.
+For example, 256 groups with a min guarantee of 100 cells need 73,984 cells besides the reserve. The headroom limit of
 each lossless group must cover the cells that arrive after XOFF is sent (cable, partner response and the 6 cycles
 from enqueue to pause request) plus 189 cells of decision overshoot.
 
@@ -551,7 +553,8 @@ Memory BIST runs at speed in functional configuration through the test access re
   refused with SLVERR and bit ``24+s`` of ``TEST_ACCESS`` is set.
 - The slice is ready again within 400 cycles. The result then stands in ``TEST_ACCESS`` (bit ``8+s`` done, bit
   ``16+s`` failed) and in ``SLICE_STATUS`` (a fail bit per macro), and interrupt bit ``8+s`` is set.
-- The slice then holds the default configuration, so it must be programmed again (steps 3 to 5 above).
+- The slice then holds the default configuration words, so step 4 above must be repeated for it. Its priority maps,
+  ``PAUSE_REFRESH`` and watchdog limits keep their values.
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
 (``make bist-netlist``) passes on slice route 9 and top route 6 (netlist checks 3).

@@ -39,7 +39,8 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage
 in the band and one register at the slice's input.
-Every flop has a synchronous reset. The SRAMs are not reset.
+Every flop has a synchronous reset, except that each port's ``pause_valid`` and refresh timer follow the pause rules
+through a reset (see Pause). The SRAMs are not reset.
 
 The minimum lengths cover the two synchronizer stages, the two slice reset stages, one cycle in which every flop sees reset,
 and the longest handshake between the clocks (one ``axi_clk`` cycle on each side), with margin. The sweep that follows a
@@ -146,7 +147,7 @@ Each slice keeps, per group, a shared-use counter ``S`` and a headroom-use count
      - cells admitted whatever the pool holds
    * - 25:13
      - ``headroom_limit``
-     - headroom cells the group may hold
+     - limit of the headroom check on ``H`` as a decision sees it (``H`` can pass it by 189 cells)
    * - 29:26
      - ``alpha``
      - dynamic threshold factor: alpha = 2^(3 - ``alpha``), from 8 down to 1/4096
@@ -197,8 +198,9 @@ cycle ``n`` sees pool use that includes the changes of every event of cycle ``n-
 
 Pool sizing rule. Because a decision sees pool use that may lack up to 127 decisions of other lanes and its own cycle,
 and an admit to min does not look at free space, software keeps this free in the physical buffer, for the sizes that it
-programs: the sum of all groups' ``min_guarantee`` and, for each of the five pools, 8,064 cells (128 events of 63
-cells). The plan derives these figures.
+programs: for every group whose ``min_guarantee`` is not 0, its ``min_guarantee`` plus 189 cells (the three events of
+63 cells that its decisions cannot see), and, for each of the five pools, 8,064 cells (128 events of 63 cells). The
+plan derives these figures.
 
 Pause
 -----
@@ -218,7 +220,12 @@ by the events of cycle ``n`` appears in cycle ``n+6``. ``pause_valid[p]`` is ass
 vector differs from that of the cycle before, and in a cycle in which the vector has an XOFF bit and ``PAUSE_REFRESH``
 cycles have passed since the port's previous ``pause_valid`` (a value of 0 acts as 1).
 
-While ``slice_ready`` is low, ``pause_xoff`` of all its ports is all ones. It is all ones while the slice is in reset.
+While ``slice_ready`` is low, ``pause_xoff`` of all its ports is all ones. It is all ones while the slice is in reset,
+and ``pause_valid`` follows the rules above in reset too: it is asserted in the cycle in which the reset turns a
+port's vector to all ones, and the refresh timer runs on, so a reset held longer than ``PAUSE_REFRESH`` refreshes the
+XOFF. At power-up the vector before the first reset and the refresh timer are undefined, so ``pause_valid`` is
+undefined until the port's first ``pause_valid`` after that reset, which comes at the latest in the cycle in which
+``slice_ready`` rises.
 
 Watchdog
 --------
@@ -226,12 +233,12 @@ Watchdog
 Each slice visits one egress queue a cycle, each every 32 cycles, and keeps per queue a paused count, a restore count and
 a state (normal or storm). On a visit to queue ``q``:
 
-- normal: if ``egress_paused`` of ``q`` is set, the paused count grows by one, and when it reaches ``WATCHDOG_TIMEOUT``
-  the queue enters storm, its restore count is cleared and ``watchdog_storm`` of ``q`` is set. Otherwise the paused count
-  is cleared.
-- storm: if ``egress_paused`` of ``q`` is clear, the restore count grows by one, and when it reaches
-  ``WATCHDOG_RESTORE`` the queue returns to normal, its paused count is cleared and ``watchdog_storm`` is cleared.
-  Otherwise the restore count is cleared.
+- normal: if ``egress_paused`` of ``q`` is set, the paused count grows by one, and when it is ``WATCHDOG_TIMEOUT`` or
+  more (a limit of 0 acts as 1) the queue enters storm, its restore count is cleared and ``watchdog_storm`` of ``q`` is
+  set. Otherwise the paused count is cleared.
+- storm: if ``egress_paused`` of ``q`` is clear, the restore count grows by one, and when it is ``WATCHDOG_RESTORE`` or
+  more (a limit of 0 acts as 1) the queue returns to normal, its paused count is cleared and ``watchdog_storm`` is
+  cleared. Otherwise the restore count is cleared.
 
 A queue held paused from cycle ``t`` on is flagged between cycles ``t + 32 * (TIMEOUT - 1)`` and
 ``t + 32 * (TIMEOUT + 1) + 8``. Entering storm sets the slice's storm interrupt bit.
@@ -244,12 +251,16 @@ Register access (north edge)
 ``araddr``, ``arprot``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``. ``irq`` is a level
 output on ``axi_clk``.
 
+- A transfer takes place only at an ``axi_clk`` edge at which its channel's valid and ready are both high (``awvalid``
+  and ``wvalid`` with ``awready`` and ``wready``, ``arvalid`` with ``arready``), and only such a transfer is performed
+  and answered.
 - One transfer is served at a time. When a write (address and data) and a read are both waiting, the kind not served
-  last goes first, and the write first after reset. A read of a register that a write is changing returns the value from
-  before or after that write, by that order.
+  last goes first, and the write first after an AXI reset. A read of a register that a write is changing returns the
+  value from before or after that write, by that order.
 - Address bits 1:0 and ``*prot`` are ignored. A write whose ``wstrb`` is not ``4'b1111`` is answered SLVERR and changes
   nothing.
-- An unmapped address is answered DECERR. A read-only register ignores writes and answers OKAY.
+- An unmapped address is answered DECERR. A read-only register ignores writes and answers OKAY. A partial write, and
+  an access to a slice window whose slice is not ready, are answered SLVERR whatever the address.
 - The AXI reset passes two ``axi_clk`` flops each way. ``awready``, ``wready`` and ``arready`` are low from the third
   ``axi_clk`` edge after ``axi_rst_n`` asserts at the pin (they may still be high at the first two) until the third or
   fourth edge after it deasserts.
@@ -264,8 +275,8 @@ output on ``axi_clk``.
   SLVERR within two ``axi_clk`` cycles. The core reset passes two ``clk`` flops, so a transfer accepted at one of the
   first two ``axi_clk`` edges after ``rst_n`` deasserts may still be answered SLVERR with read data 0. Every transfer
   accepted from the third edge on is served normally, and no request from before the reset is replayed.
-- A transfer in flight when ``axi_rst_n`` asserts is dropped, as AXI requires of a master in reset. A write already
-  handed to the core side then completes there, whole, and its response is discarded.
+- A transfer in flight when ``axi_rst_n`` asserts is dropped, as AXI requires of a master in reset. A write whose
+  handshake has completed then completes on the core side, whole, and its response is discarded.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -391,7 +402,7 @@ Slice ``s`` answers at ``0x8000 + 0x1000 * s`` plus the offsets below.
      - ``PRIORITY_MAP[p]``
      - RW
      - see below
-     - 3 bits per priority, priority ``r`` in bits ``3r+2:3r``
+     - 3 bits per priority, priority ``r`` in bits ``3r+2:3r``; bits 31:24 read 0 and ignore writes
    * - 0x300 + 4g
      - ``GROUP_STATE[g]``
      - R
@@ -431,7 +442,7 @@ Slice ``s`` answers at ``0x8000 + 0x1000 * s`` plus the offsets below.
      - ``BIST_START``
      - W
      - \-
-     - written by the bridge for ``TEST_ACCESS``; software may write 1 here too
+     - written by the bridge for ``TEST_ACCESS``; software may write 1 here too; reads return 0
 
 Groups ``g`` from ``4 * GPP`` to 31 and their registers are unmapped when GPP is below 8. The map entry of priority ``r``
 resets to ``r * GPP / 8``, which is the identity at 8. Entries of GPP or more are refused with SLVERR.
@@ -454,15 +465,17 @@ Memory BIST
 
 Writing 1 to bit ``s`` of ``TEST_ACCESS`` starts BIST on slice ``s``, which is taken only if the slice is ready, every
 group counter of the slice is zero and no event is in its pipeline. Otherwise the write answers SLVERR and sets bit
-``24+s`` of ``TEST_ACCESS`` (refused) until the next accepted start. No interrupt bit is set by a refusal. A write of 1 to ``BIST_START`` of the slice starts BIST under the same
-conditions and sets or clears that slice's refused bit in the same way. A write with several start bits set judges each slice on its own and
-starts every slice that qualifies. It answers SLVERR if any start was refused. During BIST and the sweep after it the
-slice is not ready, discards events, sets its error bit for every discarded credit and holds XOFF on all its ports. A
-March C- pass tests the five SRAMs of the slice at speed in about 330 cycles. Then the slice sweeps default
-configuration into every entry, so software must program the configuration again. The sweep also clears every watchdog
-entry, and ``watchdog_storm`` of the slice is low from the start of BIST. The slice is ready again within 400 cycles of
-the start. Done (``TEST_ACCESS`` bit ``8+s`` and interrupt bit ``8+s``) and the per-macro fail bits in ``SLICE_STATUS``
-then hold the result.
+``24+s`` of ``TEST_ACCESS`` (refused) until the next accepted start. No interrupt bit is set by a refusal. A write of 1
+to ``BIST_START`` of the slice starts BIST under the same conditions and sets or clears that slice's refused bit in the
+same way. A write of 1 to ``BIST_START`` of a slice that is not ready is answered SLVERR and sets its refused bit. A
+write with several start bits set judges each slice on its own and starts every slice that qualifies. It answers SLVERR
+if any start was refused. During BIST and the sweep after it the slice is not ready, discards events, sets its error bit
+for every discarded credit and holds XOFF on all its ports. A March C- pass tests the five SRAMs of the slice at speed
+in about 330 cycles. Then the slice sweeps default configuration into every entry, so software must program the
+configuration words again. The sweep also clears every watchdog entry, and ``watchdog_storm`` of the slice is low from
+the cycle after ``slice_ready`` falls. The priority maps, ``PAUSE_REFRESH``, the watchdog limits and the staging
+register keep their values. The slice is ready again within 400 cycles of the start. Done (``TEST_ACCESS`` bit ``8+s``
+and interrupt bit ``8+s``) and the per-macro fail bits in ``SLICE_STATUS`` then hold the result.
 
 Ordering where requests meet
 ----------------------------
@@ -481,7 +494,7 @@ Ordering where requests meet
    * - configuration commit and a lane read of the same entry in one cycle
      - the lane reads the old word
    * - AXI write and read waiting together
-     - the kind not served last goes first (write first after reset)
+     - the kind not served last goes first (write first after an AXI reset)
    * - credit below zero
      - counter written as zero, pool charged only the change applied, error bit set
    * - events while the slice is not ready or in BIST
@@ -491,7 +504,7 @@ Ordering where requests meet
    * - transfer in flight at ``rst_n``
      - SLVERR; a write may or may not have taken effect
    * - transfer in flight at ``axi_rst_n``
-     - dropped; a write already on the core side completes whole
+     - dropped; a write whose handshake has completed completes whole on the core side
    * - pool delta and pool size write in one cycle
      - free space uses the new size from the next cycle
    * - pool runs out and a W1C of its exhaustion bit in one cycle

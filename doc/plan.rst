@@ -115,6 +115,9 @@ take the update that S4 is writing.
   the cycle before. With 63-cell events that is 189 cells.
 - The headroom limit that software programs for a lossless group covers the cells in flight after XOFF (cable, partner
   response and the 6 cycles from enqueue to pause request) plus these 189 cells.
+- Admission to min compares the same stale ``S`` and does not look at free space, so a group can hold its
+  ``min_guarantee`` plus the same 189 cells, all admitted to min. Two lanes of 63 cells in cycle ``n`` and two more in
+  cycle ``n+1`` on a group with a ``min_guarantee`` of 63 all see ``S = 0``, and the group holds 252 cells.
 - The updates of all four lanes are merged per group before the write, so two lanes on one group in one cycle and an
   event on the same group in the next cycle are all counted.
 - The reference model implements exactly this rule, and its tests check the 189-cell overshoot.
@@ -131,6 +134,12 @@ pool is short would stay XOFF for ever, because a paused partner sends no enqueu
 The pause state is evaluated only for groups that an event addresses in that cycle. Each port has a refresh timer that
 resends its XOFF classes before the partner's pause quanta run out (``PAUSE_REFRESH``, 16,384 cycles or about 15.5 us
 after reset).
+
+A slice in reset holds XOFF on all its ports and must tell the partners, so the port vector register reports the change
+into all ones with ``pause_valid`` and the refresh timer runs on through the reset. Neither can take a fixed value in
+reset: the change depends on the vector before it, and a timer that must count through a reset cannot be cleared by
+it. At power-up both are therefore undefined until the port's first frame after the reset, which comes at the latest
+when ``slice_ready`` rises and the vector changes from all ones.
 
 Pool loop
 ---------
@@ -179,7 +188,8 @@ of 8 cycles, which is also the view the design has.
   8,064 cells.
 - The design has no margin beyond this: a repeater register on the loop would need a larger reserve.
 - Admission to min does not look at free space at all, so a full pool still takes every group's min guarantee on top of
-  the overrun above. The sum of all min guarantees is kept free in addition.
+  the overrun above, and by the visibility rule a group's min class can pass its ``min_guarantee`` by 189 cells. For
+  every group whose ``min_guarantee`` is not 0, its ``min_guarantee`` plus 189 cells is kept free in addition.
 
 The reserve is per pool. Each of the five pools has its own stale view, and an overrun stands until credits return the
 cells, which a paused partner may delay for a long time. Five pools can therefore reach their overruns at different
@@ -197,9 +207,10 @@ Software keeps this free in the physical buffer, beyond the sizes it programs:
    * - stale-view reserve, five pools
      - 5 x 8,064 = 40,320
    * - min guarantees
-     - sum of ``min_guarantee`` over all groups (256 at 8 groups per port)
+     - sum of ``min_guarantee`` + 189 over the groups whose ``min_guarantee`` is not 0 (256 groups at 8 groups per
+       port)
 
-For example, 256 groups with a min guarantee of 100 cells need 25,600 cells besides the 40,320-cell reserve.
+For example, 256 groups with a min guarantee of 100 cells need 73,984 cells besides the 40,320-cell reserve.
 
 Throughput
 ----------
@@ -616,7 +627,11 @@ After ``rst_n`` is released, every slice sweeps the 32 entries of its five macro
 sweep is not part of the reset length, because ``slice_ready`` stays low until it ends. ``slice_ready`` rises at most
 40 cycles after release: 3 cycles of synchronizer and slice stage, 32 cycles of sweep and margin. While it is low the
 slice discards events and holds XOFF on all its ports, so no port accepts a transfer while the logic behind it is in
-reset.
+reset. The change into XOFF at the reset is sent with ``pause_valid`` and refreshed while the reset lasts (Pause).
+
+The AXI slave raises its readies the cycle after it sees the valids, and a master drops its valids when ``axi_rst_n``
+asserts, one or two edges before the synchronized reset clears those readies. The slave therefore takes a transfer,
+and answers it, only at an edge at which the valids are still high beside the readies.
 
 A core reset alone clears every counter, so it expects a drained buffer. Credits that arrive afterwards for cells
 admitted before it saturate at zero and set the error interrupt. The pool deltas are the changes actually applied to the
@@ -779,7 +794,10 @@ unknown starting state, as set out in Standard Transistor Array (STAR), Volume 2
 - Section 3 (Starting State Specification) shows that circuits with global feedback give no meaningful result when
   simulated from an unknown state, and that a circuit with a single stable start must be set by hand. We give every
   counter, pause state and control flop a synchronous reset, and a four-state simulation checks that no control output
-  is unknown after reset.
+  is unknown after reset. The exceptions are each port's ``pause_valid`` and refresh timer (Pause), which are set by
+  the port's first frame after power-up. The four-state simulation checks ``pause_valid`` from the rise of
+  ``slice_ready`` after a reset from power-up, and from the cycle in which every flop sees reset in a reset from a
+  running state.
 - Section 2 (Race Analysis and Oscillation Analysis) shows races in cross-coupled gates and oscillation in feedback
   loops with an odd number of inversions. The design has no latches and no combinational feedback. All state is in
   edge-triggered flops and the macros, and clock gates are ICG cells behind a wrapper.

@@ -5,6 +5,7 @@ from mmu_model import FREE_AGE, Credit, Enqueue, MmuModel, run_random
 from scenario import pool_sizes, pools_match_counters, preload, program, ready_model
 
 RESERVE = 8064
+UNSEEN = 3 * 63                 # cells of the three events that a decision cannot see
 OLD_RESERVE = 6993
 
 
@@ -160,6 +161,18 @@ def test_min_guarantee_admits_past_full_pool():
     assert overrun <= RESERVE + guarantees + 100
 
 
+def test_min_class_passes_guarantee_by_unseen_events():
+    model = ready_model()
+    program(model, 0, 0, min_guarantee=63, alpha=15)
+    for _ in range(2):
+        model.step({0: Enqueue(0, 0, 63), 1: Enqueue(0, 0, 63)})
+        assert all(model.decisions[lane].accept for lane in (0, 1))
+    for _ in range(4):
+        model.step()
+    assert model.slices[0].shared[0] == 63 + UNSEEN
+    assert model.pool_use[0] == 63 + UNSEEN
+
+
 def test_random_incast_stays_within_sizing_rule():
     rng = random.Random(11)
     model = ready_model()
@@ -171,7 +184,8 @@ def test_random_incast_stays_within_sizing_rule():
             config = program(model, index, group, min_guarantee=rng.choice([0, 10, 40]), alpha=rng.randrange(4),
                              pool=rng.randrange(4), headroom_limit=rng.choice([0, 200]),
                              lossless=rng.random() < 0.5)
-            guarantees[config.pool] += config.min_guarantee
+            if config.min_guarantee:
+                guarantees[config.pool] += config.min_guarantee + UNSEEN
     outstanding = [[] for _ in range(16)]
     worst = [0] * 5
     for _ in range(1500):
