@@ -218,7 +218,7 @@ the requirements, the interface specification and the plan. E1 to E11 came from 
    * - E6
      - ``ID`` stayed as it was, so software could not tell a part without the new bits from one with them.
      - medium
-     - ``ID`` bits 7:4 give the revision, 1 with the pool exhaustion bits. The metal-only change sets it.
+     - ``ID`` bits 7:4 give the revision, 1 with the pool exhaustion bits.
      - ``mmu_top_tb +test=registers``
    * - E7
      - "``irq`` is the OR of status and enable" read literally as status OR enable, and bits 31:29 were not defined.

@@ -461,10 +461,9 @@ bit of ``IRQ_ENABLE``. Software clears a status bit by writing 1 to it.
    * - 28
      - the headroom pool ran out of free space
 
-Bits 28:24 come with the metal-only change of release 1.2, and ``ID`` bits 7:4 then read 1. A pool sets its bit
-when its broadcast free space goes from nonzero to zero, so a pool whose size stays 0 never sets it. Software
-clears the bit, resizes the pools or lowers ``alpha``, and enables the bit again if it wants to hear of the next
-run-out.
+With bits 28:24 present, ``ID`` bits 7:4 read 1. A pool sets its bit when its broadcast free space goes from nonzero
+to zero, so a pool whose size stays 0 never sets it. Software clears the bit, resizes the pools or lowers ``alpha``,
+and enables the bit again if it wants to hear of the next run-out.
 
 Programming order
 -----------------

@@ -1003,6 +1003,10 @@ The change then takes 37% of the band's gates and 15 of its flops. AOI21 is the 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
+The pool exhaustion interrupt, for which these scripts were built, is now part of the RTL, and both levels are laid
+out from that RTL with their spares unused. The scripts, the patches and their tests stay in ``eco/``, ``flow/eco``
+and ``tests/eco`` outside the build, and run at the commit that the README names.
+
 A functional change after freeze leaves the base's RTL and scripts as they are, so that make rebuilds the base
 database. The change is a patch in ``eco/`` that make applies to a copy of the RTL and the testbench, and the ECO is a
 scripted stage on the routed base database (``flow/eco``):
