@@ -342,23 +342,43 @@ module reset_tb;
 
   // SAMPLING
   // Outputs are sampled at each falling edge of clk, half a cycle away from every edge that changes them.
+  //
+  // After power-up, pause_valid of a port is checked only from the cycle in which slice_ready of its slice first
+  // rises. The refresh timer runs on through reset, and whether entering reset changes the vector depends on the
+  // vector before it, so pause_valid is unknown until the port's first frame after that reset. A reset from a
+  // running state leaves no such gap.
   bit core_window;
   bit axi_window;
   bit irq_window;
   logic [255:0] pause_flat;                     // Icarus takes no variable part-select of a packed 2-D array
+  bit [7:0] pause_checked;                      // slices whose pause_valid is checked
+  logic [31:0] pause_mask;
 
   assign pause_flat = pause_xoff;
+
+  initial begin
+    pause_checked = '0;
+  end
 
   always @(negedge clk) begin
     core_window = edges >= core_known_edge;
     axi_window = axi_edges >= axi_known_edge;
     irq_window = axi_window && edges >= core_known_edge + IRQ_KNOWN_DELAY;
 
+    for (int s = 0; s < 8; s++) begin
+      if (core_released && slice_ready[s] === 1'b1) begin
+        pause_checked[s] = 1'b1;
+      end
+    end
+    for (int p = 0; p < 32; p++) begin
+      pause_mask[p] = pause_checked[p / 4];
+    end
+
     if (core_window) begin
       check_known(0, 256'(admit_valid), 16);
       check_known(1, 256'(admit_accept), 16);
       check_known(2, 256'(admit_headroom), 16);
-      check_known(3, 256'(pause_valid), 32);
+      check_known(3, 256'(pause_valid & pause_mask), 32);
       check_known(4, 256'(pause_xoff), 256);
       check_known(5, watchdog_storm, 256);
       check_known(6, 256'(slice_ready), 8);
