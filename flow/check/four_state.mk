@@ -5,13 +5,14 @@ FOUR_STATE_CASES := $(CURDIR)/tests/cases
 
 .PHONY: four-state four-state-bad
 
-# Both resets at their minimum lengths, together and one after the other in each order. Every case runs before
-# make stops on a failure.
+# Both resets at their minimum lengths, together and one after the other in each order, and a second core reset
+# from the running state. Every case runs before make stops on a failure.
 four-state:
 	status=0; \
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/together || status=1; \
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/core_then_axi +axi_reset_at=8 || status=1; \
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/axi_then_core +core_reset_at=8 || status=1; \
+	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/core_again +core_reset_again || status=1; \
 	exit $$status
 
 # An AXI reset released before the first axi_clk edge and an enqueue valid left at X must each fail the bench

@@ -144,11 +144,13 @@ module reset_tb;
   // +core_reset_at and +axi_reset_at assert a reset that many clk cycles after time 0 instead of at once, with the
   // pin high before. +core_reset_cycles and +axi_reset_cycles change a reset's length (0 releases it before the
   // first edge of its clock). +unknown_input=NAME sets that input to X until the register accesses drive it.
+  // +core_reset_again asserts rst_n once more after the register accesses, for its minimum length.
   int core_reset_at;
   int axi_reset_at;
   int core_reset_cycles;
   int axi_reset_cycles;
   string unknown_input;
+  bit core_reset_again;
 
   initial begin
     core_reset_at = 0;
@@ -156,6 +158,7 @@ module reset_tb;
     core_reset_cycles = CORE_RESET_CYCLES;
     axi_reset_cycles = AXI_RESET_CYCLES;
     unknown_input = "";
+    core_reset_again = $test$plusargs("core_reset_again");
     void'($value$plusargs("core_reset_at=%d", core_reset_at));
     void'($value$plusargs("axi_reset_at=%d", axi_reset_at));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
@@ -221,17 +224,24 @@ module reset_tb;
   // The known windows of each domain open a fixed number of edges after its reset is asserted.
   int core_known_edge;
   int axi_known_edge;
+  int reset_known_edge;                         // of the latest core reset
   bit core_released;
   bit axi_released;
   int core_release_edge;
+  bit core_again;
+  bit core_again_released;
 
   // Each process that reads a setting waits with #0 at time 0, so that the plusargs have been read.
   initial begin
     realtime length;
     core_known_edge = 1 << 30;
+    reset_known_edge = 1 << 30;
     core_released = 1'b0;
+    core_again = 1'b0;
+    core_again_released = 1'b0;
     #0;
     core_known_edge = core_reset_at + CORE_KNOWN_EDGE;
+    reset_known_edge = core_known_edge;
     rst_n = (core_reset_at > 0);
     #(core_reset_at * PERIOD_NS);
     rst_n = 1'b0;
@@ -293,17 +303,23 @@ module reset_tb;
   end
 
   function automatic string reset_phase(input string name, input logic pin, input bit released);
-    if (released) begin
-      return {"after ", name};
-    end
     if (pin === 1'b0) begin
       return {"in ", name};
+    end
+    if (released) begin
+      return {"after ", name};
     end
     return {"before ", name};
   endfunction
 
   function automatic string where_now();
-    return $sformatf("%0.3f ns, clk edge %0d, %s, %s", $realtime, edges, reset_phase("rst_n", rst_n, core_released),
+    string core_phase;
+    if (core_again) begin
+      core_phase = reset_phase("rst_n again", rst_n, core_again_released);
+    end else begin
+      core_phase = reset_phase("rst_n", rst_n, core_released);
+    end
+    return $sformatf("%0.3f ns, clk edge %0d, %s, %s", $realtime, edges, core_phase,
                      reset_phase("axi_rst_n", axi_rst_n, axi_released));
   endfunction
 
@@ -351,13 +367,18 @@ module reset_tb;
   bit axi_window;
   bit irq_window;
   logic [255:0] pause_flat;                     // Icarus takes no variable part-select of a packed 2-D array
+  logic [255:0] pause_before;                   // vectors of the previous sample
   bit [7:0] pause_checked;                      // slices whose pause_valid is checked
+  bit [7:0] ready_again;
   logic [31:0] pause_mask;
+  logic expected_valid;
+  logic [16:0] port_sample;                     // Icarus misreads $isunknown of a concatenation in a loop
 
   assign pause_flat = pause_xoff;
 
   initial begin
     pause_checked = '0;
+    ready_again = '0;
   end
 
   always @(negedge clk) begin
@@ -383,7 +404,7 @@ module reset_tb;
       check_known(5, watchdog_storm, 256);
       check_known(6, 256'(slice_ready), 8);
 
-      if (rst_n !== 1'b1 && slice_ready !== 8'h00) begin
+      if (rst_n !== 1'b1 && edges >= reset_known_edge && slice_ready !== 8'h00) begin
         value_error($sformatf("slice_ready is %b in rst_n, expected 0", slice_ready));
       end
       for (int s = 0; s < 8; s++) begin
@@ -393,6 +414,27 @@ module reset_tb;
         end
       end
     end
+
+    // From the second assertion of rst_n to the cycle in which slice_ready rises again, pause_valid is asserted
+    // exactly when the vector changes. PAUSE_REFRESH keeps its default, so no refresh falls due in that time.
+    if (core_again) begin
+      for (int s = 0; s < 8; s++) begin
+        if (!ready_again[s]) begin
+          for (int p = 4 * s; p < 4 * s + 4; p++) begin
+            expected_valid = pause_flat[8*p +: 8] !== pause_before[8*p +: 8];
+            port_sample = {pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8]};
+            if (!$isunknown(port_sample) && pause_valid[p] !== expected_valid) begin
+              value_error($sformatf("pause_valid of port %0d is %b as its vector goes from %h to %h, expected %b", p,
+                                    pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8], expected_valid));
+            end
+          end
+          if (core_again_released && slice_ready[s] === 1'b1) begin
+            ready_again[s] = 1'b1;
+          end
+        end
+      end
+    end
+    pause_before = pause_flat;
 
     if (axi_window) begin
       check_known(7, 256'(s_axi_awready), 1);
@@ -494,26 +536,54 @@ module reset_tb;
     axi_wait();
   endtask
 
+  // READY
+  task automatic wait_ready(input int release_edge, input string name);
+    while (edges < release_edge + READY_LIMIT + 1 && slice_ready !== 8'hFF) begin
+      @(negedge clk);
+    end
+    if (slice_ready === 8'hFF) begin
+      $display("slice_ready high %0d clk cycles after %s release", edges - release_edge, name);
+    end else begin
+      $display("NOT READY slice_ready is %b %0d clk cycles after %s release", slice_ready, READY_LIMIT, name);
+      failures++;
+    end
+  endtask
+
+  // SECOND CORE RESET
+  task automatic reset_core_again();
+    int release_edge;
+
+    // The pin asserts a quarter cycle after a falling edge, so that no sample shares its time step.
+    @(negedge clk);
+    #(PERIOD_NS / 4.0);
+    if (slice_ready !== 8'hFF || pause_flat !== '0) begin
+      value_error($sformatf("slice_ready is %b and pause_xoff is %h before rst_n again, expected FF and 0",
+                            slice_ready, pause_flat));
+    end
+    rst_n = 1'b0;
+    core_again = 1'b1;
+    reset_known_edge = edges + CORE_KNOWN_EDGE;
+    $display("rst_n asserted again at %0.3f ns for %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+    #(CORE_RESET_CYCLES * PERIOD_NS);
+    rst_n = 1'b1;
+    core_again_released = 1'b1;
+    release_edge = edges;
+
+    wait_ready(release_edge, "the second rst_n");
+
+    // IRQ_STATUS
+    axi_read(16'h0060);
+  endtask
+
   // RUN
   int release_edge;
-  int ready_edge;
 
   initial begin
-    ready_edge = -1;
     #0;
     wait (core_released && axi_released);
     release_edge = edges;
 
-    while (edges < core_release_edge + READY_LIMIT + 1 && slice_ready !== 8'hFF) begin
-      @(negedge clk);
-    end
-    if (slice_ready === 8'hFF) begin
-      ready_edge = edges;
-      $display("slice_ready high %0d clk cycles after rst_n release", ready_edge - core_release_edge);
-    end else begin
-      $display("NOT READY slice_ready is %b %0d clk cycles after rst_n release", slice_ready, READY_LIMIT);
-      failures++;
-    end
+    wait_ready(core_release_edge, "rst_n");
     while (edges < release_edge + RUN_CYCLES) begin
       @(negedge clk);
     end
@@ -529,6 +599,9 @@ module reset_tb;
     axi_read(16'h0000);
     axi_read(16'h840C);
     axi_read(16'hF40C);
+    if (core_reset_again) begin
+      reset_core_again();
+    end
     repeat (8) begin
       @(negedge clk);
     end
