@@ -15,10 +15,13 @@ four-state:
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/core_again +core_reset_again || status=1; \
 	exit $$status
 
-# An AXI reset released before the first axi_clk edge and an enqueue valid left at X must each fail the bench
-# with the lines listed in tests/cases.
+# An AXI reset released before the first axi_clk edge, an enqueue valid left at X and a credit valid at X through
+# the second core reset and its sweep must each fail the bench with the lines listed in tests/cases.
 four-state-bad:
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/bad_axi_reset \
 	  --expect-failure $(FOUR_STATE_CASES)/four_state_axi_reset_early.expected +axi_reset_cycles=0
 	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/bad_enq_valid \
 	  --expect-failure $(FOUR_STATE_CASES)/four_state_enq_valid_unknown.expected +unknown_input=enq_valid
+	$(FOUR_STATE_RUN) --out $(FOUR_STATE_OUT)/bad_credit_again \
+	  --expect-failure $(FOUR_STATE_CASES)/four_state_credit_valid_in_reset_again.expected +core_reset_again \
+	  +unknown_in_reset_again=credit_valid

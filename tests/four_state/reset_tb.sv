@@ -144,13 +144,15 @@ module reset_tb;
   // +core_reset_at and +axi_reset_at assert a reset that many clk cycles after time 0 instead of at once, with the
   // pin high before. +core_reset_cycles and +axi_reset_cycles change a reset's length (0 releases it before the
   // first edge of its clock). +unknown_input=NAME sets that input to X until the register accesses drive it.
-  // +core_reset_again asserts rst_n once more after the register accesses, for its minimum length.
+  // +core_reset_again asserts rst_n once more after the register accesses, for its minimum length, and
+  // +unknown_in_reset_again=NAME sets the event input NAME to X from then until slice_ready rises again.
   int core_reset_at;
   int axi_reset_at;
   int core_reset_cycles;
   int axi_reset_cycles;
   string unknown_input;
   bit core_reset_again;
+  string unknown_again;
 
   initial begin
     core_reset_at = 0;
@@ -158,12 +160,20 @@ module reset_tb;
     core_reset_cycles = CORE_RESET_CYCLES;
     axi_reset_cycles = AXI_RESET_CYCLES;
     unknown_input = "";
+    unknown_again = "";
     core_reset_again = $test$plusargs("core_reset_again");
     void'($value$plusargs("core_reset_at=%d", core_reset_at));
     void'($value$plusargs("axi_reset_at=%d", axi_reset_at));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("axi_reset_cycles=%d", axi_reset_cycles));
     void'($value$plusargs("unknown_input=%s", unknown_input));
+    void'($value$plusargs("unknown_in_reset_again=%s", unknown_again));
+    if (unknown_again != "" && !(core_reset_again && (unknown_again == "enq_valid"
+        || unknown_again == "credit_valid" || unknown_again == "egress_paused"))) begin
+      $display("unknown_in_reset_again=%s names no event input or lacks +core_reset_again", unknown_again);
+      $display("FOUR-STATE FAIL");
+      $finish;
+    end
   end
 
   // INPUTS
@@ -550,6 +560,16 @@ module reset_tb;
   endtask
 
   // SECOND CORE RESET
+  task automatic drive_event_input(input string name, input logic value);
+    if (name == "enq_valid") begin
+      enq_valid = {16{value}};
+    end else if (name == "credit_valid") begin
+      credit_valid = {16{value}};
+    end else if (name == "egress_paused") begin
+      egress_paused = {256{value}};
+    end
+  endtask
+
   task automatic reset_core_again();
     int release_edge;
 
@@ -564,12 +584,19 @@ module reset_tb;
     core_again = 1'b1;
     reset_known_edge = edges + CORE_KNOWN_EDGE;
     $display("rst_n asserted again at %0.3f ns for %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+    if (unknown_again != "") begin
+      drive_event_input(unknown_again, 1'bx);
+      $display("input %s at X until slice_ready rises", unknown_again);
+    end
     #(CORE_RESET_CYCLES * PERIOD_NS);
     rst_n = 1'b1;
     core_again_released = 1'b1;
     release_edge = edges;
 
     wait_ready(release_edge, "the second rst_n");
+    if (unknown_again != "") begin
+      drive_event_input(unknown_again, 1'b0);
+    end
 
     // IRQ_STATUS
     axi_read(16'h0060);
