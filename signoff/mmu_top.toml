@@ -4,8 +4,9 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 # VARIANTS
-# base is the frozen design with its spare cells, eco the metal-only change on its routed database
-# (signoff run signoff/mmu_top.toml -D variant=eco). Each variant's file gives its design, files and frozen table.
+# base is the design laid out from the RTL, with its spare cells. eco is the metal-only change on a routed base,
+# which the build no longer makes (signoff run signoff/mmu_top.toml -D variant=eco at the commit that the README
+# names). Each variant's file gives its design, files and frozen table.
 [vars]
 variant = "base"
 
