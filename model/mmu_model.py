@@ -187,9 +187,9 @@ class Slice:
         self.groups_per_port = model.groups_per_port
         self.groups = PORTS * self.groups_per_port
         self.stuck_macro = None           # macro with a stuck bit, for the BIST fault case
-        self.reset(0)
+        self.reset(0, power_up=True)
 
-    def reset(self, ready_cycle):
+    def reset(self, ready_cycle, power_up=False):
         self.shared = [0] * WORDS
         self.headroom = [0] * WORDS
         self.visible_shared = [0] * WORDS
@@ -210,8 +210,12 @@ class Slice:
         self.admit_line = DelayLine(ADMIT_LATENCY, (None, None))
         self.xoff_line = DelayLine(PAUSE_LATENCY, 0)
         self.storm_line = DelayLine(self.model.watchdog_latency, 0)
-        self.last_vector = [0xFF] * PORTS
-        self.last_valid = [ready_cycle - self.model.ready_delay] * PORTS
+        # A core reset turns every vector to all ones, and pause_valid reports that change: last_vector keeps the
+        # vector from before the reset. The refresh timer runs on through the reset, counting from the previous
+        # pause_valid with PAUSE_REFRESH at its reset value. Only power-up starts from all ones with no history.
+        if power_up:
+            self.last_vector = [0xFF] * PORTS
+            self.last_valid = [ready_cycle - self.model.ready_delay] * PORTS
         self.recent_ports = deque([set() for _ in range(IN_FLIGHT)], maxlen=IN_FLIGHT)
         self.decisions = [None, None]
 
@@ -524,10 +528,12 @@ class MmuModel:
         self.free_age = free_age
         self.cycle = 0
         self.slices = [Slice(index, self) for index in range(SLICES)]
-        self.core_reset()
+        self.core_reset(power_up=True)
 
     # RESETS
-    def core_reset(self):
+    def core_reset(self, power_up=False):
+        # rst_n asserted before the next step. A reset held for n cycles is a call before each of n steps; the
+        # slices are ready ready_delay cycles after the last.
         self.pool_size = [0] * POOL_IDS
         self.pool_use = [0] * POOL_IDS
         self.use_history = deque([tuple(self.pool_use)] * self.free_age, maxlen=self.free_age)
@@ -536,7 +542,7 @@ class MmuModel:
         self.irq_enable = 0
         self.bist_refused = 0
         for slice_ in self.slices:
-            slice_.reset(self.cycle + self.ready_delay)
+            slice_.reset(self.cycle + self.ready_delay, power_up)
         self.decisions = [None] * TOP_LANES
 
     def axi_reset(self):
@@ -620,6 +626,14 @@ class MmuModel:
 
     def idle(self, cycles, egress_paused=0):
         return [self.step(egress_paused=egress_paused) for _ in range(cycles)]
+
+    def hold_core_reset(self, cycles, enqueues=None, credits=None, egress_paused=0):
+        # rst_n held low for the given number of cycles, with the same events offered in each
+        outputs = []
+        for _ in range(cycles):
+            self.core_reset()
+            outputs.append(self.step(enqueues, credits, egress_paused))
+        return outputs
 
     def wait_ready(self):
         while self.step().slice_ready != (1 << SLICES) - 1:

@@ -9,6 +9,7 @@ localparam int COUNT_MAX = 1048575;         // 20-bit counters
 localparam int POOL_RESERVE = 8064;         // 128 events of 63 cells
 localparam int NEVER = 32'h3fff_ffff;
 localparam logic [45:0] DEFAULT_CONFIG = '0;
+localparam int REFRESH_DEFAULT = 16'h4000;
 
 // LANE VALUES OF THE CURRENT CYCLE, AS DRIVEN
 bit sent_enq_valid [LANES];
@@ -412,7 +413,7 @@ function automatic void model_reset_datapath();
       for (int prio = 0; prio < loop_priorities; prio++)
         priority_map[slice][port][prio] = 3'(prio * GPP / 8);
     staging[slice] = '0;
-    refresh_period[slice] = 16'h4000;
+    refresh_period[slice] = REFRESH_DEFAULT;
     watchdog_timeout[slice] = 3313892;
     watchdog_restore[slice] = 3313892;
     pending_count[slice] = 0;
@@ -529,10 +530,11 @@ function automatic void model_core_reset_asserted();
   if (judge_from == NEVER)
     judge_from = cycle + 8;
   core_window = 1'b1;
+  // pause_valid keeps its rule through the reset and the sweep: the change into all ones is reported, and the
+  // refresh timer runs on with the reset value of PAUSE_REFRESH. Nothing is judged before the first reset.
   for (int slice = 0; slice < loop_slices; slice++) begin
     admit_check_from[slice] = cycle + 8;
     pause_check_from[slice] = NEVER;
-    pause_valid_check_from[slice] = NEVER;
     watchdog_check_from[slice] = NEVER;
   end
   for (int slot = 0; slot < loop_slots; slot++)
@@ -792,12 +794,29 @@ task automatic model_step();
     end
     if (cycle >= pause_valid_check_from[slice]) begin
       int period;
-      period = refresh_period[slice] == 0 ? 1 : refresh_period[slice];
-      expected_valid = (seen !== observed_vector[port]) || (seen !== 8'h00 && cycle - last_pause_valid[port] >= period);
-      if (pause_valid[port] !== expected_valid)
-        fail($sformatf("pause_valid[%0d] %b, expected %b (vector %b, before %b, last valid in cycle %0d, refresh %0d)",
+      int reset_period;
+      bit changed;
+      bit may_valid;
+      period = refresh_period[slice];
+      reset_period = period;
+      // In a core reset PAUSE_REFRESH holds its reset value; the reset reaches the slice within the 8 cycles of
+      // its minimum length, so until then a refresh may follow either value.
+      if (core_window && core_release_cycle == NEVER) begin
+        reset_period = REFRESH_DEFAULT;
+        if (cycle >= core_reset_cycle + 8)
+          period = REFRESH_DEFAULT;
+      end
+      period = period == 0 ? 1 : period;
+      reset_period = reset_period == 0 ? 1 : reset_period;
+      changed = seen !== observed_vector[port];
+      expected_valid = changed || (seen !== 8'h00 && cycle - last_pause_valid[port] >= period
+                                   && cycle - last_pause_valid[port] >= reset_period);
+      may_valid = changed || (seen !== 8'h00 && (cycle - last_pause_valid[port] >= period
+                                                 || cycle - last_pause_valid[port] >= reset_period));
+      if (pause_valid[port] !== expected_valid && !(pause_valid[port] === 1'b1 && may_valid))
+        fail($sformatf("pause_valid[%0d] %b, expected %b (vector %b, before %b, last valid in cycle %0d, refresh %0d%s)",
                        port, pause_valid[port], expected_valid, seen, observed_vector[port], last_pause_valid[port],
-                       period));
+                       period, core_window ? ", in a core reset or its sweep" : ""));
     end
     observed_vector[port] = seen;
     if (pause_valid[port] === 1'b1)

@@ -1,5 +1,6 @@
-from mmu_model import (BIST_START, IRQ_ENABLE, IRQ_STATUS, OKAY, POOL_SIZE, SLICE_READY, SLICE_STATUS, SLVERR,
-                       STORM_STATE, TEST_ACCESS, WATCHDOG_TIMEOUT, Credit, Enqueue, GroupConfig, MmuModel)
+from mmu_model import (BIST_START, IRQ_ENABLE, IRQ_STATUS, OKAY, PAUSE_REFRESH, POOL_SIZE, REFRESH_DEFAULT,
+                       SLICE_READY, SLICE_STATUS, SLVERR, STORM_STATE, TEST_ACCESS, WATCHDOG_TIMEOUT, Credit, Enqueue,
+                       GroupConfig, MmuModel)
 from scenario import pool_sizes, pools_match_counters, program, ready_model, slice_read, slice_write
 
 
@@ -175,3 +176,53 @@ def test_several_start_bits_judged_each():
 
     assert model.write(TEST_ACCESS, 0b110) == SLVERR
     assert model.read(TEST_ACCESS) == (OKAY, 0b100 | 1 << 25)
+
+
+# PAUSE THROUGH A CORE RESET
+ALL_PORTS = (1 << 32) - 1
+
+
+def test_core_reset_reports_change_into_xoff():
+    model = ready_model()
+    model.idle(20)
+    outputs = model.hold_core_reset(8, enqueues={0: Enqueue(0, 0, 5)}, credits={3: Credit(1, 2, 5)})
+    while not outputs[-1].slice_ready:
+        outputs.append(model.step({0: Enqueue(0, 0, 5)}))
+    ready = len(outputs) - 1
+
+    assert outputs[0].pause_xoff == (1 << 256) - 1
+    assert outputs[0].pause_valid == ALL_PORTS
+    assert all(out.pause_valid == 0 for out in outputs[1:ready])
+    assert all(out.pause_xoff == (1 << 256) - 1 for out in outputs[:ready])
+    assert outputs[ready].pause_xoff == 0
+    assert outputs[ready].pause_valid == ALL_PORTS
+
+
+def test_core_reset_longer_than_refresh_refreshes_xoff():
+    model = ready_model()
+    # a refresh period written before the reset does not survive it
+    assert slice_write(model, 0, PAUSE_REFRESH, 40) == OKAY
+    model.idle(10)
+    outputs = model.hold_core_reset(REFRESH_DEFAULT + 30)
+    start = outputs[0].cycle
+
+    valid = [out.cycle for out in outputs if out.pause_valid & 1]
+    assert valid == [start, start + REFRESH_DEFAULT]
+    assert all(out.pause_valid in (0, ALL_PORTS) for out in outputs)
+
+
+def test_core_reset_of_all_xoff_port_keeps_refresh_timer():
+    model = ready_model()
+    for group in range(8):
+        program(model, 0, group, lossless=True, headroom_limit=100)
+        model.slices[0].xoff[group] = True
+    assert slice_write(model, 0, PAUSE_REFRESH, 100) == OKAY
+    outputs = model.idle(40)
+    last = [out.cycle for out in outputs if out.pause_valid & 1][-1]
+    assert outputs[-1].xoff(0) == 0xFF
+
+    # no change to report, and the next refresh counts from the last one with the reset value
+    outputs = model.hold_core_reset(REFRESH_DEFAULT + 10)
+
+    assert [out.cycle for out in outputs if out.pause_valid & 1] == [last + REFRESH_DEFAULT]
+    assert outputs[0].pause_valid == ALL_PORTS & ~1
