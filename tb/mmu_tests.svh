@@ -763,6 +763,125 @@ task automatic test_pause();
   read(slice_address(2, 12'h410));
   check_slice_counters(2);
   pause_entry_sweep();
+  pause_core_resets();
+endtask
+
+// PAUSE THROUGH A CORE RESET
+// From a state with every slice ready and every port's vector 0x00, rst_n is held for the given number of cycles.
+// Each cycle, for every port: pause_valid is high in the cycle in which the vector changes to 0xFF, in the cycle in
+// which slice_ready rises and the vector changes back to 0x00, and in a cycle in which the vector is 0xFF and
+// PAUSE_REFRESH (its reset value 0x4000 while the slice is in reset) cycles have passed since the port's previous
+// pause_valid; it is low in every other cycle of the reset and the sweep. refreshes gives the refreshes that the
+// hold must show on each port, each at its rule's cycle.
+task automatic pause_reset_watch(input int hold, input int refreshes, input string what);
+  logic [7:0] previous [PORTS];
+  int last_valid [PORTS];
+  int change_cycle [PORTS];
+  int refresh_count [PORTS];
+  int ready_cycle;
+  @(posedge clk);
+  #(sample_ns);
+  if (slice_ready !== 8'hff)
+    fail($sformatf("%s: slice_ready %b before the reset", what, slice_ready));
+  for (int port = 0; port < loop_ports; port++) begin
+    previous[port] = pause_xoff[port];
+    last_valid[port] = last_pause_valid[port];
+    change_cycle[port] = NEVER;
+    refresh_count[port] = 0;
+    if (pause_xoff[port] !== 8'h00)
+      fail($sformatf("%s: pause_xoff[%0d] %b before the reset, expected 0x00", what, port, pause_xoff[port]));
+  end
+  ready_cycle = NEVER;
+  fork
+    begin
+      assert_core_reset();
+      release_core_reset(hold);
+    end
+    begin
+      @(posedge clk);
+      for (int count = 0; count < hold + 80 && ready_cycle == NEVER; count++) begin
+        @(posedge clk);
+        #(sample_ns);
+        if (slice_ready === 8'hff && rst_n === 1'b1)
+          ready_cycle = cycle;
+        for (int port = 0; port < loop_ports; port++) begin
+          logic [7:0] vector;
+          bit into_reset;
+          bit back;
+          bit due;
+          bit expected;
+          vector = pause_xoff[port];
+          into_reset = vector === 8'hff && previous[port] === 8'h00 && change_cycle[port] == NEVER;
+          back = ready_cycle == cycle && vector === 8'h00 && previous[port] === 8'hff;
+          due = vector === 8'hff && last_valid[port] != NEVER && cycle - last_valid[port] >= REFRESH_DEFAULT;
+          if (vector !== previous[port] && !into_reset && !back)
+            fail($sformatf("%s: pause_xoff[%0d] %b after %b in cycle %0d", what, port, vector, previous[port], cycle));
+          if (ready_cycle == cycle && vector !== 8'h00)
+            fail($sformatf("%s: pause_xoff[%0d] %b when slice_ready rose in cycle %0d, expected 0x00", what, port,
+                           vector, cycle));
+          expected = into_reset || back || due;
+          if (pause_valid[port] !== expected) begin
+            string reason;
+            if (into_reset)
+              reason = "the vector changes to 0xFF";
+            else if (back)
+              reason = "slice_ready rises";
+            else if (due)
+              reason = $sformatf("refresh due, change into 0xFF in cycle %0d", change_cycle[port]);
+            else
+              reason = $sformatf("no change and no refresh due, vector %b", vector);
+            fail($sformatf("%s: pause_valid[%0d] %b in cycle %0d, expected %b (%s)", what, port, pause_valid[port],
+                           cycle, expected, reason));
+          end
+          if (into_reset)
+            change_cycle[port] = cycle;
+          if (due) begin
+            refresh_count[port]++;
+            if (cycle != change_cycle[port] + refresh_count[port] * REFRESH_DEFAULT)
+              fail($sformatf("%s: refresh of port %0d in cycle %0d, change into 0xFF in cycle %0d", what, port, cycle,
+                             change_cycle[port]));
+          end
+          // a missed frame counts as sent, so that one miss is reported once
+          if (pause_valid[port] === 1'b1 || expected)
+            last_valid[port] = cycle;
+          previous[port] = vector;
+        end
+      end
+    end
+  join
+  if (ready_cycle == NEVER)
+    fail($sformatf("%s: slice_ready did not rise", what));
+  for (int port = 0; port < loop_ports; port++) begin
+    if (change_cycle[port] == NEVER)
+      fail($sformatf("%s: pause_xoff[%0d] never changed to 0xFF", what, port));
+    if (refresh_count[port] != refreshes)
+      fail($sformatf("%s: %0d refreshes of port %0d in the reset, expected %0d", what, refresh_count[port], port,
+                     refreshes));
+  end
+endtask
+
+task automatic pause_core_resets();
+  reset_both();
+  cycle_limit = cycle + 20000;
+
+  // events on the lanes against the default, lossy groups: no XOFF anywhere
+  traffic_slices = 8'hff;
+  enq_percent = 60;
+  credit_percent = 40;
+  traffic_on = 1'b1;
+  tick(60);
+  pause_reset_watch(8, 0, "core reset of 8 cycles");
+  tick(40);
+
+  // a reset longer than PAUSE_REFRESH: a period written before it does not survive it
+  traffic_on = 1'b0;
+  quiet(20);
+  write(slice_address(1, 12'h400), 32'd40);
+  write(slice_address(6, 12'h400), 32'd1);
+  tick(20);
+  pause_reset_watch(REFRESH_DEFAULT + 40, 1, "core reset longer than PAUSE_REFRESH");
+  read(slice_address(1, 12'h400));
+  read(slice_address(6, 12'h400));
 endtask
 
 // Every group of every slice is made lossless with no threshold, so one cell
@@ -1770,6 +1889,112 @@ task automatic test_axi_reset();
   check_pools();
   check_slice_counters(1);
   axi_reset_exhaustion();
+  axi_reset_dropped_offers();
+endtask
+
+// AN OFFER DROPPED AT AN AXI RESET
+// The slave is idle. At axi_clk edge A the master offers a transfer while the slave's readies are low; between A
+// and A+1 axi_rst_n asserts at the pin and the master drops its valids at once, and at A+1 the readies are high. No
+// edge has VALID and READY together, so there was no transfer: nothing may change and nothing may be answered,
+// during the reset or after it. kind 0 writes 0x105 to POOL_SIZE[3], 1 reads POOL_SIZE[3], 2 writes it with
+// wstrb 4'b0011. late drops the valids in the second clk cycle of the axi_clk cycle instead of the first.
+// A read taken by mistake with the core side running has no effect that the pins show (its answer is lost in the
+// reset), so that case checks only that nothing is answered; with rst_n asserted the slave would answer it itself.
+task automatic dropped_offer(input int kind, input bit late, input bit core_in_reset);
+  string what;
+  bit readies_high;
+  int edge_a;
+  case (kind)
+    0: what = "write";
+    1: what = "read";
+    default: what = "partial-strobe write";
+  endcase
+  what = {what, " of POOL_SIZE[3] dropped at an AXI reset"};
+  if (late)
+    what = {what, " late in the cycle"};
+  if (core_in_reset)
+    what = {what, " with rst_n asserted"};
+  axi_edge();
+  axi_edge();
+  if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+      || s_axi_rvalid !== 1'b0)
+    fail($sformatf("%s: the slave is not idle before the offer", what));
+
+  // the offer, seen at edge A with the readies low
+  if (kind == 1) begin
+    s_axi_araddr = 16'h001c;
+    s_axi_arvalid = 1'b1;
+  end else begin
+    s_axi_awaddr = 16'h001c;
+    s_axi_wdata = 32'h0000_0105;
+    s_axi_wstrb = kind == 0 ? 4'b1111 : 4'b0011;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+  end
+  #(axi_sample_ns - drive_ns);
+  if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+    fail($sformatf("%s: a ready is high before edge A", what));
+  @(posedge axi_clk);
+  edge_a = cycle;
+
+  // axi_rst_n asserts between A and A+1, held for 4 axi_clk cycles, and the valids drop with it
+  if (late)
+    @(posedge clk);
+  #(late ? 0.65 * period_ns : drive_ns);
+  readies_high = kind == 1 ? s_axi_arready === 1'b1 : (s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
+  axi_rst_n = 1'b0;
+  s_axi_awvalid = 1'b0;
+  s_axi_wvalid = 1'b0;
+  s_axi_arvalid = 1'b0;
+  fork
+    begin
+      #(8 * period_ns);
+      axi_rst_n = 1'b1;
+    end
+  join_none
+  if (!readies_high)
+    fail($sformatf("bench: %s: the readies are not high at edge A+1 (cycle %0d), so the case is not reached", what,
+                   edge_a + 2));
+
+  // no response at any edge from A+1 on, in the reset or after it
+  for (int count = 0; count < 20; count++) begin
+    @(posedge axi_clk);
+    #(axi_sample_ns);
+    if (s_axi_bvalid === 1'b1)
+      fail($sformatf("%s: bvalid with bresp %b in cycle %0d (edge A in cycle %0d)", what, s_axi_bresp, cycle, edge_a));
+    if (s_axi_rvalid === 1'b1)
+      fail($sformatf("%s: rvalid with rresp %b in cycle %0d (edge A in cycle %0d)", what, s_axi_rresp, cycle, edge_a));
+  end
+  axi_idle();
+  if (axi_rst_n !== 1'b1)
+    fail("bench: axi_rst_n not released");
+endtask
+
+task automatic axi_reset_dropped_offers();
+  logic [1:0] response;
+  logic [31:0] data;
+  traffic_on = 1'b0;
+  egress_mode = 0;
+  egress_value = '0;
+  quiet(20);
+  for (int kind = 0; kind < 3; kind++)
+    for (int late = 0; late < 2; late++) begin
+      set_pool(3, 5);
+      dropped_offer(kind, late, 1'b0);
+      read_register(16'h001c, 1'b0, response, data);
+      if (response !== OKAY || data !== 32'd5)
+        fail($sformatf("offer of kind %0d dropped at an AXI reset (late %0d): POOL_SIZE[3] reads %h (%b) after it, expected 5",
+                       kind, late, data, response));
+    end
+
+  // with the core side in reset the slave answers SLVERR itself, and must not answer an offer that was dropped
+  assert_core_reset();
+  tick(16);
+  for (int kind = 0; kind < 3; kind++)
+    dropped_offer(kind, 1'b0, 1'b1);
+  release_core_reset(core_assert_cycle + 200 > cycle ? 200 : cycle - core_assert_cycle + 2);
+  wait_ready();
+  read_expect(16'h001c, 32'h0, "POOL_SIZE[3] after the core reset");
 endtask
 
 // MINIMUM RESET LENGTHS
