@@ -1890,6 +1890,89 @@ task automatic test_axi_reset();
   check_slice_counters(1);
   axi_reset_exhaustion();
   axi_reset_dropped_offers();
+  axi_backpressure();
+endtask
+
+// RESPONSES HELD UNDER BACKPRESSURE
+// With rready or bready low, a response stays offered with the same data and code until the edge that takes it.
+task automatic held_response(input bit write, input logic [15:0] address, input logic [31:0] value,
+                             input logic [1:0] expected);
+  logic [1:0] code;
+  logic [31:0] data;
+  int waited;
+  axi_edge();
+  if (write) begin
+    s_axi_awaddr = address;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+  end else begin
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+  end
+  waited = 0;
+  forever begin
+    #(axi_sample_ns - drive_ns);
+    if ((write ? s_axi_bvalid : s_axi_rvalid) === 1'b1 || waited > 100)
+      break;
+    if (write ? s_axi_awready === 1'b1 : s_axi_arready === 1'b1) begin
+      axi_edge();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end else begin
+      axi_edge();
+    end
+    waited++;
+  end
+  code = write ? s_axi_bresp : s_axi_rresp;
+  data = s_axi_rdata;
+  if (waited > 100 || code !== expected || (!write && expected != DECERR && data !== value))
+    fail($sformatf("%s of %h with the ready low: response %b, data %h, expected %b and %h", write ? "write" : "read",
+                   address, code, data, expected, value));
+  for (int count = 0; count < 3; count++) begin
+    axi_edge();
+    #(axi_sample_ns - drive_ns);
+    if (write && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== code))
+      fail($sformatf("write of %h: bvalid %b bresp %b %0d edges into bready low, offered %b", address, s_axi_bvalid,
+                     s_axi_bresp, count + 1, code));
+    if (!write && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== code || s_axi_rdata !== data))
+      fail($sformatf("read of %h: rvalid %b rresp %b rdata %h %0d edges into rready low, offered %b and %h", address,
+                     s_axi_rvalid, s_axi_rresp, s_axi_rdata, count + 1, code, data));
+  end
+  s_axi_bready = 1'b1;
+  s_axi_rready = 1'b1;
+  axi_edge();
+  #(axi_sample_ns - drive_ns);
+  if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+    fail($sformatf("%s of %h: the response is still offered after the edge that took it", write ? "write" : "read",
+                   address));
+endtask
+
+task automatic axi_backpressure();
+  logic [31:0] value;
+  quiet(8);
+  value = 32'hffff_ffff;
+  for (int pass = 0; pass < 3; pass++) begin
+    held_response(1'b1, slice_address(4, 12'h000), value, OKAY);
+    apply_write(R_CFG_LO, 4, 0, value);
+    held_response(1'b0, slice_address(4, 12'h000), value, OKAY);
+    held_response(1'b0, 16'h0000, 32'h4d55_0110 | 32'(GPP), OKAY);
+    value = pass == 0 ? 32'h5a5a_a5a5 : ~32'h5a5a_a5a5;
+  end
+  held_response(1'b0, 16'h0ffc, 32'h0, DECERR);
+  read(slice_address(4, 12'h000));
+
+  // answered by the slave itself while the core side is in reset
+  assert_core_reset();
+  tick(16);
+  held_response(1'b0, 16'h0000, 32'h0, SLVERR);
+  held_response(1'b1, 16'h0010, 32'h0, SLVERR);
+  release_core_reset(60);
+  wait_ready();
 endtask
 
 // AN OFFER DROPPED AT AN AXI RESET
