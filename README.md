@@ -208,29 +208,26 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 
 - `rtl/` SystemVerilog, one module per file; `sim/` the register-file macro model used by every simulation.
 - `tb/` the self-checking top testbench; `model/` the Python reference model and `tests/model/` its tests.
-- `constraints/` SDC by mode and level; `flow/` the Tcl flow library and each level's hook scripts, with the
-  metal-only change's stage in `flow/eco`.
-- `eco/` the patches of the RTL and the bench that make the pool exhaustion interrupt, applied to a copy.
+- `constraints/` SDC by mode and level; `flow/` the Tcl flow library and each level's hook scripts.
+- `eco/`, `flow/eco` and `tests/eco` the metal-only change of the pool exhaustion interrupt on spare cells: the
+  patches of the RTL and the bench, the ECO stage and its tests. The interrupt is now in the RTL, so none of these
+  is part of the build or of CI. They run at commit c4c5199, where `make eco`, `make signoff` and `make ci` use
+  them and the commands below that name them are described in that commit's README.
 - `doc/` the plan (the specification with floorplan and clocking), the interface specification, the integration
   notes, the review table and the flow notes.
 - `runs/` the table of runs and a record of each run that decided something.
 
 ## Use
 
-The installed OpenROAD flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys, OpenROAD, Verilator, KLayout
-and `signoff` are needed, and the SMT solver z3 (Debian package `z3`) for the metal-only change. `build/` holds every result and is never committed.
+The installed OpenROAD flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys, OpenROAD, Verilator, Icarus
+Verilog, KLayout and `signoff` are needed. `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI test: installs pytest and runs `make ci` |
-| `make ci` | model tests, `signoff` lock, design, bench and coverage at both levels with mutants at the top, the metal-only change's patched RTL and bench (eco variant: lock, design, bench) with the base RTL pinned to release 1.1's commit, the slice placed with the flow and target checks and their bad-input tests, the top synthesized, and `signoff --early` at both levels |
-| `make` | both levels to GDS: the slice, its views (one corner a session), the top, then the metal-only change on the routed top, at pinned thread counts (`SLICE_CORES` 14, `TOP_CORES` 10, `ECO_CORES` 4), since a flow run repeats exactly only at the same count |
-| `make signoff` | everything `make` builds, the whole `signoff` run at the slice, the base top and the change (`-D variant=eco`), all with `--record`, and every project script with its bad-input test on the base and again on the change (`TOP_VARIANT=eco`) |
-| `make eco-sources` | applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the RTL and bench in `build/eco/src`, with its design description for the eco variant |
-| `make eco` | the metal-only change on the routed base top: the patched RTL synthesized, the changed registers and their cones found and mapped onto spares (`flow/eco/patch.py`, report in `build/eco/patch`), the spares wired and the changed nets routed alone with the router's check around them (`flow/common/route_changed.tcl`), the final views, and the final netlist proved equal to the patched synthesis (`eco-verify`, with `eco-verify-bad` failing on the base) |
-| `make eco-estimate` | the patch's timing before it is routed: the spares connected on the base database and timed on placement estimates at SS in func (`flow/eco/estimate.tcl`), a report for judging ways of taking spares |
-| `make eco-picture` | the band of the changed top with the spares taken and the change's new nets |
-| `make base-rtl`, `make base-rtl-bad` | the base's RTL is that of release 1.1's commit; the bad input is a commit before the RTL freeze |
+| `make ci` | model tests, `signoff` lock, design, bench and coverage at both levels with mutants at the top, the four-state check, the slice placed with the flow and target checks and their bad-input tests, the top synthesized, and `signoff --early` at both levels |
+| `make` | both levels to GDS: the slice, its views (one corner a session), then the top, at pinned thread counts (`SLICE_CORES` 14, `TOP_CORES` 10), since a flow run repeats exactly only at the same count |
+| `make signoff` | everything `make` builds, the whole `signoff` run at both levels with `--record`, and every project script with its bad-input test |
 | `make slice-place`, `make slice-gds` | the slice through detailed placement, or to GDS |
 | `make views` | the slice's LEF abstract and its Liberty views at SS, TT and FF from the routed slice, their check arcs widened by the slice's derates |
 | `make top-place`, `make top-gds` | the top through placement, or to GDS (`TOP_SLICE_STAGE=3_place` takes views from the placed slice) |
