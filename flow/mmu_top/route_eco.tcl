@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The session does not carry the flow's dont-use list, and on top route 10 the first round's hold repair put in 18
+# HB4xp67 delay cells, which the list excludes.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ROUNDS
 # A round extracts the database, repairs it on the extracted wires, legalizes the new and resized cells and routes
 # the changed nets alone (route_changed.tcl), then extracts again. Another round runs, up to three, while that
@@ -190,6 +194,53 @@ proc violators {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# HOLD BY FLAVOR
+# Hold repair can stop short on a west input into a slice: on top route 10 it left u_slice_3/enq_valid[0] at
+# -1.2 ps at FF behind a plain input buffer whose setup slack was 76.7 ps, and made no move at any hold margin. A cell
+# on a path still short of the hold margin moves to its next slower flavor (SLVT to LVT, LVT to RVT), which keeps its
+# footprint and pins, as long as setup through it keeps the margin.
+proc swap_hold_flavors {margin_ps} {
+  set margin [expr {$margin_ps * 1e-12}]
+  set swapped 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    # Path objects go stale when a cell changes, so each path's output pins are read by name first.
+    set pin_lists {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100 \
+      -endpoint_path_count 1] {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} { lappend names [get_full_name $pin] }
+      }
+      lappend pin_lists $names
+    }
+    set changed 0
+    foreach names $pin_lists {
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set inst [get_cells -of_objects $pin]
+        if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
+        set cell [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem flavor]} continue
+        set target [get_lib_cells -quiet */${stem}[expr {$flavor eq "SL" ? "L" : "R"}]]
+        if {![llength $target]} continue
+        replace_cell $inst [lindex $target 0]
+        set setup [find_timing_paths -path_delay max -corner slow -through $pin -group_path_count 1]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::setup_margin} {
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+          continue
+        }
+        incr swapped
+        incr changed
+        break
+      }
+    }
+    if {!$changed} break
+  }
+  utl::info FLW 1050 "$swapped cells moved to a slower flavor for hold"
+}
+
 # REPAIR
 # Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
 # route of its nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
@@ -223,10 +274,18 @@ proc repair_round {round} {
   foreach {mode value} {func 0 scan_shift 1} {
     set_case_analysis $value $::test_ports
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    swap_hold_flavors $::env(ECO_HOLD_MARGIN)
     report_slack "repaired, $mode"
     unset_case_analysis $::test_ports
   }
 
+  # A round that changed no cell ends the rounds here. On top route 10 the second round's repairs made no move, and
+  # the legalization and slew repair after them stopped on a net whose global route no longer reached its pins
+  # (RSZ-0074).
+  if {[cell_state $block] eq $cells_before} {
+    utl::info FLW 1041 "round $round: no cell changed"
+    return 0
+  }
 
   place_hold_buffers $block $cells_before
   legalize_new $block $cells_before
