@@ -198,14 +198,14 @@ proc violators {} {
 # Hold repair can stop short on a west input into a slice: on top route 10 it left u_slice_3/enq_valid[0] at
 # -1.2 ps at FF behind a plain input buffer whose setup slack was 76.7 ps, and made no move at any hold margin. A cell
 # on a path still short of the hold margin moves to its next slower flavor (SLVT to LVT, LVT to RVT), which keeps its
-# footprint and pins, as long as setup through it keeps the margin.
+# footprint and pins, as long as setup through it keeps the margin. Path slacks and -slack_max are in the library's
+# unit, ps.
 proc swap_hold_flavors {margin_ps} {
-  set margin [expr {$margin_ps * 1e-12}]
   set swapped 0
   for {set pass 0} {$pass < 6} {incr pass} {
     # Path objects go stale when a cell changes, so each path's output pins are read by name first.
     set pin_lists {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100 \
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin_ps -group_path_count 100 \
       -endpoint_path_count 1] {
       set names {}
       foreach point [get_property $path points] {
@@ -227,7 +227,7 @@ proc swap_hold_flavors {margin_ps} {
         if {![llength $target]} continue
         replace_cell $inst [lindex $target 0]
         set setup [find_timing_paths -path_delay max -corner slow -through $pin -group_path_count 1]
-        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::setup_margin} {
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_SETUP_MARGIN)} {
           replace_cell $inst [lindex [get_lib_cells */$cell] 0]
           continue
         }
@@ -279,9 +279,7 @@ proc repair_round {round} {
     unset_case_analysis $::test_ports
   }
 
-  # A round that changed no cell ends the rounds here. On top route 10 the second round's repairs made no move, and
-  # the legalization and slew repair after them stopped on a net whose global route no longer reached its pins
-  # (RSZ-0074).
+  # A round that changed no cell ends the rounds here, since routing and extracting again would read the same misses.
   if {[cell_state $block] eq $cells_before} {
     utl::info FLW 1041 "round $round: no cell changed"
     return 0
@@ -292,8 +290,12 @@ proc repair_round {round} {
 
   # Hold repair judges a new buffer's net where it made the buffer, and legalization may put it further from its
   # load. The moved cells' nets are estimated again at their legal places, so repair_design sees them here.
+  # On top route 10 this repair stopped in a second round with RSZ-0074, on a net whose global route no longer reached
+  # its pins. It is skipped then, and the round's extraction and the next round's repair judge the slew.
   set cells_legal [dict size [cell_state $block]]
-  repair_design -verbose
+  if {[catch {repair_design -verbose} message]} {
+    utl::warn FLW 1051 "slew repair after legalization skipped: $message"
+  }
   if {[dict size [cell_state $block]] != $cells_legal} { legalize_new $block $cells_before }
   report_modes "round $round, repaired"
 
