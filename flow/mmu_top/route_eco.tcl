@@ -2,8 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 
 # The session does not carry the flow's dont-use list, and on top route 10 the first round's hold repair put in 18
 # HB4xp67 delay cells, which the list excludes.
@@ -337,6 +335,14 @@ if {[llength $moved_nets]} {
 } else {
   extract_round $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 }
+
+# PORT REFERENCE
+# The constraints refer every port delay to the register nearest the mean clock arrival, chosen when they are read.
+# Read before the extraction, they chose it on the database's estimates, while sign-off chooses it on extracted wires:
+# on top route 10 the ECO timed the west inputs from a launch at 543.3 ps and sign-off from pool_size[96] at
+# 560.7 ps, so enq_valid[15] into slice 7 read +16.4 ps here and -1.0 ps at sign-off. They are read after it.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_modes extracted
 set round 1
 while {[repair_round $round]} {
