@@ -92,7 +92,11 @@ export SETUP_SLACK_MARGIN = 10
 # With the supply stacks only under every fourth M9 strap, detailed routing stalled at 25 to 27 violations from the
 # fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
 export DETAILED_ROUTE_END_ITERATION = 12
-export ECO_HOLD_MARGIN = 5
+# Hold margin of the route ECO, in ps. Flat timing refers the ports to the register nearest the mean arrival of
+# every register, the slices' among them, which at FF is a few ps earlier than the top's own reference: on top route
+# 10 scan_in[96] into u_pools.pool_use[30] met hold at sign-off and read -3.1 ps flat, after the ECO had repaired
+# to 5 ps and its extraction read 3.6 ps.
+export ECO_HOLD_MARGIN = 10
 # Setup margin of the route ECO, in ps, the distance in um beyond which a new hold buffer is moved to its loads, and
 # the distance in um from a branch net's driver beyond which a register on that net moves to a leaf (route_eco.tcl).
 export ECO_SETUP_MARGIN = 10

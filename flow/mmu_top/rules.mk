@@ -64,7 +64,7 @@ $(TOP_RESULTS)/5_2_route_pre_eco.odb: $(TOP_RESULTS)/5_1_grt.odb
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/extract.tcl \
-  $(TOP_FLOW)/route.tcl $(wildcard $(TOP_ROOT)/flow/common/route_*)
+  $(TOP_FLOW)/route.tcl $(TOP_FLOW)/config.mk $(wildcard $(TOP_ROOT)/flow/common/route_*)
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 
 top-route: top-cts
