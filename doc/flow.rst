@@ -368,14 +368,21 @@ Known gaps
 - The slice's setup repair leaves no margin for the difference between global-route and extracted parasitics
   unless ``SETUP_SLACK_MARGIN`` gives it. The top repairs setup to 10 ps, for the input slew that the slice views'
   scalar check arcs leave out.
-- The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) works in rounds. A
-  round extracts the routed top in a session of its own, reads the SPEF at both corners, repairs far-load slew and
-  slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps), then hold with a 5 ps margin (``ECO_HOLD_MARGIN``)
-  that keeps the setup margin, moves each new hold buffer whose loads lie more than ``ECO_HOLD_BUFFER_REACH``
+- The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) works in rounds. It
+  reads the constraints only after its first extraction, because they refer every port delay to the register
+  nearest the mean clock arrival, chosen when they are read: chosen on estimates, the reference launched the west
+  inputs 17.4 ps earlier than sign-off's in top route 10. It sets the flow's dont-use list, which its session does
+  not carry. A round extracts the routed top in a session of its own, reads the SPEF at both corners, repairs
+  far-load slew and slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps), then hold with a 10 ps margin
+  (``ECO_HOLD_MARGIN``, which covers flat timing's earlier reference at FF) that keeps the setup margin, moves the
+  cells of a path that hold repair leaves short to their next slower flavor while setup through them keeps its
+  margin, moves each new hold buffer whose loads lie more than ``ECO_HOLD_BUFFER_REACH``
   (10 um) away to their mean place, legalizes only the new and resized cells, repairs slew once more at their legal
   places, and routes only the nets that it changed (``flow/common/route_changed.tcl``: the other nets are held as
   special shapes in a scratch session, and the result is compared with the scratch session on every layer). A
-  second round runs when the first round's extraction still shows a slew, capacitance, setup or hold miss. A round
+  second round runs when the first round's extraction still shows a slew, capacitance, setup or hold miss, and the
+  rounds end when a round changes no cell. The slew repair after legalization is skipped with a warning when it
+  stops on a net whose global route no longer reaches its pins (RSZ-0074 in top route 10). A round
   judges its own new nets on estimates: on top route 7 two hold buffers that drove 57 um of wire passed the repair
   and broke sign-off's slew limit, and a repair to zero setup read -8.5 ps at sign-off. Hold repair puts its delay
   cell by the driver, and repair_design left such a cell's slew and load misses on extracted wires in two rounds

@@ -9,28 +9,26 @@ floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 Status
 ------
 
-The block is not signed off as a whole. The slice is: slice route 9 gives SIGNOFF PASS. The top of top route 6,
-built on slice route 9's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
+The block is not signed off as a whole. The slice is: slice route 11 gives SIGNOFF PASS. The top of top route 10,
+built on slice route 11's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
 at every corner in every mode, slew, load and fanout, clocks with port skew, routing, LVS and ``levels``. Flat
-timing of both levels together passes in every mode at SS and FF (flat timing 4), and the IR map at 1.25 times
-the peak workload passes on both rails and levels (IR map 3). Two items of the top's sign-off run stay open, both
-where the command cannot judge this design:
+timing of both levels together passes in every mode at SS and FF, and the IR map at 1.25 times the peak workload
+passes on both rails and levels (netlist checks 4). Two items of the top's sign-off run stay open, both where the
+command cannot judge this design:
 
-- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 6). The command adds
+- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 10). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power, so it counts each of the 40 macros
   at 6.84 mW, where the specification counts each at 1.0 mW for IR analysis. At that count the same drop is 0.90%
   and 0.96%, and the IR map, which counts each macro at 1.0 mW, reads the top's grid within its share (wanganui-mmu
   plan, Power basis of the figures above).
-- Top drc, M4.W.3 on 613 via pads over the register files nested in the slices (top route 6). The sign-off command
+- Top drc, M4.W.3 on 554 via pads over the register files nested in the slices (top route 10). The sign-off command
   draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
-  marker on the same GDS (netlist checks 3).
+  marker on the same GDS (netlist checks 4).
 
-Every figure below names the run that made it, in a run column or in the table's caption, so that the figures of
-the release run can replace them one by one.
-
-Release 1.1 (commit bf2c378) carries these databases as ``make signoff`` rebuilt them from a clean checkout, byte for
-byte, and its views are those that ``make handoff`` built there (hand-off 4); its release runs gave the figures
-below again.
+Every figure below names the run that made it, in a run column or in the table's caption. Slice route 11 and top
+route 10 carry the reset fixes and the pool exhaustion interrupt. Figures that name slice route 9, top route 6 or
+hand-off 4 are those of release 1.1 (commit bf2c378), whose databases ``make signoff`` rebuilt from a clean
+checkout and whose views ``make handoff`` built there; they have not all been measured again on the new pair.
 
 Outline and placement
 ---------------------
@@ -338,11 +336,12 @@ Clocks
 - Each clock's insertion delay from its pin to the registers stands in the Liberty view as its clock tree arcs
   (``max_clock_tree_path`` and ``min_clock_tree_path``).
 - The port budgets are referred to the block's registers, so the chip's tree delivers each clock to its pin ahead
-  of the chip's own flops by that insertion delay (241.6 to 287.6 ps on ``clk`` and 422.5 to 441.6 ps on
-  ``axi_clk``, rising, at SS). Read back in a chip netlist with ideal clocks, where the chip flops and the pins
-  switch together and a chip flop is wired straight to every pin, the views give setup slack of at least 318.4 ps
-  at SS and hold slack down to -23.3 ps at SS and -22.4 ps at FF, on inputs such as ``enq_valid[5]``
-  (``make handoff-readback``, hand-off 4).
+  of the chip's own flops by that insertion delay (229.9 to 294.7 ps on ``clk`` and 479.1 to 534.1 ps on
+  ``axi_clk`` at SS in the view of top route 10). Read back in a chip netlist with ideal clocks, where the chip
+  flops and the pins switch together and a chip flop is wired straight to every pin, the top's views give setup
+  slack of at least 408.3 ps at SS and hold slack down to -62.1 ps at SS and -41.9 ps at FF (``make
+  handoff-readback`` on the views of slice route 11 and top route 10, netlist checks 4; release 1.1's views gave
+  at least 318.4 ps, -23.3 ps and -22.4 ps, hand-off 4).
 
 Resets
 ------
@@ -532,18 +531,18 @@ Test access
      - flops
      - run
    * - each slice, 12 chains
-     - 270 (8 chains) or 271 (4 chains), 3,244 a slice
-     - slice route 9, ``make routed-targets`` on its final netlist (netlist checks 2)
+     - 271 (4 chains) or 272 (8 chains), 3,260 a slice with the spare flops
+     - slice route 11, ``make scan-flush`` on its final netlist (netlist checks 4)
    * - top, bits 96, 97 and 98
-     - 305, 306 and 93
-     - top route 6, ``make scan-flush`` on its final netlist (netlist checks 3)
+     - 331, 331 and 101
+     - top route 10, ``make scan-flush`` on its final netlist (netlist checks 4)
    * - whole block
-     - 26,656
+     - 26,843
      - from the two rows above
 
 No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
 must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
-netlists. It passes on slice route 9 and top route 6 (netlist checks 3).
+netlists. It passes on slice route 11 and top route 10 (netlist checks 4).
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
@@ -556,7 +555,7 @@ Memory BIST runs at speed in functional configuration through the test access re
   ``PAUSE_REFRESH`` and watchdog limits keep their values.
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
-(``make bist-netlist``) passes on slice route 9 and top route 6 (netlist checks 3).
+(``make bist-netlist``) passes on slice route 11 and top route 10 (netlist checks 4).
 
 Spare cells
 -----------
@@ -590,12 +589,9 @@ cells and metal-only changes) gives the types and the reach.
      - 11
      - none
 
-Release 1.2's change takes spares of the band. Its trial on a development top took 192 gates and 15 flops, and left
-29 of the 44 spare flops and, in the band, 8 AOI21 of 36 and well over half of every other type (metal ECO 1 in
-``runs/``). On the base of the second clean build of release 1.2 it took 198 gates (79 NAND2, 52 NOR2, 18 AOI21, 8
-OAI21, 4 OAI22, 16 INV, 21 BUFx2) and 15 flops, and left 29 flops, 137 NAND2, 116 NOR2, 26 AOI21, 36 OAI21, 20
-OAI22, 104 INV, 43 BUFx2 and every AOI22, XOR2 and HB2 of the die (make signoff 3 in ``runs/``); that change does
-not meet timing yet, so the release's own figures will replace these.
+No spare cell is used in slice route 11 or top route 10. The pool exhaustion interrupt, for which the band's
+spares were sized, is built from the RTL there; as a metal-only change on the spares it took 198 gates and 15 flops
+(metal ECO 4 in ``runs/``).
 
 Hand-off views
 --------------

@@ -58,12 +58,12 @@ value that comes nearest 25,000 cells a slice.
      - 24,533 synthesized, 25,803 placed and routed
      - slice count run, slice route 6
 
-The top as built holds every top unit of the plan (pool accounting, AXI4-Lite slave, register file, bridge and the
-reset synchronizers) and comes to 6,204 cells of its own at synthesis and 12,646 routed in top route 6 (11,987 in
-top route 5, 8,299 in top route 1, before the band repeaters), against the estimate of 14,000. The routed count adds
-scan, the clock trees, the band repeater stations, hold and slew repair and the port buffers; top route 6 has 659
-more cells than top route 5, nearly all of them hold buffers for the slice views' wider hold arcs. The estimate was set before the RTL
-and carries no function of its own, so we report the difference and add no logic to meet it.
+The top as built holds every top unit of the plan (pool accounting, AXI4-Lite slave, register file with the pool
+exhaustion interrupt, bridge and the reset synchronizers) and comes to 6,345 cells of its own at synthesis and 13,696
+routed in top route 10, with 938 spare cells and ties (12,646 routed in top route 6 without the interrupt and the
+spares, 8,299 in top route 1, before the band repeaters), against the estimate of 14,000. The routed count adds scan,
+the clock trees, the band repeater stations, hold and slew repair, the port buffers and the spares. The estimate was
+set before the RTL and carries no function of its own, so we report the difference and add no logic to meet it.
 
 Each slice holds five ``fakeregfile_32x46`` macros (1R1W, 32 words of 46 bits, 6.08 x 16.8 um), so 40 in the block.
 Four hold identical copies of the group configuration, one per lane, and the fifth holds the watchdog entries. Their

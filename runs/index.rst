@@ -12,7 +12,9 @@ and :doc:`release_2` release 1.1 with their release runs, and :doc:`signoff_make
 release 1.2's. :doc:`eco_function_1` records the eco variant's
 bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt. :doc:`eco_routing_1` records the test of routing only the
 changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases, and :doc:`top_route_9` the clean
-build's top carried on from its tree with the fixes that its first attempt needed.
+build's top carried on from its tree with the fixes that its first attempt needed. :doc:`slice_route_11` and
+:doc:`top_route_10` record both levels laid out from the RTL with the reset fixes and the interrupt, and
+:doc:`netlist_checks_4` the project's scripts on that pair.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -460,3 +462,37 @@ against the core.
      - not read
      - 198 to 292 spare gates and 15 spare flops taken
      -
+   * - :doc:`slice_route_11`
+     - slice
+     - GDS and whole sign-off run, the pause generator's reset fix (SIGNOFF PASS)
+     - c72bda6
+     - +11.3 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router); drc passes
+     - 25,830 (216 spares and ties)
+     - 3,573.3 (cell area), 53.97%
+   * - :doc:`top_route_10`
+     - top
+     - GDS and whole sign-off run from the RTL with the interrupt and the AXI handshake fix, route ECO five times
+       (10e: SIGNOFF OPEN on the two 'tool:' rows)
+     - 502222e (flow), b685e29 (10e's route ECO)
+     - +12.3 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 3 (global route)
+     - 0 (router); drc M4.W.3 554 ('tool:' row)
+     - 13,696 (routed targets)
+     - 1,671.1 (cell area)
+   * - :doc:`netlist_checks_4`
+     - both
+     - the project's scripts on slice route 11 and top route 10e (all pass)
+     - b685e29
+     - +7.4 (flat, SS)
+     - 0
+     - +3.6 (flat, FF)
+     - not read
+     - not read
+     - 220,336 (whole block)
+     - 53.97% (slice)

@@ -1,28 +1,28 @@
 name,figure,value
 mmu_slice,bench_enqueues_per_cycle,16
-mmu_slice,cell_area_um2,3570.8
+mmu_slice,cell_area_um2,3573.25
 mmu_slice,core_area_um2,7631.35
 mmu_slice,die_area_um2,8063.85
 mmu_slice,excepted_endpoints,0
 mmu_slice,exceptions,3
-mmu_slice,hold_slack_ns,0.006375
+mmu_slice,hold_slack_ns,0.003612
 mmu_slice,period_ns,0.943
-mmu_slice,power_mw,43.41
-mmu_slice,setup_slack_ns,0.002127
-mmu_slice,synth_cells,24878
-mmu_slice,timed_endpoints,20895
-mmu_slice,wire_length_um,193015
-mmu_top,bench_enqueues_per_cycle,16
-mmu_top,cell_area_um2,1561.5
-mmu_top,core_area_um2,76905.4
-mmu_top,die_area_um2,77026.3
-mmu_top,excepted_endpoints,12
-mmu_top,exceptions,8
-mmu_top,hold_slack_ns,0.007933
-mmu_top,max_delays_ns,0.943
-mmu_top,period_ns,0.943
-mmu_top,power_mw,351.366
-mmu_top,setup_slack_ns,0.026103
-mmu_top,synth_cells,6204
-mmu_top,timed_endpoints,12183
-mmu_top,wire_length_um,205483
+mmu_slice,power_mw,43.4123
+mmu_slice,setup_slack_ns,0.01127
+mmu_slice,synth_cells,24901
+mmu_slice,timed_endpoints,20943
+mmu_slice,wire_length_um,191379
+mmu_top-base,bench_enqueues_per_cycle,16
+mmu_top-base,cell_area_um2,1671.13
+mmu_top-base,core_area_um2,76905.4
+mmu_top-base,die_area_um2,77026.3
+mmu_top-base,excepted_endpoints,12
+mmu_top-base,exceptions,8
+mmu_top-base,hold_slack_ns,0.01063
+mmu_top-base,max_delays_ns,0.943
+mmu_top-base,period_ns,0.943
+mmu_top-base,power_mw,351.641
+mmu_top-base,setup_slack_ns,0.012272
+mmu_top-base,synth_cells,6345
+mmu_top-base,timed_endpoints,12405
+mmu_top-base,wire_length_um,207294
