@@ -151,6 +151,10 @@ Known weaknesses of the checks, found while testing and not closed:
   either (its answer is lost in the reset), so that case of `axi_reset_dropped_offers` does not tell the two apart.
 - The surviving mutant at the top is in `slice_access.sv` (`map_affected`, bit 3 of the group index), as in
   mutants_2.
+- The slice's setup flavor swap on the final database (`flow/mmu_slice/vt_swap.tcl`) sets its margin to 0.003 in
+  the library's time unit, which is ps, so it takes the paths below 0.003 ps rather than those within 3 ps that its
+  comment names. On slice route 11 it swapped 31 cells and sign-off read +11.3 ps; the script is left as it is,
+  since changing it changes the slice's database.
 
 ## Layout
 
