@@ -14,7 +14,8 @@ bench, coverage and mutants on the patched RTL of the pool exhaustion interrupt.
 changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the change on development bases, and :doc:`top_route_9` the clean
 build's top carried on from its tree with the fixes that its first attempt needed. :doc:`slice_route_11` and
 :doc:`top_route_10` record both levels laid out from the RTL with the reset fixes and the interrupt, and
-:doc:`netlist_checks_4` the project's scripts on that pair.
+:doc:`netlist_checks_4` the project's scripts on that pair; :doc:`signoff_make_4` rebuilt the pair from a clean
+checkout.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -494,5 +495,17 @@ against the core.
      - +3.6 (flat, FF)
      - not read
      - not read
+     - 220,336 (whole block)
+     - 53.97% (slice)
+   * - :doc:`signoff_make_4`
+     - both
+     - ``make signoff`` from a clean checkout: both levels byte for byte as slice route 11 and top route 10e, every
+       check and script (status 0)
+     - 5312241
+     - +11.3 (slice), +12.3 (top), sign-off, SS
+     - 0
+     - +3.6 (slice), +10.6 (top), sign-off, FF
+     - 0 (FastRoute), 3 (top, global route)
+     - 0 (router); top drc M4.W.3 554 ('tool:' row)
      - 220,336 (whole block)
      - 53.97% (slice)

@@ -9,8 +9,10 @@ shared pool logic, an AXI4-Lite register block and 40 register-file macros in al
 ![The routed top (top route 10): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_10.png)
 
 The figures below are those of the layout of commit b685e29, whose RTL, constraints and flow this commit keeps:
-slice route 11 and top route 10e, development runs in one build folder (not a `make signoff` from a clean
-checkout). That RTL differs from release 1.1's in three ways:
+slice route 11 and top route 10e, development runs in one build folder. `make signoff` from a clean checkout of
+5312241, which builds from the same files, rebuilt both levels byte for byte as that pair, gave the same verdicts and
+figures in every sign-off run and script, and ended with status 0 after 1 h 58 min (signoff_make_4). That RTL
+differs from release 1.1's in three ways:
 
 - A core reset now reports the change of every port's vector into all-ones XOFF with `pause_valid`, and refreshes it
   every `PAUSE_REFRESH` cycles while the reset lasts. Before, the change was never reported.
@@ -97,9 +99,13 @@ What is closed:
 
 - The slice: slice_route_11's whole `signoff` run says SIGNOFF PASS (28 checks pass), among them slack in every
   mode and corner, electrical, ir, drc, lvs, routing, mutants, gatesim, equiv, crossings and bench.
-- The top's whole `signoff` run of top_route_10 (10e): 27 checks pass and none fails, among them slack in every
-  mode and corner (setup +12.3 ps at SS, hold +10.6 ps at FF), electrical (slew, load and fanout), clocks with port
-  skew, routing, lvs, levels, mutants, gatesim, equiv, crossings, power, macros, bench and coverage.
+- The top's whole `signoff` run of top_route_10 (10e), and again in signoff_make_4: 27 checks pass and none fails,
+  among them slack in every mode and corner (setup +12.3 ps at SS, hold +10.6 ps at FF), electrical (slew, load and
+  fanout), clocks with port skew, routing, lvs, levels, mutants, gatesim, equiv, crossings, power, macros, bench and
+  coverage.
+- `make signoff` from a clean checkout of 5312241 (signoff_make_4): both levels byte for byte as slice route 11 and
+  top route 10e, the slice's SIGNOFF PASS, the top's SIGNOFF OPEN on its two 'tool:' rows, every project script
+  passing and all 17 bad inputs failing, status 0 after 1 h 58 min.
 - Every project script on the same pair, each with its bad inputs failing (netlist_checks_4): flat timing in every
   mode at SS and FF, the IR map at 1.25 times the workload on both rails and levels and each level's share of it,
   scan flush through all 99 chains, BIST on both final netlists with and without stuck bits, routed targets at both
@@ -121,9 +127,9 @@ What is closed:
 
 What is open (the sign-off items among them with their figures in `signoff/pending`):
 
-- A `make signoff` from a clean checkout of this commit, and a release made from it with its `--release` runs,
-  `make handoff` and `make handoff-readback` on its databases. The figures above come from development runs in which the top's route
-  ECO ran five times on one detailed route as its script was fixed (top_route_10); a clean build runs it once.
+- A release made from this RTL, with its `--release` runs at both levels. `make signoff` from a clean checkout has
+  built its databases (signoff_make_4), and the hand-off views of the same files read back with every part passing
+  (netlist_checks_4), but no release runs have been made on them.
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9%, judged again on
   top route 10 with signoff 1.6d and read as on every top since top route 5. The command adds the configured 1.0 mW
   of each register file to the macro's own Liberty power (5.84 mW on the workload), so every one of the 40 macros
