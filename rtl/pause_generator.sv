@@ -192,9 +192,11 @@ module pause_generator
 
   // PORT VECTORS AND REFRESH
   // The vector is all ones while the slice is not ready, so it follows the ready register's next value. A BIST
-  // start comes late in the cycle from the event pins, so it selects between kept nets at the last gate. In reset
-  // the vector is all ones and pause_valid follows the same rule as at a BIST start: the change into all ones is
-  // reported, and the refresh timer runs on, so a reset longer than PAUSE_REFRESH still refreshes the XOFF.
+  // start comes late in the cycle from the event pins, so it selects between kept nets at the last gate. Reset
+  // sets every pause flop to a fixed value: the vector to all ones, pause_valid to 1 and the timer to 1, the count
+  // that follows a pause_valid. A timer that counted through a reset could not be set by it, so pause_valid stays
+  // high in every cycle of a reset instead: the change into all ones is reported in the first, and a reset of any
+  // length refreshes the XOFF in every cycle. The first cycle after a reset continues from a pause_valid.
   for (genvar port = 0; port < PORTS; port++) begin : vector
     (* keep *) logic [PRIORITIES-1:0] xoff;
     (* keep *) logic run_valid;
@@ -221,8 +223,8 @@ module pause_generator
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pause_xoff[port] <= '1;
-        pause_valid[port] <= forced_valid;
-        elapsed <= elapsed_next;
+        pause_valid[port] <= 1'b1;
+        elapsed <= REFRESH_W'(1);
       end else begin
         pause_xoff[port] <= bist_start ? '1 : xoff;
         pause_valid[port] <= bist_start ? forced_valid : run_valid;
