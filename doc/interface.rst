@@ -39,8 +39,8 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage
 in the band and one register at the slice's input.
-Every flop has a synchronous reset, except that each port's ``pause_valid`` and refresh timer follow the pause rules
-through a reset (see Pause). The SRAMs are not reset.
+Every flop has a synchronous reset, ``pause_valid`` and the refresh timers among them (see Pause). The SRAMs are not
+reset.
 
 The minimum lengths cover the two synchronizer stages, the two slice reset stages, one cycle in which every flop sees reset,
 and the longest handshake between the clocks (one ``axi_clk`` cycle on each side), with margin. The sweep that follows a
@@ -220,12 +220,14 @@ by the events of cycle ``n`` appears in cycle ``n+6``. ``pause_valid[p]`` is ass
 vector differs from that of the cycle before, and in a cycle in which the vector has an XOFF bit and ``PAUSE_REFRESH``
 cycles have passed since the port's previous ``pause_valid`` (a value of 0 acts as 1).
 
-While ``slice_ready`` is low, ``pause_xoff`` of all its ports is all ones. It is all ones while the slice is in reset,
-and ``pause_valid`` follows the rules above in reset too: it is asserted in the cycle in which the reset turns a
-port's vector to all ones, and the refresh timer runs on, so a reset held longer than ``PAUSE_REFRESH`` refreshes the
-XOFF. At power-up the vector before the first reset and the refresh timer are undefined, so ``pause_valid`` is
-undefined until the port's first ``pause_valid`` after that reset, which comes at the latest in the cycle in which
-``slice_ready`` rises.
+While ``slice_ready`` is low, ``pause_xoff`` of all its ports is all ones. A reset sets every pause flop to a fixed
+value: after each edge at which the slice's flops see the reset, ``pause_xoff`` of all its ports is all ones and
+``pause_valid`` of all its ports is asserted. The change into all ones is therefore sent at the start of a reset, and
+a reset of any length refreshes the XOFF in every cycle, far more often than ``PAUSE_REFRESH`` asks; a reset that the
+slice sees for ``n`` edges gives each port ``n`` frame requests. After the reset ``pause_valid`` follows the rules
+above, with ``PAUSE_REFRESH`` counted from the last ``pause_valid`` of the reset. A timer that counted on through a
+reset could not be set by it, so the reset refreshes by ``pause_valid`` itself. Both outputs are known from the first
+edge at which the slice sees a reset, at power-up too.
 
 Watchdog
 --------

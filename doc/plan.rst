@@ -135,11 +135,12 @@ The pause state is evaluated only for groups that an event addresses in that cyc
 resends its XOFF classes before the partner's pause quanta run out (``PAUSE_REFRESH``, 16,384 cycles or about 15.5 us
 after reset).
 
-A slice in reset holds XOFF on all its ports and must tell the partners, so the port vector register reports the change
-into all ones with ``pause_valid`` and the refresh timer runs on through the reset. Neither can take a fixed value in
-reset: the change depends on the vector before it, and a timer that must count through a reset cannot be cleared by
-it. At power-up both are therefore undefined until the port's first frame after the reset, which comes at the latest
-when ``slice_ready`` rises and the vector changes from all ones.
+A slice in reset holds XOFF on all its ports and must tell the partners, both when the reset begins and for as long as
+it lasts. Every pause flop has a synchronous reset to a fixed value, so nothing can count through a reset: the reset
+sets ``pause_valid`` of every port, and it stays asserted in every cycle of the reset, with the vector all ones and the
+refresh timer at 1, the count that follows a ``pause_valid``. The first cycle of a reset reports the change into all
+ones, every later one refreshes it, and every pause output is known from the first edge of a reset, at power-up
+too. A reset of ``n`` cycles asks each port's MAC for ``n`` frames.
 
 Pool loop
 ---------
@@ -627,7 +628,8 @@ After ``rst_n`` is released, every slice sweeps the 32 entries of its five macro
 sweep is not part of the reset length, because ``slice_ready`` stays low until it ends. ``slice_ready`` rises at most
 40 cycles after release: 3 cycles of synchronizer and slice stage, 32 cycles of sweep and margin. While it is low the
 slice discards events and holds XOFF on all its ports, so no port accepts a transfer while the logic behind it is in
-reset. The change into XOFF at the reset is sent with ``pause_valid`` and refreshed while the reset lasts (Pause).
+reset. The change into XOFF at the reset is sent with ``pause_valid``, which stays asserted while the reset lasts
+(Pause).
 
 The AXI slave raises its readies the cycle after it sees the valids, and a master drops its valids when ``axi_rst_n``
 asserts, one or two edges before the synchronized reset clears those readies. The slave therefore takes a transfer,
@@ -794,10 +796,8 @@ unknown starting state, as set out in Standard Transistor Array (STAR), Volume 2
 - Section 3 (Starting State Specification) shows that circuits with global feedback give no meaningful result when
   simulated from an unknown state, and that a circuit with a single stable start must be set by hand. We give every
   counter, pause state and control flop a synchronous reset, and a four-state simulation checks that no control output
-  is unknown after reset. The exceptions are each port's ``pause_valid`` and refresh timer (Pause), which are set by
-  the port's first frame after power-up. The four-state simulation checks ``pause_valid`` from the rise of
-  ``slice_ready`` after a reset from power-up, and from the cycle in which every flop sees reset in a reset from a
-  running state.
+  is unknown after reset, ``pause_valid`` among them from the cycle in which every flop sees reset, both after
+  power-up and in a reset from a running state.
 - Section 2 (Race Analysis and Oscillation Analysis) shows races in cross-coupled gates and oscillation in feedback
   loops with an odd number of inversions. The design has no latches and no combinational feedback. All state is in
   edge-triggered flops and the macros, and clock gates are ICG cells behind a wrapper.
