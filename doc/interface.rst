@@ -39,8 +39,9 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage
 in the band and one register at the slice's input.
-Every flop has a synchronous reset, ``pause_valid`` and the refresh timers among them (see Pause). The SRAMs are not
-reset.
+Every control flop, counter and pause flop has a synchronous reset, ``pause_valid`` and the refresh timers among them
+(see Pause). The pipeline's data registers are not reset, because each is qualified by a valid that is. The SRAMs are
+not reset.
 
 The minimum lengths cover the two synchronizer stages, the two slice reset stages, one cycle in which every flop sees reset,
 and the longest handshake between the clocks (one ``axi_clk`` cycle on each side), with margin. The sweep that follows a

@@ -582,13 +582,15 @@ Resets
 
 ``rst_n`` resets everything on ``clk`` and ``axi_rst_n`` only the AXI slave and the AXI half of the bridge. Each
 may assert asynchronously at its pin and passes a two-flop synchronizer (a wrapper) at the top. Every flop behind the
-synchronizers has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The core reset then reaches
+synchronizers that holds control or pause state, or counts, has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. The pipeline's data registers (event fields, configuration words, counter values in flight) have
+none, because each is qualified by a valid that has one. The core reset then reaches
 each slice through one register stage in the band and one more register at the slice's input. The band register's
 output crosses to the slice late in the cycle (the band budget), and the reset fans out to every synchronous reset
 and to the counters' clock-gate enables, so it ends at a single flop inside the slice.
 
 The synchronizer and the two slice stages delay a core reset by four cycles in both directions but do not shorten it. Because
-every flop has a synchronous reset, one edge with reset asserted clears the whole pipeline, S1 to the output stages,
+every valid has a synchronous reset, one edge with reset asserted clears the whole pipeline, S1 to the output stages,
 without flushing it. The minimum lengths follow from what must happen while the reset is held.
 
 .. list-table:: ``rst_n``, in ``clk`` cycles
