@@ -38,7 +38,8 @@ Clocks and resets
      - AXI reset, active low, may assert and deassert asynchronously; hold it at least 4 ``axi_clk`` cycles
 
 Each reset passes a two-flop synchronizer at the top. The core reset then reaches each slice through one register stage
-in the band and one register at the slice's input.
+in the band and one register at the slice's input. A core reset that stands on the pin in cycles ``n`` to ``m`` is
+therefore seen by the slices' flops at the edges that end cycles ``n+4`` to ``m+4``.
 Every control flop, counter and pause flop has a synchronous reset, ``pause_valid`` and the refresh timers among them
 (see Pause). The pipeline's data registers are not reset, because each is qualified by a valid that is. The SRAMs are
 not reset.
@@ -223,7 +224,7 @@ cycles have passed since the port's previous ``pause_valid`` (a value of 0 acts 
 
 While ``slice_ready`` is low, ``pause_xoff`` of all its ports is all ones. A reset sets every pause flop to a fixed
 value: after each edge at which the slice's flops see the reset, ``pause_xoff`` of all its ports is all ones and
-``pause_valid`` of all its ports is asserted. The change into all ones is therefore sent at the start of a reset, and
+``pause_valid`` of all its ports is asserted (cycles ``n+5`` to ``m+5`` for the reset above). The change into all ones is therefore sent at the start of a reset, and
 a reset of any length refreshes the XOFF in every cycle, far more often than ``PAUSE_REFRESH`` asks; a reset that the
 slice sees for ``n`` edges gives each port ``n`` frame requests. After the reset ``pause_valid`` follows the rules
 above, with ``PAUSE_REFRESH`` counted from the last ``pause_valid`` of the reset. A timer that counted on through a
