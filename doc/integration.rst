@@ -363,8 +363,8 @@ Resets
   inside the block. Each may be used alone.
 - Every slice is ready at most 40 cycles after ``rst_n`` is released. Until then, and while a slice runs BIST, the
   slice discards its events and holds XOFF on all its ports. ``SLICE_READY`` and the ``slice_ready`` pins show it.
-  ``pause_valid`` of every port is asserted in every cycle of a core reset, with the all-ones vector, from five cycles
-  after ``rst_n`` asserts at the pin to five cycles after it is released. A reset of ``n`` cycles therefore asks each
+  ``pause_valid`` of every port is asserted in every cycle of a core reset, with the all-ones vector, in cycles ``n+5``
+  to ``m+5`` when ``rst_n`` is asserted at the pin in cycles ``n`` to ``m``. A reset of ``n`` cycles therefore asks each
   port's MAC for ``n`` PFC frames.
 - A core reset alone clears all counters, so it should be used with a drained buffer. Credits for cells admitted
   before it set the error interrupt and are otherwise ignored.
