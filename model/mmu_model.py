@@ -187,9 +187,11 @@ class Slice:
         self.groups_per_port = model.groups_per_port
         self.groups = PORTS * self.groups_per_port
         self.stuck_macro = None           # macro with a stuck bit, for the BIST fault case
-        self.reset(0, power_up=True)
+        self.last_vector = [0xFF] * PORTS
+        self.last_valid = [0] * PORTS
+        self.reset(0)
 
-    def reset(self, ready_cycle, power_up=False):
+    def reset(self, ready_cycle):
         self.shared = [0] * WORDS
         self.headroom = [0] * WORDS
         self.visible_shared = [0] * WORDS
@@ -210,12 +212,7 @@ class Slice:
         self.admit_line = DelayLine(ADMIT_LATENCY, (None, None))
         self.xoff_line = DelayLine(PAUSE_LATENCY, 0)
         self.storm_line = DelayLine(self.model.watchdog_latency, 0)
-        # A core reset turns every vector to all ones, and pause_valid reports that change: last_vector keeps the
-        # vector from before the reset. The refresh timer runs on through the reset, counting from the previous
-        # pause_valid with PAUSE_REFRESH at its reset value. Only power-up starts from all ones with no history.
-        if power_up:
-            self.last_vector = [0xFF] * PORTS
-            self.last_valid = [ready_cycle - self.model.ready_delay] * PORTS
+        self.in_reset = True
         self.recent_ports = deque([set() for _ in range(IN_FLIGHT)], maxlen=IN_FLIGHT)
         self.decisions = [None, None]
 
@@ -319,11 +316,12 @@ class Slice:
                 vector = 0xFF
             changed = vector != self.last_vector[port]
             due = vector != 0 and cycle - self.last_valid[port] >= refresh
-            if changed or due:
+            if self.in_reset or changed or due:
                 valid |= 1 << port
                 self.last_valid[port] = cycle
             self.last_vector[port] = vector
             vectors.append(vector)
+        self.in_reset = False
 
         return {
             "ready": ready,
@@ -528,12 +526,12 @@ class MmuModel:
         self.free_age = free_age
         self.cycle = 0
         self.slices = [Slice(index, self) for index in range(SLICES)]
-        self.core_reset(power_up=True)
+        self.core_reset()
 
     # RESETS
-    def core_reset(self, power_up=False):
+    def core_reset(self):
         # rst_n asserted before the next step. A reset held for n cycles is a call before each of n steps; the
-        # slices are ready ready_delay cycles after the last.
+        # slices are ready ready_delay cycles after the last. Each of those steps sets pause_valid of every port.
         self.pool_size = [0] * POOL_IDS
         self.pool_use = [0] * POOL_IDS
         self.use_history = deque([tuple(self.pool_use)] * self.free_age, maxlen=self.free_age)
@@ -542,7 +540,7 @@ class MmuModel:
         self.irq_enable = 0
         self.bist_refused = 0
         for slice_ in self.slices:
-            slice_.reset(self.cycle + self.ready_delay, power_up)
+            slice_.reset(self.cycle + self.ready_delay)
         self.decisions = [None] * TOP_LANES
 
     def axi_reset(self):

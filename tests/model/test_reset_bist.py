@@ -32,7 +32,8 @@ def test_pause_all_xoff_until_ready():
     first = next(index for index, out in enumerate(outputs) if out.slice_ready)
 
     assert all(out.pause_xoff == (1 << 256) - 1 for out in outputs[:first])
-    assert all(out.pause_valid == 0 for out in outputs[:first])
+    assert outputs[0].pause_valid == (1 << 32) - 1
+    assert all(out.pause_valid == 0 for out in outputs[1:first])
     assert outputs[first].pause_xoff == 0
     assert outputs[first].pause_valid == (1 << 32) - 1
     assert all(out.pause_valid == 0 for out in outputs[first + 1:])
@@ -182,7 +183,7 @@ def test_several_start_bits_judged_each():
 ALL_PORTS = (1 << 32) - 1
 
 
-def test_core_reset_reports_change_into_xoff():
+def test_core_reset_asserts_pause_valid_in_every_cycle():
     model = ready_model()
     model.idle(20)
     outputs = model.hold_core_reset(8, enqueues={0: Enqueue(0, 0, 5)}, credits={3: Credit(1, 2, 5)})
@@ -190,39 +191,54 @@ def test_core_reset_reports_change_into_xoff():
         outputs.append(model.step({0: Enqueue(0, 0, 5)}))
     ready = len(outputs) - 1
 
-    assert outputs[0].pause_xoff == (1 << 256) - 1
-    assert outputs[0].pause_valid == ALL_PORTS
-    assert all(out.pause_valid == 0 for out in outputs[1:ready])
+    assert all(out.pause_valid == ALL_PORTS for out in outputs[:8])
+    assert all(out.pause_valid == 0 for out in outputs[8:ready])
     assert all(out.pause_xoff == (1 << 256) - 1 for out in outputs[:ready])
     assert outputs[ready].pause_xoff == 0
     assert outputs[ready].pause_valid == ALL_PORTS
 
 
-def test_core_reset_longer_than_refresh_refreshes_xoff():
+def test_core_reset_longer_than_refresh():
     model = ready_model()
     # a refresh period written before the reset does not survive it
     assert slice_write(model, 0, PAUSE_REFRESH, 40) == OKAY
     model.idle(10)
     outputs = model.hold_core_reset(REFRESH_DEFAULT + 30)
-    start = outputs[0].cycle
+    while not outputs[-1].slice_ready:
+        outputs.append(model.step())
+    ready = len(outputs) - 1
 
-    valid = [out.cycle for out in outputs if out.pause_valid & 1]
-    assert valid == [start, start + REFRESH_DEFAULT]
-    assert all(out.pause_valid in (0, ALL_PORTS) for out in outputs)
+    assert all(out.pause_valid == ALL_PORTS for out in outputs[:REFRESH_DEFAULT + 30])
+    assert all(out.pause_valid == 0 for out in outputs[REFRESH_DEFAULT + 30:ready])
+    assert outputs[ready].pause_valid == ALL_PORTS
+    assert slice_read(model, 0, PAUSE_REFRESH) == (OKAY, REFRESH_DEFAULT)
 
 
-def test_core_reset_of_all_xoff_port_keeps_refresh_timer():
+def test_core_reset_of_all_xoff_port_asserts_pause_valid():
     model = ready_model()
     for group in range(8):
         program(model, 0, group, lossless=True, headroom_limit=100)
         model.slices[0].xoff[group] = True
     assert slice_write(model, 0, PAUSE_REFRESH, 100) == OKAY
     outputs = model.idle(40)
-    last = [out.cycle for out in outputs if out.pause_valid & 1][-1]
     assert outputs[-1].xoff(0) == 0xFF
+    assert outputs[-1].pause_valid & 1 == 0
 
-    # no change to report, and the next refresh counts from the last one with the reset value
-    outputs = model.hold_core_reset(REFRESH_DEFAULT + 10)
+    # the vector stays all ones, and the reset sends a frame in each of its cycles all the same
+    outputs = model.hold_core_reset(3)
 
-    assert [out.cycle for out in outputs if out.pause_valid & 1] == [last + REFRESH_DEFAULT]
-    assert outputs[0].pause_valid == ALL_PORTS & ~1
+    assert [out.pause_valid for out in outputs] == [ALL_PORTS] * 3
+
+
+def test_first_refresh_after_reset_counts_from_its_last_pause_valid():
+    # The sweep is made longer than PAUSE_REFRESH, which the design never does, so that the refresh falls before
+    # slice_ready rises.
+    model = MmuModel(groups_per_port=8, ready_delay=REFRESH_DEFAULT + 50)
+    outputs = model.hold_core_reset(3)
+    last = outputs[-1].cycle
+    outputs = model.idle(REFRESH_DEFAULT + 50)
+
+    valid = [out.cycle for out in outputs if out.pause_valid & 1]
+    assert valid == [last + REFRESH_DEFAULT, last + REFRESH_DEFAULT + 50]
+    assert outputs[-1].slice_ready == 0xFF
+    assert all(out.pause_valid in (0, ALL_PORTS) for out in outputs)
