@@ -10,6 +10,7 @@ localparam int POOL_RESERVE = 8064;         // 128 events of 63 cells
 localparam int NEVER = 32'h3fff_ffff;
 localparam logic [45:0] DEFAULT_CONFIG = '0;
 localparam int REFRESH_DEFAULT = 16'h4000;
+localparam int SLICE_RESET_EDGE = 5;        // rst_n edge to the first edge at which slice flops see it
 
 // LANE VALUES OF THE CURRENT CYCLE, AS DRIVEN
 bit sent_enq_valid [LANES];
@@ -530,11 +531,11 @@ function automatic void model_core_reset_asserted();
   if (judge_from == NEVER)
     judge_from = cycle + 8;
   core_window = 1'b1;
-  // pause_valid keeps its rule through the reset and the sweep: the change into all ones is reported, and the
-  // refresh timer runs on with the reset value of PAUSE_REFRESH. Nothing is judged before the first reset.
   for (int slice = 0; slice < loop_slices; slice++) begin
     admit_check_from[slice] = cycle + 8;
     pause_check_from[slice] = NEVER;
+    if (pause_valid_check_from[slice] > cycle + SLICE_RESET_EDGE)
+      pause_valid_check_from[slice] = cycle + SLICE_RESET_EDGE;
     watchdog_check_from[slice] = NEVER;
   end
   for (int slot = 0; slot < loop_slots; slot++)
@@ -545,6 +546,10 @@ function automatic void model_core_reset_asserted();
     latency_tail[lane] = 0;
   end
   xoff_due_count = 0;
+endfunction
+
+function automatic bit slice_in_reset();
+  return cycle >= core_reset_cycle + SLICE_RESET_EDGE && cycle < core_release_cycle + SLICE_RESET_EDGE;
 endfunction
 
 function automatic void model_core_reset_released();
@@ -707,7 +712,6 @@ task automatic model_step();
         core_window = 1'b0;
         for (int slice = 0; slice < loop_slices; slice++) begin
           pause_check_from[slice] = cycle;
-          pause_valid_check_from[slice] = cycle;
           watchdog_restart(slice);
         end
       end else if (cycle > core_release_cycle + 40) begin
@@ -774,12 +778,22 @@ task automatic model_step();
   end
 
   // PAUSE OUTPUTS
+  // The slice flops see a core reset from the fifth edge after rst_n falls to the fourth after it rises. In each of
+  // those cycles every port holds all ones with pause_valid, and the refresh count starts again from there.
   for (int port = 0; port < loop_ports; port++) begin
     int slice;
     logic [7:0] seen;
-    bit expected_valid;
     slice = port / 4;
     seen = pause_xoff[port];
+    if (slice_in_reset()) begin
+      check_count++;
+      if (seen !== 8'hff || pause_valid[port] !== 1'b1)
+        fail($sformatf("pause_xoff[%0d] %b and pause_valid %b in a core reset at the slice, expected 11111111 and 1",
+                       port, seen, pause_valid[port]));
+      observed_vector[port] = seen;
+      last_pause_valid[port] = cycle;
+      continue;
+    end
     if (cycle < judge_from) begin
       observed_vector[port] = seen;
       continue;
@@ -794,29 +808,14 @@ task automatic model_step();
     end
     if (cycle >= pause_valid_check_from[slice]) begin
       int period;
-      int reset_period;
-      bit changed;
-      bit may_valid;
-      period = refresh_period[slice];
-      reset_period = period;
-      // In a core reset PAUSE_REFRESH holds its reset value; the reset reaches the slice within the 8 cycles of
-      // its minimum length, so until then a refresh may follow either value.
-      if (core_window && core_release_cycle == NEVER) begin
-        reset_period = REFRESH_DEFAULT;
-        if (cycle >= core_reset_cycle + 8)
-          period = REFRESH_DEFAULT;
-      end
-      period = period == 0 ? 1 : period;
-      reset_period = reset_period == 0 ? 1 : reset_period;
-      changed = seen !== observed_vector[port];
-      expected_valid = changed || (seen !== 8'h00 && cycle - last_pause_valid[port] >= period
-                                   && cycle - last_pause_valid[port] >= reset_period);
-      may_valid = changed || (seen !== 8'h00 && (cycle - last_pause_valid[port] >= period
-                                                 || cycle - last_pause_valid[port] >= reset_period));
-      if (pause_valid[port] !== expected_valid && !(pause_valid[port] === 1'b1 && may_valid))
+      bit expected_valid;
+      period = refresh_period[slice] == 0 ? 1 : refresh_period[slice];
+      expected_valid = seen !== observed_vector[port]
+                       || (seen !== 8'h00 && cycle - last_pause_valid[port] >= period);
+      if (pause_valid[port] !== expected_valid)
         fail($sformatf("pause_valid[%0d] %b, expected %b (vector %b, before %b, last valid in cycle %0d, refresh %0d%s)",
                        port, pause_valid[port], expected_valid, seen, observed_vector[port], last_pause_valid[port],
-                       period, core_window ? ", in a core reset or its sweep" : ""));
+                       period, core_window ? ", around a core reset or in its sweep" : ""));
     end
     observed_vector[port] = seen;
     if (pause_valid[port] === 1'b1)
