@@ -767,17 +767,17 @@ task automatic test_pause();
 endtask
 
 // PAUSE THROUGH A CORE RESET
-// From a state with every slice ready and every port's vector 0x00, rst_n is held for the given number of cycles.
-// Each cycle, for every port: pause_valid is high in the cycle in which the vector changes to 0xFF, in the cycle in
-// which slice_ready rises and the vector changes back to 0x00, and in a cycle in which the vector is 0xFF and
-// PAUSE_REFRESH (its reset value 0x4000 while the slice is in reset) cycles have passed since the port's previous
-// pause_valid; it is low in every other cycle of the reset and the sweep. refreshes gives the refreshes that the
-// hold must show on each port, each at its rule's cycle.
-task automatic pause_reset_watch(input int hold, input int refreshes, input string what);
+// From a state with every slice ready and every port's vector 0x00, rst_n is held for the given number of cycles. The
+// slice flops see it for as many edges, from the fifth after the assertion, and every port must show 0xFF with
+// pause_valid in exactly those cycles. Outside them the normal rules hold, with PAUSE_REFRESH back at 0x4000 and
+// counted from the last pause_valid of the reset, up to the cycle in which slice_ready rises and the vector returns
+// to 0x00.
+task automatic pause_reset_watch(input int hold, input string what);
   logic [7:0] previous [PORTS];
   int last_valid [PORTS];
-  int change_cycle [PORTS];
-  int refresh_count [PORTS];
+  int frames [PORTS];
+  int first_reset;
+  int last_reset;
   int ready_cycle;
   @(posedge clk);
   #(sample_ns);
@@ -786,8 +786,7 @@ task automatic pause_reset_watch(input int hold, input int refreshes, input stri
   for (int port = 0; port < loop_ports; port++) begin
     previous[port] = pause_xoff[port];
     last_valid[port] = last_pause_valid[port];
-    change_cycle[port] = NEVER;
-    refresh_count[port] = 0;
+    frames[port] = 0;
     if (pause_xoff[port] !== 8'h00)
       fail($sformatf("%s: pause_xoff[%0d] %b before the reset, expected 0x00", what, port, pause_xoff[port]));
   end
@@ -800,47 +799,44 @@ task automatic pause_reset_watch(input int hold, input int refreshes, input stri
     begin
       @(posedge clk);
       for (int count = 0; count < hold + 80 && ready_cycle == NEVER; count++) begin
+        bit in_reset;
         @(posedge clk);
         #(sample_ns);
-        if (slice_ready === 8'hff && rst_n === 1'b1)
+        first_reset = core_assert_cycle + SLICE_RESET_EDGE;
+        last_reset = core_assert_cycle + hold + SLICE_RESET_EDGE - 1;
+        in_reset = cycle >= first_reset && cycle <= last_reset;
+        if (!in_reset && cycle > last_reset && slice_ready === 8'hff)
           ready_cycle = cycle;
         for (int port = 0; port < loop_ports; port++) begin
           logic [7:0] vector;
-          bit into_reset;
-          bit back;
+          logic [7:0] expected_vector;
           bit due;
           bit expected;
           vector = pause_xoff[port];
-          into_reset = vector === 8'hff && previous[port] === 8'h00 && change_cycle[port] == NEVER;
-          back = ready_cycle == cycle && vector === 8'h00 && previous[port] === 8'hff;
-          due = vector === 8'hff && last_valid[port] != NEVER && cycle - last_valid[port] >= REFRESH_DEFAULT;
-          if (vector !== previous[port] && !into_reset && !back)
-            fail($sformatf("%s: pause_xoff[%0d] %b after %b in cycle %0d", what, port, vector, previous[port], cycle));
-          if (ready_cycle == cycle && vector !== 8'h00)
-            fail($sformatf("%s: pause_xoff[%0d] %b when slice_ready rose in cycle %0d, expected 0x00", what, port,
-                           vector, cycle));
-          expected = into_reset || back || due;
+          if (cycle < first_reset || ready_cycle == cycle)
+            expected_vector = 8'h00;
+          else
+            expected_vector = 8'hff;
+          if (vector !== expected_vector)
+            fail($sformatf("%s: pause_xoff[%0d] %b in cycle %0d, expected %b (reset at the slice in cycles %0d to %0d)",
+                           what, port, vector, cycle, expected_vector, first_reset, last_reset));
+          due = vector !== 8'h00 && cycle - last_valid[port] >= REFRESH_DEFAULT;
+          expected = in_reset || vector !== previous[port] || due;
           if (pause_valid[port] !== expected) begin
             string reason;
-            if (into_reset)
-              reason = "the vector changes to 0xFF";
-            else if (back)
-              reason = "slice_ready rises";
+            if (in_reset)
+              reason = "reset at the slice";
+            else if (vector !== previous[port])
+              reason = $sformatf("the vector changes from %b", previous[port]);
             else if (due)
-              reason = $sformatf("refresh due, change into 0xFF in cycle %0d", change_cycle[port]);
+              reason = $sformatf("refresh due, last pause_valid in cycle %0d", last_valid[port]);
             else
-              reason = $sformatf("no change and no refresh due, vector %b", vector);
+              reason = $sformatf("no change and no refresh due, last pause_valid in cycle %0d", last_valid[port]);
             fail($sformatf("%s: pause_valid[%0d] %b in cycle %0d, expected %b (%s)", what, port, pause_valid[port],
                            cycle, expected, reason));
           end
-          if (into_reset)
-            change_cycle[port] = cycle;
-          if (due) begin
-            refresh_count[port]++;
-            if (cycle != change_cycle[port] + refresh_count[port] * REFRESH_DEFAULT)
-              fail($sformatf("%s: refresh of port %0d in cycle %0d, change into 0xFF in cycle %0d", what, port, cycle,
-                             change_cycle[port]));
-          end
+          if (in_reset && pause_valid[port] === 1'b1)
+            frames[port]++;
           // a missed frame counts as sent, so that one miss is reported once
           if (pause_valid[port] === 1'b1 || expected)
             last_valid[port] = cycle;
@@ -851,13 +847,9 @@ task automatic pause_reset_watch(input int hold, input int refreshes, input stri
   join
   if (ready_cycle == NEVER)
     fail($sformatf("%s: slice_ready did not rise", what));
-  for (int port = 0; port < loop_ports; port++) begin
-    if (change_cycle[port] == NEVER)
-      fail($sformatf("%s: pause_xoff[%0d] never changed to 0xFF", what, port));
-    if (refresh_count[port] != refreshes)
-      fail($sformatf("%s: %0d refreshes of port %0d in the reset, expected %0d", what, refresh_count[port], port,
-                     refreshes));
-  end
+  for (int port = 0; port < loop_ports; port++)
+    if (frames[port] != hold)
+      fail($sformatf("%s: %0d frames on port %0d in the reset, expected %0d", what, frames[port], port, hold));
 endtask
 
 task automatic pause_core_resets();
@@ -870,7 +862,7 @@ task automatic pause_core_resets();
   credit_percent = 40;
   traffic_on = 1'b1;
   tick(60);
-  pause_reset_watch(8, 0, "core reset of 8 cycles");
+  pause_reset_watch(8, "core reset of 8 cycles");
   tick(40);
 
   // a reset longer than PAUSE_REFRESH: a period written before it does not survive it
@@ -879,7 +871,7 @@ task automatic pause_core_resets();
   write(slice_address(1, 12'h400), 32'd40);
   write(slice_address(6, 12'h400), 32'd1);
   tick(20);
-  pause_reset_watch(REFRESH_DEFAULT + 40, 1, "core reset longer than PAUSE_REFRESH");
+  pause_reset_watch(REFRESH_DEFAULT + 40, "core reset longer than PAUSE_REFRESH");
   read(slice_address(1, 12'h400));
   read(slice_address(6, 12'h400));
 endtask
