@@ -235,6 +235,7 @@ module reset_tb;
   int core_known_edge;
   int axi_known_edge;
   int reset_known_edge;                         // of the latest core reset
+  int reset_last_edge;                          // last edge at which the slices see it
   bit core_released;
   bit axi_released;
   int core_release_edge;
@@ -246,6 +247,7 @@ module reset_tb;
     realtime length;
     core_known_edge = 1 << 30;
     reset_known_edge = 1 << 30;
+    reset_last_edge = 1 << 30;
     core_released = 1'b0;
     core_again = 1'b0;
     core_again_released = 1'b0;
@@ -261,6 +263,7 @@ module reset_tb;
     rst_n = 1'b1;
     core_released = 1'b1;
     core_release_edge = edges;
+    reset_last_edge = edges + CORE_KNOWN_EDGE - 1;
   end
 
   initial begin
@@ -369,47 +372,31 @@ module reset_tb;
   // SAMPLING
   // Outputs are sampled at each falling edge of clk, half a cycle away from every edge that changes them.
   //
-  // After power-up, pause_valid of a port is checked only from the cycle in which slice_ready of its slice first
-  // rises. The refresh timer runs on through reset, and whether entering reset changes the vector depends on the
-  // vector before it, so pause_valid is unknown until the port's first frame after that reset. A reset from a
-  // running state leaves no such gap.
+  // After every edge at which the slices see a core reset, each port must show an all-ones vector with pause_valid.
+  // Outside those edges, from the first one on, pause_valid is asserted exactly when the vector changes. PAUSE_REFRESH
+  // keeps its default, so no refresh falls due in this run.
   bit core_window;
   bit axi_window;
   bit irq_window;
+  bit slice_reset;
   logic [255:0] pause_flat;                     // Icarus takes no variable part-select of a packed 2-D array
   logic [255:0] pause_before;                   // vectors of the previous sample
-  bit [7:0] pause_checked;                      // slices whose pause_valid is checked
-  bit [7:0] ready_again;
-  logic [31:0] pause_mask;
   logic expected_valid;
   logic [16:0] port_sample;                     // Icarus misreads $isunknown of a concatenation in a loop
 
   assign pause_flat = pause_xoff;
 
-  initial begin
-    pause_checked = '0;
-    ready_again = '0;
-  end
-
   always @(negedge clk) begin
     core_window = edges >= core_known_edge;
     axi_window = axi_edges >= axi_known_edge;
     irq_window = axi_window && edges >= core_known_edge + IRQ_KNOWN_DELAY;
-
-    for (int s = 0; s < 8; s++) begin
-      if (core_released && slice_ready[s] === 1'b1) begin
-        pause_checked[s] = 1'b1;
-      end
-    end
-    for (int p = 0; p < 32; p++) begin
-      pause_mask[p] = pause_checked[p / 4];
-    end
+    slice_reset = edges >= reset_known_edge && edges <= reset_last_edge;
 
     if (core_window) begin
       check_known(0, 256'(admit_valid), 16);
       check_known(1, 256'(admit_accept), 16);
       check_known(2, 256'(admit_headroom), 16);
-      check_known(3, 256'(pause_valid & pause_mask), 32);
+      check_known(3, 256'(pause_valid), 32);
       check_known(4, 256'(pause_xoff), 256);
       check_known(5, watchdog_storm, 256);
       check_known(6, 256'(slice_ready), 8);
@@ -423,23 +410,21 @@ module reset_tb;
                                 pause_flat[32*s +: 32], slice_ready[s]));
         end
       end
-    end
 
-    // From the second assertion of rst_n to the cycle in which slice_ready rises again, pause_valid is asserted
-    // exactly when the vector changes. PAUSE_REFRESH keeps its default, so no refresh falls due in that time.
-    if (core_again) begin
-      for (int s = 0; s < 8; s++) begin
-        if (!ready_again[s]) begin
-          for (int p = 4 * s; p < 4 * s + 4; p++) begin
-            expected_valid = pause_flat[8*p +: 8] !== pause_before[8*p +: 8];
-            port_sample = {pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8]};
-            if (!$isunknown(port_sample) && pause_valid[p] !== expected_valid) begin
-              value_error($sformatf("pause_valid of port %0d is %b as its vector goes from %h to %h, expected %b", p,
-                                    pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8], expected_valid));
-            end
-          end
-          if (core_again_released && slice_ready[s] === 1'b1) begin
-            ready_again[s] = 1'b1;
+      if (slice_reset) begin
+        if (pause_valid !== '1) begin
+          value_error($sformatf("pause_valid is %h while the slices see rst_n, expected all ones", pause_valid));
+        end
+        if (pause_flat !== '1) begin
+          value_error($sformatf("pause_xoff is %h while the slices see rst_n, expected all ones", pause_flat));
+        end
+      end else begin
+        for (int p = 0; p < 32; p++) begin
+          expected_valid = pause_flat[8*p +: 8] !== pause_before[8*p +: 8];
+          port_sample = {pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8]};
+          if (!$isunknown(port_sample) && pause_valid[p] !== expected_valid) begin
+            value_error($sformatf("pause_valid of port %0d is %b as its vector goes from %h to %h, expected %b", p,
+                                  pause_valid[p], pause_before[8*p +: 8], pause_flat[8*p +: 8], expected_valid));
           end
         end
       end
@@ -583,6 +568,7 @@ module reset_tb;
     rst_n = 1'b0;
     core_again = 1'b1;
     reset_known_edge = edges + CORE_KNOWN_EDGE;
+    reset_last_edge = 1 << 30;
     $display("rst_n asserted again at %0.3f ns for %0d clk cycles", $realtime, CORE_RESET_CYCLES);
     if (unknown_again != "") begin
       drive_event_input(unknown_again, 1'bx);
@@ -592,6 +578,7 @@ module reset_tb;
     rst_n = 1'b1;
     core_again_released = 1'b1;
     release_edge = edges;
+    reset_last_edge = edges + CORE_KNOWN_EDGE - 1;
 
     wait_ready(release_edge, "the second rst_n");
     if (unknown_again != "") begin
