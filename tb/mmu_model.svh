@@ -809,13 +809,17 @@ task automatic model_step();
     if (cycle >= pause_valid_check_from[slice]) begin
       int period;
       bit expected_valid;
+      string phase;
       period = refresh_period[slice] == 0 ? 1 : refresh_period[slice];
       expected_valid = seen !== observed_vector[port]
                        || (seen !== 8'h00 && cycle - last_pause_valid[port] >= period);
+      phase = "";
+      if (core_window)
+        phase = ", around a core reset or in its sweep";
       if (pause_valid[port] !== expected_valid)
         fail($sformatf("pause_valid[%0d] %b, expected %b (vector %b, before %b, last valid in cycle %0d, refresh %0d%s)",
                        port, pause_valid[port], expected_valid, seen, observed_vector[port], last_pause_valid[port],
-                       period, core_window ? ", around a core reset or in its sweep" : ""));
+                       period, phase));
     end
     observed_vector[port] = seen;
     if (pause_valid[port] === 1'b1)
