@@ -2287,6 +2287,7 @@ task automatic test_bist(input bit with_fault);
   logic [31:0] data;
   transfer_t watch;
   int rounds;
+  int frozen;
   reset_both();
   cycle_limit = cycle + 60000;
   if (with_fault)
@@ -2454,6 +2455,80 @@ task automatic test_bist(input bit with_fault);
   read(16'h0060);
   drain(8'hff, 1000);
   check_pools();
+
+  // start against the credits that empty all-XOFF ports, at every offset
+  // In every slice, every priority of two ports maps to one group each, held XOFF by its headroom, and both groups
+  // are emptied in one cycle. A start taken after the counters are back at zero but before the XON reaches the pins
+  // keeps those vectors at 0xFF with no frame.
+  traffic_on = 1'b0;
+  quiet(16);
+  rounds = 0;
+  frozen = 0;
+  for (int first_port = 0; first_port < 4; first_port += 2) begin
+    for (int slice = 0; slice < loop_slices; slice++) begin
+      write(slice_address(slice, 12'h200 + 4 * first_port), 32'h0);
+      write(slice_address(slice, 12'h200 + 4 * first_port + 4), 32'h0);
+    end
+    for (int offset = -2; offset <= 12; offset++) begin
+      bit saw_xon [PORTS];
+      for (int slice = 0; slice < loop_slices; slice++)
+        while (bist_state[slice] != 0 || slice_ready[slice] !== 1'b1)
+          tick(1);
+      for (int slice = 0; slice < loop_slices; slice++)
+        for (int lane = 0; lane < 2; lane++)
+          configure(slice, (first_port + lane) * GPP, lossless_config(0, 100, 0, 0, 0));
+      for (int slice = 0; slice < loop_slices; slice++)
+        for (int lane = 0; lane < 2; lane++)
+          enqueue(slice, lane, first_port + lane, 3, 9);
+      tick(10);
+      for (int port = 0; port < loop_ports; port++) begin
+        saw_xon[port] = 1'b0;
+        if (port % 4 / 2 == first_port / 2 && pause_xoff[port] !== 8'hff)
+          fail($sformatf("bist: pause_xoff[%0d] %b with its only group in headroom, expected 0xFF", port,
+                         pause_xoff[port]));
+      end
+      fork
+        begin
+          if (offset > 0) begin
+            @(posedge axi_clk);
+            tick(offset);
+          end
+          for (int slice = 0; slice < loop_slices; slice++)
+            for (int lane = 0; lane < 2; lane++)
+              credit(slice, lane, first_port + lane, 6, 9, 1'b1);
+        end
+        begin
+          if (offset < 0)
+            tick(-offset);
+          axi_edge();
+          write_register(16'h0070, 32'h0000_00ff, 4'hf, 1'b1, response);
+        end
+        repeat (40) begin
+          @(posedge clk);
+          #(sample_ns);
+          for (int port = 0; port < loop_ports; port++)
+            if (pause_xoff[port] === 8'h00)
+              saw_xon[port] = 1'b1;
+        end
+      join
+      if (response === OKAY) begin
+        rounds++;
+        for (int port = 0; port < loop_ports; port++)
+          if (port % 4 / 2 == first_port / 2 && !saw_xon[port])
+            frozen++;
+      end
+      tick(12);
+    end
+    for (int slice = 0; slice < loop_slices; slice++)
+      while (bist_state[slice] != 0 || slice_ready[slice] !== 1'b1)
+        tick(1);
+    for (int slice = 0; slice < loop_slices; slice++) begin
+      write(slice_address(slice, 12'h200 + 4 * first_port), 32'(default_map()));
+      write(slice_address(slice, 12'h200 + 4 * first_port + 4), 32'(default_map()));
+    end
+  end
+  $display("bist: %0d of 30 starts beside emptying credits were taken, %0d ports of them still at 0xFF", rounds,
+           frozen);
 
   // every slice started by one write, then refused while it runs
   traffic_on = 1'b0;
