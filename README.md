@@ -146,10 +146,19 @@ What is open (the sign-off items among them with their figures in `signoff/pendi
 
 Known weaknesses of the checks, found while testing and not closed:
 
-- At power-up the vector before the first reset and the refresh timer are undefined, so `pause_valid` is undefined
-  until `slice_ready` first rises (interface specification, Pause). The four-state check therefore checks
-  `pause_valid` after a power-up reset only from that rise; its second core reset, from a running state, checks it
-  from the first edge of the reset.
+- The refresh that falls due after a core reset cannot be seen at the pins, because `slice_ready` rises within 40
+  cycles with a change of the vector, which sends a frame and restarts the count. The bench checks that no frame
+  falls in the sweep, and only the Python model checks the count (with a sweep longer than `PAUSE_REFRESH`).
+- The bench's window in which the slices see a core reset (from the fifth `clk` edge after `rst_n` asserts to the
+  fourth after it is released) is a constant of the bench, derived from the reset stages of the interface
+  specification.
+- The `bist` test starts BIST at 15 offsets against credits that turn all-XOFF ports to XON, and prints how many
+  starts fell before the XON reached the pins without asserting it. The mutant in the compare of the BIST start's
+  forced `pause_valid` is killed only by such a start.
+- The slice's mutant run counts one survivor, in `slice_access.sv` (`map_affected`, bit 1 of the port's group
+  base). The command's equivalence proof of that mutant reached its frame limit on this RTL; on the RTL before the
+  pause reset change the same mutant was proved equivalent. No test is written for it, since the changed bit never
+  changes `map_affected` (mutants_1).
 - The four-state simulation runs on the RTL, whose `if` on an unknown condition takes the else branch: an unknown
   `egress_paused` never reaches `watchdog_storm` there (`rtl/watchdog.sv`, `if (!paused_now)`), so that input's
   bad case does not fail the bench.
