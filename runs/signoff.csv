@@ -1,17 +1,17 @@
 name,figure,value
 mmu_slice,bench_enqueues_per_cycle,16
-mmu_slice,cell_area_um2,3573.25
+mmu_slice,cell_area_um2,3609.45
 mmu_slice,core_area_um2,7631.35
 mmu_slice,die_area_um2,8063.85
 mmu_slice,excepted_endpoints,0
 mmu_slice,exceptions,3
-mmu_slice,hold_slack_ns,0.003612
+mmu_slice,hold_slack_ns,0.006887
 mmu_slice,period_ns,0.943
-mmu_slice,power_mw,43.4123
-mmu_slice,setup_slack_ns,0.01127
-mmu_slice,synth_cells,24901
+mmu_slice,power_mw,43.464
+mmu_slice,setup_slack_ns,0.000916
+mmu_slice,synth_cells,24829
 mmu_slice,timed_endpoints,20943
-mmu_slice,wire_length_um,191379
+mmu_slice,wire_length_um,194006
 mmu_top-base,bench_enqueues_per_cycle,16
 mmu_top-base,cell_area_um2,1671.13
 mmu_top-base,core_area_um2,76905.4
