@@ -47,9 +47,13 @@ proc extract_round {odb} {
   set spef [file rootname $odb].spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash \
     -exit [file dirname $::route_eco_script]/extract.tcl >@ stdout 2>@ stderr
+  set ::round_spef $spef
+  read_round_spef
+}
+proc read_round_spef {} {
   estimate_parasitics -placement
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -corner slow $::round_spef
+  read_spef -corner fast $::round_spef
 }
 set ::route_eco_script [info script]
 
@@ -239,6 +243,75 @@ proc swap_hold_flavors {margin_ps} {
   utl::info FLW 1050 "$swapped cells moved to a slower flavor for hold"
 }
 
+# SETUP BY FLAVOR AND SIZE
+# repair_timing -setup stops with a segmentation fault on the routed top of the pause reset RTL, in the global
+# router's callback for a cell whose master it swaps (grt::GlobalRouter::addDirtyNet), with buffering alone as
+# well. replace_cell outside repair_timing does not reach that callback. A cell on a path still short of the setup
+# margin takes its next faster flavor (RVT to LVT, LVT to SLVT), or else its next larger size of the same function
+# and flavor, as long as the path through it gains and hold through it keeps its margin. Path slacks are in ps.
+proc larger_cell {cell} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $cell -> base size suffix flavor]} { return "" }
+  set best ""
+  set best_area 0
+  set area [get_property [lindex [get_lib_cells */$cell] 0] area]
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${base}x\[0-9\]+f?_ASAP7_75t_$flavor\$" $name]} continue
+    set candidate [get_property $lib_cell area]
+    if {$candidate <= $area} continue
+    if {$best eq "" || $candidate < $best_area} {
+      set best $name
+      set best_area $candidate
+    }
+  }
+  return $best
+}
+proc swap_setup_cells {margin_ps hold_margin_ps} {
+  set swapped 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set pin_lists {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin_ps -group_path_count 100 \
+      -endpoint_path_count 1] {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} { lappend names [get_full_name $pin] }
+      }
+      lappend pin_lists [lreverse $names]
+    }
+    set changed 0
+    foreach names $pin_lists {
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set inst [get_cells -of_objects $pin]
+        set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
+        set cell [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem flavor]} continue
+        if {$flavor ne "SL"} {
+          set target ${stem}[expr {$flavor eq "R" ? "L" : "SL"}]
+        } else {
+          set target [larger_cell $cell]
+        }
+        if {$target eq "" || ![llength [get_lib_cells -quiet */$target]]} continue
+        set before [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0] slack]
+        replace_cell $inst [lindex [get_lib_cells */$target] 0]
+        set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0] slack]
+        set hold [find_timing_paths -path_delay min -corner fast -through $pin]
+        if {$after <= $before || ([llength $hold] && [get_property [lindex $hold 0] slack] < $hold_margin_ps)} {
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+          continue
+        }
+        incr swapped
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  utl::info FLW 1052 "$swapped cells moved to a faster flavor or a larger size for setup"
+}
+
 # REPAIR
 # Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
 # route of its nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
@@ -252,18 +325,20 @@ proc repair_round {round} {
   # SETUP IN FUNC
   # The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
   # margin on estimated wires. Where the extracted wires miss that margin, with scan_enable and test_mode held at 0
-  # as sign-off holds them in func and mbist, the repair takes it back to the margin before hold is repaired. On top
-  # route 7 a repair to zero read +1.0 ps here and -8.5 ps at sign-off, on the west inputs into slice 5 (the flow's
-  # extraction against sign-off's, and the hold buffers on the same inputs), so the ECO repairs to ECO_SETUP_MARGIN and
-  # hold repair keeps that margin. Buffer removal is left out: on the routed top with spares its first move stopped
-  # global routing with GRT-0703 (no segment at the pin), since the merged net's wires no longer reach the pins that it
-  # gathers.
+  # as sign-off holds them in func and mbist, the cells of those paths are swapped back to the margin before hold is
+  # repaired. On top route 7 a repair to zero read +1.0 ps here and -8.5 ps at sign-off, on the west inputs into
+  # slice 5 (the flow's extraction against sign-off's, and the hold buffers on the same inputs), so the ECO works to
+  # ECO_SETUP_MARGIN and hold repair keeps that margin.
   set_case_analysis 0 $::test_ports
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < $::setup_margin} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+    swap_setup_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
     report_slack "setup repaired, func"
   }
   unset_case_analysis $::test_ports
+
+  # Parasitics are read again after the swaps, since hold repair stops with EST-0104 on cells that changed outside
+  # the repairs.
+  read_round_spef
 
   # HOLD BY MODE
   # The flow's constraints leave scan_enable and test_mode free, which times the scan enable's own tree at the
