@@ -385,6 +385,12 @@ proc repair_round {round} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
     }
   }
+  # A size swap that the setup step took back leaves its cell as it was, but swapMaster between footprints drops the
+  # wires of the cell's nets: on the first run of that step, two such nets were left without wires.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set changed [$net getName] 1 }
+  }
   # Nets that the repair removed are gone from the database.
   set names {}
   foreach name [dict keys $changed] {
@@ -396,7 +402,7 @@ proc repair_round {round} {
   if {[llength $names] == 0} { return 0 }
   global_connect
   route_changed_nets $names $::env(RESULTS_DIR)/route_eco_$round
-  if {![design_is_routed]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
+  if {![design_is_routed -verbose]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
   return 1
 }
 
