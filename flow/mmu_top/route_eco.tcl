@@ -44,6 +44,7 @@ proc report_modes {stage} {
 # on a file. Every net is estimated first, so that the nets which the repair adds get an estimate, and the
 # extracted parasitics replace the estimates of all others at both corners.
 proc extract_round {odb} {
+  set ::round_odb $odb
   set spef [file rootname $odb].spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash \
     -exit [file dirname $::route_eco_script]/extract.tcl >@ stdout 2>@ stderr
@@ -312,6 +313,43 @@ proc swap_setup_cells {margin_ps hold_margin_ps} {
   utl::info FLW 1052 "$swapped cells moved to a faster flavor or a larger size for setup"
 }
 
+# WIRES DROPPED BY A REPAIR
+# On the first run of the setup swaps, the round's repairs dropped the wires of two nets whose cells and pins they
+# left as they were (a BUFx3 to an OAI22x1 each), and routed again in the scratch session they read 525.9 ps of
+# slew at the far load. Such a net takes back its wires from the database that the round started from, whose
+# object ids are those of the session.
+proc restore_dropped_wires {block cells_before pins_before} {
+  set source ""
+  set restored 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} continue
+    set same 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $state} {
+        set same 0
+        break
+      }
+    }
+    if {!$same} continue
+    if {$source eq ""} {
+      set source [odb::dbDatabase_create]
+      odb::read_db $source $::round_odb
+    }
+    set source_net [[[$source getChip] getBlock] findNet $name]
+    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} continue
+    [odb::dbWire_create $net] append [$source_net getWire]
+    utl::info FLW 1054 "wires of $name taken back from [file tail $::round_odb]"
+    incr restored
+  }
+  if {$source ne ""} { odb::dbDatabase_destroy $source }
+  utl::info FLW 1053 "$restored nets took back the wires that a repair dropped"
+}
+
 # REPAIR
 # Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
 # route of its nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
@@ -372,6 +410,8 @@ proc repair_round {round} {
   if {[dict size [cell_state $block]] != $cells_legal} { legalize_new $block $cells_before }
   report_modes "round $round, repaired"
 
+  restore_dropped_wires $block $cells_before $pins_before
+
   # A net is routed again when its pins changed or when one of its cells is new, resized or moved.
   set changed {}
   dict for {name pins} [net_pins $block] {
@@ -385,8 +425,7 @@ proc repair_round {round} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
     }
   }
-  # A size swap that the setup step took back leaves its cell as it was, but swapMaster between footprints drops the
-  # wires of the cell's nets: on the first run of that step, two such nets were left without wires.
+  # Any other net left without wires is routed again.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set changed [$net getName] 1 }
