@@ -102,6 +102,10 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_BUFFER_REACH = 10
 export ECO_CLOCK_SINK_REACH = 40
+# The distance in um from a clock net's driver beyond which its clock sinks get a buffer of their own, and that
+# buffer (route_eco.tcl).
+export ECO_CLOCK_BUFFER_REACH = 70
+export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Far-load slew repair (route.tcl) after global route and in the ECO: sign-off's slew limit in ps, the margin below
 # it in percent, and the buffer.
 export FAR_LOAD_SLEW_LIMIT = 320

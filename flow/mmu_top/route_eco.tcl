@@ -193,6 +193,54 @@ proc move_branch_registers {block reach_um} {
   return [lsort -unique $changed]
 }
 
+# CLOCK SINKS FAR FROM THEIR DRIVER
+# In top route 11 u_axi.s_axi_rdata[17] hung 141.9 um from wire4597, a repeater that the repairs had put on the
+# axi_clk tree's branch net clknet_3_5_0_axi_clk, and read 71.7 ps of clock slew at TT at sign-off (at most 60). The
+# axi_clk tree has no leaf near it. The clock sinks of a net that lie further than ECO_CLOCK_BUFFER_REACH um from
+# its driver get a buffer of their own, halfway between the driver and their mean place, before the first
+# extraction. Returns the nets that changed.
+proc buffer_far_clock_sinks {block reach_um master_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { utl::error FLW 1056 "no master $master_name for the clock sinks' buffers" }
+  set changed {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - dx dy
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isClocked]} continue
+      lassign [$iterm getAvgXY] - x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $reach_um} continue
+      lappend far $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {![llength $far]} continue
+    set name clock_reach_$index
+    incr index
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round(($dx + $sx / [llength $far]) / 2.0)}] [expr {round(($dy + $sy / [llength $far]) / 2.0)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend changed [$net getName] [$output getName]
+    utl::info FLW 1055 "$name takes [llength $far] clock sinks of [$net getName] further than $reach_um um from its driver"
+  }
+  return $changed
+}
+
 proc violators {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -445,7 +493,11 @@ proc repair_round {round} {
   return 1
 }
 
+set cells_start [cell_state $block]
 set moved_nets [move_branch_registers $block $::env(ECO_CLOCK_SINK_REACH)]
+set buffered_nets [buffer_far_clock_sinks $block $::env(ECO_CLOCK_BUFFER_REACH) $::env(ECO_CLOCK_BUFFER)]
+if {[llength $buffered_nets]} { legalize_new $block $cells_start }
+set moved_nets [lsort -unique [concat $moved_nets $buffered_nets]]
 if {[llength $moved_nets]} {
   global_connect
   route_changed_nets $moved_nets $::env(RESULTS_DIR)/route_eco_0
