@@ -536,5 +536,45 @@ while {[repair_round $round]} {
   }
   incr round
 }
+# LAST SLEW MISSES BY FLAVOR
+# The far-load buffers of the rounds can leave the next one short: on 11e of top route 11 a third round's buffer read
+# 336.1 ps at its input at sign-off (at most 320), behind a second round's buffer on the same net. After the last
+# round, the driver of each net that still has a slew or load miss takes its next faster flavor, which keeps its
+# footprint and pins, so neither placement nor routing changes. Repeated, since a swap loads the stage before.
+proc swap_slew_drivers {} {
+  set swapped 0
+  for {set pass 0} {$pass < 3 && [violators] > 0} {incr pass} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+    set nets {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+    }
+    set changed 0
+    foreach name [dict keys $nets] {
+      foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavor]} continue
+        set target [get_lib_cells -quiet */${stem}[expr {$flavor eq "R" ? "L" : "SL"}]]
+        if {![llength $target]} continue
+        replace_cell $inst [lindex $target 0]
+        utl::info FLW 1057 "[get_full_name $inst] from $cell to [get_name [lindex $target 0]] for the slew on $name"
+        incr swapped
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  utl::info FLW 1058 "$swapped drivers moved to a faster flavor for slew; [violators] slew and capacitance violators left"
+}
+
+set_case_analysis 0 $test_ports
+swap_slew_drivers
+unset_case_analysis $test_ports
+report_modes final
 report_check_types -max_slew -max_capacitance -violators
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
