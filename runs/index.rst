@@ -15,7 +15,8 @@ changed nets of an ECO. :doc:`metal_eco_2` and :doc:`metal_eco_3` record the cha
 build's top carried on from its tree with the fixes that its first attempt needed. :doc:`slice_route_11` and
 :doc:`top_route_10` record both levels laid out from the RTL with the reset fixes and the interrupt, and
 :doc:`netlist_checks_4` the project's scripts on that pair; :doc:`signoff_make_4` rebuilt the pair from a clean
-checkout.
+checkout. :doc:`signoff_make_5` built both levels from the RTL whose pause flops all take a fixed value in reset,
+:doc:`slice_route_12` and :doc:`top_route_11` record them, and :doc:`netlist_checks_5` the project's scripts on them.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
@@ -509,3 +510,48 @@ against the core.
      - 0 (router); top drc M4.W.3 554 ('tool:' row)
      - 220,336 (whole block)
      - 53.97% (slice)
+   * - :doc:`slice_route_12`
+     - slice
+     - GDS, whole sign-off run and ``--release`` run, pause flops with a fixed reset value (SIGNOFF PASS)
+     - 0162351 (flow), aede3f2 (release run)
+     - +0.9 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0 (FastRoute)
+     - 0 (router); drc passes
+     - 26,058 (216 spares and ties)
+     - 3,609.5 (cell area), 54.44%
+   * - :doc:`top_route_11`
+     - top
+     - GDS and whole sign-off run on slice route 12, route ECO six times (11f: SIGNOFF OPEN on the two 'tool:' rows)
+     - 0162351 (flow), 018166d (11f's route ECO)
+     - +2.7 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - not read
+     - 0 (router); drc M4.W.3 617 ('tool:' row)
+     - 14,288 (routed targets)
+     - 1,711.4 (cell area)
+   * - :doc:`netlist_checks_5`
+     - both
+     - the project's scripts on slice route 12 and top route 11 (flat timing fails hold at FF, the rest pass)
+     - 018166d
+     - +5.7 (flat, SS)
+     - 0
+     - -7.2 (flat, FF)
+     - not read
+     - not read
+     - 222,752 (whole block)
+     - 54.44% (slice)
+   * - :doc:`signoff_make_5`
+     - both
+     - ``make signoff`` from a clean checkout of 0162351: the slice to sign-off, the top to its route ECO, which
+       stopped; the top finished in the same clone after five fixes
+     - 0162351, 018166d
+     - +0.9 (slice), +2.7 (top), sign-off, SS
+     - 0
+     - +6.9 (slice), +6.2 (top), sign-off, FF
+     - not read
+     - 0 (router); top drc M4.W.3 617 ('tool:' row)
+     - 222,752 (whole block)
+     - 54.44% (slice)

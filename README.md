@@ -6,16 +6,19 @@ toward the link partners and watches the egress queues for pause storms. It is b
 identical accounting slices (`mmu_slice`, hardened once and placed eight times) and a top level (`mmu_top`) with the
 shared pool logic, an AXI4-Lite register block and 40 register-file macros in all.
 
-![The routed top (top route 10): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_10.png)
+![The routed top (top route 11): eight slices in two stacks around the pool band, AXI4-Lite pins on the north edge](runs/top_route_11.png)
 
-The figures below are those of the layout of commit b685e29, whose RTL, constraints and flow this commit keeps:
-slice route 11 and top route 10e, development runs in one build folder. `make signoff` from a clean checkout of
-5312241, which builds from the same files, rebuilt both levels byte for byte as that pair, gave the same verdicts and
-figures in every sign-off run and script, and ended with status 0 after 1 h 58 min (signoff_make_4). That RTL
-differs from release 1.1's in three ways:
+The figures below are those of the layout that `make signoff` built in a fresh clone of 0162351 (signoff_make_5):
+slice route 12 and top route 11, whose route ECO was completed in the same clone at 018166d. Between those commits
+the files that the flow reads differ only in the top's route ECO script and its settings, which the top reads first
+at its route ECO, so the slice, its views and the top up to detailed routing are those of the make. This RTL differs
+from release 1.1's in three ways:
 
-- A core reset now reports the change of every port's vector into all-ones XOFF with `pause_valid`, and refreshes it
-  every `PAUSE_REFRESH` cycles while the reset lasts. Before, the change was never reported.
+- A core reset sets every pause flop to a fixed value: in every cycle in which the slices see the reset, every
+  port's vector is all-ones XOFF and `pause_valid` is asserted, so the change into XOFF is reported at once and
+  refreshed in every cycle of the reset, and `pause_valid` is known from the first edge of a reset, at power-up
+  too. Release 1.1 never reported the change; the development RTL of top route 10 reported it from a refresh timer
+  that ran through the reset, which left `pause_valid` unknown after a power-up reset.
 - The AXI slave takes a transfer, and answers it, only at an edge at which the channel's valid and ready are both
   high. Before, a write whose valids the master dropped as `axi_rst_n` asserted was still performed.
 - The pool exhaustion interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bits 28:24, `ID` revision 1) is part of the RTL and
@@ -23,16 +26,15 @@ differs from release 1.1's in three ways:
   `tests/eco`) is outside the build and runs at commit c4c5199. Both levels keep their spare cells, none of them
   used.
 
-On this pair the slice's whole `signoff` run says SIGNOFF PASS (28 checks), and the top's says SIGNOFF OPEN with 27
-checks passing and open only on its two rows of `signoff/pending` that start with 'tool:', where the command cannot
-judge this design. One is the top's static drop: the command adds the 1.0 mW that the configuration gives each
-register file to the macro's own Liberty power, so it counts each at 6.84 mW where the specification counts it at
-1.0 mW for IR analysis, and our IR map, which counts each at 1.0 mW, stands in. The other is one drc rule that the
-command misreads on the register files nested in the slices, with `make nested-macros` standing in. Every project
-script passes on this pair with its bad inputs failing: flat timing across the hierarchy in every mode at SS and
-FF, the IR map at 1.25 times the peak workload on both rails and levels, scan flush, BIST on the netlists, routed
-targets, nested macros and four-state (netlist_checks_4). The hand-off views were built from these databases and
-read back as a chip would, with every part passing (netlist_checks_4).
+On this pair the slice's whole `signoff` run says SIGNOFF PASS (28 checks), and so does its `--release` run (29
+checks, `record` among them). The top's whole run says SIGNOFF OPEN, open only on its two rows of `signoff/pending`
+that start with 'tool:', where the command cannot judge this design. One is the top's static drop: the command adds
+the 1.0 mW that the configuration gives each register file to the macro's own Liberty power, so it counts each at
+6.84 mW where the specification counts it at 1.0 mW for IR analysis, and our IR map, which counts each at 1.0 mW,
+stands in. The other is one drc rule that the command misreads on the register files nested in the slices, with
+`make nested-macros` standing in. The design is not signed off: besides those rows, our flat timing across the
+hierarchy misses hold at FF by 7.2 ps on two scan inputs into pool registers (netlist_checks_5), and no `--release`
+run has been made at the top. Every other project script passes on this pair with its bad inputs failing.
 
 Release 1.1 (commit bf2c378) is the last release, made from the databases of a clean `make signoff`
 (signoff_make_1, release_2); release 1.0 is commit 93cbfb6 (release_1). No release has been made from this RTL. The
@@ -41,35 +43,35 @@ die outline that 54% slice utilization gives is 159.852 x 481.86 um (77,026 um2)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, at the commit each names: slice route 11 and top route 10e, whose
+Figures come from the runs named in `runs/`, at the commit each names: slice route 12 and top route 11 (11f), whose
 whole `signoff` runs are recorded in `runs/signoff.csv` at this README's commit, and the project's own checks on the
-same pair (netlist_checks_4). `signoff` times with extracted parasitics, 5% OCV and the specification's uncertainty;
+same pair (netlist_checks_5). `signoff` times with extracted parasitics, 5% OCV and the specification's uncertainty;
 the top is timed through the slice's Liberty views, whose check arcs carry the slice's own derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +11.3 ps and top +12.3 ps (`signoff` slack); flat across both levels +7.4 ps, on a path across the boundary (`make flat-timing`) | slice_route_11, top_route_10, netlist_checks_4 |
-| hold at FF | no negative slack | slice +3.6 ps; top +10.6 ps; flat +3.6 ps in every mode | slice_route_11, top_route_10, netlist_checks_4 |
-| AXI4-Lite clock | 1886 ps, divided and synchronous | top: axi_clk port registers within 31.1 ps of their mean (at most 94.3) and no axi_clk miss in any mode | top_route_10 |
-| scan shift | 100 MHz | slice +9.07 ns at SS in scan_shift (`signoff` slack); top +247.5 ps, on the reset input's 943 ps bound, the rest more; flat +259.7 ps | slice_route_11, top_route_10, netlist_checks_4 |
-| modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels and by flat timing | slice_route_11, top_route_10, netlist_checks_4 |
-| scan chains | at most 500 flops | slice 12 chains of 271 and 272; top 3 chains of 101 to 331 and 96 through the slices; every chain flushed on the final netlists (99 chains, 26,843 flops) | netlist_checks_4 |
+| core clock at SS, 0.63 V, 100 C | 943 ps (1.06 GHz) | slice +0.9 ps and top +2.7 ps (`signoff` slack); flat across both levels +5.7 ps (`make flat-timing`) | slice_route_12, top_route_11, netlist_checks_5 |
+| hold at FF | no negative slack | slice +6.9 ps; top +6.2 ps; flat -7.2 ps in func and mbist and -5.6 ps in scan_shift, on scan inputs into pool registers (open) | slice_route_12, top_route_11, netlist_checks_5 |
+| AXI4-Lite clock | 1886 ps, divided and synchronous | top: `clocks` passes with the axi_clk port registers' skew bound of 94.3 ps, and no axi_clk miss in any mode | top_route_11 |
+| scan shift | 100 MHz | scan_shift passes in the whole `signoff` runs of both levels; flat +294.3 ps setup and +21.7 ps hold at SS, -5.6 ps hold at FF (open) | slice_route_12, top_route_11, netlist_checks_5 |
+| modes | func, scan_shift, mbist | all three timed by the whole `signoff` runs of both levels and by flat timing | slice_route_12, top_route_11, netlist_checks_5 |
+| scan chains | at most 500 flops | slice 12 chains of 271 and 272; top 3 chains of 101 to 331 and 96 through the slices; every chain flushed on the final netlists (99 chains, 26,843 flops) | netlist_checks_5 |
 | enqueue to admit | at most 6 cycles | 5 cycles, an assertion in the bench | bench |
 | enqueue to XOFF | at most 7 cycles | 6 cycles, an assertion in the bench | bench |
 | pool state age | at most 8 cycles | 8 cycles, an assertion in the bench | bench |
 | throughput (goal) | 15.89 enqueues per cycle | 16.000 (`FIGURE enqueues_per_cycle`) | bench, workload run |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | slice_route_11, top_route_10 |
-| slice utilization | 54% routed | 53.97% (`make routed-targets`) | netlist_checks_4 |
-| static IR drop, slice (`signoff`) | at most 0.5% | 0.301% VDD, 0.343% VSS at a register file, with each register file at 6.84 mW | slice_route_11 |
-| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | open ('tool:' row): 2.70% VDD at slice 7, 2.88% VSS at slice 3, with each register file at its Liberty power plus 1.0 mW (6.84 mW); 0.90% and 0.96% scaled to the specification's 1.0 mW a macro | top_route_10 |
-| static IR drop, each level's share (`make ir-map`, each macro at 1.0 mW) | slice 0.5%, top 1.9%, at 1.25 times: 0.625% and 2.375% | slice 0.354% VDD, 0.379% VSS; top grid 1.193% VDD, 1.329% VSS | netlist_checks_4 |
-| static IR drop (`make ir-map`) | 3% at 1.25 times peak | 1.547% VDD and 1.708% VSS in a slice with the top's drop; 1.116% VSS in the top's own cells | netlist_checks_4 |
-| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | netlist_checks_4 |
-| SLVT share | at most 32% | slice 18.3%, top 6.7% by count (`make routed-targets`) | netlist_checks_4 |
-| cells per slice (estimate) | 25,000 | 24,901 synthesized, 25,830 routed with 216 spare cells and ties (`GROUPS_PER_PORT` = 5) | slice_route_11, netlist_checks_4 |
-| top cells (estimate) | 14,000 | 6,345 synthesized, 13,696 routed (`make routed-targets`) | top_route_10, netlist_checks_4 |
-| whole block (estimate) | 214,000 | 220,336 routed | netlist_checks_4 |
-| power at the peak workload | for information | 351.6 mW at TT, 43.41 mW a slice (`signoff` power, each register file at its Liberty power plus 1.0 mW) | top_route_10, slice_route_11 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, with three excluded points | slice_route_12, top_route_11 |
+| slice utilization | 54% routed | 54.44% (`make routed-targets`) | netlist_checks_5 |
+| static IR drop, slice (`signoff`) | at most 0.5% | 0.301% VDD, 0.343% VSS, with each register file at 6.84 mW | slice_route_12 |
+| static IR drop, top (`signoff`) | at most 1.9% (the top's share) | open ('tool:' row): 2.70% VDD at slice 7, 2.89% VSS at slice 3, with each register file at its Liberty power plus 1.0 mW (6.84 mW); about 0.90% and 0.96% scaled to the specification's 1.0 mW a macro | top_route_11 |
+| static IR drop, each level's share (`make ir-map`, each macro at 1.0 mW) | slice 0.5%, top 1.9%, at 1.25 times: 0.625% and 2.375% | IRMAP_SHARE | netlist_checks_5 |
+| static IR drop (`make ir-map`) | 3% at 1.25 times peak | IRMAP_TOTAL | netlist_checks_5 |
+| plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | netlist_checks_5 |
+| SLVT share | at most 32% | slice 17.0%, top 6.7% by count (`make routed-targets`) | netlist_checks_5 |
+| cells per slice (estimate) | 25,000 | 24,829 synthesized, 26,058 routed with 216 spare cells and ties (`GROUPS_PER_PORT` = 5) | slice_route_12, netlist_checks_5 |
+| top cells (estimate) | 14,000 | 6,345 synthesized, 14,288 routed (`make routed-targets`) | top_route_11, netlist_checks_5 |
+| whole block (estimate) | 214,000 | 222,752 routed | netlist_checks_5 |
+| power at the peak workload | for information | 352.1 mW at TT, 43.46 mW a slice (`signoff` power, each register file at its Liberty power plus 1.0 mW) | top_route_11, slice_route_12 |
 
 The top is below its estimate of 14,000 cells. It holds every top unit of the plan, and no logic is added to reach
 the figure.
@@ -85,8 +87,9 @@ resets, port budgets, test access, the pool sizing rule and the known limits of 
 has a typical view only, so every timing view is an estimate; each view's check arcs carry its level's derates,
 and are scalar). `make handoff` built all 20 views and the listing in the clean checkout of release 1.1, at its
 commit, and `make handoff-readback` read them back as a chip would, with every part passing (handoff_4).
-On the views of slice route 11 and top route 10e, `make handoff` built all 20 views and the listing and `make
-handoff-readback` passed every part, with its bad copy failing (netlist_checks_4).
+On the views of slice route 11 and top route 10e, from the RTL before the pause reset change, `make handoff` built
+all 20 views and the listing and `make handoff-readback` passed every part, with its bad copy failing
+(netlist_checks_4). Neither has been run on slice route 12 and top route 11.
 
 ## Sign-off
 
@@ -97,52 +100,54 @@ include the locked limits, `signoff/pending` lists every item that is not met ye
 
 What is closed:
 
-- The slice: slice_route_11's whole `signoff` run says SIGNOFF PASS (28 checks pass), among them slack in every
-  mode and corner, electrical, ir, drc, lvs, routing, mutants, gatesim, equiv, crossings and bench.
-- The top's whole `signoff` run of top_route_10 (10e), and again in signoff_make_4: 27 checks pass and none fails,
-  among them slack in every mode and corner (setup +12.3 ps at SS, hold +10.6 ps at FF), electrical (slew, load and
-  fanout), clocks with port skew, routing, lvs, levels, mutants, gatesim, equiv, crossings, power, macros, bench and
-  coverage.
-- `make signoff` from a clean checkout of 5312241 (signoff_make_4): both levels byte for byte as slice route 11 and
-  top route 10e, the slice's SIGNOFF PASS, the top's SIGNOFF OPEN on its two 'tool:' rows, every project script
-  passing and all 17 bad inputs failing, status 0 after 1 h 58 min.
-- Every project script on the same pair, each with its bad inputs failing (netlist_checks_4): flat timing in every
-  mode at SS and FF, the IR map at 1.25 times the workload on both rails and levels and each level's share of it,
-  scan flush through all 99 chains, BIST on both final netlists with and without stuck bits, routed targets at both
-  levels, nested macros and four-state.
-- The two reset faults of the interface specification: a core reset of 8 cycles and one longer than
-  `PAUSE_REFRESH`, with every port XON before it, and AXI offers dropped by `axi_rst_n` before any handshake, are
-  tests of the bench (`pause_core_resets`, `axi_reset_dropped_offers`), each seen failing on the RTL before its fix;
-  the four-state check resets the core a second time from a running state and checks `pause_valid` through it.
-  The bench and coverage (100% and 100%) pass at both levels, and mutants too: 30 of 30 at the slice, 29 of 30 at
-  the top, control logic 20 of 20 at both.
+- The slice: slice_route_12's whole `signoff` run says SIGNOFF PASS (28 checks pass), among them slack in every
+  mode and corner, electrical, ir, drc, lvs, routing, mutants, gatesim, equiv, crossings and bench, and its
+  `--release` run at aede3f2 says SIGNOFF PASS (29 checks, `record` among them; signoff_make_5).
+- The top's whole `signoff` run of top_route_11 (11f): 27 checks pass and none fails, among them slack in
+  every mode and corner (setup +2.7 ps at SS, hold +6.2 ps at FF), electrical (slew, load and fanout), clocks with
+  port skew, routing, lvs, levels, mutants, gatesim, equiv, crossings, power, macros, bench and coverage.
+- The project's scripts on the same pair, each with its bad inputs failing (netlist_checks_5): the IR map at 1.25
+  times the workload on both rails and levels and each level's share of it, scan flush through all 99 chains, BIST
+  on both final netlists with and without stuck bits, routed targets at both levels, nested macros and four-state.
+  Flat timing passes at SS in every mode and fails hold at FF (below).
+- A core reset's pause outputs: every pause flop has a synchronous reset to a fixed value, and `pause_valid` is
+  asserted with the all-ones vector in every cycle in which the slices see a reset. The four-state check now checks
+  `pause_valid` like every other control output, from the fifth `clk` edge after `rst_n` asserts, through a
+  power-up reset and a second reset from a running state, and `pause_core_resets` checks one frame a cycle for the
+  reset's length at the pins; both fail on the RTL before the change. The bench and coverage (100% and 100%) pass
+  at both levels, and mutants: 29 of 30 at each level, control logic 20 of 20 at both.
+- The AXI handshake fix and the pool exhaustion interrupt, as in the development runs before: tests
+  `axi_reset_dropped_offers` and `axi_backpressure`, and the interrupt's tests in the bench.
 - Release 1.1 (release_2): both `--release` runs at bf2c378 in the clean checkout, on the databases of
   signoff_make_1; the slice's SIGNOFF PASS, the top's SIGNOFF FAIL only on its two 'tool:' rows, `record` passing at
   both levels. `make handoff` built every view there, and `make handoff-readback` read them back as a chip would,
   with every part passing (handoff_4).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, the slice placed with the flow and
   target checks, the top synthesized, and `signoff --early` at both levels (the top's on its netlist), in three
-  parallel parts. A fresh clone of b685e29 with an empty HOME passed `.ci/run` in 478 s, beside the hand-off
-  build and its readback (not on an idle machine).
+  parallel parts. It passed in 573 s on the landing of 41c58a9; it has not been run by hand on this commit.
 
 What is open (the sign-off items among them with their figures in `signoff/pending`):
 
-- A release made from this RTL, with its `--release` runs at both levels. `make signoff` from a clean checkout has
-  built its databases (signoff_make_4), and the hand-off views of the same files read back with every part passing
-  (netlist_checks_4), but no release runs have been made on them.
-- Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.88% VSS against the top's share of 1.9%, judged again on
-  top route 10 with signoff 1.6d and read as on every top since top route 5. The command adds the configured 1.0 mW
+- Flat timing hold at FF (`flat_timing`): -7.2 ps in func and mbist and -5.6 ps in scan_shift, from `scan_in[97]`
+  and `scan_in[96]` into pool registers' scan inputs. Flat timing refers the ports to a register that is earlier at
+  FF than the top's own reference, and the top's route ECO, which aims at 10 ps of hold for that reason, ended its
+  rounds at +6.2 ps because they stop once nothing misses zero (netlist_checks_5).
+- A release from this RTL: the slice's `--release` run passes, the top's has not been run on these databases, and
+  `make handoff` and its readback have not been run on them.
+- The top's databases come from `make signoff` at 0162351 with the route ECO run again in the same clone at
+  018166d (signoff_make_5); `make signoff` has not been run from the start at a commit that holds the ECO's fixes.
+- Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.89% VSS against the top's share of 1.9%, judged again on
+  top route 11 with signoff 1.6d and read as on every top since top route 5. The command adds the configured 1.0 mW
   of each register file to the macro's own Liberty power (5.84 mW on the workload), so every one of the 40 macros
-  counts at 6.84 mW, 234 mW of the block's 351.6 mW, where the specification counts each at 1.0 mW for IR analysis;
-  it has no way to count a macro at a set power. At the specification's count the same drop is 0.90% and 0.96%.
-  `make ir-map` stands in: it counts each macro at 1.0 mW, and reads the top's grid at 1.193% and 1.329% against
-  2.375% at 1.25 times (netlist_checks_4; plan, Power basis of the figures above).
-- Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (554 markers on
-  the 157 windows drawn in top route 10, 613 in top route 6), which the command checks at the top without the
-  register files' pins that it draws at the slice. `make nested-macros` stands in: it runs the kit's M4 width rules
-  over the whole top with those pins drawn and finds no marker on top route 10's GDS.
+  counts at 6.84 mW, where the specification counts each at 1.0 mW for IR analysis; it has no way to count a macro
+  at a set power. At the specification's count the drop of top route 10 was 0.90% and 0.96%. `make ir-map` stands
+  in: it counts each macro at 1.0 mW (netlist_checks_5; plan, Power basis of the figures above).
+- Top drc, a 'tool:' row: M4.W.3 on the slices' via pads over the register files nested in them (617 markers on the 157 windows drawn in top route 11), which
+  the command checks at the top without the register files' pins that it draws at the slice. `make nested-macros`
+  stands in: it runs the kit's M4 width rules over the whole top with those pins drawn and finds no marker on top
+  route 11's GDS.
 - The slice's views' check arcs are scalar, taken at an ideal input slew; the top repairs setup to 10 ps to cover
-  the slew it drives into the slices' inputs.
+  the slew it drives into the slices' inputs, and on top route 11 its ECO reached +2.7 ps of that.
 
 Known weaknesses of the checks, found while testing and not closed:
 
@@ -166,6 +171,11 @@ Known weaknesses of the checks, found while testing and not closed:
   either (its answer is lost in the reset), so that case of `axi_reset_dropped_offers` does not tell the two apart.
 - The surviving mutant at the top is in `slice_access.sv` (`map_affected`, bit 3 of the group index), as in
   mutants_2.
+- The top's route ECO takes a net's wires back from the round's input database only in a round that changes a cell,
+  and checks that every net is routed only then. A wire dropped in a round whose repairs change no cell would be
+  found only by sign-off's `routing` check. Which repair step drops the wires was not found (top route 11).
+- `repair_timing -setup` stops with a segmentation fault on the routed top (top route 11), so the route ECO mends
+  setup with its own flavor and size swaps. They reached +2.7 ps of the 10 ps that the ECO aims at.
 - The slice's setup flavor swap on the final database (`flow/mmu_slice/vt_swap.tcl`) sets its margin to 0.003 in
   the library's time unit, which is ps, so it takes the paths below 0.003 ps rather than those within 3 ps that its
   comment names. On slice route 11 it swapped 31 cells and sign-off read +11.3 ps; the script is left as it is,
