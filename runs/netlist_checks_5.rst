@@ -38,9 +38,9 @@ top's sign-off run. The four-state check ran there at bff6c66 on its own (``make
    * - ``make flat-timing-bad``
      - fails as expected on all three bad inputs
    * - ``make ir-map``
-     - IR_MAP_RESULT
+     - ``IR MAP PASS`` on both rails at both levels, and each level's share (below)
    * - ``make ir-map-bad``
-     - IR_MAP_BAD
+     - fails as expected on all three bad inputs
 
 Routed targets:
 
@@ -57,6 +57,19 @@ Routed targets:
           scan chains          3 of 101 to 331 flops, 96 through the slices of 271 to 272
 
 The whole block counts 8 x 26,058 + 14,288 = 222,752 cells.
+
+IR map at 1.25 times the workload, each register file at 1.0 mW:
+
+::
+
+   slice: scale 1.250: cells 13.500 mW, macros 6.250 mW, total 19.750 mW, 28.21 mA
+   top: scale 1.250: cells 7.148 mW, macros 157.871 mW, total 165.019 mW, 235.74 mA
+   share slice VDD: 2.71 mV (0.388%) inside a slice, within the slice's share of 0.625% at 1.25 times
+   share top VDD: 8.37 mV (1.196%) in the top's grid, at the slice pins or its own cells, within the top's share of 2.375%
+   share slice VSS: 2.97 mV (0.424%) inside a slice, within the slice's share of 0.625% at 1.25 times
+   share top VSS: 9.32 mV (1.331%) in the top's grid, at the slice pins or its own cells, within the top's share of 2.375%
+   total VDD: 11.08 mV (1.583%) in a slice, 6.20 mV (0.886%) in the top's own cells; worst 1.583%, within the limit of 3%
+   total VSS: 12.29 mV (1.755%) in a slice, 7.77 mV (1.110%) in the top's own cells; worst 1.755%, within the limit of 3%
 
 Flat timing, worst slack of each mode and corner (ps):
 

@@ -27,12 +27,12 @@ from release 1.1's in three ways:
   used.
 
 On this pair the slice's whole `signoff` run says SIGNOFF PASS (28 checks), and so does its `--release` run (29
-checks, `record` among them). The top's whole run says SIGNOFF OPEN, open only on its two rows of `signoff/pending`
-that start with 'tool:', where the command cannot judge this design. One is the top's static drop: the command adds
-the 1.0 mW that the configuration gives each register file to the macro's own Liberty power, so it counts each at
-6.84 mW where the specification counts it at 1.0 mW for IR analysis, and our IR map, which counts each at 1.0 mW,
-stands in. The other is one drc rule that the command misreads on the register files nested in the slices, with
-`make nested-macros` standing in. The design is not signed off: besides those rows, our flat timing across the
+checks, `record` among them). The top's whole run says SIGNOFF OPEN (27 checks pass), open only on its two rows of
+`signoff/pending` that start with 'tool:', where the command cannot judge this design. One is the top's static drop:
+the command adds the 1.0 mW that the configuration gives each register file to the macro's own Liberty power, so it
+counts each at 6.84 mW where the specification counts it at 1.0 mW for IR analysis, and our IR map, which counts each
+at 1.0 mW, stands in. The other is one drc rule that the command misreads on the register files nested in the slices,
+with `make nested-macros` standing in. The design is not signed off: besides those rows, our flat timing across the
 hierarchy misses hold at FF by 7.2 ps on two scan inputs into pool registers (netlist_checks_5), and no `--release`
 run has been made at the top. Every other project script passes on this pair with its bad inputs failing.
 
@@ -64,8 +64,8 @@ the top is timed through the slice's Liberty views, whose check arcs carry the s
 | slice utilization | 54% routed | 54.44% (`make routed-targets`) | netlist_checks_5 |
 | static IR drop, slice (`signoff`) | at most 0.5% | 0.301% VDD, 0.343% VSS, with each register file at 6.84 mW | slice_route_12 |
 | static IR drop, top (`signoff`) | at most 1.9% (the top's share) | open ('tool:' row): 2.70% VDD at slice 7, 2.89% VSS at slice 3, with each register file at its Liberty power plus 1.0 mW (6.84 mW); about 0.90% and 0.96% scaled to the specification's 1.0 mW a macro | top_route_11 |
-| static IR drop, each level's share (`make ir-map`, each macro at 1.0 mW) | slice 0.5%, top 1.9%, at 1.25 times: 0.625% and 2.375% | IRMAP_SHARE | netlist_checks_5 |
-| static IR drop (`make ir-map`) | 3% at 1.25 times peak | IRMAP_TOTAL | netlist_checks_5 |
+| static IR drop, each level's share (`make ir-map`, each macro at 1.0 mW) | slice 0.5%, top 1.9%, at 1.25 times: 0.625% and 2.375% | slice 0.388% VDD, 0.424% VSS; top grid 1.196% VDD, 1.331% VSS | netlist_checks_5 |
+| static IR drop (`make ir-map`) | 3% at 1.25 times peak | 1.583% VDD and 1.755% VSS in a slice with the top's drop; 1.110% VSS in the top's own cells | netlist_checks_5 |
 | plain channels | at most 12 um | 6.0 um columns, gaps between slices 2.87 to 3.06 um (`make routed-targets`) | netlist_checks_5 |
 | SLVT share | at most 32% | slice 17.0%, top 6.7% by count (`make routed-targets`) | netlist_checks_5 |
 | cells per slice (estimate) | 25,000 | 24,829 synthesized, 26,058 routed with 216 spare cells and ties (`GROUPS_PER_PORT` = 5) | slice_route_12, netlist_checks_5 |
