@@ -124,7 +124,7 @@ What is closed:
   with every part passing (handoff_4).
 - CI (`.ci/run`) runs model tests, coverage, mutants, the four-state check, the slice placed with the flow and
   target checks, the top synthesized, and `signoff --early` at both levels (the top's on its netlist), in three
-  parallel parts. It passed in 573 s on the landing of 41c58a9; it has not been run by hand on this commit.
+  parallel parts. A fresh clone of 0b98eca with an empty HOME passed `.ci/run` in 626 s on an idle machine.
 
 What is open (the sign-off items among them with their figures in `signoff/pending`):
 
