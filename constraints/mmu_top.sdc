@@ -64,10 +64,24 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
+# HOLD OF THE CLK INPUTS IN THE ROUTE ECO
+# Every port delay counts from the register nearest the mean clock arrival of the block's registers. At the top the
+# slices are views, so that register is one of the top's own; across the hierarchy the slices' registers are in the
+# mean too, and at FF they are clocked earlier than the top's. The route ECO alone sets
+# ::route_eco_clk_input_hold_shift (ps): the clk inputs' minimum delay is then that much below 0, so that their hold
+# is repaired against the earlier reference. Sign-off, the hand-off views and every other step of the flow leave it
+# unset, and the minimum delay of every input is 0. The axi_clk inputs are left as they are: no slice register is on
+# axi_clk, so both references are top registers.
+if {[info exists ::route_eco_clk_input_hold_shift]} {
+  set core_input_min [expr {-$::route_eco_clk_input_hold_shift}]
+} else {
+  set core_input_min 0
+}
+
 # WEST EVENTS
 set west_inputs [get_ports {enq_* credit_* egress_paused*}]
 set_input_delay {*}$core -max 380 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min $core_input_min $west_inputs
 
 # EAST RESULTS
 set east_outputs [get_ports {admit_* pause_* slice_ready*}]
@@ -98,7 +112,7 @@ for {set bit 0} {$bit < 98} {incr bit} {
 }
 set core_test_inputs [get_ports [concat $core_scan_in {scan_enable test_mode}]]
 set_input_delay {*}$core -max 380 $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$core -min $core_input_min $core_test_inputs
 set_input_delay {*}$axi -max 380 [get_ports {scan_in[98]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[98]}]
 

@@ -92,11 +92,15 @@ export SETUP_SLACK_MARGIN = 10
 # With the supply stacks only under every fourth M9 strap, detailed routing stalled at 25 to 27 violations from the
 # fifth iteration to the twentieth. The stacks now stand in reserved M7 columns, and twelve iterations are allowed.
 export DETAILED_ROUTE_END_ITERATION = 12
-# Hold margin of the route ECO, in ps. Flat timing refers the ports to the register nearest the mean arrival of
-# every register, the slices' among them, which at FF is a few ps earlier than the top's own reference: on top route
-# 10 scan_in[96] into u_pools.pool_use[30] met hold at sign-off and read -3.1 ps flat, after the ECO had repaired
-# to 5 ps and its extraction read 3.6 ps.
+# Hold margin of the route ECO, in ps, at both corners: its repairs work to it, and its rounds go on while the
+# extraction reads less. The clk inputs' hold is repaired against the reference of timing across the hierarchy
+# (constraints/mmu_top.sdc, Hold of the clk inputs in the route ECO): their minimum delay is ECO_CLK_INPUT_HOLD_SHIFT ps
+# below 0 in the ECO. On top route 11 the path from scan_in[97] into u_pools.g_pool[4].south_part[7]/SI met hold at FF
+# by 18.7 ps at the top's sign-off and missed it by 7.2 ps flat, with the same data path and capture clock: the flat
+# reference (a register of slice 5; the slices' registers are most of the mean) is 25.9 ps earlier at FF than the
+# top's (u_pools.g_pool[1].south_part[0]). At SS no input path came within 36 ps of a hold miss.
 export ECO_HOLD_MARGIN = 10
+export ECO_CLK_INPUT_HOLD_SHIFT = 26
 # Setup margin of the route ECO, in ps, the distance in um beyond which a new hold buffer is moved to its loads, and
 # the distance in um from a branch net's driver beyond which a register on that net moves to a leaf (route_eco.tcl).
 export ECO_SETUP_MARGIN = 10

@@ -10,10 +10,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ROUNDS
 # A round extracts the database, repairs it on the extracted wires, legalizes the new and resized cells and routes
 # the changed nets alone (route_changed.tcl), then extracts again. Another round runs, up to three, while that
-# extraction still shows a slew, load, setup or hold miss: the repairs of a round judge their own new nets on
-# estimates, and on top route 7 two hold buffers drove 57 um of wire that their estimate had missed (0.73 ns of slew
-# at sign-off); on top route 8d a far-load buffer of round 2 saw 326 ps at its input (limit 320). After the third
-# round the extraction only reports.
+# extraction still shows a slew, load or setup miss, or hold under ECO_HOLD_MARGIN: the repairs of a round judge
+# their own new nets on estimates, and on top route 7 two hold buffers drove 57 um of wire that their estimate had
+# missed (0.73 ns of slew at sign-off); on top route 8d a far-load buffer of round 2 saw 326 ps at its input (limit
+# 320). After the third round the extraction only reports.
 source [file dirname [info script]]/route.tcl
 source [file dirname [info script]]/../common/route_changed.tcl
 set ::route_changed_setup [file dirname [info script]]/route.tcl
@@ -23,6 +23,7 @@ set ::route_changed_patch_corners 1
 set block [ord::get_db_block]
 set test_ports [get_ports {scan_enable test_mode}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 
 proc report_slack {stage} {
   foreach corner {slow fast} {
@@ -513,6 +514,9 @@ if {[llength $moved_nets]} {
 # Read before the extraction, they chose it on the database's estimates, while sign-off chooses it on extracted wires:
 # on top route 10 the ECO timed the west inputs from a launch at 543.3 ps and sign-off from pool_size[96] at
 # 560.7 ps, so enq_valid[15] into slice 7 read +16.4 ps here and -1.0 ps at sign-off. They are read after it.
+# The clk inputs' minimum delay is ECO_CLK_INPUT_HOLD_SHIFT below 0 here, so that their hold is repaired against the
+# reference that timing across the hierarchy takes (constraints, Hold of the clk inputs in the route ECO).
+set ::route_eco_clk_input_hold_shift $::env(ECO_CLK_INPUT_HOLD_SHIFT)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 report_modes extracted
@@ -525,13 +529,15 @@ while {[repair_round $round]} {
   foreach {mode value} {func 0 scan_shift 1} {
     set_case_analysis $value $::test_ports
     if {$mode eq "func" && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} { incr misses }
-    foreach corner {slow fast} { if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} { incr misses } }
+    foreach corner {slow fast} {
+      if {[sta::worst_slack_scene [sta::find_scene $corner] min] < $::hold_margin} { incr misses }
+    }
     unset_case_analysis $::test_ports
   }
   if {[violators] == 0 && $misses == 0} break
   if {$round == 3} {
-    utl::warn FLW 1044 "round 3 left [violators] slew and capacitance violators and $misses timing misses;\
-      sign-off judges them"
+    utl::warn FLW 1044 "round 3 left [violators] slew and capacitance violators and $misses setup misses or hold\
+      slacks under the margin; sign-off judges them"
     break
   }
   incr round
