@@ -374,14 +374,18 @@ Known gaps
   inputs 17.4 ps earlier than sign-off's in top route 10. It sets the flow's dont-use list, which its session does
   not carry. A round extracts the routed top in a session of its own, reads the SPEF at both corners, repairs
   far-load slew and slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps), then hold with a 10 ps margin
-  (``ECO_HOLD_MARGIN``, which covers flat timing's earlier reference at FF) that keeps the setup margin, moves the
+  (``ECO_HOLD_MARGIN``) that keeps the setup margin, moves the
   cells of a path that hold repair leaves short to their next slower flavor while setup through them keeps its
   margin, moves each new hold buffer whose loads lie more than ``ECO_HOLD_BUFFER_REACH``
   (10 um) away to their mean place, legalizes only the new and resized cells, repairs slew once more at their legal
   places, and routes only the nets that it changed (``flow/common/route_changed.tcl``: the other nets are held as
-  special shapes in a scratch session, and the result is compared with the scratch session on every layer). A
-  second round runs when the first round's extraction still shows a slew, capacitance, setup or hold miss, and the
-  rounds end when a round changes no cell. The slew repair after legalization is skipped with a warning when it
+  special shapes in a scratch session, and the result is compared with the scratch session on every layer). Another
+  round runs, up to three, while a round's extraction still shows a slew, capacitance or setup miss or a hold slack
+  under the margin, and the rounds end when a round changes no cell. In the ECO the minimum delay of the ``clk``
+  inputs is ``ECO_CLK_INPUT_HOLD_SHIFT`` (26 ps) below 0 (the top's constraints read it only there): timing across
+  the hierarchy refers the ports to a register near the mean arrival of all registers, most of them the slices',
+  which at FF is clocked 25.9 ps earlier than the top's own reference (top route 11), so the inputs' hold is
+  repaired against that earlier reference. The slew repair after legalization is skipped with a warning when it
   stops on a net whose global route no longer reaches its pins (RSZ-0074 in top route 10). A round
   judges its own new nets on estimates: on top route 7 two hold buffers that drove 57 um of wire passed the repair
   and broke sign-off's slew limit, and a repair to zero setup read -8.5 ps at sign-off. Hold repair puts its delay

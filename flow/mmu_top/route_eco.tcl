@@ -401,7 +401,7 @@ proc restore_dropped_wires {block cells_before pins_before} {
 
 # REPAIR
 # Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
-# route of its nets. The hold margin is small for the same reason: the misses were a few ps on scan links.
+# route of its nets.
 proc repair_round {round} {
   set block [ord::get_db_block]
   set cells_before [cell_state $block]
