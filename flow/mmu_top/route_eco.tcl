@@ -542,6 +542,19 @@ while {[repair_round $round]} {
   }
   incr round
 }
+# The nets, as a dict, on whose pins the report counts a slew or load miss.
+proc slew_violator_nets {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+  }
+  return $nets
+}
 # LAST SLEW MISSES BY FLAVOR
 # The far-load buffers of the rounds can leave the next one short: on 11e of top route 11 a third round's buffer read
 # 336.1 ps at its input at sign-off (at most 320), behind a second round's buffer on the same net. After the last
@@ -550,15 +563,7 @@ while {[repair_round $round]} {
 proc swap_slew_drivers {} {
   set swapped 0
   for {set pass 0} {$pass < 3 && [violators] > 0} {incr pass} {
-    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
-    set nets {}
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} { dict set nets [get_full_name $net] 1 }
-    }
+    set nets [slew_violator_nets]
     set changed 0
     foreach name [dict keys $nets] {
       foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
@@ -578,8 +583,72 @@ proc swap_slew_drivers {} {
   utl::info FLW 1058 "$swapped drivers moved to a faster flavor for slew; [violators] slew and capacitance violators left"
 }
 
+# LAST SLEW MISSES BY SIZE
+# A driver that is already SLVT can be too weak for its wire: on the trial of this ECO on top route 11's detailed
+# route, a third round's far-load buffer read 342.6 ps at its input at sign-off (at most 320), behind a BUFx2 SLVT
+# that drove 56 um to it. The driver of each net that still has a slew or load miss then takes its next larger size
+# of the same function and flavor, unless that takes hold through it under zero, or under the margin where it was
+# above it. The resized cells are legalized alone, their nets routed again, and the database extracted once more.
+proc size_slew_drivers {block} {
+  set cells_before [cell_state $block]
+  set sized {}
+  for {set pass 0} {$pass < 3 && [violators] > 0} {incr pass} {
+    set nets [slew_violator_nets]
+    set changed 0
+    foreach name [dict keys $nets] {
+      foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set db_inst [$block findInst [get_full_name $inst]]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
+        set cell [get_property $inst ref_name]
+        set target [larger_cell $cell]
+        if {$target eq "" || ![llength [get_lib_cells -quiet */$target]]} continue
+        set hold [find_timing_paths -path_delay min -corner fast -through $driver]
+        set before [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
+        replace_cell $inst [lindex [get_lib_cells */$target] 0]
+        set hold [find_timing_paths -path_delay min -corner fast -through $driver]
+        set after [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
+        if {$after < 0 || ($after < $before && $after < $::env(ECO_HOLD_MARGIN))} {
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+          utl::info FLW 1068 "[get_full_name $inst] kept as $cell: hold through it would read $after ps"
+          continue
+        }
+        utl::info FLW 1069 "[get_full_name $inst] from $cell to $target for the slew on $name"
+        dict set sized [get_full_name $inst] 1
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  utl::info FLW 1067 "[dict size $sized] drivers moved to a larger size for slew"
+  if {![dict size $sized]} { return 0 }
+  legalize_new $block $cells_before
+  set changed {}
+  foreach name [dict keys $sized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set changed [$net getName] 1 }
+  }
+  global_connect
+  route_changed_nets [dict keys $changed] $::env(RESULTS_DIR)/route_eco_slew
+  if {![design_is_routed -verbose]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
+  return 1
+}
+
 set_case_analysis 0 $test_ports
 swap_slew_drivers
+if {[violators] > 0 && [size_slew_drivers $block]} {
+  unset_case_analysis $test_ports
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_slew.odb
+  extract_round $::env(RESULTS_DIR)/5_2_route_slew.odb
+  set_case_analysis 0 $test_ports
+  utl::info FLW 1058 "after the size swaps: [violators] slew and capacitance violators"
+}
 unset_case_analysis $test_ports
 report_modes final
 report_check_types -max_slew -max_capacitance -violators
