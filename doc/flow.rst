@@ -371,27 +371,36 @@ Known gaps
 - The top's route ECO (``flow/mmu_top/route_eco.tcl``, between ORFS's detailed route and fill) works in rounds. It
   reads the constraints only after its first extraction, because they refer every port delay to the register
   nearest the mean clock arrival, chosen when they are read: chosen on estimates, the reference launched the west
-  inputs 17.4 ps earlier than sign-off's in top route 10. It sets the flow's dont-use list, which its session does
-  not carry. A round extracts the routed top in a session of its own, reads the SPEF at both corners, repairs
-  far-load slew and slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps), then hold with a 10 ps margin
-  (``ECO_HOLD_MARGIN``) that keeps the setup margin, moves the
-  cells of a path that hold repair leaves short to their next slower flavor while setup through them keeps its
-  margin, moves each new hold buffer whose loads lie more than ``ECO_HOLD_BUFFER_REACH``
-  (10 um) away to their mean place, legalizes only the new and resized cells, repairs slew once more at their legal
-  places, and routes only the nets that it changed (``flow/common/route_changed.tcl``: the other nets are held as
-  special shapes in a scratch session, and the result is compared with the scratch session on every layer). Another
-  round runs, up to three, while a round's extraction still shows a slew, capacitance or setup miss or a hold slack
-  under the margin, and the rounds end when a round changes no cell. In the ECO the minimum delay of the ``clk``
-  inputs is ``ECO_CLK_INPUT_HOLD_SHIFT`` (26 ps) below 0 (the top's constraints read it only there): timing across
-  the hierarchy refers the ports to a register near the mean arrival of all registers, most of them the slices',
-  which at FF is clocked 25.9 ps earlier than the top's own reference (top route 11), so the inputs' hold is
-  repaired against that earlier reference. The slew repair after legalization is skipped with a warning when it
-  stops on a net whose global route no longer reaches its pins (RSZ-0074 in top route 10). A round
-  judges its own new nets on estimates: on top route 7 two hold buffers that drove 57 um of wire passed the repair
-  and broke sign-off's slew limit, and a repair to zero setup read -8.5 ps at sign-off. Hold repair puts its delay
-  cell by the driver, and repair_design left such a cell's slew and load misses on extracted wires in two rounds
-  (top route 8); moved to their loads, the delay cells drive short wires, and the second round's far-load repair
-  buffers the drivers' longer ones.
+  inputs 17.4 ps earlier than sign-off's in top route 10. In the ECO the minimum delay of the ``clk`` inputs is
+  ``ECO_CLK_INPUT_HOLD_SHIFT`` (26 ps) below 0 (the top's constraints read it only there): timing across the
+  hierarchy refers the ports to a register near the mean arrival of all registers, most of them the slices', which
+  at FF is clocked 25.9 ps earlier than the top's own reference (top route 11), so the inputs' hold is repaired
+  against that earlier reference. The ECO sets the flow's dont-use list, which its session does not carry.
+- Before its rounds, the ECO moves registers from branch nets of the trees to leaf nets when they lie more than
+  ``ECO_CLOCK_SINK_REACH`` (40 um) from the driver, and gives clock sinks more than ``ECO_CLOCK_BUFFER_REACH`` (70 um) from
+  their driver a ``BUFx12`` of their own. A round extracts the routed top in a session of its own, reads the SPEF at
+  both corners, repairs far-load slew and slew, then setup in func to ``ECO_SETUP_MARGIN`` (10 ps) by its own swaps
+  (next faster flavor, or at SLVT the next larger size, kept where the path gains and hold keeps its margin), since
+  ``repair_timing -setup`` stops with a segmentation fault on this database (top route 11). It then repairs hold
+  with a 10 ps margin (``ECO_HOLD_MARGIN``) that keeps the setup margin, moves the cells of a path that hold repair
+  leaves short to their next slower flavor while setup through them keeps its margin, moves each new hold buffer
+  whose loads lie more than ``ECO_HOLD_BUFFER_REACH`` (10 um) away to their mean place, legalizes only the new and
+  resized cells, repairs slew once more at their legal places, gives a net that a repair left without wires, with
+  its cells and pins unchanged, its wires back from the round's input database, and routes only the nets that it
+  changed or that have no wires (``flow/common/route_changed.tcl``: the other nets are held as special shapes in a
+  scratch session, and the result is compared with the scratch session on every layer). Another round runs, up to
+  three, while a round's extraction still shows a slew, capacitance or setup miss or a hold slack under the
+  margin, and the rounds end when a round changes no cell. Where the last extraction still shows a slew or load
+  miss, a slew round repairs far-load slew, slew and load alone (each far-load buffer halves a long wire once, and
+  a third round's buffer can be left at the end of a wire still too long), and is routed and extracted like the
+  others. Then the driver of a net that still misses slew or load takes its next faster flavor (same footprint, no
+  routing).
+- The slew repair after legalization is skipped with a warning when it stops on a net whose global route no
+  longer reaches its pins (RSZ-0074 in top route 10). A round judges its own new nets on estimates: on top route 7
+  two hold buffers that drove 57 um of wire passed the repair and broke sign-off's slew limit, and a repair to zero
+  setup read -8.5 ps at sign-off. Hold repair puts its delay cell by the driver, and repair_design left such a
+  cell's slew and load misses on extracted wires in two rounds (top route 8); moved to their loads, the delay cells
+  drive short wires, and the second round's far-load repair buffers the drivers' longer ones.
 - The detailed router visits the whole die in every pass even when it routes only the changed nets: 8 to 10 minutes
   a pass at 4 threads on the top (runs/eco_routing_1.rst), against 40 minutes a pass with every net.
 - In the scratch session the router does not judge corner spacing against the held nets' special shapes (8 Corner

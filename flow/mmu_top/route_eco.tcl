@@ -399,16 +399,8 @@ proc restore_dropped_wires {block cells_before pins_before} {
   utl::info FLW 1053 "$restored nets took back the wires that a repair dropped"
 }
 
-# REPAIR
-# Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold. Every buffer here costs a
-# route of its nets.
-proc repair_round {round} {
-  set block [ord::get_db_block]
-  set cells_before [cell_state $block]
-  set pins_before [net_pins $block]
-  repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco$round
-  repair_design -verbose
-
+# SETUP AND HOLD OF A ROUND
+proc repair_timing_round {} {
   # SETUP IN FUNC
   # The slices' views carry the slices' derates in their check arcs, which the repair after the tree met with a
   # margin on estimated wires. Where the extracted wires miss that margin, with scan_enable and test_mode held at 0
@@ -437,6 +429,22 @@ proc repair_round {round} {
     swap_hold_flavors $::env(ECO_HOLD_MARGIN)
     report_slack "repaired, $mode"
     unset_case_analysis $::test_ports
+  }
+}
+
+# REPAIR
+# Far-load slew (route.tcl), slew and capacitance, setup where it misses, then hold; in the slew round, only the
+# first two. Every buffer here costs a route of its nets.
+proc repair_round {round {slew_only 0}} {
+  set block [ord::get_db_block]
+  set cells_before [cell_state $block]
+  set pins_before [net_pins $block]
+  repair_load_slew $::env(FAR_LOAD_SLEW_LIMIT) $::env(FAR_LOAD_SLEW_MARGIN) $::env(FAR_LOAD_BUFFER) far_load_eco$round
+  if {$slew_only} {
+    if {[catch {repair_design -verbose} message]} { utl::warn FLW 1051 "slew repair of the slew round: $message" }
+  } else {
+    repair_design -verbose
+    repair_timing_round
   }
 
   # A round that changed no cell ends the rounds here, since routing and extracting again would read the same misses.
@@ -542,6 +550,19 @@ while {[repair_round $round]} {
   }
   incr round
 }
+
+# SLEW ROUND
+# Each round's far-load buffer halves a long wire at most once, and is judged on estimates, so the last round can
+# leave a slew miss: on the trial of this ECO on top route 11's detailed route, a third round's far-load buffer read
+# 342.6 ps at its input at sign-off (at most 320), at the end of the 56 um that a BUFx2 still drove to it, and a
+# larger driver gained only 7.5 ps there. Where the extraction still shows a slew or load miss after the rounds, one
+# more round repairs far-load slew, slew and load alone, with no setup or hold repair, and is routed and extracted
+# like the others.
+if {[violators] > 0 && [repair_round slew 1]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_round_slew.odb
+  extract_round $::env(RESULTS_DIR)/5_2_route_round_slew.odb
+  report_modes "slew round, extracted"
+}
 # The nets, as a dict, on whose pins the report counts a slew or load miss.
 proc slew_violator_nets {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -digits 1 }
@@ -583,72 +604,8 @@ proc swap_slew_drivers {} {
   utl::info FLW 1058 "$swapped drivers moved to a faster flavor for slew; [violators] slew and capacitance violators left"
 }
 
-# LAST SLEW MISSES BY SIZE
-# A driver that is already SLVT can be too weak for its wire: on the trial of this ECO on top route 11's detailed
-# route, a third round's far-load buffer read 342.6 ps at its input at sign-off (at most 320), behind a BUFx2 SLVT
-# that drove 56 um to it. The driver of each net that still has a slew or load miss then takes its next larger size
-# of the same function and flavor, unless that takes hold through it under zero, or under the margin where it was
-# above it. The resized cells are legalized alone, their nets routed again, and the database extracted once more.
-proc size_slew_drivers {block} {
-  set cells_before [cell_state $block]
-  set sized {}
-  for {set pass 0} {$pass < 3 && [violators] > 0} {incr pass} {
-    set nets [slew_violator_nets]
-    set changed 0
-    foreach name [dict keys $nets] {
-      foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
-        set inst [get_cells -of_objects $driver]
-        set db_inst [$block findInst [get_full_name $inst]]
-        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
-        set cell [get_property $inst ref_name]
-        set target [larger_cell $cell]
-        if {$target eq "" || ![llength [get_lib_cells -quiet */$target]]} continue
-        set hold [find_timing_paths -path_delay min -corner fast -through $driver]
-        set before [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
-        replace_cell $inst [lindex [get_lib_cells */$target] 0]
-        set hold [find_timing_paths -path_delay min -corner fast -through $driver]
-        set after [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 1e9}]
-        if {$after < 0 || ($after < $before && $after < $::env(ECO_HOLD_MARGIN))} {
-          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-          utl::info FLW 1068 "[get_full_name $inst] kept as $cell: hold through it would read $after ps"
-          continue
-        }
-        utl::info FLW 1069 "[get_full_name $inst] from $cell to $target for the slew on $name"
-        dict set sized [get_full_name $inst] 1
-        incr changed
-      }
-    }
-    if {!$changed} break
-  }
-  utl::info FLW 1067 "[dict size $sized] drivers moved to a larger size for slew"
-  if {![dict size $sized]} { return 0 }
-  legalize_new $block $cells_before
-  set changed {}
-  foreach name [dict keys $sized] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set changed [$net getName] 1 }
-  }
-  global_connect
-  route_changed_nets [dict keys $changed] $::env(RESULTS_DIR)/route_eco_slew
-  if {![design_is_routed -verbose]} { utl::error FLW 1043 "nets are left unrouted after the ECO" }
-  return 1
-}
-
 set_case_analysis 0 $test_ports
 swap_slew_drivers
-if {[violators] > 0 && [size_slew_drivers $block]} {
-  unset_case_analysis $test_ports
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_slew.odb
-  extract_round $::env(RESULTS_DIR)/5_2_route_slew.odb
-  set_case_analysis 0 $test_ports
-  utl::info FLW 1058 "after the size swaps: [violators] slew and capacitance violators"
-}
 unset_case_analysis $test_ports
 report_modes final
 report_check_types -max_slew -max_capacitance -violators
