@@ -388,7 +388,9 @@ Known gaps
   resized cells, repairs slew once more at their legal places, gives a net that a repair left without wires, with
   its cells and pins unchanged, its wires back from the round's input database, and routes only the nets that it
   changed or that have no wires (``flow/common/route_changed.tcl``: the other nets are held as special shapes in a
-  scratch session, and the result is compared with the scratch session on every layer). Another round runs, up to
+  scratch session, routed there with CUGR as at the top's global route, since FastRoute counts M7 over the slices
+  as blocked and sends a changed net that crosses a slice round it on M2 and M3, and the result is compared with
+  the scratch session on every layer). Another round runs, up to
   three, while a round's extraction still shows a slew, capacitance or setup miss or a hold slack under the
   margin, and the rounds end when a round changes no cell. Where the last extraction still shows a slew or load
   miss, a slew round repairs far-load slew, slew and load alone (each far-load buffer halves a long wire once, and

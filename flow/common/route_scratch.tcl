@@ -97,7 +97,9 @@ utl::info FLW 1123 "route scratch: $held nets held as $shapes special shapes, [d
 
 # ROUTING
 source $::env(ROUTE_SETUP)
-global_route -verbose
+# The level's setup may name the global router's options (::route_scratch_global_route_args).
+set args [expr {[info exists ::route_scratch_global_route_args] ? $::route_scratch_global_route_args : {}}]
+global_route {*}$args -verbose
 detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # WIRE CODES OF THE CHANGED NETS

@@ -7,6 +7,15 @@ set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# GLOBAL ROUTER OF THE ROUTE ECO
+# The route ECO routes the nets that it changed in a scratch session (flow/common/route_scratch.tcl), which reads
+# this file. FastRoute counts M7 over the slices as blocked (global_route.tcl), so there it sent every changed net
+# that crosses a slice round it through a column on M2 and M3: on the trial of the route ECO with the clk inputs'
+# hold shift on top route 11, net4468, 56.5 um on M7 before the ECO, came back as about 160 um on M2 and M3, and the
+# far-load buffers that the rounds put on it read up to 384.8 ps of slew (at most 320). CUGR, as in the top's global
+# route, keeps such a net on M7.
+set ::route_scratch_global_route_args {-use_cugr}
+
 # FAR-LOAD SLEW
 # repair_design judges a net by its driver, so it passes a net whose driver switches fast and whose far load sees
 # the slew of a long resistive wire. On top route 3 four band legs ran 115 um on M3 down the east column, and their

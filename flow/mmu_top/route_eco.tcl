@@ -553,11 +553,10 @@ while {[repair_round $round]} {
 
 # SLEW ROUND
 # Each round's far-load buffer halves a long wire at most once, and is judged on estimates, so the last round can
-# leave a slew miss: on the trial of this ECO on top route 11's detailed route, a third round's far-load buffer read
-# 342.6 ps at its input at sign-off (at most 320), at the end of the 56 um that a BUFx2 still drove to it, and a
-# larger driver gained only 7.5 ps there. Where the extraction still shows a slew or load miss after the rounds, one
-# more round repairs far-load slew, slew and load alone, with no setup or hold repair, and is routed and extracted
-# like the others.
+# leave a slew miss: on a trial of this ECO on top route 11's detailed route, a third round's far-load buffer read
+# 342.6 ps at its input at sign-off (at most 320). Where the extraction still shows a slew or load miss after the
+# rounds, one more round repairs far-load slew, slew and load alone, with no setup or hold repair, and is routed and
+# extracted like the others.
 if {[violators] > 0 && [repair_round slew 1]} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_round_slew.odb
   extract_round $::env(RESULTS_DIR)/5_2_route_round_slew.odb
