@@ -17,14 +17,11 @@ from release 1.1's in three ways:
 - A core reset sets every pause flop to a fixed value: in every cycle in which the slices see the reset, every
   port's vector is all-ones XOFF and `pause_valid` is asserted, so the change into XOFF is reported at once and
   refreshed in every cycle of the reset, and `pause_valid` is known from the first edge of a reset, at power-up
-  too. Release 1.1 never reported the change; the development RTL of top route 10 reported it from a refresh timer
-  that ran through the reset, which left `pause_valid` unknown after a power-up reset.
+  too. In release 1.1 the change into XOFF at a reset was not reported.
 - The AXI slave takes a transfer, and answers it, only at an edge at which the channel's valid and ready are both
-  high. Before, a write whose valids the master dropped as `axi_rst_n` asserted was still performed.
-- The pool exhaustion interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bits 28:24, `ID` revision 1) is part of the RTL and
-  is laid out with it. It was first made as a metal-only change on spare cells; that stage (`eco/`, `flow/eco`,
-  `tests/eco`) is outside the build and runs at commit c4c5199. Both levels keep their spare cells, none of them
-  used.
+  high. In release 1.1, a write whose valids the master dropped as `axi_rst_n` asserted was still performed.
+- The pool exhaustion interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bits 28:24, `ID` revision 1) is new. Both levels
+  keep their spare cells, none of them used.
 
 On this pair the slice's whole `signoff` run says SIGNOFF PASS (28 checks), and so does its `--release` run (29
 checks, `record` among them). The top's whole run says SIGNOFF OPEN (27 checks pass), open only on its two rows of
@@ -128,14 +125,16 @@ What is closed:
 
 What is open (the sign-off items among them with their figures in `signoff/pending`):
 
-- Flat timing hold at FF (`flat_timing`): -7.2 ps in func and mbist and -5.6 ps in scan_shift, from `scan_in[97]`
-  and `scan_in[96]` into pool registers' scan inputs. Flat timing refers the ports to a register that is earlier at
-  FF than the top's own reference, and the top's route ECO, which aims at 10 ps of hold for that reason, ended its
-  rounds at +6.2 ps because they stop once nothing misses zero (netlist_checks_5).
-- A release from this RTL: the slice's `--release` run passes, the top's has not been run on these databases, and
-  `make handoff` and its readback have not been run on them.
-- The top's databases come from `make signoff` at 0162351 with the route ECO run again in the same clone at
-  018166d (signoff_make_5); `make signoff` has not been run from the start at a commit that holds the ECO's fixes.
+- Flat timing hold at FF (`flat_timing`) on top route 11: -7.2 ps in func and mbist and -5.6 ps in scan_shift,
+  from `scan_in[97]` and `scan_in[96]` into pool registers' scan inputs, which met hold at the top's sign-off by
+  18.7 and 25.3 ps: flat timing refers the ports to a slice register that is clocked 25.9 ps earlier at FF than the
+  top's own reference (netlist_checks_5). The top's route ECO at 42ba724 repairs the `clk` inputs' hold against that
+  earlier reference and routes the nets that it changes with CUGR; on top route 11's detailed route it gave SIGNOFF
+  OPEN on the two 'tool:' rows only (setup +2.3 ps, hold +10.1 ps) and flat timing passed (hold at FF +6.0 ps), in
+  a trial outside the repository (top_route_12, 12d). `make signoff` from a clean checkout of 42ba724 is the run
+  that closes it, and has not ended at this commit.
+- A release from this RTL: the slice's `--release` run passes, the top's has not been run, and `make handoff` and
+  its readback have not been run on these databases.
 - Top static drop (`ir`), a 'tool:' row: 2.70% VDD and 2.89% VSS against the top's share of 1.9%, judged again on
   top route 11 with signoff 1.6d and read as on every top since top route 5. The command adds the configured 1.0 mW
   of each register file to the macro's own Liberty power (5.84 mW on the workload), so every one of the 40 macros
