@@ -9,26 +9,27 @@ floorplan and the budgets are derived in the plan (wanganui-mmu plan).
 Status
 ------
 
-The block is not signed off as a whole. The slice is: slice route 11 gives SIGNOFF PASS. The top of top route 10,
-built on slice route 11's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
+The block is not signed off as a whole. The slice is: slice route 12 gives SIGNOFF PASS. The top of top route 12,
+built on slice route 12's views and GDS, passes 27 checks of its whole sign-off run and fails none: setup and hold
 at every corner in every mode, slew, load and fanout, clocks with port skew, routing, LVS and ``levels``. Flat
 timing of both levels together passes in every mode at SS and FF, and the IR map at 1.25 times the peak workload
-passes on both rails and levels (netlist checks 4). Two items of the top's sign-off run stay open, both where the
-command cannot judge this design:
+passes on both rails and levels (netlist checks 6). Both come from one ``make signoff`` in a clean checkout
+(signoff make 6). Two items of the top's sign-off run stay open, both where the command cannot judge this design:
 
-- Top static drop, 2.70% on VDD and 2.88% on VSS against the top's share of 1.9% (top route 10). The command adds
+- Top static drop, 2.70% on VDD and 2.89% on VSS against the top's share of 1.9% (top route 12). The command adds
   the configured 1.0 mW of each register file to the macro's own Liberty power, so it counts each of the 40 macros
   at 6.84 mW, where the specification counts each at 1.0 mW for IR analysis. At that count the same drop is 0.90%
-  and 0.96%, and the IR map, which counts each macro at 1.0 mW, reads the top's grid within its share (wanganui-mmu
-  plan, Power basis of the figures above).
-- Top drc, M4.W.3 on 554 via pads over the register files nested in the slices (top route 10). The sign-off command
+  and 0.96% (top route 10), and the IR map, which counts each macro at 1.0 mW, reads the top's grid within its share
+  (wanganui-mmu plan, Power basis of the figures above).
+- Top drc, M4.W.3 on 595 via pads over the register files nested in the slices (top route 12). The sign-off command
   draws no pins for those macros at the top, and the project's nested-macro check, which draws them, finds no
-  marker on the same GDS (netlist checks 4).
+  marker on the same GDS (netlist checks 6).
 
-Every figure below names the run that made it, in a run column or in the table's caption. Slice route 11 and top
-route 10 carry the reset fixes and the pool exhaustion interrupt. Figures that name slice route 9, top route 6 or
-hand-off 4 are those of release 1.1 (commit bf2c378), whose databases ``make signoff`` rebuilt from a clean
-checkout and whose views ``make handoff`` built there; they have not all been measured again on the new pair.
+Every figure below names the run that made it, in a run column or in the table's caption. Slice route 12 and top
+route 12 carry the RTL of this hand-off. Figures that name slice route 9, top route 6 or hand-off 4 are those of
+release 1.1 (commit bf2c378), whose databases ``make signoff`` rebuilt from a clean checkout and whose views ``make
+handoff`` built there; slice route 11 and top route 10 carried the same RTL but for the pause reset change. Such
+figures have not all been measured again on the new pair.
 
 Outline and placement
 ---------------------
@@ -533,17 +534,17 @@ Test access
      - run
    * - each slice, 12 chains
      - 271 (4 chains) or 272 (8 chains), 3,260 a slice with the spare flops
-     - slice route 11, ``make scan-flush`` on its final netlist (netlist checks 4)
+     - slice route 12, ``make scan-flush`` on its final netlist (netlist checks 6)
    * - top, bits 96, 97 and 98
      - 331, 331 and 101
-     - top route 10, ``make scan-flush`` on its final netlist (netlist checks 4)
+     - top route 12, ``make scan-flush`` on its final netlist (netlist checks 6)
    * - whole block
      - 26,843
      - from the two rows above
 
 No logic in the block reads ``test_mode`` at present. The pin is kept so that the test interface is whole, and it
 must be driven like ``scan_enable``. ``make scan-flush`` shifts a marked pattern through every chain of both final
-netlists. It passes on slice route 11 and top route 10 (netlist checks 4).
+netlists. It passes on slice route 12 and top route 12 (netlist checks 6).
 
 Memory BIST runs at speed in functional configuration through the test access register:
 
@@ -556,7 +557,7 @@ Memory BIST runs at speed in functional configuration through the test access re
   ``PAUSE_REFRESH`` and watchdog limits keep their values.
 
 The testbench checks BIST on the RTL with and without a stuck bit. The same simulation on the final netlists
-(``make bist-netlist``) passes on slice route 11 and top route 10 (netlist checks 4).
+(``make bist-netlist``) passes on slice route 12 and top route 12 (netlist checks 6).
 
 Spare cells
 -----------
@@ -590,7 +591,7 @@ cells and metal-only changes) gives the types and the reach.
      - 11
      - none
 
-No spare cell is used in slice route 11 or top route 10. The pool exhaustion interrupt, for which the band's
+No spare cell is used in slice route 12 or top route 12. The pool exhaustion interrupt, for which the band's
 spares were sized, is built from the RTL there; as a metal-only change on the spares it took 198 gates and 15 flops
 (metal ECO 4 in ``runs/``).
 

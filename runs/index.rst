@@ -555,3 +555,37 @@ against the core.
      - 0 (router); top drc M4.W.3 617 ('tool:' row)
      - 222,752 (whole block)
      - 54.44% (slice)
+   * - :doc:`top_route_12`
+     - top
+     - route ECO with the clk inputs' hold against the flat reference and CUGR in its scratch session; trials
+       12a to 12d on top route 11's detailed route, final = 12d (SIGNOFF OPEN on the two 'tool:' rows)
+     - 42ba724
+     - +2.3 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - not read
+     - 0 (router); drc M4.W.3 595 ('tool:' row)
+     - 14,282 (routed targets)
+     - 1,710.2 (cell area)
+   * - :doc:`netlist_checks_6`
+     - both
+     - the project's scripts on slice route 12 and top route 12 (every script passes, bad inputs fail)
+     - 42ba724
+     - +5.7 (flat, SS)
+     - 0
+     - +6.0 (flat, FF)
+     - not read
+     - not read
+     - 222,746 (whole block)
+     - 54.44% (slice)
+   * - :doc:`signoff_make_6`
+     - both
+     - ``make signoff`` from a clean checkout of 42ba724, both levels and every script
+     - 42ba724
+     - +0.9 (slice), +2.3 (top), sign-off, SS
+     - 0
+     - +6.9 (slice), +10.1 (top), sign-off, FF
+     - not read
+     - 0 (router); top drc M4.W.3 595 ('tool:' row)
+     - 222,746 (whole block)
+     - 54.44% (slice)

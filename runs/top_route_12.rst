@@ -69,13 +69,20 @@ and a larger driver gained 7.5 ps. A global route of the same scratch design wit
 (and with FastRoute and M7's layer adjustment at 0 it still ran round the slice). The top's route setup
 (``flow/mmu_top/route.tcl``) now names CUGR for the scratch session.
 
-Trial 12d, checked as the final layout is
------------------------------------------
+Trial 12d, before the make
+--------------------------
 
-``signoff run signoff/mmu_top.toml -j 4`` (without ``--record``) and ``make flat-timing`` on 12d, in the same clone:
+``signoff run signoff/mmu_top.toml -j 4`` (without ``--record``) and ``make flat-timing`` on 12d, in the same
+clone, beside the slice's flow of the make::
 
-::
+   SIGNOFF OPEN mmu_top-base (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt,
+   faults
+   OPEN  ir    drop/VDD 2.7049 % (at most 1.9) at u_slice_7; drop/VSS 2.887 % at u_slice_3 [open: tool: ...]
+   OPEN  drc   rule/M4.W.3: 595 on the 157 windows drawn [open: tool: ...]
+   figures: ... cell_area_um2=1710.2 ... power_mw=352.08 period_ns=0.943 setup_slack_ns=0.002274
+            hold_slack_ns=0.010147
+   FLAT TIMING PASS   func SS setup 5.7 ps, hold 28.4 ps; func FF hold 6.0 ps (across the boundary)
 
-   PASS  slack electrical routing clocks lvs equiv ... (every check but the two 'tool:' rows; see below)
-   func FF hold WNS 6.0 ps (across the boundary), FF setup 262.3 ps; func SS setup 5.7 ps, hold 28.4 ps
-   FLAT TIMING PASS
+The route ECO of the make, on the same input, ended as 12d did: round 1 extracted at setup +2.3 ps and hold
++8.1 ps, round 2 at +2.3 ps and +10.1 ps, with no slew or load miss, so no slew round ran. The sign-off run of the
+make is in :doc:`signoff_make_6`.
