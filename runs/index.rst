@@ -17,6 +17,8 @@ build's top carried on from its tree with the fixes that its first attempt neede
 :doc:`netlist_checks_4` the project's scripts on that pair; :doc:`signoff_make_4` rebuilt the pair from a clean
 checkout. :doc:`signoff_make_5` built both levels from the RTL whose pause flops all take a fixed value in reset,
 :doc:`slice_route_12` and :doc:`top_route_11` record them, and :doc:`netlist_checks_5` the project's scripts on them.
+:doc:`signoff_make_6` rebuilt both levels from a clean checkout with the route ECO of :doc:`top_route_12`, and
+:doc:`netlist_checks_6` records the project's scripts on that pair.
 
 Each row is one run of the flow or of a synthesis count. Timing is setup at the slow corner (SS, 0.63 V, 100 C) on
 placement parasitics with ideal clocks, 5% OCV and 30 ps uncertainty, unless the record says otherwise. Hold is
